@@ -1,0 +1,2 @@
+include = "signoff/tpp.limits.toml"
+design = "design.json"
