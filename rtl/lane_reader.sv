@@ -1,0 +1,249 @@
+// Lane reader
+
+module lane_reader #(
+  parameter int EB_DEPTH = 64,
+  // Size the pointers for the legal depths of 48 to 80 words
+  localparam int POINTER_BITS = (EB_DEPTH > 64) ? 7 : 6,
+  localparam int INDEX_BITS = POINTER_BITS - 1
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [POINTER_BITS-1:0] wr_count,
+  output logic [POINTER_BITS-1:0] rd_gray,
+  output logic [INDEX_BITS-1:0]   rd_index,
+  input  logic [34:0]             rd_entry,
+  input  logic [1:0]              slot_cycle,
+  input  logic [11:0]             bx_count,
+  input  logic                    bx_valid,
+  input  logic                    resync,
+  input  logic [11:0]             offset,
+  input  logic                    hold,
+  output logic [31:0]             frame_hi,
+  output logic [31:0]             frame_lo,
+  output logic                    frame_flag,
+  output logic                    in_read,
+  output logic                    in_hold,
+  output logic [11:0]             arrival,
+  output logic                    arrival_valid,
+  output logic                    parity_error,
+  output logic                    bxnum_error,
+  output logic                    align_error
+);
+
+  localparam int ENTRIES = EB_DEPTH / 2;
+  localparam logic [POINTER_BITS-1:0] LAST_COUNT = POINTER_BITS'(EB_DEPTH - 1);
+  localparam logic [POINTER_BITS-1:0] CODE_OFFSET = POINTER_BITS'((1 << (POINTER_BITS - 1)) - ENTRIES);
+  localparam logic [POINTER_BITS-1:0] CODE_MASK = CODE_OFFSET ^ (CODE_OFFSET >> 1);
+  localparam logic [11:0] ORBIT = 12'd3564;
+
+  // Code a count as the buffer does
+  function automatic logic [POINTER_BITS-1:0] pointer_code(input logic [POINTER_BITS-1:0] count);
+    logic [POINTER_BITS-1:0] biased;
+    biased = count + CODE_OFFSET;
+    return biased ^ (biased >> 1) ^ CODE_MASK;
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] count_step(input logic [POINTER_BITS-1:0] count);
+    return (count == LAST_COUNT) ? '0 : count + 1'b1;
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] count_distance(input logic [POINTER_BITS-1:0] later,
+                                                            input logic [POINTER_BITS-1:0] earlier);
+    return (later >= earlier) ? later - earlier : later - earlier + POINTER_BITS'(EB_DEPTH);
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] count_index(input logic [POINTER_BITS-1:0] count);
+    return (count >= POINTER_BITS'(ENTRIES)) ? INDEX_BITS'(count - POINTER_BITS'(ENTRIES)) : INDEX_BITS'(count);
+  endfunction
+
+  logic [POINTER_BITS-1:0] read_count;
+  logic [POINTER_BITS-1:0] occupancy;
+  logic                    present_one;
+  logic                    present_two;
+  logic                    nearly_full;
+  logic                    in_seek;
+  logic                    peek_valid;
+  logic                    entry_start;
+  logic                    seek_found;
+  logic                    seek_discard;
+  logic                    seek_fetch;
+  logic                    read_head;
+  logic                    read_tail;
+  logic                    read_take;
+  logic                    advance;
+  logic [12:0]             difference;
+  logic [11:0]             expected;
+  logic                    release_due;
+  logic                    head_present;
+  logic                    head_good;
+  logic                    head_good_held;
+  logic                    tail_good;
+  logic                    tail_present;
+  logic [2:0]              tail_status;
+  logic                    frame_good;
+  logic                    slot_fail;
+  logic                    leave_hold;
+  logic                    leave_read;
+  logic                    enter_seek;
+
+  // Measure the occupancy
+  assign occupancy = count_distance(wr_count, read_count);
+  assign present_one = occupancy != '0;
+  assign present_two = occupancy >= POINTER_BITS'(2);
+  assign nearly_full = occupancy >= POINTER_BITS'(ENTRIES - 1);
+
+  // Seek one entry a cycle
+  // The entry at the read pointer is looked at one cycle after it is
+  // fetched, so a discard fetches the next entry at once to keep the rate.
+  assign in_seek = ~in_hold & ~in_read;
+  assign seek_found = peek_valid & entry_start & frame_hi[31] & ~hold;
+  assign seek_discard = in_seek & peek_valid & ~seek_found;
+  assign seek_fetch = in_seek & (peek_valid ? ~seek_found & present_two : present_one);
+
+  // Read pair 0 in slot cycle 0 and pair 1 in slot cycle 1
+  assign read_head = in_read & (slot_cycle == 2'd0);
+  assign read_tail = in_read & (slot_cycle == 2'd1);
+  assign read_take = (read_head | read_tail) & present_one;
+
+  // Select the entry to fetch
+  assign advance = seek_discard | read_take;
+  assign rd_index = count_index(seek_discard ? count_step(read_count) : read_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_count <= '0;
+      rd_gray <= '0;
+    end else if (advance) begin
+      read_count <= count_step(read_count);
+      rd_gray <= pointer_code(count_step(read_count));
+    end
+  end
+
+  // Load the frame register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_hi <= '0;
+      entry_start <= 1'b0;
+    end else if (seek_fetch || (read_head && present_one)) begin
+      frame_hi <= rd_entry[31:0];
+      entry_start <= rd_entry[34];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_lo <= '0;
+      tail_status <= '0;
+    end else if (read_tail && present_one) begin
+      frame_lo <= rd_entry[31:0];
+      tail_status <= rd_entry[34:32];
+    end
+  end
+
+  // Number the events since the release
+  assign difference = {1'b0, bx_count} - {1'b0, offset};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= '0;
+    end else if (difference[12]) begin
+      expected <= difference[11:0] + ORBIT;
+    end else begin
+      expected <= difference[11:0];
+    end
+  end
+
+  // Release in the slot cycle 0 whose event number is 0
+  assign release_due = bx_valid & (slot_cycle == 2'd2) & (expected == ORBIT - 12'd1);
+
+  // Check pair 0 against the event number
+  assign head_good = head_present
+                   & entry_start
+                   & (frame_hi[31] == (expected == 12'd0))
+                   & (frame_hi[30:24] == expected[6:0]);
+
+  // Check pair 1 as it is read
+  assign tail_good = present_one & (rd_entry[34:32] == 3'b000);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_present <= 1'b0;
+      head_good_held <= 1'b0;
+      tail_present <= 1'b0;
+      frame_good <= 1'b0;
+    end else begin
+      if (read_head) begin
+        head_present <= present_one;
+      end
+      if (slot_cycle == 2'd1) begin
+        head_good_held <= head_good;
+        tail_present <= read_tail & present_one;
+        frame_good <= in_read & head_good & tail_good;
+      end
+    end
+  end
+
+  // Flag the towers unless the slot read a good frame
+  // The register holds the good sense, so that it clears to flagged while the
+  // lane is in reset without a set flop.
+  assign frame_flag = ~frame_good;
+
+  // Judge the slot after pair 1
+  assign slot_fail = ~(head_good_held & tail_present & ~tail_status[2]);
+
+  // Step the reader state
+  assign leave_hold = in_hold & nearly_full;
+  assign leave_read = in_read & (slot_cycle == 2'd2) & slot_fail;
+  assign enter_seek = resync | leave_hold | leave_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_hold <= 1'b0;
+      in_read <= 1'b0;
+      peek_valid <= 1'b0;
+    end else if (enter_seek) begin
+      in_hold <= 1'b0;
+      in_read <= 1'b0;
+      peek_valid <= 1'b0;
+    end else if (in_seek) begin
+      in_hold <= seek_found;
+      peek_valid <= seek_fetch;
+    end else if (in_hold && release_due) begin
+      in_hold <= 1'b0;
+      in_read <= 1'b1;
+    end
+  end
+
+  // Record the arrival of pair 1 while holding
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival <= '0;
+      arrival_valid <= 1'b0;
+    end else if (enter_seek || in_seek) begin
+      arrival <= '0;
+      arrival_valid <= 1'b0;
+    end else if (in_hold && present_two && !arrival_valid) begin
+      arrival <= bx_count;
+      arrival_valid <= 1'b1;
+    end
+  end
+
+  // Pulse the error counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_error <= 1'b0;
+      parity_error <= 1'b0;
+      bxnum_error <= 1'b0;
+    end else begin
+      align_error <= leave_hold | leave_read;
+      parity_error <= in_read & (slot_cycle == 2'd2) & tail_present & ~tail_status[2] & tail_status[1];
+      bxnum_error <= in_read & (slot_cycle == 2'd2) & tail_present & ~tail_status[2] & tail_status[0];
+    end
+  end
+
+  // Check the pointer and the occupancy
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_gray ^ $past(rd_gray)));
+  assert property (@(posedge clk) disable iff (!rst_n) occupancy <= POINTER_BITS'(ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_hold && in_read));
+
+endmodule
