@@ -27,6 +27,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Common parts
 set lanes_at_pins 1
 set constraints [file dirname [info script]]
+# Look beside the committed file when this is the layout flow's copy of it.
+if {![file exists [file join $constraints tpp_interfaces.sdc]] && [info exists ::env(SDC_FILE)]} {
+  set constraints [file dirname $::env(SDC_FILE)]
+}
 source [file join $constraints tpp_interfaces.sdc]
 source [file join $constraints tpp_crossings.sdc]
 
