@@ -1,0 +1,113 @@
+# Wairoa-TPP tower builder
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := synth
+
+BUILD     := build
+THREADS   ?= 4
+SEED      ?= 1
+TEST      ?= workload
+comma     := ,
+space     := $(subst ,, )
+
+# Design files, as design.json lists them
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES   := $(call design_list,["files"])
+BENCH_FILES := $(call design_list,["bench"]["files"])
+BENCH_TOP   := $(call design_list,["bench"]["top"])
+MACROS      := $(call design_list,["macros"])
+
+include tools/tools.mk
+-include tools/pnr.mk
+
+SYNTH_DIR  := $(BUILD)/synth
+STAMPS     := $(BUILD)/stamps
+SDC_FILES  := $(wildcard constraints/*.sdc)
+SIGNOFF    := signoff run signoff/tpp.toml
+
+.PHONY: synth place eqcheck eqcheck-synth early early-synth floorplan-check bench sim ci FORCE
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
+# stage is redone on a change of content, never of date alone. $(1) names the stage, $(2)
+# lists its input files, $(3) its settings and $(4) the targets that make its inputs.
+define content_stamp
+$(STAMPS)/$(1).sha256: $(4) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@echo "$(3)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) $(TOOL_INPUTS),EB_DEPTH=$(EB_DEPTH)))
+
+# Synthesis
+synth: $(SYNTH_DIR)/tpp.v
+
+$(SYNTH_DIR)/tpp.v: $(STAMPS)/synth.sha256
+	@echo "synthesis: $(words $(RTL_FILES)) files into $(SYNTH_DIR)"
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR))
+
+# Placement through the layout flow
+$(eval $(call content_stamp,place,$(SYNTH_DIR)/tpp.v $(SDC_FILES) $(PLACE_INPUTS),$(PLACE_SETTINGS),$(SYNTH_DIR)/tpp.v))
+
+ifeq ($(PLACED_DEF),)
+place:
+	@echo "place: the layout flow defines no placement step"
+	@exit 1
+else
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(STAMPS)/place.sha256
+	@echo "placement: $(SYNTH_DIR)/tpp.v through the layout flow"
+	$(MAKE) --no-print-directory pnr_place
+endif
+
+floorplan-check: place
+	$(MAKE) --no-print-directory check_floorplan
+
+# Equivalence with the RTL
+EQCHECK_DIR := $(abspath $(shell realpath -m $(BUILD)))/eqcheck
+
+eqcheck-synth: $(SYNTH_DIR)/tpp.v
+	@echo "equivalence: $(SYNTH_DIR)/tpp.v against the RTL"
+	$(call check_equivalence,$(abspath $(SYNTH_DIR)/tpp.v),$(EQCHECK_DIR)/synth)
+
+eqcheck: place
+	@test -n "$(PLACED_NETLIST)" || { echo "eqcheck: the layout flow names no placed netlist"; exit 1; }
+	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
+	$(call check_equivalence,$(abspath $(PLACED_NETLIST)),$(EQCHECK_DIR)/placed)
+
+# Early sign-off of the constraints and taps
+early-synth: $(SYNTH_DIR)/tpp.v
+	$(SIGNOFF) --early $(SYNTH_DIR)/tpp.v --out $(BUILD)/early/synth
+
+early: place
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/early/placed
+
+# Testbench
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+sim:
+	$(call simulate,$(BUILD)/sim,$(TEST))
+
+# Continuous integration
+# Every step runs, also after a failure, and the closing line counts them.
+CI_STEPS := bench synth eqcheck-synth early-synth place floorplan-check eqcheck early
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
