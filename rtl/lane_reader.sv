@@ -35,6 +35,7 @@ module lane_reader #(
   localparam logic [POINTER_BITS-1:0] CODE_OFFSET = POINTER_BITS'((1 << (POINTER_BITS - 1)) - ENTRIES);
   localparam logic [POINTER_BITS-1:0] CODE_MASK = CODE_OFFSET ^ (CODE_OFFSET >> 1);
   localparam logic [11:0] ORBIT = 12'd3564;
+  localparam logic [6:0] NUMBER_WRAP = 7'(ORBIT);
 
   // Code a count as the buffer does
   function automatic logic [POINTER_BITS-1:0] pointer_code(input logic [POINTER_BITS-1:0] count);
@@ -72,7 +73,9 @@ module lane_reader #(
   logic                    read_take;
   logic                    advance;
   logic [12:0]             difference;
-  logic [11:0]             expected;
+  logic                    event_zero;
+  logic [6:0]              event_number;
+  logic                    event_last;
   logic                    release_due;
   logic                    head_present;
   logic                    head_good;
@@ -106,7 +109,9 @@ module lane_reader #(
   assign read_take = (read_head | read_tail) & present_one;
 
   // Select the entry to fetch
-  assign advance = seek_discard | read_take;
+  // A hold that overflows also drops its BX-zero entry, or the seek that
+  // follows would find the same frame again at once.
+  assign advance = seek_discard | read_take | leave_hold;
   assign rd_index = count_index(seek_discard ? count_step(read_count) : read_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,26 +146,31 @@ module lane_reader #(
   end
 
   // Number the events since the release
-  assign difference = {1'b0, bx_count} - {1'b0, offset};
-
+  // Only the difference of count and offset is registered. The event number
+  // is that difference modulo 3564, and the checks below take what they need
+  // of it without a second adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expected <= '0;
-    end else if (difference[12]) begin
-      expected <= difference[11:0] + ORBIT;
+      difference <= '0;
     end else begin
-      expected <= difference[11:0];
+      difference <= {1'b0, bx_count} - {1'b0, offset};
     end
   end
 
+  assign event_zero = difference == 13'd0;
+  assign event_number = difference[12] ? difference[6:0] + NUMBER_WRAP : difference[6:0];
+  assign event_last = (difference == 13'(ORBIT - 12'd1)) | (difference == '1);
+
   // Release in the slot cycle 0 whose event number is 0
-  assign release_due = bx_valid & (slot_cycle == 2'd2) & (expected == ORBIT - 12'd1);
+  // The cycle in which the seek finds the entry counts as holding here too.
+  // An offset past the orbit never releases.
+  assign release_due = bx_valid & (slot_cycle == 2'd2) & event_last & (offset < ORBIT);
 
   // Check pair 0 against the event number
   assign head_good = head_present
                    & entry_start
-                   & (frame_hi[31] == (expected == 12'd0))
-                   & (frame_hi[30:24] == expected[6:0]);
+                   & (frame_hi[31] == event_zero)
+                   & (frame_hi[30:24] == event_number);
 
   // Check pair 1 as it is read
   assign tail_good = present_one & (rd_entry[34:32] == 3'b000);
@@ -206,7 +216,8 @@ module lane_reader #(
       in_read <= 1'b0;
       peek_valid <= 1'b0;
     end else if (in_seek) begin
-      in_hold <= seek_found;
+      in_hold <= seek_found & ~release_due;
+      in_read <= seek_found & release_due;
       peek_valid <= seek_fetch;
     end else if (in_hold && release_due) begin
       in_hold <= 1'b0;
@@ -214,15 +225,17 @@ module lane_reader #(
     end
   end
 
-  // Record the arrival of pair 1 while holding
+  // Record the arrival of pair 1 at the BX-zero entry
+  // The cycle in which the seek finds the entry counts as holding, so that
+  // the arrival does not depend on the phase of the seek.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival <= '0;
       arrival_valid <= 1'b0;
-    end else if (enter_seek || in_seek) begin
+    end else if (enter_seek || (in_seek && !seek_found)) begin
       arrival <= '0;
       arrival_valid <= 1'b0;
-    end else if (in_hold && present_two && !arrival_valid) begin
+    end else if ((seek_found || in_hold) && present_two && !arrival_valid) begin
       arrival <= bx_count;
       arrival_valid <= 1'b1;
     end
