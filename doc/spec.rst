@@ -220,6 +220,11 @@ Hold
    ``E - 1`` while holding, the reader counts an alignment error and returns
    to seek.
 
+   While ``CTRL.HOLD`` is 1 the readers seek, hold and record their arrival
+   status as usual, but are never released. A holding reader then neither
+   counts the overflow nor returns to seek, so its arrival status stays
+   valid. Entering seek clears the arrival status and its valid bit.
+
 Read
    In slot cycle 0 the reader reads the entry at its pointer into the high
    half of its frame register, and in slot cycle 1 the next entry into the
@@ -491,3 +496,615 @@ the host domain. ``scan_in[19:0]`` and ``scan_out[19:0]`` are declared in the
 RTL, where the outputs are 0. No chain ends on the first stage of a
 synchronizer. The elastic-buffer clock gates pass the clock while
 ``scan_en`` is 1.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1, wide from west to east, the direction in
+which the data flows. Its size follows from the starting utilization of 53%,
+which is the cell area of the netlist as it enters placement, with its scan
+flops in place, plus the SRAM area, over the core area. Clock trees, timing
+repair and hold buffers are added after that point and are carried on top of
+it. The core lies 10.08 um (21 sites) inside the die on the west and east and
+11.34 um (3 rows) on the south and north, and is snapped to whole sites and
+rows.
+
+Outline
+~~~~~~~
+
+The first estimate counts about 7,000 scan flops and 24,000 other cells, with
+the cell and SRAM sizes of the PDK's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - scan flop ``sg13g2_sdfrbpq_1``
+     - 7,000
+     - 16.80 x 3.78
+     - 444,528
+   * - other cells, assumed mean 11.0 um2
+     - 24,000
+     -
+     - 264,000
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 8
+     - 416.64 x 191.34
+     - 637,759
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 2
+     - 784.48 x 64.36
+     - 100,978
+   * - Total
+     -
+     -
+     - 1,447,265
+
+The mean of the other cells lies between a two-input NAND (7.26 um2) and a
+two-input multiplexer (18.14 um2). At 53% the core must hold 2,730,690 um2.
+With the margins above and the die at 1.6:1, the core is 2098.56 um by
+1300.32 um (344 rows) and the die 2118.72 um by 1323.00 um, which gives a
+starting utilization of 53.0%. These sizes are estimates. The floorplan
+script applies the same rule to the synthesized netlist, counting every flop
+at the area of its scan twin, and the outline is fixed from its result at RTL
+freeze.
+
+Regions
+~~~~~~~
+
+Coordinates are in um from the southwest corner of the core and rest on the
+estimate above. The three gaps between the lane band, the two calibration
+columns and the east band are equal, 158.85 um each. They carry the frame
+buses into the columns and the tower words to the east, and hold the
+regional clock taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - x
+     - y
+   * - Lane band
+     - receivers, elastic buffers, read muxes and readers, lane 0 southmost
+       to lane 3 northmost
+     - 0 to 500
+     - 0 to 1300
+   * - Control
+     - ``bx_zero`` register, BX counter, deskew
+     - 500 to 659
+     - 0 to 250
+   * - Calibration column 1
+     - tables 0, 4, 1 and 5 with adders 0 and 1
+     - 659 to 1075
+     - 0 to 1085
+   * - Calibration column 2
+     - tables 2, 6, 3 and 7 with adders 2 and 3
+     - 1234 to 1651
+     - 0 to 1085
+   * - East band
+     - transpose banks, transpose control, holding and output registers
+     - 1810 to 2099
+     - 258 to 1042 for the banks
+   * - Host
+     - AHB slave, bridge, registers and counters
+     - 500 to 1810
+     - 1085 to 1300
+
+The lane band holds the largest share of the cells. Each lane has about
+1,420 scan flops (32 entries of 35 bits, the receiver and the reader), the
+35-bit read mux over 32 entries and 32 entry clock gates, about 117,000 um2.
+The four lanes fill about 72% of the band (estimate), so the band is the
+densest region, and its readers may spread into the gap east of it.
+
+Each adder sits in a channel between its electromagnetic SRAM, flipped so
+that its pins face up, and its hadronic SRAM, whose pins face down. The two
+read buses that meet at the adder are then short. Adder ``k`` takes table
+``k`` below its channel and table ``4 + k`` above it. A column holds two such
+pairs, and its height is
+
+``4 x 191.34 + 2 x (80 + c) + 40`` um,
+
+in which 80 um is the two pin halos of a pair, ``c`` is the cell channel
+between them and 40 um is the gap between the plain edges of the two pairs.
+A channel holds the 64 read-data flops at the SRAM pins, the address and
+tower registers, the adder and its seven threshold comparators, about
+15,000 um2 (estimate). At 60% density over the 416.64 um length of the
+channel, ``c = 15,000 / (0.6 x 416.64) = 60`` um. The column is then
+1085.36 um high, which leaves 214.96 um of the core above it for the host
+band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column 1 (column 2)
+     - Orientation
+     - y from
+     - y to
+   * - table 0 (table 2)
+     - FS, pins up
+     - 0
+     - 191.34
+   * - pin halo
+     -
+     - 191.34
+     - 231.34
+   * - adder 0 channel (adder 2)
+     -
+     - 231.34
+     - 291.34
+   * - pin halo
+     -
+     - 291.34
+     - 331.34
+   * - table 4 (table 6)
+     - N, pins down
+     - 331.34
+     - 522.68
+   * - gap between the pairs
+     -
+     - 522.68
+     - 562.68
+   * - table 1 (table 3)
+     - FS, pins up
+     - 562.68
+     - 754.02
+   * - pin halo
+     -
+     - 754.02
+     - 794.02
+   * - adder 1 channel (adder 3)
+     -
+     - 794.02
+     - 854.02
+   * - pin halo
+     -
+     - 854.02
+     - 894.02
+   * - table 5 (table 7)
+     - N, pins down
+     - 894.02
+     - 1085.36
+
+The transpose banks are 784.48 um long, more than the east band is wide, so
+they stand on end, side by side, with their pin edges facing a shared
+channel (orientation W for the west bank, whose pins face east, and E for
+the east bank, whose pins face west). The channel holds the transpose
+control, the four holding registers and the output registers, about
+34,000 um2 (estimate), which at 60% over 784.48 um needs 72 um, so it is
+80 um wide. The east band is then ``2 x 64.36 + 2 x 40 + 80 = 288.72`` um
+wide. The banks are centred on the core height. The write bus from the
+adders and the output wires to the east pins cross them on Metal5, which the
+SRAMs leave free, since their obstructions stop at Metal4.
+
+Every SRAM has a halo of 40 um on its pin edge and 10 um on its other edges.
+SRAMs sit flush with the core edge where they touch it, with no halo there:
+tables 0 and 2 on the south edge and the east transpose bank on the east
+edge.
+
+Pins
+~~~~
+
+Pins are placed by script on their edges, in the order below and spread
+evenly over the span given. Buses run from bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Order
+     - Layer
+   * - west, south to north
+     - each lane's quarter of the edge, lane 0 southmost
+     - ``rst_rxN_n``, ``laneN_data[7:0]``, ``rx_clkN``,
+       ``laneN_data[15:8]``, ``laneN_comma``
+     - Metal3
+   * - south, west to east
+     - x 0 to 500
+     - ``clk_core``, ``bx_zero`` and ``rst_core_n`` at the corner, then
+       ``scan_en``, ``test_mode``, and ``scan_in[k]`` beside
+       ``scan_out[k]`` for k = 0 to 19
+     - Metal2
+   * - north, west to east
+     - over the host band
+     - ``hresetn``, ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``,
+       ``ahb_hready``, ``ahb_haddr``, ``hclk``, ``ahb_hwdata``,
+       ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - Metal2
+   * - east, south to north
+     - y 258 to 1042, beside the transpose banks
+     - for stream N = 0 to 3, ``outN_valid``, ``outN_start``,
+       ``outN_data[15:0]``
+     - Metal5
+
+The stream pins are on Metal5 because their wires cross the east transpose
+bank on that layer.
+
+Clock trees
+-----------
+
+Core tree
+~~~~~~~~~
+
+The ``clk_core`` pin is at the southwest corner, and its sinks cover the
+whole core: the readers and read muxes in the lane band, the calibration
+channels and SRAMs, the east band, the registers in the host band and the
+control region. Their centre lies near the crossing of the gap between the
+calibration columns and the gap between the pairs of a column, at about
+(1155, 543), where cells can be placed. The tree has three parts.
+
+- A trunk of ``sg13g2_buf_16`` from the pin to that centre, 1719 um, on
+  Metal5 for the east-west runs and TopMetal1 for the north-south runs, with
+  a non-default rule of double width and double spacing. Its repeaters stand
+  in cell area, never over an SRAM.
+- A balanced H-tree on the same layers and rule from the centre to four
+  regional taps at (580, 217), (580, 869), (1730, 217) and (1730, 869),
+  with 901 um of wire from the centre to each.
+- Below each tap, a tree built by the clock tree tool with a skew bound of
+  0.25 ns.
+
+The limits are 3.0 ns of insertion and 0.6 ns of skew at the slow corner.
+The SRAM clock pins may be balanced up to 0.3 ns early. That time goes to
+the calibration read path, and it eases the SRAM input hold, which at the
+slow corner is up to 0.89 ns for the calibration SRAMs and 1.03 ns for the
+transpose banks. With the 0.25 ns bound below the taps the skew
+stays within 0.6 ns.
+
+The insertion estimate below takes cell delays from the slow Liberty (1.08 V,
+125 C) at an input slew of 0.15 ns, and 0.19 fF and 0.245 ohm per um for a
+double-width Metal5 wire. It is an estimate made by hand, not a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell and load
+     - Delay (ns)
+   * - port buffer and first half of the trunk, 860 um
+     - ``sg13g2_buf_16``, 0.18 pF
+     - 0.21
+   * - trunk repeater and second half, 860 um
+     - ``sg13g2_buf_16``, 0.18 pF
+     - 0.21
+   * - H-tree root, two branches of 575 um
+     - ``sg13g2_buf_16``, 0.25 pF
+     - 0.23
+   * - H-tree second level, two branches of 326 um
+     - ``sg13g2_buf_16``, 0.16 pF
+     - 0.20
+   * - wire delay of the trunk and the H-tree
+     -
+     - 0.05
+   * - regional tree, tap and three levels
+     - ``sg13g2_buf_16`` and ``sg13g2_buf_8``, 0.06 to 0.11 pF
+     - 0.80
+   * - Total
+     -
+     - 1.70
+
+This leaves 1.3 ns of the limit for detours, extra levels and the 5% derate,
+which takes about 0.09 ns at this insertion.
+
+Lane trees
+~~~~~~~~~~
+
+Each ``rx_clkN`` pin sits in the middle of its lane's pins, and its tree
+stays inside that lane's quarter of the lane band, with at most 1.2 ns of
+insertion and 0.5 ns of skew. The tree is kept shallow. The root buffer at
+the pin drives the drivers of the 32 entry clock gates directly, and each
+gated clock has one buffer to its 35 storage flops. The receiver, the write
+pointer and the synchronizers of the lane domain, about 160 flops, are on a
+branch of their own that the tool balances against the gated branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell and load
+     - Delay (ns)
+   * - root buffer at the pin, eight gate drivers and 600 um
+     - ``sg13g2_buf_16``, 0.18 pF
+     - 0.21
+   * - gate driver, four clock gates and 100 um
+     - ``sg13g2_buf_8``, 0.04 pF
+     - 0.17
+   * - entry clock gate to its buffer
+     - ``sg13g2_slgcp_1``, 0.01 pF
+     - 0.21
+   * - buffer to 35 storage flops
+     - ``sg13g2_buf_8``, 0.10 pF
+     - 0.19
+   * - wire
+     -
+     - 0.02
+   * - Total (estimate, slow corner)
+     -
+     - 0.80
+
+Host tree
+~~~~~~~~~
+
+The ``hclk`` pin is in the middle of the AHB pins, and its tree stays in the
+host band. It has no limit of its own. Its insertion counts in the AHB port
+budgets, which are taken from the mean clock arrival.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. Both the VDD and the VDDARRAY
+pins of every SRAM join VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+     - Width (um)
+     - Pitch for each net (um)
+   * - Metal1
+     - horizontal
+     - rails on every row boundary
+     - 0.44
+     - 7.56
+   * - Metal5
+     - horizontal
+     - straps across the cells and over the calibration SRAMs
+     - 2.0
+     - 50
+   * - TopMetal1
+     - vertical
+     - straps over the full core height, the block's supply pins
+     - 5.0
+     - 100
+
+The Metal1 rails join the TopMetal1 straps through via stacks wherever they
+cross. The Metal5 straps join the TopMetal1 straps wherever they cross, and
+the vertical Metal4 supply pins of the calibration SRAMs wherever they pass
+over them. The transpose banks stand on end, so their Metal4 supply pins run
+east to west, parallel to Metal5, and no Metal5 strap can join them. Each
+transpose bank gets two TopMetal1 straps of each net of its own, which join
+its Metal4 pins through stacks over Metal5 at every crossing. TopMetal2 is
+not used. It belongs to the chip grid, which lands on the TopMetal1 straps
+wherever it crosses them.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drop may not exceed 3% of the supply on either rail. The power estimate
+uses the typical corner (1.2 V, 25 C), at which the drop is checked, and the
+energies of the PDK's Liberty files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - Power (mW)
+   * - calibration SRAMs
+     - eight reads a cycle at 36.0 pJ each
+     - 34.6
+   * - transpose SRAMs
+     - one write (50.5 pJ) and one read (39.1 pJ) a cycle
+     - 10.8
+   * - flops
+     - 2,200 core flops and 640 ungated lane flops at about 30 fJ a clock
+       cycle, the gated storage
+     - 11.4
+   * - clock wiring
+     - about 11 pF in the core tree and 7 pF in the lane trees
+     - 3.5
+   * - logic
+     - 24,000 cells, 10 fF a net at an activity of 0.15, internal power as
+       much again
+     - 12
+   * - Total (estimate)
+     -
+     - 72, or 60 mA
+
+The largest drops of the grid above, at that power, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Case
+     - Drop (mV)
+   * - Metal1 rail between two TopMetal1 straps 100 um apart
+     - 45 mW/mm2 in the lane band, fed from both ends
+     - 0.1
+   * - via stack from Metal1 to TopMetal1
+     - 28 uA through about 2 ohm
+     - 0.1
+   * - Metal5 strap over a calibration SRAM
+     - 0.9 mA for each strap, fed every 100 um
+     - 0.2
+   * - TopMetal1 strap fed along its length by the chip grid
+     -
+     - below 0.1
+   * - TopMetal1 strap fed at one end only, the bounding case
+     - 3.6 mA in one strap over a calibration column, 0.0042 ohm/um
+     - 8
+
+The drop is therefore about 0.5 mV when the chip grid feeds the pins along
+their length and about 8 mV (0.7%) in the bounding case, against 36 mV
+(3%) at 1.2 V or 32 mV at 1.08 V. These figures are estimates. The 3% counts
+from the block's pins. In the chip the drop of the chip grid down to those
+pins adds to the block's own, so the chip's limit is shared between the two
+levels.
+
+Timing budget and exceptions
+----------------------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 10 fF.
+The lane inputs are timed against ``rx_clkN`` at the pin. Every other budget
+counts from the mean clock arrival at the registers. The last column gives
+what is left inside the block after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Left in the block (ns)
+   * - ``laneN_data``, ``laneN_comma``
+     - ``rx_clkN``, at the pin
+     - 0.3 to 2.8
+     -
+     - 3.25 plus the lane insertion
+   * - ``bx_zero``
+     - ``clk_core``
+     - 0 to 3.3
+     -
+     - 4.77
+   * - ``outN_data``, ``outN_valid``, ``outN_start``
+     - ``clk_core``
+     -
+     - 0 to 4.2
+     - 3.87
+   * - ``ahb_*`` inputs, ``hresetn``
+     - ``hclk``
+     - 0 to 8.0
+     -
+     - 11.4
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``hclk``
+     -
+     - 0 to 8.0
+     - 11.4
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the clock of chain ``k``
+     - 0 to 20% of its period
+     - 0 to 20% of its period
+     -
+
+``hresetn`` takes the AHB input budget, because the fabric drives it like
+the AHB inputs. Because the lane inputs count from the clock at the pin, the
+lane tree's insertion works against their hold check. Their data paths must
+be longer than the insertion less 0.3 ns plus the 50 ps hold uncertainty,
+and the hold repair adds that delay. The 1.2 ns limit on the lane trees
+bounds it.
+
+Exceptions
+~~~~~~~~~~
+
+All six clocks are asynchronous, and no clock group removes a path between
+them. Every crossing has a maximum delay with clock latency ignored, and its
+hold check is removed, because the capturing flop samples it at no fixed
+phase. There are no other exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Maximum delay (ns)
+     - Reason
+   * - each bit of the four write and four read Gray pointers to its first
+       synchronizer stage
+     - 3.0
+     - the pointer must be seen whole within one sampling period (below)
+   * - elastic-buffer storage through the read mux to the reader's frame
+       register
+     - 6.0
+     - the data settles before the synchronized pointer shows the entry
+       (below)
+   * - bridge request and acknowledge to their first synchronizer stage
+     - 6.0
+     - a level handshake that is sampled at no fixed phase, where the
+       bound only sets its latency
+   * - held address, write data and direction to the core's copy, and the
+       held read data and error back to the AHB response registers
+     - 6.0
+     - the values stand still from before the request (or the
+       acknowledge) rises until the other side has seen it through two
+       synchronizer stages, at least one period of the capturing clock
+       later
+   * - ``rst_core_n`` and ``rst_rxN_n`` to every reset synchronizer,
+       including the host domain's copy of the core reset
+     - 6.0
+     - the assertion is asynchronous and the synchronizers time the
+       release
+   * - ``rst_core_n`` and ``rst_rxN_n`` to every flop that they reach, in
+       ``shift``
+     - 6.0
+     - the synchronizers are bypassed in ``test_mode`` and the tester holds
+       the resets still while it shifts
+
+``test_mode`` and ``scan_en`` are held at 0 by case analysis in ``func`` and
+at 1 in ``shift``, which defines the two modes.
+
+The Gray bits are bounded for two reasons.
+
+- A Gray pointer changes one bit a step, so a sample taken while a step is
+  in flight gives the old or the new count, as long as two steps are never
+  in flight at once. The bits of one bus reach their stage within 1.0 ns of
+  each other, and the launching flops differ by at most the tree skew
+  (0.6 ns). A pointer steps at most once a source period (6.24 ns for a
+  write pointer, 8.32 ns for a read pointer), so every bit of a step has
+  arrived before any bit of the next.
+- The pointer must be seen whole within one sampling period minus setup.
+  That is 6.24 - 0.19 - 0.34 = 5.71 ns for ``rx_clkN`` sampling a read
+  pointer and 8.32 - 0.25 - 0.34 = 7.73 ns for ``clk_core`` sampling a write
+  pointer, and 3.0 ns fits both. A step is then taken for certain by the
+  first sampling edge that follows it by more than 3.0 ns plus setup, at
+  most two sampling periods after it, and the second stage adds one more.
+  The synchronizer term of 3 cycles in the latency budget rests on this.
+
+The read data is safe within 6.0 ns because an entry and the write pointer
+that shows it are written on the same ``rx_clkN`` edge. The first
+synchronizer stage can take the new pointer on the next ``clk_core`` edge at
+the earliest, the second stage passes it one period later, and the reader's
+frame register can take the entry no earlier than the edge after that. At
+least two core periods (16.6 ns) therefore lie between the write and the
+earliest capture, and one would be enough. With 6.0 ns of path, 0.34 ns of
+setup and 0.25 ns of uncertainty, 1.7 ns of one period remains for the skew
+between the storage flops and the pointer flops (at most 0.5 ns) and between
+the synchronizer and the frame register (at most 0.6 ns). An entry is
+written again only after the writer has seen the read pointer pass it
+through its own synchronizer, so the data stands still until it has been
+taken.
+
+Calibration read path
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's clock-to-output takes most of the core period at the slow corner,
+so its read data goes straight into a register placed at its pins, with no
+logic between them. The field select is the first step of the adder's cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - ``clk_core`` period
+     - 8.317
+   * - setup uncertainty (3%)
+     - -0.250
+   * - SRAM clock to ``A_DOUT`` at slow, 0.15 ns clock slew, 10 fF
+     - -6.44
+   * - wire from the pin to the read-data register
+     - -0.02
+   * - setup of ``sg13g2_sdfrbpq_1``
+     - -0.34
+   * - slack at equal clock arrival
+     - 1.27
+   * - 5% late derate on the SRAM delay
+     - -0.32
+   * - slack (estimate)
+     - 0.95
+
+The clock-to-output grows to about 6.5 ns at the table's largest load, so no
+gate fits between the SRAM and the register. An SRAM clock balanced 0.3 ns
+early adds its 0.3 ns to this slack. The transpose banks have a
+clock-to-output of about 5.2 ns at the slow corner and leave about 2 ns for
+the wire from the bank to the holding registers in the channel.
