@@ -1,0 +1,172 @@
+Wairoa-TPP design review
+========================
+
+Before any design work the plan was given, with the requirements alone, to
+reviewers who had no part in it. They worked concrete cases through it and
+reported only faults that they could show with a failing case, and the plan
+was then fixed. Rows R1 to R7 are their findings. Rows C1 to C5 are further
+failing cases that the specification fixes in the same way.
+
+A test marked planned has not landed yet, and the name given is that of the
+bench run or flow step that is meant to cover the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - With the transpose banks laid along the south and north edges of the
+       east part, they overlap calibration column 2. The column stack then
+       needs 1174 + 2c um of about 1260 um, which leaves about 43 um for an
+       adder channel that needs about 57 um.
+     - The banks stand on end in the east band with their pin edges facing
+       a shared channel, and the write bus and output wires cross them on
+       Metal5. The column-stack equation is part of the floorplan
+       derivation, and the floorplan script stops when the core is lower
+       than the column.
+     - Placement on the designed floorplan and the floorplan check in CI
+       (orientation, keep-outs, legality), planned.
+   * - R2
+     - medium
+     - With ``hresetn`` taken through a two-stage synchronizer, an access in
+       the first or second ``hclk`` cycle after the reset ends is accepted,
+       because HREADYOUT is high in reset, and then lost. With a core reset
+       alone, a write to a core register is accepted and then dropped or
+       left waiting.
+     - ``hresetn`` is used directly, since the fabric releases it
+       synchronously, with recovery and removal timed. A synchronized copy
+       of the core reset gives ERROR to every access that needs the core
+       and ends a bridge request in flight with ERROR.
+     - ``test=resets``: an access in the first cycle after ``hresetn``, and
+       a core reset alone under AHB traffic with the ERROR responses
+       checked, planned.
+   * - R3
+     - medium
+     - After a core reset, a ``bx_zero`` that comes while the reset
+       synchronizer still holds is missed. The counter then runs a whole
+       orbit (10,692 cycles) out of phase and the readers are released on
+       it. At the next ``bx_zero`` slot cycle 2 is cut short, ring 2 of one
+       event is lost and later events change latency. An early ``bx_zero``
+       jumps the stream rotation.
+     - The BX timing is invalid after a core reset until the first
+       ``bx_zero``, and no reader is released before it. A ``bx_zero`` off
+       the wrap counts an error, sets the counter and sends every reader
+       back to seek. The orbit is fixed at 3564 BX.
+     - ``test=resets`` (core reset in mid-traffic) and ``test=errors``
+       (misplaced ``bx_zero``), with the model checking that no event is
+       lost or repeated and that the latency is unchanged once realigned,
+       planned.
+   * - R4
+     - medium
+     - The bridge request and acknowledge cross between ``hclk`` and
+       ``clk_core`` with neither an exception nor a clock group, so they are
+       timed as synchronous paths. The closest edges of the 20 ns and
+       8.3167 ns clocks are 13 ps apart, and those paths fail setup by about
+       their own delay.
+     - Every path into the first stage of a synchronizer has a maximum
+       delay with its hold check removed, 3.0 ns for a Gray bit and 6.0 ns
+       otherwise. The held bridge data is bounded in both directions.
+     - ``signoff run --early`` in CI (constrained, exceptions) and slack in
+       every mode at the first full sign-off run, planned.
+   * - R5
+     - low
+     - With the natural slot order, in which stream ``s`` reads in the
+       cycles congruent to ``s + 2`` modulo 4, the ring-0 word of an odd BX
+       waits 4 cycles instead of 2. The latency then alternates between
+       events, and 32 bank clashes occur over 32 events.
+     - Stream ``b mod 4`` reads in the cycles congruent to ``D + 3b``
+       modulo 4. The bank pattern and this slot rule are enumerated together
+       over their full period, and an assertion checks them in every
+       simulation.
+     - The enumeration in the specification (Transpose buffer); the bank
+       assertions of the transpose unit in every bench run; the same
+       latency for every event in ``test=workload`` and ``test=streams``,
+       planned.
+   * - R6
+     - low
+     - The rule that the calibration and the adders both handle ring ``e``
+       in slot cycle ``e`` cannot hold for both, because the SRAM data comes
+       two cycles after its address. Read literally, the adder applies the
+       ring-2 field to the energy of ring 0.
+     - Each stage handles ring (slot cycle minus stage depth) mod 3, or
+       carries a ring tag. The pipeline table of the specification gives
+       the cycle of every step.
+     - ``test=tables``: a different calibration for each eta ring, checked
+       against the model, planned.
+   * - R7
+     - low
+     - The outline estimate counts the area of scan flops, but the die was
+       sized before scan insertion. That gives a core of 2016 by 1260 um
+       instead of about 2090 by 1306 um and tightens R1.
+     - The starting utilization is defined on the netlist entering
+       placement with its scan flops, plus the SRAMs, and later growth is
+       carried on top. The floorplan script counts every flop at the area of
+       its scan twin.
+     - The floorplan check in CI reports the starting utilization, planned.
+       The outline is set from it at RTL freeze.
+   * - C1
+     - high
+     - Without a mark on the first pair of a frame, a frame cut short by an
+       early comma, or one pair lost to a full buffer, moves that lane by
+       half a frame. From then on pair 1 is read as pair 0, and a seek that
+       steps two entries at a time never finds the BX-zero frame again.
+     - Every entry carries a start-of-frame flag. Seek steps one entry at a
+       time, and a flag out of place while reading counts an alignment
+       error, flags the towers and sends the reader back to seek.
+     - ``test=errors``: truncated frames and single lost pairs, planned.
+   * - C2
+     - high
+     - When one frame is lost on a lane that arrives early, that lane runs
+       one BX ahead of the others from then on. Nothing detects it, and its
+       energies are added into the wrong events.
+     - In every slot the reader checks the BX-zero marker and the BX number
+       of pair 0 against the expected event number. A mismatch counts an
+       alignment error, flags the towers and sends the reader to seek.
+     - ``test=errors`` and ``test=window``: a lost frame on the earliest
+       lane, planned.
+   * - C3
+     - medium
+     - A ``bx_zero`` off the counter's wrap moves the slot phase and the
+       stream rotation while events are in the pipeline and the transpose
+       buffer. Words written under the old phase are then read under the
+       new one, or into the wrong stream.
+     - A misplaced ``bx_zero`` resynchronizes the block at the ports. Every
+       reader returns to seek, every valid bit in the pipeline, the
+       transpose buffer and the streams is dropped, and the block restarts
+       empty. The bank proof in the specification states this case.
+     - ``test=errors``: a misplaced ``bx_zero`` in mid-traffic with the
+       bank assertions active, planned.
+   * - C4
+     - medium
+     - A host reset during a bridge write clears the host side while the
+       core may still be using the held address and data. If those
+       registers are cleared or reloaded, the core writes the wrong register
+       or table word.
+     - The held address, write data and direction are outside ``hresetn``.
+       A request that the core has seen finishes with the held values, and
+       a new access waits until the acknowledge is low again.
+     - ``test=resets``: ``hresetn`` in each cycle of a bridge write,
+       planned.
+   * - C5
+     - medium
+     - The BX number that selects the output stream had two meanings, the
+       core BX count and the event's own crossing, which differ by
+       ``OFFSET0``. Chips with different fiber delays would then send the
+       same crossing on different streams.
+     - ``b`` is the event's own BX number, the BX count minus ``OFFSET0``,
+       modulo 3564. The stream is ``b mod 4``, and the transpose schedule
+       counts from ``b``.
+     - ``test=streams``: non-zero offsets, with every event checked on
+       stream ``b mod 4``, planned.
+
+The review also left three lower points to the specification, which settles
+each of them. An empty tower gets code 0. An overflow of the earliest lane at
+the edge of the window stays an alignment error that is counted. The orbit
+stays a multiple of 4 BX, so that the stream rotation and the bank period
+survive the wrap.
