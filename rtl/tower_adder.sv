@@ -16,18 +16,19 @@ module tower_adder (
   logic        link_error;
   logic [9:0]  em;
   logic [9:0]  had;
-  logic [10:0] sum;
+  logic [9:0]  generate_tree;
+  logic [9:0]  propagate_tree;
+  logic [9:0]  sum;
   logic        saturated;
   logic [9:0]  energy;
-  logic [12:0] em3;
-  logic [12:0] em5;
-  logic [12:0] em7;
-  logic [12:0] had3;
-  logic [12:0] had5;
-  logic [12:0] had7;
+  logic [13:0] em_wide;
+  logic [13:0] had_wide;
+  logic [27:0] rows3;
+  logic [27:0] rows5;
   logic [7:1]  pass;
+  logic        empty;
   logic [2:0]  code;
-  logic [8:1]  above;
+  logic [7:1]  over_limit;
   logic        fine_grain;
 
   // Select the ring of the next cycle, slot cycle mod 3
@@ -55,38 +56,89 @@ module tower_adder (
   end
 
   // Add and saturate
-  assign sum = {1'b0, em} + {1'b0, had};
-  assign saturated = (sum >= 11'd1023);
-  assign energy = saturated ? 10'd1023 : sum[9:0];
-
-  // Test each threshold (8 - k) * H >= k * E
-  assign em3 = {3'b0, em} + {2'b0, em, 1'b0};
-  assign em5 = {3'b0, em} + {1'b0, em, 2'b0};
-  assign em7 = {em, 3'b0} - {3'b0, em};
-  assign had3 = {3'b0, had} + {2'b0, had, 1'b0};
-  assign had5 = {3'b0, had} + {1'b0, had, 2'b0};
-  assign had7 = {had, 3'b0} - {3'b0, had};
-
-  // Gate every test with H > 0, which also gives code 0 for an empty tower
+  // The carries come from a prefix tree, and the same tree with a carry in of one gives
+  // E + H >= 1023 (Carry-lookahead adders, section "Generate and propagate").
   always_comb begin
-    pass[1] = (had != 10'd0) & (had7 >= {3'b0, em});
-    pass[2] = (had != 10'd0) & (had3 >= {3'b0, em});
-    pass[3] = (had != 10'd0) & (had5 >= em3);
-    pass[4] = (had != 10'd0) & (had >= em);
-    pass[5] = (had != 10'd0) & (had3 >= em5);
-    pass[6] = (had != 10'd0) & ({3'b0, had} >= em3);
-    pass[7] = (had != 10'd0) & ({3'b0, had} >= em7);
+    generate_tree = em & had;
+    propagate_tree = em | had;
+    for (int distance = 1; distance < 10; distance = distance * 2) begin
+      for (int index = 9; index >= distance; index--) begin
+        generate_tree[index] = generate_tree[index] | (propagate_tree[index] & generate_tree[index - distance]);
+        propagate_tree[index] = propagate_tree[index] & propagate_tree[index - distance];
+      end
+    end
   end
 
-  // Count the passed tests
-  // The tests are monotonic in k, so the count is encoded from the highest test passed.
-  assign code[2] = pass[4];
-  assign code[1] = (pass[2] & ~pass[4]) | pass[6];
-  assign code[0] = (pass[1] & ~pass[2]) | (pass[3] & ~pass[4]) | (pass[5] & ~pass[6]) | pass[7];
+  assign sum = (em ^ had) ^ {generate_tree[8:0], 1'b0};
+  assign saturated = generate_tree[9] | propagate_tree[9];
+  assign energy = sum | {10{saturated}};
+
+  // Compress three rows into two
+  // Bit 0 of the carry row is free, so it takes a constant one.
+  function automatic logic [27:0] compress(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c,
+                                           input logic one);
+    logic [13:0] sum_row;
+    logic [13:0] carry_row;
+    sum_row = a ^ b ^ c;
+    carry_row = {(a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]), one};
+    return {carry_row, sum_row};
+  endfunction
+
+  // Give 1 when the 14-bit sum of two rows and a carry in is not negative
+  // Only the carry into bit 13 is needed, so a tree of generate and propagate pairs replaces the
+  // carry chain (Carry-lookahead adders, section "Generate and propagate").
+  function automatic logic not_negative(input logic [27:0] rows, input logic carry_in);
+    logic [13:0] a;
+    logic [13:0] b;
+    logic [15:0] generate_bit;
+    logic [15:0] propagate_bit;
+    a = rows[13:0];
+    b = rows[27:14];
+    generate_bit = {a[12:0] & b[12:0], carry_in, 2'b00};
+    propagate_bit = {a[12:0] | b[12:0], 3'b000};
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int index = 0; index < 16; index = index + 2 * width) begin
+        generate_bit[index + 2 * width - 1] = generate_bit[index + 2 * width - 1]
+                                            | (propagate_bit[index + 2 * width - 1] & generate_bit[index + width - 1]);
+        propagate_bit[index + 2 * width - 1] = propagate_bit[index + 2 * width - 1] & propagate_bit[index + width - 1];
+      end
+    end
+    return ~(a[13] ^ b[13] ^ generate_bit[15]);
+  endfunction
+
+  // Test each threshold (8 - k) * H - k * E >= 0 as one signed sum
+  // A negative term is its complement plus one, and the ones enter as carries.
+  assign em_wide = {4'b0000, em};
+  assign had_wide = {4'b0000, had};
+  assign rows3 = compress(had_wide << 2, had_wide, ~(em_wide << 1), 1'b1);
+  assign rows5 = compress(had_wide << 1, had_wide, ~(em_wide << 2), 1'b1);
+
+  always_comb begin
+    pass[1] = not_negative(compress(had_wide << 3, ~had_wide, ~em_wide, 1'b1), 1'b1);
+    pass[2] = not_negative(compress(had_wide << 1, had_wide, ~em_wide, 1'b1), 1'b0);
+    pass[3] = not_negative(compress(rows3[13:0], rows3[27:14], ~em_wide, 1'b1), 1'b0);
+    pass[4] = not_negative({~em_wide, had_wide}, 1'b1);
+    pass[5] = not_negative(compress(rows5[13:0], rows5[27:14], ~em_wide, 1'b1), 1'b0);
+    pass[6] = not_negative(compress(had_wide, ~(em_wide << 1), ~em_wide, 1'b1), 1'b1);
+    pass[7] = not_negative(compress(had_wide, ~(em_wide << 3), em_wide, 1'b1), 1'b0);
+  end
+
+  // Count the passed tests, with code 0 for an empty tower
+  // The tests are monotonic in k, so the count is encoded from the highest test passed. H = 0
+  // fails every test but for E = 0, which is the empty tower.
+  assign empty = (had == 10'd0);
+  assign code[2] = ~empty & pass[4];
+  assign code[1] = ~empty & ((pass[2] & ~pass[4]) | pass[6]);
+  assign code[0] = ~empty & ((pass[1] & ~pass[2]) | (pass[3] & ~pass[4]) | (pass[5] & ~pass[6]) | pass[7]);
 
   // Compare the code with its limit through the same tests
-  assign above = {1'b0, pass};
-  assign fine_grain = (em >= fg_threshold) & ~above[fg_code_limit + 4'd1];
+  always_comb begin
+    for (int k = 1; k < 8; k++) begin
+      over_limit[k] = pass[k] & (3'(k) > fg_code_limit);
+    end
+  end
+
+  assign fine_grain = (em >= fg_threshold) & (empty | ~(|over_limit));
 
   // Register the tower word
   always_ff @(posedge clk) begin

@@ -120,10 +120,9 @@ module tpp_regs (
     endcase
   end
 
-  // Restart the block on any OFFSET write and on a change of HOLD
-  assign cfg_resync = write_strobe & ((select == SEL_OFFSET) | ((select == SEL_CTRL) & (reg_wdata[0] != hold)));
-
   // Write the configuration
+  // Any OFFSET write and any change of HOLD restart the block. The pulse is registered, so it
+  // comes in the first cycle that shows the new value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b1;
@@ -133,7 +132,9 @@ module tpp_regs (
       offset[1] <= 12'd0;
       offset[2] <= 12'd0;
       offset[3] <= 12'd0;
+      cfg_resync <= 1'b0;
     end else begin
+      cfg_resync <= write_strobe & ((select == SEL_OFFSET) | ((select == SEL_CTRL) & (reg_wdata[0] != hold)));
       if (write_strobe) begin
         case (select)
           SEL_CTRL: begin
