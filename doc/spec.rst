@@ -780,8 +780,8 @@ double-width Metal5 wire. It is an estimate made by hand, not a run.
    * - wire delay of the trunk and the H-tree
      -
      - 0.05
-   * - regional tree, tap and three levels
-     - ``sg13g2_buf_16`` and ``sg13g2_buf_8``, 0.06 to 0.11 pF
+   * - regional tree, tap and three levels of at most eight loads each
+     - ``sg13g2_buf_16`` and ``sg13g2_buf_8``, 0.03 to 0.12 pF
      - 0.80
    * - Total
      -
@@ -796,10 +796,12 @@ Lane trees
 Each ``rx_clkN`` pin sits in the middle of its lane's pins, and its tree
 stays inside that lane's quarter of the lane band, with at most 1.2 ns of
 insertion and 0.5 ns of skew. The tree is kept shallow. The root buffer at
-the pin drives the drivers of the 32 entry clock gates directly, and each
-gated clock has one buffer to its 35 storage flops. The receiver, the write
-pointer and the synchronizers of the lane domain, about 160 flops, are on a
-branch of their own that the tool balances against the gated branches.
+the pin drives the four drivers of the 32 entry clock gates directly, eight
+gates each, and each gated clock reaches its 35 storage flops through five
+buffers. The receiver, the write pointer and the synchronizers of the lane
+domain, about 160 flops, are on a branch of their own that the tool balances
+against the gated branches. The Liberty fanout limit of 8 holds on clock
+nets too, and every buffer in these trees stays within it.
 
 .. list-table::
    :header-rows: 1
@@ -807,24 +809,25 @@ branch of their own that the tool balances against the gated branches.
    * - Stage
      - Cell and load
      - Delay (ns)
-   * - root buffer at the pin, eight gate drivers and 600 um
-     - ``sg13g2_buf_16``, 0.18 pF
-     - 0.21
-   * - gate driver, four clock gates and 100 um
-     - ``sg13g2_buf_8``, 0.04 pF
-     - 0.17
-   * - entry clock gate to its buffer
-     - ``sg13g2_slgcp_1``, 0.01 pF
-     - 0.21
-   * - buffer to 35 storage flops
-     - ``sg13g2_buf_8``, 0.10 pF
+   * - root buffer at the pin, four gate drivers, the branch of the
+       ungated flops and 600 um
+     - ``sg13g2_buf_16``, 0.16 pF
+     - 0.19
+   * - gate driver, eight clock gates and 150 um
+     - ``sg13g2_buf_8``, 0.07 pF
+     - 0.19
+   * - entry clock gate to its five buffers
+     - ``sg13g2_slgcp_1``, 0.02 pF
+     - 0.28
+   * - buffer to seven storage flops
+     - ``sg13g2_buf_8``, 0.03 pF
      - 0.19
    * - wire
      -
      - 0.02
    * - Total (estimate, slow corner)
      -
-     - 0.80
+     - 0.87
 
 Host tree
 ~~~~~~~~~
