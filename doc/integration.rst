@@ -1,0 +1,171 @@
+Wairoa-TPP integration notes
+============================
+
+The tower builder ``tpp`` is a flat hard block in IHP SG13G2. It uses Metal1
+to TopMetal1 and leaves TopMetal2 to the chip. Place it with its west edge
+toward the lane deserializers, its east edge toward the output serializers
+and its southwest corner at the core clock pin and the timing decoder. The
+specification estimates the die at 2118.72 by 1323.00 um. The outline is
+fixed at RTL freeze, and the LEF view gives the size that you must use.
+
+Views
+-----
+
+``make handoff`` builds every view from the last routed database and puts it
+in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``tpp.gds``
+     - the block merged with the cell and SRAM layouts of the PDK
+   * - abstract
+     - ``tpp.lef``
+     - outline, pins, and obstructions on Metal1 to TopMetal1
+   * - timing model
+     - ``tpp_slow.lib``, ``tpp_fast.lib``
+     - the slow (1.08 V, 125 C) and fast (1.32 V) corners, with the
+       insertion of the built clock trees
+   * - netlist
+     - ``tpp.v``
+     - the routed netlist with its scan chains, without supply pins
+   * - parasitics
+     - ``tpp_slow.spef``, ``tpp_fast.spef``
+     - maximum and minimum RC
+   * - constraints
+     - ``tpp_func.sdc``, ``tpp_shift.sdc``
+     - one file for each mode, as timed at sign-off, with every port budget
+       resolved to standard SDC commands
+   * - pin order
+     - ``tpp_pins.csv``
+     - every pin with its edge, layer and position in the routed database
+
+Pins
+----
+
+The pins are on the edges and in the order that the specification gives
+(Floorplan, Pins). The lanes are on the west, lane 0 southmost, each with
+its ``rx_clkN`` in the middle of its own pins. The output streams are on the
+east, stream 0 southmost, on Metal5. The AHB-Lite port and ``hclk`` are on
+the north. ``clk_core``, ``bx_zero`` and ``rst_core_n`` are the first pins
+of the south edge at the southwest corner, and the scan ports follow them on
+the south edge.
+
+Clocks
+------
+
+All six clocks are asynchronous to each other. In ``shift`` every clock runs
+at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry
+     - Period (ns)
+     - Insertion limit (ns)
+     - Estimate (ns)
+     - Skew limit (ns)
+   * - ``clk_core``
+     - southwest corner
+     - 8.3167
+     - 3.0
+     - 1.7
+     - 0.6
+   * - ``rx_clk0`` to ``rx_clk3``
+     - west edge, middle of the lane
+     - 6.23753
+     - 1.2
+     - 0.87
+     - 0.5
+   * - ``hclk``
+     - north edge, middle of the AHB pins
+     - 20.0
+     -
+     -
+     -
+
+The limits hold at the slow corner. The estimates are hand calculations of
+the specification (Clock trees), not measurements, and the timing models
+carry the insertion of the built trees. The lane inputs are timed against
+``rx_clkN`` at the pin, so you must deliver them 0.3 ns to 2.8 ns after the
+lane clock at the west pins. Every other port budget counts from the mean
+clock arrival at the registers, which the timing models include.
+
+Power
+-----
+
+VDD and VSS are pins on TopMetal1. They are vertical straps over the full
+core height, 5.0 um wide, one of each net every 100 um. Land the chip grid
+on them from TopMetal2 wherever it crosses them. The block has no TopMetal2,
+so the chip grid may cross it anywhere. The array supply of the SRAMs is
+joined to VDD inside the block.
+
+The block's static drop is limited to 3% of the supply, counted from its
+pins, and the specification estimates it at about 8 mV at 1.2 V in the worst
+feed case. The drop of the chip grid down to these pins adds to it, so plan
+the chip grid to keep the two together within the chip's own budget.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n`` may be asserted at any
+time without a clock. They are released through two-stage synchronizers, so
+their release needs no timing from you, but keep the clocks of the domains
+that a reset clears running while it is released. ``hresetn`` must be
+released synchronously to ``hclk``, as AHB requires, and is timed like the
+AHB inputs. What each reset clears and its minimum length are given in the
+specification (Resets).
+
+A lane whose deserializer has not locked can be held in reset by its own
+``rst_rxN_n``. The other lanes are not affected, and the towers that the
+lane feeds are flagged with a link error.
+
+Scan
+----
+
+In functional use, tie ``test_mode`` and ``scan_en`` to 0 and ``scan_in`` to
+0, and leave ``scan_out`` open. For a scan shift, set ``test_mode`` and
+``scan_en`` to 1, run all six clocks at 25 MHz and hold the resets
+deasserted. ``test_mode`` bypasses the reset synchronizers, so that the reset
+pins drive the flops directly. There are 20 chains, each inside one clock
+domain, and the specification (Scan) gives which chain belongs to which
+domain. The routed netlist holds the order of every chain.
+
+Programming sequence
+--------------------
+
+After reset, ``CTRL.HOLD`` is 1, so the links are held off and the tables
+are on the bus. Bring the block into operation as follows.
+
+1. Write the eight calibration tables, 512 words each, at
+   ``0x4000 + 0x800*T + 4*A``.
+2. Let the timing decoder send ``bx_zero`` and wait until ``STATUS`` bit 0
+   (BX timing valid) is set. Then write ``OFFSET0`` once, which
+   resynchronizes the readers, so that the arrival values are recorded
+   against the valid BX count.
+3. Read ``ARRIVAL0`` to ``ARRIVAL3`` until bit 31 (valid) is set in all
+   four, which takes at most one orbit. Their values must lie within the
+   deskew window of each other (12 BX at the planned depth).
+4. Write every ``OFFSET`` register with the largest arrival value plus 1.
+   Each write resynchronizes the block.
+5. Clear ``CTRL.HOLD``, which resynchronizes the block again. The readers
+   take the BX-zero frames of the next orbit and are released when the BX
+   count reaches the offset. ``STATUS`` bit 1 (running) is then set.
+6. Clear the error counters and ``BXZ_ERRORS`` by writing them, and watch
+   them from then on.
+
+A table access while ``CTRL.HOLD`` is 0 gets an ERROR response. To change a
+table later, set ``CTRL.HOLD``, which stops the event flow, and repeat steps
+1 and 5. The register map is in the interface document.
+
+Status
+------
+
+The sign-off status of the block is in the table of targets and results in
+the README. Until that table shows a full pass, the views come from the best
+routed database and the README states that the block is not signed off.
