@@ -2,7 +2,7 @@
 
 # Read the arguments
 # Words of the form key=value set options; every other word is a source file.
-array set option {out build/synth sdc constraints/tpp_func.sdc threads 4 effort medium}
+array set option {out build/synth sdc constraints/tpp_func.sdc threads 4 effort medium derate 0.10}
 set sources {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -48,6 +48,11 @@ set_keep_registers
 
 # Read the constraints of the functional mode
 read_sdc -read_dir /opt/signoff $option(sdc)
+
+# Leave room for the layout
+# Synthesis spends every spare picosecond on area, so paths between registers are lengthened
+# in its estimate to keep a margin for the derates, wires and repair that it does not see.
+set_layout_estimate -figures [list derate $option(derate)]
 
 # Build the netlist, with its inner stages for the equivalence check
 synthesize -effort $option(effort) -stages $option(out)/stages
