@@ -66,6 +66,11 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "AHB-Lite signals that the slave does not use, since every beat is a single access"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are taken alike, so the slave reads only bit 1 of the transfer type"
+
 [[timing.port]]
 name = "hresetn"
 input_ns = [0.0, 8.0]          # released synchronously by the fabric, with the AHB inputs' budget
