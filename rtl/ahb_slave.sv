@@ -41,8 +41,8 @@ module ahb_slave (
   end
 
   // Step the response
-  // The two response flops are the state: ready and OKAY is idle, low and OKAY waits for the
-  // bridge, and ERROR takes its two cycles, low and then high.
+  // The two response flops hold the state. Ready with OKAY is idle, low with OKAY waits for the
+  // bridge, and an ERROR response is low and then ready.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       ahb_hreadyout <= 1'b1;

@@ -21,7 +21,7 @@ module calib_lut (
   logic [8:0]  ram_addr;
   logic [31:0] ram_rdata;
 
-  // Select the ring of the next cycle, (slot cycle - 1) mod 3
+  // Decode the ring of the next cycle, one behind its slot cycle
   always_ff @(posedge clk) begin
     ring_select[0] <= (slot_cycle == 2'd0);
     ring_select[1] <= (slot_cycle == 2'd1);

@@ -56,7 +56,7 @@ module stream_out (
     endcase
   end
 
-  // Register the outputs, all zero between events
+  // Register the outputs, zero between events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= 16'd0;

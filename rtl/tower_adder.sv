@@ -26,19 +26,19 @@ module tower_adder (
   logic [27:0] rows3;
   logic [27:0] rows5;
   logic [7:1]  pass;
-  logic        empty;
+  logic        had_zero;
   logic [2:0]  code;
   logic [7:1]  over_limit;
   logic        fine_grain;
 
-  // Select the ring of the next cycle, slot cycle mod 3
+  // Decode the ring of the next cycle, which is its slot cycle
   always_ff @(posedge clk) begin
     ring_select[0] <= (slot_cycle == 2'd2);
     ring_select[1] <= (slot_cycle == 2'd0);
     ring_select[2] <= (slot_cycle == 2'd1);
   end
 
-  // Capture the link flags of the event in slot cycle 2
+  // Capture the link flags in slot cycle 2
   always_ff @(posedge clk) begin
     if (slot_cycle == 2'd2) begin
       link_error <= em_flag | had_flag;
@@ -123,13 +123,13 @@ module tower_adder (
     pass[7] = not_negative(compress(had_wide, ~(em_wide << 3), em_wide, 1'b1), 1'b0);
   end
 
-  // Count the passed tests, with code 0 for an empty tower
-  // The tests are monotonic in k, so the count is encoded from the highest test passed. H = 0
-  // fails every test but for E = 0, which is the empty tower.
-  assign empty = (had == 10'd0);
-  assign code[2] = ~empty & pass[4];
-  assign code[1] = ~empty & ((pass[2] & ~pass[4]) | pass[6]);
-  assign code[0] = ~empty & ((pass[1] & ~pass[2]) | (pass[3] & ~pass[4]) | (pass[5] & ~pass[6]) | pass[7]);
+  // Count the passed tests
+  // The tests are monotonic in k, so the count is encoded from the highest test passed. With
+  // H = 0 every test fails except when E = 0 too, and that empty tower must give code 0.
+  assign had_zero = (had == 10'd0);
+  assign code[2] = ~had_zero & pass[4];
+  assign code[1] = ~had_zero & ((pass[2] & ~pass[4]) | pass[6]);
+  assign code[0] = ~had_zero & ((pass[1] & ~pass[2]) | (pass[3] & ~pass[4]) | (pass[5] & ~pass[6]) | pass[7]);
 
   // Compare the code with its limit through the same tests
   always_comb begin
@@ -138,7 +138,7 @@ module tower_adder (
     end
   end
 
-  assign fine_grain = (em >= fg_threshold) & (empty | ~(|over_limit));
+  assign fine_grain = (em >= fg_threshold) & (had_zero | ~(|over_limit));
 
   // Register the tower word
   always_ff @(posedge clk) begin

@@ -154,7 +154,8 @@ module tpp_regs (
     end
   end
 
-  // Count the errors, saturating, with a write clear taking priority
+  // Count errors up to 0xFFFF
+  // A write that clears a counter wins over an increment in the same cycle.
   function automatic logic [15:0] count_step(input logic [15:0] count, input logic event_pulse, input logic clear);
     if (clear) begin
       count_step = 16'd0;

@@ -41,7 +41,8 @@ module transpose (
   logic [63:0] bank1_rdata;
 
   // Count the schedule time t mod 12
-  // The ring-0 word of event b is written at t = 3b, two cycles after slot cycle 2 of its read slot.
+  // Slot cycle 2 of the read slot loads 3b - 1 for event b, so that its ring-0 word is written
+  // at t = 3b two cycles later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       schedule_time <= 4'd0;
