@@ -99,7 +99,7 @@ module lane_reader #(
   // The entry at the read pointer is looked at one cycle after it is
   // fetched, so a discard fetches the next entry at once to keep the rate.
   assign in_seek = ~in_hold & ~in_read;
-  assign seek_found = peek_valid & entry_start & frame_hi[31] & ~hold;
+  assign seek_found = peek_valid & entry_start & frame_hi[31];
   assign seek_discard = in_seek & peek_valid & ~seek_found;
   assign seek_fetch = in_seek & (peek_valid ? ~seek_found & present_two : present_one);
 
@@ -109,9 +109,9 @@ module lane_reader #(
   assign read_take = (read_head | read_tail) & present_one;
 
   // Select the entry to fetch
-  // A hold that overflows also drops its BX-zero entry, or the seek that
-  // follows would find the same frame again at once.
-  assign advance = seek_discard | read_take | leave_hold;
+  // A reader that leaves its hold drops the BX-zero entry, or the seek that
+  // follows would find the same stale frame again at once.
+  assign advance = seek_discard | read_take | ((in_hold | seek_found) & enter_seek);
   assign rd_index = count_index(seek_discard ? count_step(read_count) : read_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +164,7 @@ module lane_reader #(
   // Release in the slot cycle 0 whose event number is 0
   // The cycle in which the seek finds the entry counts as holding here too.
   // An offset past the orbit never releases.
-  assign release_due = bx_valid & (slot_cycle == 2'd2) & event_last & (offset < ORBIT);
+  assign release_due = bx_valid & ~hold & (slot_cycle == 2'd2) & event_last & (offset < ORBIT);
 
   // Check pair 0 against the event number
   assign head_good = head_present
@@ -202,7 +202,9 @@ module lane_reader #(
   assign slot_fail = ~(head_good_held & tail_present & ~tail_status[2]);
 
   // Step the reader state
-  assign leave_hold = in_hold & nearly_full;
+  // A full hold is not an error while the links are held off, nor in the
+  // cycle in which the release of HOLD resynchronizes every reader.
+  assign leave_hold = in_hold & nearly_full & ~hold & ~resync;
   assign leave_read = in_read & (slot_cycle == 2'd2) & slot_fail;
   assign enter_seek = resync | leave_hold | leave_read;
 
