@@ -42,7 +42,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=tables",
+      "+test=errors",
+      "+test=bx_zero",
+      "+test=window",
+      "+test=overflow",
+      "+test=streams",
+      "+test=reset_host +verilator+rand+reset+2",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_lane",
+      "+test=reset_all +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tpp_model.sv",

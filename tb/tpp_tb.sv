@@ -1,0 +1,1685 @@
+// Tower builder testbench
+
+`timescale 1ns / 1ps
+
+module tpp_tb;
+
+  import tpp_model::*;
+
+  // Run selection
+  string test_name;
+  real core_period;
+  real lane_period;
+  real host_period;
+  int seed;
+  int failures = 0;
+  int printed_failures = 0;
+
+  // Clocks and resets
+  logic clk_core;
+  logic hclk;
+  logic [3:0] rx_clk;
+  logic rst_core_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic [3:0] rst_rx_n = 4'b1111;
+
+  // Lane and timing inputs
+  logic [15:0] lane_data[4];
+  logic [3:0] lane_comma;
+  logic bx_zero;
+
+  // Host bus
+  logic ahb_hsel;
+  logic [14:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic ahb_hmastlock;
+  logic ahb_hready;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  bit hready_low = 0;
+
+  // Streams and test ports
+  logic [15:0] out_data[4];
+  logic [3:0] out_valid;
+  logic [3:0] out_start;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout & ~hready_low;
+
+  tpp dut (
+    .rx_clk0(rx_clk[0]),
+    .rst_rx0_n(rst_rx_n[0]),
+    .lane0_data(lane_data[0]),
+    .lane0_comma(lane_comma[0]),
+    .rx_clk1(rx_clk[1]),
+    .rst_rx1_n(rst_rx_n[1]),
+    .lane1_data(lane_data[1]),
+    .lane1_comma(lane_comma[1]),
+    .rx_clk2(rx_clk[2]),
+    .rst_rx2_n(rst_rx_n[2]),
+    .lane2_data(lane_data[2]),
+    .lane2_comma(lane_comma[2]),
+    .rx_clk3(rx_clk[3]),
+    .rst_rx3_n(rst_rx_n[3]),
+    .lane3_data(lane_data[3]),
+    .lane3_comma(lane_comma[3]),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .bx_zero(bx_zero),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hready(ahb_hready),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .out0_data(out_data[0]),
+    .out0_valid(out_valid[0]),
+    .out0_start(out_start[0]),
+    .out1_data(out_data[1]),
+    .out1_valid(out_valid[1]),
+    .out1_start(out_start[1]),
+    .out2_data(out_data[2]),
+    .out2_valid(out_valid[2]),
+    .out2_start(out_start[2]),
+    .out3_data(out_data[3]),
+    .out3_valid(out_valid[3]),
+    .out3_start(out_start[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tpp_reference model;
+  longint core_cycle = 0;
+
+  // Report a miss
+  function automatic void fail(string text);
+    failures++;
+    if (printed_failures < 40) begin
+      printed_failures++;
+      $display("ERROR %t cycle %0d: %s", $realtime, core_cycle, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%t] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // Clock generation
+
+  real core_phase;
+  real host_phase;
+  real lane_phase[4];
+  real wander_amplitude[4];
+  int wander_edges[4];
+  bit clocks_configured = 0;
+
+  // Give each lane clock its triangular phase wander
+  function automatic real wander(int lane, longint edge_number);
+    longint period;
+    longint position;
+    real fraction;
+    period = longint'(wander_edges[lane]);
+    position = edge_number % period;
+    fraction = real'(position) / real'(period);
+    if (fraction < 0.5)
+      return wander_amplitude[lane] * (4.0 * fraction - 1.0);
+    return wander_amplitude[lane] * (3.0 - 4.0 * fraction);
+  endfunction
+
+  initial begin : core_clock
+    real edge_time;
+    clk_core = 0;
+    wait (clocks_configured);
+    edge_time = core_phase;
+    forever begin
+      #(edge_time - $realtime);
+      clk_core = 1;
+      #(edge_time + core_period / 2.0 - $realtime);
+      clk_core = 0;
+      edge_time += core_period;
+    end
+  end
+
+  initial begin : host_clock
+    real edge_time;
+    hclk = 0;
+    wait (clocks_configured);
+    edge_time = host_phase;
+    forever begin
+      #(edge_time - $realtime);
+      hclk = 1;
+      #(edge_time + host_period / 2.0 - $realtime);
+      hclk = 0;
+      edge_time += host_period;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_clocks
+    initial begin
+      real edge_time;
+      longint edge_number;
+      rx_clk[lane] = 0;
+      wait (clocks_configured);
+      edge_number = 0;
+      forever begin
+        edge_time = lane_phase[lane] + real'(edge_number) * lane_period + wander(lane, edge_number);
+        #(edge_time - $realtime);
+        rx_clk[lane] = 1;
+        #(edge_time + lane_period / 2.0 - $realtime);
+        rx_clk[lane] = 0;
+        edge_number++;
+      end
+    end
+  end
+
+  // Core cycle count, bx_zero and stream monitor
+
+  real core_edge_time = 0.0;
+  real previous_core_edge_time = 0.0;
+  longint bx_zero_cycles[$];
+  longint skipped_bx_zero[$];
+
+  // Plan bx_zero once an orbit from the first one
+  function automatic void plan_bx_zero(longint first_cycle, int orbits);
+    bx_zero_cycles.delete();
+    for (int orbit = 0; orbit < orbits; orbit++)
+      bx_zero_cycles.push_back(first_cycle + longint'(orbit) * ORBIT * SLOT);
+  endfunction
+
+  function automatic bit bx_zero_planned(longint cycle);
+    foreach (bx_zero_cycles[index])
+      if (bx_zero_cycles[index] == cycle) begin
+        foreach (skipped_bx_zero[skip])
+          if (skipped_bx_zero[skip] == cycle)
+            return 0;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle = core_cycle + 1;
+    previous_core_edge_time = core_edge_time;
+    core_edge_time = $realtime;
+    check_streams(core_cycle - 1, previous_core_edge_time);
+    bx_zero <= bx_zero_planned(core_cycle);
+  end
+
+  // Lane transmitters
+
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_PARITY,
+    FAULT_BX_NUMBER,
+    FAULT_LOST,
+    FAULT_TRUNCATED,
+    FAULT_DROPOUT
+  } fault_t;
+
+  localparam int HISTORY = 8192;
+
+  int lane_delay_words[4] = '{0, 0, 0, 0};
+  longint lane_frame[4] = '{0, 0, 0, 0};
+  int lane_word[4] = '{0, 0, 0, 0};
+  int lane_filler[4] = '{0, 0, 0, 0};
+  int lane_dropout[4] = '{0, 0, 0, 0};
+  fault_t lane_faults[4][longint];
+  int lane_fault_length[4][longint];
+  logic [63:0] sent_frame[4][HISTORY];
+  longint sent_index[4][HISTORY];
+  real sent_time[4][HISTORY];
+  logic [63:0] current_frame[4];
+  bit lanes_configured = 0;
+
+  // Raw energies that the loaded tables hold
+  int loaded_addresses[TABLES][$];
+
+  function automatic int orbit_number(longint frame);
+    longint value;
+    value = frame % ORBIT;
+    if (value < 0)
+      value += ORBIT;
+    return int'(value);
+  endfunction
+
+  function automatic int history_slot(longint frame);
+    return int'(frame & (HISTORY - 1));
+  endfunction
+
+  // Content of a lane frame, drawn from the loaded table addresses
+  function automatic logic [63:0] lane_frame_content(int lane, longint frame);
+    logic [5:0][8:0] primitives;
+    int number;
+    number = orbit_number(frame);
+    for (int index = 0; index < 6; index++) begin
+      int table_index;
+      int choice;
+      table_index = 2 * lane + index % 2;
+      if (loaded_addresses[table_index].size() == 0)
+        primitives[index] = 9'($urandom);
+      else begin
+        choice = int'($urandom % loaded_addresses[table_index].size());
+        primitives[index] = 9'(loaded_addresses[table_index][choice]);
+      end
+    end
+    return frame_build(number == 0, number, primitives);
+  endfunction
+
+  // Next word of a lane, with its faults
+  task automatic next_lane_word(int lane, output logic [15:0] data, output logic comma);
+    fault_t fault;
+    data = 16'($urandom);
+    comma = 0;
+    if (lane_filler[lane] > 0) begin
+      lane_filler[lane]--;
+      return;
+    end
+    if (lane_word[lane] == 0) begin
+      fault = lane_faults[lane].exists(lane_frame[lane]) ? lane_faults[lane][lane_frame[lane]] : FAULT_NONE;
+      if (fault == FAULT_DROPOUT) begin
+        lane_filler[lane] = 4 * lane_fault_length[lane][lane_frame[lane]] - 1;
+        lane_frame[lane] += lane_fault_length[lane][lane_frame[lane]];
+        return;
+      end
+      if (fault == FAULT_LOST) begin
+        lane_frame[lane]++;
+        lane_dropout[lane] = 4;
+      end
+      current_frame[lane] = lane_frame_content(lane, lane_frame[lane]);
+      fault = lane_faults[lane].exists(lane_frame[lane]) ? lane_faults[lane][lane_frame[lane]] : FAULT_NONE;
+      if (fault == FAULT_PARITY)
+        current_frame[lane][17] = ~current_frame[lane][17];
+      if (fault == FAULT_BX_NUMBER) begin
+        current_frame[lane][62:56] = current_frame[lane][62:56] + 7'd5;
+        current_frame[lane][1] = ^current_frame[lane][63:32];
+      end
+      sent_frame[lane][history_slot(lane_frame[lane])] = current_frame[lane];
+      sent_index[lane][history_slot(lane_frame[lane])] = lane_frame[lane];
+      sent_time[lane][history_slot(lane_frame[lane])] = $realtime;
+      comma = 1;
+    end
+    data = current_frame[lane][63 - 16 * lane_word[lane] -: 16];
+    if (lane_word[lane] == 1 && lane_faults[lane].exists(lane_frame[lane])
+        && lane_faults[lane][lane_frame[lane]] == FAULT_TRUNCATED) begin
+      lane_word[lane] = 0;
+      lane_frame[lane]++;
+      lane_dropout[lane] = 2;
+      return;
+    end
+    lane_word[lane]++;
+    if (lane_word[lane] == 4) begin
+      lane_word[lane] = 0;
+      lane_frame[lane]++;
+      lane_filler[lane] = lane_dropout[lane];
+      lane_dropout[lane] = 0;
+    end
+  endtask
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_drivers
+    always @(posedge rx_clk[lane]) begin
+      logic [15:0] data;
+      logic comma;
+      if (lanes_configured) begin
+        next_lane_word(lane, data, comma);
+        lane_data[lane] <= data;
+        lane_comma[lane] <= comma;
+      end
+    end
+  end
+
+  // Place every lane so that frame g leaves at the reference time plus (4 g + delay) lane words
+  function automatic void place_lanes(longint reference_cycle);
+    real reference_time;
+    reference_time = core_phase + real'(reference_cycle - 1) * core_period;
+    for (int lane = 0; lane < 4; lane++) begin
+      longint start_edge;
+      longint first_edge;
+      start_edge = longint'($rtoi((reference_time - lane_phase[lane]) / lane_period + 0.5)) + lane_delay_words[lane];
+      first_edge = start_edge % 4;
+      lane_filler[lane] = int'(first_edge);
+      lane_frame[lane] = (first_edge - start_edge) / 4;
+      lane_word[lane] = 0;
+      lane_dropout[lane] = 0;
+    end
+  endfunction
+
+  // Expected events and the stream scoreboard
+
+  typedef struct {
+    longint release_cycle;
+    longint base_frame;
+    longint cut_from;
+    longint cut_to;
+    int offset;
+  } epoch_t;
+
+  typedef struct {
+    longint from_frame;
+    longint to_frame;
+    bit certain;
+  } flag_span_t;
+
+  epoch_t epochs[$];
+  flag_span_t flag_spans[4][$];
+  event_t stream_event[4];
+  event_t stream_flagged_event[4];
+  longint stream_event_number[4];
+  bit stream_either[4];
+  bit cancelled = 0;
+  longint events_checked = 0;
+  longint words_checked = 0;
+  longint words_lost = 0;
+  longint words_extra = 0;
+  longint words_wrong = 0;
+  longint first_start_cycle = -1;
+  longint last_start_cycle = 0;
+  longint starts_seen = 0;
+  real worst_latency = 0.0;
+  real best_latency = 1.0e9;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int PRESET_WORDS = 12;
+  localparam longint PRESET_BX_ZERO = 3000;
+  longint stream_starts[4] = '{0, 0, 0, 0};
+
+  // Open an epoch: lanes released in slot cycle 0 of cycle release_cycle on their frame base_frame
+  function automatic void open_epoch(longint release_cycle, longint base_frame, int offset);
+    epoch_t epoch;
+    epoch.release_cycle = release_cycle;
+    epoch.base_frame = base_frame;
+    epoch.cut_from = NEVER;
+    epoch.cut_to = NEVER;
+    epoch.offset = offset;
+    epochs.push_back(epoch);
+    cancelled = 0;
+  endfunction
+
+  // End the current epoch: outputs may stop from cut_from, and are 0 from cut_to
+  function automatic void cut_epoch(longint cut_from, longint cut_to);
+    if (epochs.size() == 0)
+      return;
+    if (epochs[$].cut_from == NEVER) begin
+      epochs[$].cut_from = cut_from;
+      epochs[$].cut_to = cut_to;
+    end
+  endfunction
+
+  function automatic void flag_lane(int lane, longint from_frame, longint to_frame, bit certain);
+    flag_span_t span;
+    span.from_frame = from_frame;
+    span.to_frame = to_frame;
+    span.certain = certain;
+    flag_spans[lane].push_back(span);
+  endfunction
+
+  // Flag state of a lane for a frame: 0 clean, 1 flagged, 2 either
+  function automatic int lane_flag_state(int lane, longint frame);
+    int state;
+    state = 0;
+    foreach (flag_spans[lane][index])
+      if (frame >= flag_spans[lane][index].from_frame && frame < flag_spans[lane][index].to_frame) begin
+        if (flag_spans[lane][index].certain)
+          return 1;
+        state = 2;
+      end
+    return state;
+  endfunction
+
+  function automatic longint next_marker(longint frame);
+    longint orbit;
+    orbit = frame / ORBIT;
+    if (frame < 0 && frame % ORBIT != 0)
+      orbit--;
+    return (orbit + 1) * ORBIT;
+  endfunction
+
+  // Predict an event from the frames that were sent
+  task automatic predict_event(longint frame, output event_t clean, output event_t flagged, output bit either);
+    logic [63:0] frames[4];
+    bit flags[4];
+    bit all_flags[4];
+    either = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int state;
+      if (sent_index[lane][history_slot(frame)] != frame) begin
+        frames[lane] = '0;
+        state = 1;
+      end else begin
+        frames[lane] = sent_frame[lane][history_slot(frame)];
+        state = lane_flag_state(lane, frame);
+      end
+      flags[lane] = state == 1;
+      all_flags[lane] = state != 0;
+      if (state == 2)
+        either = 1;
+    end
+    clean = model.predict(orbit_number(frame), frames, flags);
+    flagged = model.predict(orbit_number(frame), frames, all_flags);
+  endtask
+
+  // Latency from the latest lane's word 0 to the first output word
+  function automatic void record_latency(longint frame, real output_time);
+    real latest;
+    real latency;
+    latest = 0.0;
+    for (int lane = 0; lane < 4; lane++)
+      if (sent_index[lane][history_slot(frame)] == frame && sent_time[lane][history_slot(frame)] > latest)
+        latest = sent_time[lane][history_slot(frame)];
+    latency = (output_time - latest) / core_period;
+    if (latency > worst_latency)
+      worst_latency = latency;
+    if (latency < best_latency)
+      best_latency = latency;
+  endfunction
+
+  // Compare the four streams in one core cycle against the model
+  task automatic check_streams(longint cycle, real launch_time);
+    int active;
+    longint release_cycle;
+    longint base_frame;
+    longint cut_from;
+    longint cut_to;
+    active = -1;
+    for (int index = epochs.size() - 1; index >= 0; index--)
+      if (cycle >= epochs[index].release_cycle + READ_TO_OUTPUT) begin
+        active = index;
+        break;
+      end
+    for (int stream = 0; stream < 4; stream++) begin
+      bit expect_valid;
+      bit tolerant;
+      int position;
+      longint number;
+      logic [15:0] word;
+      logic [15:0] mask;
+      logic [15:0] flagged_word;
+      logic [15:0] flagged_mask;
+      expect_valid = 0;
+      tolerant = 0;
+      position = 0;
+      word = '0;
+      mask = 16'hFFFF;
+      flagged_word = '0;
+      flagged_mask = 16'hFFFF;
+      if (active >= 0) begin
+        longint since;
+        release_cycle = epochs[active].release_cycle;
+        base_frame = epochs[active].base_frame;
+        cut_from = epochs[active].cut_from;
+        cut_to = epochs[active].cut_to;
+        since = cycle - release_cycle - READ_TO_OUTPUT;
+        number = since / SLOT - ((since / SLOT) % 4 + 4 - stream) % 4;
+        if (number >= 0 && number * SLOT + TOWERS > since && cycle < cut_to) begin
+          position = int'(since - number * SLOT);
+          expect_valid = 1;
+          tolerant = cycle >= cut_from;
+          if (position == 0 || stream_event_number[stream] != number + base_frame) begin
+            event_t clean;
+            event_t flagged;
+            bit either;
+            predict_event(number + base_frame, clean, flagged, either);
+            stream_event[stream] = clean;
+            stream_flagged_event[stream] = flagged;
+            stream_either[stream] = either;
+            stream_event_number[stream] = number + base_frame;
+            if (clean.stream != stream)
+              fail($sformatf("model puts event %0d on stream %0d, bench on %0d", number + base_frame,
+                             clean.stream, stream));
+          end
+          word = stream_event[stream].words[position];
+          mask = stream_event[stream].masks[position];
+          flagged_word = stream_flagged_event[stream].words[position];
+          flagged_mask = stream_flagged_event[stream].masks[position];
+        end
+      end
+      if (tolerant && cancelled)
+        expect_valid = 0;
+      if (tolerant && expect_valid && !out_valid[stream] && !out_start[stream] && out_data[stream] == 0) begin
+        cancelled = 1;
+        expect_valid = 0;
+      end
+      if (!expect_valid) begin
+        if (out_valid[stream] || out_start[stream] || out_data[stream] != 0) begin
+          words_extra++;
+          fail($sformatf("stream %0d: unexpected output valid=%0b start=%0b data=%04h", stream,
+                         out_valid[stream], out_start[stream], out_data[stream]));
+        end
+        continue;
+      end
+      words_checked++;
+      if (!out_valid[stream]) begin
+        words_lost++;
+        fail($sformatf("stream %0d: word %0d of event %0d missing (valid 0)", stream, position,
+                       stream_event_number[stream]));
+        continue;
+      end
+      if (out_start[stream] != (position == 0)) begin
+        words_wrong++;
+        fail($sformatf("stream %0d: start=%0b on word %0d of event %0d", stream, out_start[stream], position,
+                       stream_event_number[stream]));
+      end
+      if (((out_data[stream] ^ word) & mask) != 0
+          && !(stream_either[stream] && ((out_data[stream] ^ flagged_word) & flagged_mask) == 0)) begin
+        words_wrong++;
+        fail($sformatf("stream %0d: event %0d (BX %0d) word %0d is %04h, expected %04h (mask %04h)", stream,
+                       stream_event_number[stream], orbit_number(stream_event_number[stream]), position,
+                       out_data[stream], word, mask));
+      end
+      if (position == 0) begin
+        events_checked++;
+        starts_seen++;
+        stream_starts[stream]++;
+        if (first_start_cycle < 0)
+          first_start_cycle = cycle;
+        last_start_cycle = cycle;
+        if (!tolerant)
+          record_latency(stream_event_number[stream], launch_time);
+      end
+    end
+  endtask
+
+  // Host bus master
+
+
+  function automatic bit core_reset_seen();
+    return !rst_core_n;
+  endfunction
+
+  // One single transfer: address phase, then the data phase until the slave is ready
+  task automatic ahb_transfer(input bit write, input logic [14:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                              output bit aborted);
+    bit previous_ready;
+    bit previous_response;
+    int waits;
+    aborted = 0;
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    ahb_hburst <= 3'b000;
+    ahb_hprot <= 4'b0011;
+    ahb_hmastlock <= 0;
+    do
+      @(posedge hclk);
+    while (!ahb_hready);
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= write_data;
+    previous_ready = 1;
+    previous_response = 0;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1;
+        read_data = '0;
+        error = 0;
+        return;
+      end
+      if (ahb_hreadyout)
+        break;
+      previous_ready = ahb_hreadyout;
+      previous_response = ahb_hresp;
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("host access to %04h never completes", address));
+        aborted = 1;
+        return;
+      end
+    end
+    error = ahb_hresp;
+    read_data = ahb_hrdata;
+    if (error && !(previous_response && !previous_ready))
+      fail($sformatf("ERROR response to %04h without its first cycle", address));
+  endtask
+
+  // Access checked against the model
+  task automatic host_access(input bit write, input logic [14:0] address, inout logic [31:0] data,
+                             input logic [2:0] size = 3'd2, input bit quiet = 0);
+    logic [31:0] read_data;
+    logic [31:0] expected;
+    logic [31:0] known;
+    bit error;
+    bit aborted;
+    bit expect_error;
+    bit in_reset;
+    in_reset = core_reset_seen();
+    expect_error = model.access_error(address, write, size, in_reset);
+    ahb_transfer(write, address, data, size, read_data, error, aborted);
+    if (aborted)
+      return;
+    if (error != expect_error)
+      fail($sformatf("%s %04h: response %s, expected %s", write ? "write" : "read", address,
+                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    if (error)
+      return;
+    if (write) begin
+      model.write(address, data);
+      return;
+    end
+    if (model.read_value(address, expected, known) && ((read_data ^ expected) & known) != 0 && !quiet)
+      fail($sformatf("read %04h gives %08h, expected %08h", address, read_data, expected));
+    data = read_data;
+  endtask
+
+  task automatic host_write(logic [14:0] address, logic [31:0] value);
+    logic [31:0] data;
+    data = value;
+    host_access(1, address, data);
+  endtask
+
+  task automatic host_read(input logic [14:0] address, output logic [31:0] value);
+    logic [31:0] data;
+    data = '0;
+    host_access(0, address, data);
+    value = data;
+  endtask
+
+  task automatic host_idle(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  function automatic logic [14:0] table_address(int table_index, int word);
+    return ADDRESS_TABLE + 15'(table_index * 'h800 + word * 4);
+  endfunction
+
+  // Software steps
+
+  // Draw a calibrated energy with enough zeros, small values and large values
+  function automatic logic [9:0] draw_energy();
+    int kind;
+    kind = int'($urandom % 10);
+    if (kind == 0)
+      return 10'd0;
+    if (kind < 4)
+      return 10'($urandom % 64);
+    if (kind < 8)
+      return 10'($urandom % 512);
+    return 10'(512 + $urandom % 512);
+  endfunction
+
+  // Load part of every table with its own contents for each eta ring
+  task automatic load_tables(int words_per_table);
+    for (int table_index = 0; table_index < TABLES; table_index++) begin
+      loaded_addresses[table_index].delete();
+      loaded_addresses[table_index].push_back(0);
+      loaded_addresses[table_index].push_back(511);
+      while (loaded_addresses[table_index].size() < words_per_table) begin
+        int address;
+        bit seen;
+        address = int'($urandom % 512);
+        seen = 0;
+        foreach (loaded_addresses[table_index][index])
+          if (loaded_addresses[table_index][index] == address)
+            seen = 1;
+        if (!seen)
+          loaded_addresses[table_index].push_back(address);
+      end
+    end
+    for (int table_index = 0; table_index < TABLES; table_index++)
+      foreach (loaded_addresses[table_index][index]) begin
+        logic [31:0] word;
+        word = {2'($urandom), draw_energy(), draw_energy(), draw_energy()};
+        if (loaded_addresses[table_index][index] == 0)
+          word[29:0] = '0;
+        host_write(table_address(table_index, loaded_addresses[table_index][index]), word);
+      end
+    note($sformatf("loaded %0d words into each of the eight tables", words_per_table));
+  endtask
+
+  // Read back every loaded table word
+  task automatic read_back_tables();
+    logic [31:0] value;
+    for (int table_index = 0; table_index < TABLES; table_index++)
+      foreach (loaded_addresses[table_index][index])
+        host_read(table_address(table_index, loaded_addresses[table_index][index]), value);
+  endtask
+
+  task automatic set_offsets(int offset);
+    for (int lane = 0; lane < 4; lane++)
+      host_write(ADDRESS_OFFSET + 15'(4 * lane), 32'(offset));
+  endtask
+
+  // Poll ARRIVAL0..3 until every lane has a valid arrival
+  task automatic collect_arrivals(output int arrival[4], input int limit_cycles);
+    bit seen[4];
+    int remaining;
+    longint start;
+    logic [31:0] value;
+    start = core_cycle;
+    remaining = 4;
+    foreach (seen[lane])
+      seen[lane] = 0;
+    while (remaining > 0) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (!seen[lane]) begin
+          host_read(ADDRESS_ARRIVAL + 15'(4 * lane), value);
+          if (value[31]) begin
+            seen[lane] = 1;
+            arrival[lane] = int'(value[11:0]);
+            remaining--;
+          end
+        end
+      if (core_cycle - start > limit_cycles) begin
+        fail($sformatf("ARRIVAL not valid for %0d lanes after %0d core cycles", remaining, limit_cycles));
+        for (int lane = 0; lane < 4; lane++)
+          if (!seen[lane])
+            arrival[lane] = 0;
+        return;
+      end
+    end
+  endtask
+
+  // Expected BX count at which a lane's BX-zero frame of an orbit becomes readable
+  function automatic real expected_arrival(int lane);
+    real pair_time;
+    pair_time = real'(lane_delay_words[lane] + 5) * lane_period + 3.0 * core_period;
+    return pair_time / (SLOT * core_period);
+  endfunction
+
+  task automatic wait_cycle(longint cycle);
+    while (core_cycle < cycle)
+      @(posedge clk_core);
+  endtask
+
+  task automatic check_counters(int parity[4], int bx_number[4], int alignment[4], string when);
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      host_read(ADDRESS_PARITY_ERRORS + 15'(16 * lane), value);
+      if (parity[lane] >= 0 && value != 32'(parity[lane]))
+        fail($sformatf("%s: PARITY_ERRORS%0d is %0d, expected %0d", when, lane, value, parity[lane]));
+      host_read(ADDRESS_BXNUM_ERRORS + 15'(16 * lane), value);
+      if (bx_number[lane] >= 0 && value != 32'(bx_number[lane]))
+        fail($sformatf("%s: BXNUM_ERRORS%0d is %0d, expected %0d", when, lane, value, bx_number[lane]));
+      host_read(ADDRESS_ALIGN_ERRORS + 15'(16 * lane), value);
+      if (alignment[lane] >= 0 && value != 32'(alignment[lane]))
+        fail($sformatf("%s: ALIGN_ERRORS%0d is %0d, expected %0d", when, lane, value, alignment[lane]));
+    end
+  endtask
+
+  task automatic check_no_errors(string when);
+    int zeros[4];
+    logic [31:0] value;
+    foreach (zeros[lane])
+      zeros[lane] = 0;
+    check_counters(zeros, zeros, zeros, when);
+    host_read(ADDRESS_BXZ_ERRORS, value);
+    if (value != 0)
+      fail($sformatf("%s: BXZ_ERRORS is %08h, expected 0", when, value));
+  endtask
+
+  task automatic check_status(logic [31:0] expected, logic [31:0] known, string when);
+    logic [31:0] value;
+    host_read(ADDRESS_STATUS, value);
+    if (((value ^ expected) & known) != 0)
+      fail($sformatf("%s: STATUS is %08h, expected %08h in bits %08h", when, value, expected, known));
+  endtask
+
+  // Scenario set-up
+
+  // Start clocks, release every reset, and place the lanes for the first bx_zero
+  task automatic bring_up(longint first_bx_zero, int orbits);
+    #(0.1);
+    rst_core_n = 0;
+    hresetn = 0;
+    rst_rx_n = 4'b0000;
+    bx_zero = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = '0;
+    ahb_hprot = '0;
+    ahb_hmastlock = 0;
+    ahb_hwdata = '0;
+    foreach (lane_data[lane])
+      lane_data[lane] = '0;
+    lane_comma = '0;
+    plan_bx_zero(first_bx_zero, orbits);
+    clocks_configured = 1;
+    place_lanes(first_bx_zero + 1);
+    lanes_configured = 1;
+    #(150.0);
+    rst_rx_n = 4'b1111;
+    rst_core_n = 1;
+    @(posedge hclk);
+    hresetn <= 1;
+    note("resets released");
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // Release cycle of an orbit: slot cycle 0 of BX count offset, counted from the cycle after bx_zero at the pin
+  function automatic longint release_cycle(int orbit, int offset);
+    return bx_zero_cycles[0] + 1 + longint'(orbit) * ORBIT * SLOT + longint'(offset) * SLOT;
+  endfunction
+
+  function automatic int latest_arrival();
+    real latest;
+    latest = 0.0;
+    for (int lane = 0; lane < 4; lane++)
+      if (expected_arrival(lane) > latest)
+        latest = expected_arrival(lane);
+    return $rtoi(latest);
+  endfunction
+
+  // Preset flow: tables, thresholds and offsets before the first bx_zero, then release in orbit 0
+  task automatic preset_start(int words_per_table, int offset, longint first_bx_zero, int orbits);
+    bring_up(first_bx_zero, orbits);
+    load_tables(words_per_table);
+    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(2 + $urandom % 4), 6'b0, 10'(100 + $urandom % 300)});
+    set_offsets(offset);
+    host_write(ADDRESS_CTRL, 32'h0);
+    if (core_cycle > first_bx_zero - 50)
+      fail($sformatf("set-up took until cycle %0d, past the first bx_zero at %0d", core_cycle, first_bx_zero));
+    open_epoch(release_cycle(0, offset), 0, offset);
+    note($sformatf("offsets %0d, first bx_zero in cycle %0d, release in cycle %0d", offset, first_bx_zero,
+                   release_cycle(0, offset)));
+  endtask
+
+  task automatic report_figures(bit workload);
+    real cycles_per_event;
+    if (starts_seen > 1)
+      cycles_per_event = real'(last_start_cycle - first_start_cycle) / real'(starts_seen - 1);
+    else
+      cycles_per_event = 0.0;
+    note($sformatf("%0d events and %0d words checked, %0d lost, %0d extra, %0d wrong", events_checked,
+                   words_checked, words_lost, words_extra, words_wrong));
+    note($sformatf("events per stream %0d %0d %0d %0d", stream_starts[0], stream_starts[1], stream_starts[2],
+                   stream_starts[3]));
+    if (events_checked > 0)
+      foreach (stream_starts[stream])
+        if (stream_starts[stream] == 0)
+          fail($sformatf("stream %0d was never used", stream));
+    if (workload) begin
+      $display("FIGURE cycles_per_event %0.3f", cycles_per_event);
+      $display("FIGURE latency_cycles %0.2f", worst_latency);
+      note($sformatf("latency %0.2f to %0.2f core cycles", best_latency, worst_latency));
+    end
+  endtask
+
+  // Runs
+
+  // Software flow of the workload: arrivals read back, offsets at the latest plus one
+  task automatic run_workload();
+    int arrival[4];
+    int latest;
+    int offset;
+    int order[4];
+    longint first_bx_zero;
+    longint release_at;
+    int events;
+    first_bx_zero = 400;
+    events = 4000;
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    lane_delay_words[order[0]] = 20 + int'($urandom % 4);
+    lane_delay_words[order[3]] = lane_delay_words[order[0]] + 4 * WINDOW;
+    lane_delay_words[order[1]] = lane_delay_words[order[0]] + 1 + int'($urandom % (4 * WINDOW - 1));
+    lane_delay_words[order[2]] = lane_delay_words[order[0]] + 1 + int'($urandom % (4 * WINDOW - 1));
+    note($sformatf("lane delays %0d %0d %0d %0d words, earliest lane %0d, latest lane %0d", lane_delay_words[0],
+                   lane_delay_words[1], lane_delay_words[2], lane_delay_words[3], order[0], order[3]));
+    bring_up(first_bx_zero, 6);
+    check_status(32'h0, 32'h3, "before bx_zero");
+    load_tables(32);
+    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(2 + $urandom % 4), 6'b0, 10'(100 + $urandom % 300)});
+    check_status(32'h1, 32'h3, "after the first bx_zero");
+    collect_arrivals(arrival, 3000);
+    latest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("ARRIVAL%0d = %0d (expected about %0.1f)", lane, arrival[lane], expected_arrival(lane)));
+      if (arrival[lane] > latest)
+        latest = arrival[lane];
+      if (real'(arrival[lane]) < expected_arrival(lane) - 1.5 || real'(arrival[lane]) > expected_arrival(lane) + 0.5)
+        fail($sformatf("ARRIVAL%0d is %0d, expected about %0.1f", lane, arrival[lane], expected_arrival(lane)));
+    end
+    offset = latest + 1;
+    if (latest == 0) begin
+      offset = $rtoi(expected_arrival(order[3]) + 1.0);
+      note($sformatf("no arrivals read, offsets set to %0d from the lane delays to check the traffic", offset));
+    end
+    set_offsets(offset);
+    host_write(ADDRESS_CTRL, 32'h0);
+    if (core_cycle > bx_zero_cycles[1] - 10)
+      fail("software set-up did not finish within the first orbit");
+    release_at = release_cycle(1, offset);
+    open_epoch(release_at, ORBIT, offset);
+    note($sformatf("offsets %0d, release expected in cycle %0d", offset, release_at));
+    wait_cycle(release_at + 40);
+    check_status(32'hF3, 32'hFF3, "after release");
+    wait_cycle(release_at + SLOT * events);
+    note("traffic done, reading the error counters");
+    check_no_errors("after the workload");
+    wait_cycle(core_cycle + 50);
+    if (model.unknown_towers != 0)
+      fail($sformatf("%0d towers used table words that were not loaded", model.unknown_towers));
+    if (events_checked < events - 10)
+      fail($sformatf("only %0d events were checked", events_checked));
+    note("every event started in slot cycle 0 of BX count b + OFFSET0 + 3, so its latency to the BX counter is fixed");
+    report_figures(1);
+  endtask
+
+  // Table load, read-back, register rules and ERROR responses
+  task automatic run_tables();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] previous_value;
+    logic [14:0] invalid[$];
+    bring_up(64'h7FFF_FFFF, 0);
+    note("reset values");
+    host_read(ADDRESS_ID, value);
+    host_read(ADDRESS_CTRL, value);
+    host_read(ADDRESS_FINE_GRAIN, value);
+    check_status(32'h0, 32'hFFF, "after reset");
+    host_read(ADDRESS_BXZ_ERRORS, value);
+    if (value != 0)
+      fail("BXZ_ERRORS not 0 after reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      host_read(ADDRESS_OFFSET + 15'(4 * lane), value);
+      host_read(ADDRESS_ARRIVAL + 15'(4 * lane), value);
+      if (value != 0)
+        fail($sformatf("ARRIVAL%0d not 0 after reset", lane));
+    end
+    check_no_errors("after reset");
+
+    note("idle and busy transfers");
+    for (int kind = 0; kind < 2; kind++) begin
+      @(posedge hclk);
+      ahb_hsel <= 1;
+      ahb_htrans <= kind == 0 ? 2'b00 : 2'b01;
+      ahb_haddr <= ADDRESS_CTRL;
+      ahb_hwrite <= 1;
+      @(posedge hclk);
+      ahb_hsel <= 0;
+      ahb_htrans <= 2'b00;
+      ahb_hwdata <= 32'h0;
+      @(posedge hclk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("%s transfer not answered with a zero-wait OKAY", kind == 0 ? "IDLE" : "BUSY"));
+    end
+    host_read(ADDRESS_CTRL, value);
+
+    note("transfer not selected or with HREADY low is not taken");
+    host_read(ADDRESS_FINE_GRAIN, previous_value);
+    @(posedge hclk);
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= ADDRESS_FINE_GRAIN;
+    ahb_hwrite <= 1;
+    @(posedge hclk);
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h0000_0011;
+    hready_low = 1;
+    @(posedge hclk);
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= ADDRESS_FINE_GRAIN;
+    ahb_hwrite <= 1;
+    @(posedge hclk);
+    @(posedge hclk);
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    @(posedge hclk);
+    hready_low = 0;
+    host_idle(20);
+    host_read(ADDRESS_FINE_GRAIN, value);
+
+    note("table load and read-back with HOLD set");
+    load_tables(40);
+    read_back_tables();
+    for (int table_index = 0; table_index < TABLES; table_index++) begin
+      host_write(table_address(table_index, 0), {8'(table_index), 24'h00A5A5});
+      host_write(table_address(table_index, 511), {8'(table_index), 24'h5A5A00} ^ 32'hFFFF_FFFF);
+    end
+    for (int table_index = 0; table_index < TABLES; table_index++) begin
+      host_read(table_address(table_index, 0), value);
+      host_read(table_address(table_index, 511), value);
+    end
+
+    note("register fields and reserved bits");
+    repeat (4) begin
+      host_write(ADDRESS_FINE_GRAIN, $urandom);
+      host_read(ADDRESS_FINE_GRAIN, value);
+      for (int lane = 0; lane < 4; lane++) begin
+        host_write(ADDRESS_OFFSET + 15'(4 * lane), $urandom);
+        host_read(ADDRESS_OFFSET + 15'(4 * lane), value);
+      end
+    end
+    host_write(ADDRESS_CTRL, 32'hFFFF_FFFE | 32'h1);
+    host_read(ADDRESS_CTRL, value);
+
+    note("ERROR responses");
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        data = 32'h0;
+        host_access(0, ADDRESS_ID, data, 3'(size));
+        data = 32'h0;
+        host_access(1, ADDRESS_FINE_GRAIN, data, 3'(size));
+      end
+    invalid = '{15'h001, 15'h002, 15'h007, 15'h014, 15'h018, 15'h01C, 15'h04C, 15'h05C, 15'h06C, 15'h07C, 15'h080,
+                15'h0FC, 15'h100, 15'h200, 15'h3FFC, 15'h4001, 15'h4802};
+    foreach (invalid[index]) begin
+      data = 32'h0;
+      host_access(0, invalid[index], data);
+      data = 32'h1234_5678;
+      host_access(1, invalid[index], data);
+    end
+    host_write(ADDRESS_ID, 32'h0);
+    host_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    for (int lane = 0; lane < 4; lane++)
+      host_write(ADDRESS_ARRIVAL + 15'(4 * lane), 32'hFFFF_FFFF);
+    host_read(ADDRESS_ID, value);
+    check_status(32'h0, 32'hFFF, "after writes to read-only registers");
+    host_read(ADDRESS_FINE_GRAIN, value);
+    for (int lane = 0; lane < 4; lane++) begin
+      host_read(ADDRESS_OFFSET + 15'(4 * lane), value);
+      host_write(ADDRESS_PARITY_ERRORS + 15'(16 * lane), 32'hFFFF_FFFF);
+      host_write(ADDRESS_BXNUM_ERRORS + 15'(16 * lane), 32'hFFFF_FFFF);
+      host_write(ADDRESS_ALIGN_ERRORS + 15'(16 * lane), 32'hFFFF_FFFF);
+    end
+    host_write(ADDRESS_BXZ_ERRORS, 32'hFFFF_FFFF);
+    check_no_errors("after clearing writes");
+
+    note("table access with HOLD clear");
+    host_write(ADDRESS_CTRL, 32'h0);
+    for (int table_index = 0; table_index < TABLES; table_index++) begin
+      data = 32'h0;
+      host_access(0, table_address(table_index, 0), data);
+      data = 32'hDEAD_BEEF;
+      host_access(1, table_address(table_index, 511), data);
+      data = 32'hDEAD_BEEF;
+      host_access(1, table_address(table_index, loaded_addresses[table_index][2]), data);
+    end
+    host_read(ADDRESS_CTRL, value);
+    host_write(ADDRESS_CTRL, 32'h1);
+    for (int table_index = 0; table_index < TABLES; table_index++) begin
+      host_read(table_address(table_index, 511), value);
+      host_read(table_address(table_index, loaded_addresses[table_index][2]), value);
+    end
+    report_figures(0);
+  endtask
+
+  // Choose lane delays around a release offset: the latest lane arrives in the BX before it
+  function automatic void place_delays(int offset, int spread_words[4]);
+    int latest;
+    latest = 4 * offset - 11;
+    for (int lane = 0; lane < 4; lane++)
+      lane_delay_words[lane] = latest - spread_words[lane];
+    note($sformatf("lane delays %0d %0d %0d %0d words for offset %0d", lane_delay_words[0], lane_delay_words[1],
+                   lane_delay_words[2], lane_delay_words[3], offset));
+  endfunction
+
+  // Parity, BX-number, truncation, lost frame, underflow and a missing bx_zero
+  task automatic run_errors();
+    int offset;
+    int spread[4];
+    int parity[4];
+    int bx_number[4];
+    int alignment[4];
+    logic [31:0] value;
+    offset = 20;
+    spread = '{0, 3, 20, 28};
+    place_delays(offset, spread);
+    lane_faults[0][100] = FAULT_PARITY;
+    lane_faults[0][101] = FAULT_PARITY;
+    lane_faults[0][400] = FAULT_DROPOUT;
+    lane_fault_length[0][400] = 3;
+    lane_faults[1][150] = FAULT_BX_NUMBER;
+    lane_faults[2][200] = FAULT_TRUNCATED;
+    lane_faults[3][250] = FAULT_LOST;
+    flag_lane(0, 100, 102, 1);
+    flag_lane(0, 400, ORBIT, 1);
+    flag_lane(1, 150, ORBIT, 1);
+    flag_lane(2, 200, ORBIT, 1);
+    flag_lane(3, 250, ORBIT, 1);
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 4);
+    skipped_bx_zero.push_back(bx_zero_cycles[1]);
+    wait_cycle(release_cycle(0, offset) + SLOT * 80);
+    check_status(32'hF3, 32'hFF3, "before the faults");
+    wait_cycle(release_cycle(0, offset) + SLOT * 500);
+    note("faults sent: parity on lane 0, BX number on lane 1, truncated frame on lane 2, lost frame on lane 3, underflow on lane 0");
+    check_status(32'h03, 32'h0F3, "with every lane out of step");
+    parity = '{2, 0, 0, 0};
+    bx_number = '{0, 1, 0, 1};
+    alignment = '{1, 1, 1, 1};
+    check_counters(parity, bx_number, alignment, "after the faults");
+    wait_cycle(release_cycle(1, offset) + SLOT * 40);
+    check_status(32'hF3, 32'hFF3, "after release in the next orbit");
+    host_read(ADDRESS_BXZ_ERRORS, value);
+    if (value != 32'h0001_0000)
+      fail($sformatf("BXZ_ERRORS is %08h, expected one missing bx_zero", value));
+    wait_cycle(release_cycle(1, offset) + SLOT * 300);
+    check_counters(parity, bx_number, alignment, "after recovery");
+    host_write(ADDRESS_PARITY_ERRORS, 32'h1);
+    host_write(ADDRESS_ALIGN_ERRORS + 15'(16 * 3), 32'h1);
+    host_write(ADDRESS_BXZ_ERRORS, 32'h1);
+    parity = '{0, 0, 0, 0};
+    alignment = '{1, 1, 1, 0};
+    check_counters(parity, bx_number, alignment, "after clearing");
+    host_read(ADDRESS_BXZ_ERRORS, value);
+    if (value != 0)
+      fail($sformatf("BXZ_ERRORS is %08h after clearing", value));
+    report_figures(0);
+  endtask
+
+  // Misplaced bx_zero: outputs drop, the block restarts empty, events after realignment are correct
+  task automatic run_bx_zero();
+    int offset;
+    int spread[4];
+    longint misplaced;
+    logic [31:0] value;
+    offset = 12;
+    spread = '{4, 0, 2, 8};
+    place_delays(offset, spread);
+    for (int lane = 0; lane < 4; lane++)
+      lane_delay_words[lane] -= 8;
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 1);
+    wait_cycle(release_cycle(0, offset) + SLOT * 200);
+    check_status(32'hF3, 32'hFF3, "running");
+    misplaced = bx_zero_cycles[0] + SLOT * (ORBIT - 2) + 2;
+    wait_cycle(misplaced - 20);
+    note($sformatf("misplaced bx_zero in cycle %0d, slot cycle 1 of BX count %0d", misplaced, ORBIT - 2));
+    bx_zero_cycles.push_back(misplaced);
+    bx_zero_cycles.push_back(misplaced + ORBIT * SLOT);
+    cut_epoch(misplaced + 1, misplaced + 2);
+    open_epoch(misplaced + 1 + SLOT * offset, ORBIT, offset);
+    wait_cycle(misplaced + 3);
+    check_status(32'h01, 32'h0F3, "after the misplaced bx_zero");
+    host_read(ADDRESS_BXZ_ERRORS, value);
+    if (value != 32'h0000_0001)
+      fail($sformatf("BXZ_ERRORS is %08h, expected one misplaced bx_zero", value));
+    wait_cycle(misplaced + SLOT * (offset + 40));
+    check_status(32'hF3, 32'hFF3, "after realignment");
+    wait_cycle(misplaced + SLOT * (offset + 300));
+    check_no_errors_but_bx_zero(32'h0000_0001);
+    report_figures(0);
+  endtask
+
+  task automatic check_no_errors_but_bx_zero(logic [31:0] expected);
+    int zeros[4];
+    logic [31:0] value;
+    foreach (zeros[lane])
+      zeros[lane] = 0;
+    check_counters(zeros, zeros, zeros, "at the end");
+    host_read(ADDRESS_BXZ_ERRORS, value);
+    if (value != expected)
+      fail($sformatf("BXZ_ERRORS is %08h, expected %08h", value, expected));
+  endtask
+
+  // Edge of the deskew window: latest lane WINDOW BX after the earliest
+  task automatic run_window();
+    int offset;
+    int spread[4];
+    offset = 18;
+    spread = '{4 * WINDOW, 17, 30, 0};
+    place_delays(offset, spread);
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 1);
+    wait_cycle(release_cycle(0, offset) + SLOT * 40);
+    check_status(32'hF3, 32'hFF3, "running at the window's edge");
+    wait_cycle(release_cycle(0, offset) + SLOT * 600);
+    check_no_errors("at the window's edge");
+    report_figures(0);
+  endtask
+
+  // A lane beyond the window overflows while it holds, and the block never runs
+  task automatic run_overflow();
+    int offset;
+    int spread[4];
+    int parity[4];
+    int alignment[4];
+    logic [31:0] value;
+    offset = 22;
+    spread = '{0, 4 * WINDOW + 16, 4, 8};
+    place_delays(offset, spread);
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 1);
+    epochs.delete();
+    wait_cycle(release_cycle(0, offset) + SLOT * 100);
+    check_status(32'hD1, 32'h0F3, "with lane 1 overflowed");
+    parity = '{0, 0, 0, 0};
+    alignment = '{0, 1, 0, 0};
+    check_counters(parity, parity, alignment, "after the overflow");
+    host_read(ADDRESS_ARRIVAL + 15'd4, value);
+    if (value[31])
+      fail("ARRIVAL1 still valid after lane 1 returned to seek");
+    report_figures(0);
+  endtask
+
+  // Offsets 6 and 7 put the same event BX number on the same stream
+  task automatic run_streams();
+    int spread[4];
+    longint resync;
+    int per_stream[4];
+    spread = '{0, 0, 0, 0};
+    place_delays(6, spread);
+    preset_start(PRESET_WORDS, 6, PRESET_BX_ZERO, 2);
+    wait_cycle(release_cycle(0, 6) + SLOT * 400);
+    note("offset 6 checked, changing every offset to 7");
+    resync = core_cycle;
+    cut_epoch(resync, NEVER);
+    set_offsets(7);
+    epochs[$].cut_to = core_cycle + 3;
+    wait_cycle(core_cycle + 30);
+    open_epoch(release_cycle(1, 7), ORBIT, 7);
+    wait_cycle(release_cycle(1, 7) + SLOT * 400);
+    check_no_errors("after both offsets");
+    report_figures(0);
+  endtask
+
+  // Host reset in each cycle of a bridge write, core reset during host traffic
+  task automatic run_reset_host();
+    logic [31:0] value;
+    logic [31:0] data;
+    bring_up_split();
+    note("host reset in each cycle of a bridge write");
+    for (int delay = 0; delay < 12; delay++)
+      host_reset_during_write(delay, delay % 3 == 2);
+    note("core reset in each cycle of a bridge access");
+    for (int delay = 0; delay < 10; delay++)
+      core_reset_during_access(delay);
+    note("core reset alone during host traffic");
+    core_reset_with_traffic();
+    report_figures(0);
+  endtask
+
+  // Release the core first, then the host with an access in its first cycle
+  task automatic bring_up_split();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    #(0.1);
+    rst_core_n = 0;
+    hresetn = 0;
+    rst_rx_n = 4'b0000;
+    bx_zero = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = '0;
+    ahb_hprot = '0;
+    ahb_hmastlock = 0;
+    ahb_hwdata = '0;
+    lane_comma = '0;
+    foreach (lane_data[lane])
+      lane_data[lane] = '0;
+    plan_bx_zero(64'h7FFF_FFFF, 0);
+    clocks_configured = 1;
+    place_lanes(2000);
+    lanes_configured = 1;
+    #(40.0);
+    rst_rx_n = 4'b1111;
+    #(60.0);
+    rst_core_n = 1;
+    repeat (10) @(posedge hclk);
+    hresetn <= 1;
+    ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, value, error, aborted);
+    if (error || value != ID_VALUE)
+      fail($sformatf("access in the first cycle after hresetn: %s %08h", error ? "ERROR" : "OKAY", value));
+    else
+      note("access in the first hclk cycle after hresetn rose completed");
+  endtask
+
+  // Assert hresetn for one cycle, delay cycles into the data phase of a write
+  task automatic host_reset_during_write(int delay, bit table_write);
+    logic [14:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] known;
+    logic [31:0] check;
+    logic [14:0] neighbours[2];
+    bit error;
+    bit aborted;
+    if (table_write) begin
+      address = table_address(delay % 8, 100 + delay);
+      neighbours = '{table_address(delay % 8, 99 + delay), table_address(delay % 8, 101 + delay)};
+      host_write(neighbours[0], $urandom);
+      host_write(neighbours[1], $urandom);
+      host_write(address, $urandom);
+    end else begin
+      address = ADDRESS_OFFSET + 15'(4 * (delay % 4));
+      neighbours = '{ADDRESS_FINE_GRAIN, ADDRESS_OFFSET + 15'(4 * ((delay + 1) % 4))};
+    end
+    void'(model.read_value(address, old_value, known));
+    new_value = table_write ? $urandom : 32'(100 + delay);
+    fork
+      ahb_transfer(1, address, new_value, 3'd2, value, error, aborted);
+      begin
+        @(posedge hclk);
+        repeat (delay) @(posedge hclk);
+        hresetn <= 0;
+        @(posedge hclk);
+        hresetn <= 1;
+      end
+    join
+    if (!aborted) begin
+      if (error)
+        fail($sformatf("write to %04h ended with ERROR before the host reset", address));
+      model.write(address, new_value);
+    end else begin
+      host_read(neighbours[1], value);
+      data_after_reset(address, old_value, new_value);
+    end
+    foreach (neighbours[index])
+      host_read(neighbours[index], value);
+  endtask
+
+  // Read a target back: the interrupted write is done with its held value or not at all
+  task automatic data_after_reset(logic [14:0] address, logic [31:0] old_value, logic [31:0] new_value);
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit error;
+    bit aborted;
+    void'(writable_mask(decode(address).kind, mask));
+    ahb_transfer(0, address, 32'h0, 3'd2, value, error, aborted);
+    if (error)
+      fail($sformatf("read of %04h after a host reset gives ERROR", address));
+    else if (value == (new_value & mask))
+      model.write(address, new_value);
+    else if (value != (old_value & mask))
+      fail($sformatf("%04h after an interrupted write is %08h, neither old %08h nor new %08h", address, value,
+                     old_value & mask, new_value & mask));
+  endtask
+
+  // Core reset at its minimum length, delay host cycles into a write
+  task automatic core_reset_during_access(int delay);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    longint asserted;
+    longint completed;
+    real asserted_time;
+    real completed_time;
+    asserted_time = 0.0;
+    fork
+      begin
+        ahb_transfer(1, ADDRESS_OFFSET + 15'd4, 32'(200 + delay), 3'd2, value, error, aborted);
+        completed_time = $realtime;
+      end
+      begin
+        @(posedge hclk);
+        repeat (delay) @(posedge hclk);
+        #(3.0);
+        asserted_time = $realtime;
+        rst_core_n = 0;
+        #(100.0);
+        rst_core_n = 1;
+      end
+    join
+    if (completed_time > asserted_time + 4 * host_period && !error)
+      fail($sformatf("access that ended %0.1f ns into a core reset got OKAY", completed_time - asserted_time));
+    model.reset_core();
+    wait_core_ready();
+    check_registers_reset("after a core reset during an access");
+  endtask
+
+  // Retry until the host sees the core out of reset
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int tries;
+    tries = 0;
+    do begin
+      ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, value, error, aborted);
+      tries++;
+    end while (error && tries < 20);
+    if (error)
+      fail("the host still gets ERROR long after the core reset ended");
+    else if (value != ID_VALUE)
+      fail($sformatf("ID reads %08h after a core reset", value));
+  endtask
+
+  task automatic check_registers_reset(string when);
+    logic [31:0] value;
+    host_read(ADDRESS_CTRL, value);
+    host_read(ADDRESS_FINE_GRAIN, value);
+    for (int lane = 0; lane < 4; lane++)
+      host_read(ADDRESS_OFFSET + 15'(4 * lane), value);
+  endtask
+
+  // Every access during a long core reset gets ERROR, and the first one after it ends is served or refused whole
+  task automatic core_reset_with_traffic();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    host_write(ADDRESS_FINE_GRAIN, 32'h0003_0123);
+    rst_core_n = 0;
+    repeat (4) @(posedge hclk);
+    repeat (6) begin
+      ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, value, error, aborted);
+      if (!error)
+        fail("read during a core reset got OKAY");
+      ahb_transfer(1, ADDRESS_FINE_GRAIN, 32'h0001_0077, 3'd2, value, error, aborted);
+      if (!error)
+        fail("write during a core reset got OKAY");
+    end
+    model.reset_core();
+    @(posedge hclk);
+    rst_core_n = 1;
+    ahb_transfer(1, ADDRESS_FINE_GRAIN, 32'h0002_0055, 3'd2, value, error, aborted);
+    note($sformatf("write in the first host cycle after the core reset: %s", error ? "ERROR" : "OKAY"));
+    if (!error)
+      model.write(ADDRESS_FINE_GRAIN, 32'h0002_0055);
+    wait_core_ready();
+    host_read(ADDRESS_FINE_GRAIN, value);
+    if (error && value != 32'h0000_03FF && value != 32'h0002_0055)
+      fail($sformatf("FINE_GRAIN is %08h after a refused write", value));
+  endtask
+
+  // Core reset in mid-traffic, then realignment on the same offsets
+  task automatic run_reset_core();
+    int offset;
+    int spread[4];
+    longint asserted;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    offset = 16;
+    spread = '{8, 0, 12, 24};
+    place_delays(offset, spread);
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 2);
+    wait_cycle(release_cycle(0, offset) + SLOT * 1000);
+    check_status(32'hF3, 32'hFF3, "before the core reset");
+    @(posedge clk_core);
+    #(2.0);
+    asserted = core_cycle;
+    cut_epoch(asserted, asserted + 2);
+    rst_core_n = 0;
+    note("core reset for 100 ns in mid-traffic");
+    model.reset_core();
+    #(100.0);
+    rst_core_n = 1;
+    ahb_transfer(1, ADDRESS_FINE_GRAIN, 32'h0003_0100, 3'd2, value, error, aborted);
+    note($sformatf("write in the first host cycle after the core reset: %s", error ? "ERROR" : "OKAY"));
+    if (!error)
+      model.write(ADDRESS_FINE_GRAIN, 32'h0003_0100);
+    wait_core_ready();
+    check_status(32'h0, 32'hFF3, "after the core reset");
+    read_back_tables();
+    host_write(ADDRESS_FINE_GRAIN, 32'h0003_0100);
+    set_offsets(offset);
+    host_write(ADDRESS_CTRL, 32'h0);
+    open_epoch(release_cycle(1, offset), ORBIT, offset);
+    wait_cycle(release_cycle(1, offset) + SLOT * 40);
+    check_status(32'hF3, 32'hFF3, "after realignment");
+    wait_cycle(release_cycle(1, offset) + SLOT * 300);
+    check_no_errors("after realignment");
+    report_figures(0);
+  endtask
+
+  // Each lane reset alone in mid-traffic, at its minimum length
+  task automatic run_reset_lane();
+    int offset;
+    int spread[4];
+    longint frames[4];
+    offset = 16;
+    spread = '{0, 12, 24, 6};
+    place_delays(offset, spread);
+    frames = '{300, 700, 1100, ORBIT - 1};
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 2);
+    for (int lane = 0; lane < 4; lane++)
+      lane_reset(lane, frames[lane]);
+    wait_cycle(release_cycle(1, offset) + SLOT * 40);
+    check_status(32'hF3, 32'hFF3, "after every lane was released again");
+    wait_cycle(release_cycle(1, offset) + SLOT * 200);
+    check_no_errors("after the lane resets");
+    report_figures(0);
+  endtask
+
+  // Reset a lane for 40 ns, ending just after it launches word 0 of a frame
+  task automatic lane_reset(int lane, longint frame);
+    real launch;
+    longint event_number;
+    while (sent_index[lane][history_slot(frame - 2)] != frame - 2)
+      @(posedge rx_clk[lane]);
+    launch = sent_time[lane][history_slot(frame - 2)] + 8.0 * lane_period;
+    #(launch + 1.0 - 40.0 - $realtime);
+    rst_rx_n[lane] = 0;
+    event_number = (core_cycle - epochs[0].release_cycle) / SLOT + epochs[0].base_frame;
+    #(40.0);
+    rst_rx_n[lane] = 1;
+    note($sformatf("lane %0d reset for 40 ns while event %0d was read, frame %0d follows", lane, event_number, frame));
+    flag_lane(lane, event_number - 1, event_number + 2, 0);
+    flag_lane(lane, event_number + 2, next_marker(event_number), 1);
+  endtask
+
+  // All resets together at their minimum lengths, from a random start state
+  task automatic run_reset_all();
+    int offset;
+    int spread[4];
+    longint asserted;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    offset = 16;
+    spread = '{5, 0, 12, 20};
+    place_delays(offset, spread);
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 2);
+    wait_cycle(release_cycle(0, offset) + SLOT * 900);
+    @(posedge hclk);
+    #(1.0);
+    asserted = core_cycle;
+    cut_epoch(asserted, asserted + 2);
+    note("every reset asserted together at its minimum length");
+    model.reset_core();
+    fork
+      begin
+        rst_core_n = 0;
+        #(100.0);
+        rst_core_n = 1;
+      end
+      begin
+        rst_rx_n = 4'b0000;
+        #(40.0);
+        rst_rx_n = 4'b1111;
+      end
+      begin
+        hresetn = 0;
+        @(posedge hclk);
+        hresetn <= 1;
+        ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, value, error, aborted);
+        if (!error)
+          fail("access in the first host cycle after hresetn got OKAY while the core was still in reset");
+      end
+    join
+    wait_core_ready();
+    check_registers_reset("after every reset");
+    read_back_tables();
+    host_write(ADDRESS_FINE_GRAIN, 32'h0002_0150);
+    set_offsets(offset);
+    host_write(ADDRESS_CTRL, 32'h0);
+    open_epoch(release_cycle(1, offset), ORBIT, offset);
+    wait_cycle(release_cycle(1, offset) + SLOT * 40);
+    check_status(32'hF3, 32'hFF3, "after realignment");
+    wait_cycle(release_cycle(1, offset) + SLOT * 200);
+    check_no_errors("after every reset");
+    report_figures(0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "tables": run_tables();
+      "errors": run_errors();
+      "bx_zero": run_bx_zero();
+      "window": run_window();
+      "overflow": run_overflow();
+      "streams": run_streams();
+      "reset_host": run_reset_host();
+      "reset_core": run_reset_core();
+      "reset_lane": run_reset_lane();
+      "reset_all": run_reset_all();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Watchdog
+  initial begin
+    #(2_000_000.0);
+    fail("watchdog: the run did not end in 2 ms of simulated time");
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+  initial begin
+    $timeformat(-9, 0, " ns", 0);
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    foreach (stream_event_number[stream])
+      stream_event_number[stream] = -1;
+    foreach (sent_index[lane, slot])
+      sent_index[lane][slot] = -1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.3167;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    lane_period = core_period * 3.0 / 4.0;
+    host_period = 20.0;
+    core_phase = 1.0 + real'($urandom % 1000) / 1000.0 * core_period;
+    host_phase = 1.0 + real'($urandom % 1000) / 1000.0 * host_period;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_phase[lane] = 1.0 + real'($urandom % 1000) / 1000.0 * lane_period;
+      wander_amplitude[lane] = 0.2 + real'($urandom % 600) / 1000.0;
+      wander_edges[lane] = 2000 + int'($urandom % 3000);
+    end
+    model = new();
+    note($sformatf("core %0.4f ns, lanes %0.5f ns, host %0.1f ns", core_period, lane_period, host_period));
+    run_test();
+    repeat (30) @(posedge clk_core);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, failures);
+    end
+    $finish;
+  end
+
+endmodule
