@@ -219,11 +219,17 @@ module tpp_tb;
 
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
+    if (rst_core_n && core_cycle > 40 && $isunknown({out_valid, out_start}))
+      fail($sformatf("stream control outputs unknown: valid %b start %b", out_valid, out_start));
     previous_core_edge_time = core_edge_time;
     core_edge_time = $realtime;
     check_streams(core_cycle - 1, previous_core_edge_time);
     bx_zero <= bx_zero_planned(core_cycle);
   end
+
+  always @(posedge hclk)
+    if (hresetn && core_cycle > 40 && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail($sformatf("host control outputs unknown: ready %b response %b", ahb_hreadyout, ahb_hresp));
 
   // Lane transmitters
 
@@ -436,7 +442,7 @@ module tpp_tb;
   function automatic int lane_flag_state(int lane, longint frame);
     int state;
     state = 0;
-    foreach (flag_spans[lane][index])
+    for (int index = 0; index < flag_spans[lane].size(); index++)
       if (frame >= flag_spans[lane][index].from_frame && frame < flag_spans[lane][index].to_frame) begin
         if (flag_spans[lane][index].certain)
           return 1;
@@ -731,7 +737,7 @@ module tpp_tb;
         bit seen;
         address = int'($urandom % 512);
         seen = 0;
-        foreach (loaded_addresses[table_index][index])
+        for (int index = 0; index < loaded_addresses[table_index].size(); index++)
           if (loaded_addresses[table_index][index] == address)
             seen = 1;
         if (!seen)
@@ -739,7 +745,7 @@ module tpp_tb;
       end
     end
     for (int table_index = 0; table_index < TABLES; table_index++)
-      foreach (loaded_addresses[table_index][index]) begin
+      for (int index = 0; index < loaded_addresses[table_index].size(); index++) begin
         logic [31:0] word;
         word = {2'($urandom), draw_energy(), draw_energy(), draw_energy()};
         if (loaded_addresses[table_index][index] == 0)
@@ -753,7 +759,7 @@ module tpp_tb;
   task automatic read_back_tables();
     logic [31:0] value;
     for (int table_index = 0; table_index < TABLES; table_index++)
-      foreach (loaded_addresses[table_index][index])
+      for (int index = 0; index < loaded_addresses[table_index].size(); index++)
         host_read(table_address(table_index, loaded_addresses[table_index][index]), value);
   endtask
 
