@@ -313,8 +313,10 @@ module tpp_tb;
       end
       current_frame[lane] = lane_frame_content(lane, lane_frame[lane]);
       fault = lane_faults[lane].exists(lane_frame[lane]) ? lane_faults[lane][lane_frame[lane]] : FAULT_NONE;
-      if (fault == FAULT_PARITY)
+      if (fault == FAULT_PARITY && lane_frame[lane] % 2 == 0)
         current_frame[lane][17] = ~current_frame[lane][17];
+      if (fault == FAULT_PARITY && lane_frame[lane] % 2 != 0)
+        current_frame[lane][40] = ~current_frame[lane][40];
       if (fault == FAULT_BX_NUMBER) begin
         current_frame[lane][62:56] = current_frame[lane][62:56] + 7'd5;
         current_frame[lane][1] = ^current_frame[lane][63:32];
@@ -377,6 +379,8 @@ module tpp_tb;
     longint cut_from;
     longint cut_to;
     int offset;
+    int shift[4];
+    int first;
   } epoch_t;
 
   typedef struct {
@@ -416,6 +420,8 @@ module tpp_tb;
     epoch.cut_from = NEVER;
     epoch.cut_to = NEVER;
     epoch.offset = offset;
+    epoch.shift = '{0, 0, 0, 0};
+    epoch.first = 0;
     epochs.push_back(epoch);
     cancelled = 0;
   endfunction
@@ -460,19 +466,22 @@ module tpp_tb;
   endfunction
 
   // Predict an event from the frames that were sent
-  task automatic predict_event(longint frame, output event_t clean, output event_t flagged, output bit either);
+  task automatic predict_event(longint frame, int shift[4], output event_t clean, output event_t flagged,
+                               output bit either);
     logic [63:0] frames[4];
     bit flags[4];
     bit all_flags[4];
     either = 0;
     for (int lane = 0; lane < 4; lane++) begin
       int state;
-      if (sent_index[lane][history_slot(frame)] != frame) begin
+      longint lane_frame_number;
+      lane_frame_number = frame - shift[lane];
+      if (sent_index[lane][history_slot(lane_frame_number)] != lane_frame_number) begin
         frames[lane] = '0;
         state = 1;
       end else begin
-        frames[lane] = sent_frame[lane][history_slot(frame)];
-        state = lane_flag_state(lane, frame);
+        frames[lane] = sent_frame[lane][history_slot(lane_frame_number)];
+        state = lane_flag_state(lane, lane_frame_number);
       end
       flags[lane] = state == 1;
       all_flags[lane] = state != 0;
@@ -484,13 +493,14 @@ module tpp_tb;
   endtask
 
   // Latency from the latest lane's word 0 to the first output word
-  function automatic void record_latency(longint frame, real output_time);
+  function automatic void record_latency(longint frame, int shift[4], real output_time);
     real latest;
     real latency;
     latest = 0.0;
     for (int lane = 0; lane < 4; lane++)
-      if (sent_index[lane][history_slot(frame)] == frame && sent_time[lane][history_slot(frame)] > latest)
-        latest = sent_time[lane][history_slot(frame)];
+      if (sent_index[lane][history_slot(frame - shift[lane])] == frame - shift[lane]
+          && sent_time[lane][history_slot(frame - shift[lane])] > latest)
+        latest = sent_time[lane][history_slot(frame - shift[lane])];
     latency = (output_time - latest) / core_period;
     if (latency > worst_latency)
       worst_latency = latency;
@@ -535,7 +545,7 @@ module tpp_tb;
         cut_to = epochs[active].cut_to;
         since = cycle - release_cycle - READ_TO_OUTPUT;
         number = since / SLOT - ((since / SLOT) % 4 + 4 - stream) % 4;
-        if (number >= 0 && number * SLOT + TOWERS > since && cycle < cut_to) begin
+        if (number >= epochs[active].first && number * SLOT + TOWERS > since && cycle < cut_to) begin
           position = int'(since - number * SLOT);
           expect_valid = 1;
           tolerant = cycle >= cut_from;
@@ -543,7 +553,7 @@ module tpp_tb;
             event_t clean;
             event_t flagged;
             bit either;
-            predict_event(number + base_frame, clean, flagged, either);
+            predict_event(number + base_frame, epochs[active].shift, clean, flagged, either);
             stream_event[stream] = clean;
             stream_flagged_event[stream] = flagged;
             stream_either[stream] = either;
@@ -599,7 +609,7 @@ module tpp_tb;
           first_start_cycle = cycle;
         last_start_cycle = cycle;
         if (!tolerant)
-          record_latency(stream_event_number[stream], launch_time);
+          record_latency(stream_event_number[stream], epochs[active].shift, launch_time);
       end
     end
   endtask
@@ -953,6 +963,7 @@ module tpp_tb;
     host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(2 + $urandom % 4), 6'b0, 10'(100 + $urandom % 300)});
     check_status(32'h1, 32'h3, "after the first bx_zero");
     collect_arrivals(arrival, 3000);
+    check_status(32'hF01, 32'hFF3, "while every lane holds with HOLD set");
     latest = 0;
     for (int lane = 0; lane < 4; lane++) begin
       note($sformatf("ARRIVAL%0d = %0d (expected about %0.1f)", lane, arrival[lane], expected_arrival(lane)));
@@ -1144,50 +1155,83 @@ module tpp_tb;
     int parity[4];
     int bx_number[4];
     int alignment[4];
+    int parity_frames[4];
     logic [31:0] value;
     offset = 20;
     spread = '{0, 3, 20, 28};
+    parity_frames = '{2, 5, 6, 11};
     place_delays(offset, spread);
-    lane_faults[0][100] = FAULT_PARITY;
-    lane_faults[0][101] = FAULT_PARITY;
+    for (int lane = 0; lane < 4; lane++)
+      for (int frame = 0; frame < parity_frames[lane]; frame++) begin
+        lane_faults[lane][60 + 10 * lane + frame] = FAULT_PARITY;
+        flag_lane(lane, 60 + 10 * lane + frame, 61 + 10 * lane + frame, 1);
+      end
     lane_faults[0][400] = FAULT_DROPOUT;
     lane_fault_length[0][400] = 3;
     lane_faults[1][150] = FAULT_BX_NUMBER;
     lane_faults[2][200] = FAULT_TRUNCATED;
     lane_faults[3][250] = FAULT_LOST;
-    flag_lane(0, 100, 102, 1);
+    lane_faults[0][ORBIT + 100] = FAULT_BX_NUMBER;
+    lane_faults[2][ORBIT + 120] = FAULT_BX_NUMBER;
     flag_lane(0, 400, ORBIT, 1);
     flag_lane(1, 150, ORBIT, 1);
     flag_lane(2, 200, ORBIT, 1);
     flag_lane(3, 250, ORBIT, 1);
+    flag_lane(0, ORBIT + 100, 2 * ORBIT, 1);
+    flag_lane(2, ORBIT + 120, 2 * ORBIT, 1);
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 4);
     skipped_bx_zero.push_back(bx_zero_cycles[1]);
-    wait_cycle(release_cycle(0, offset) + SLOT * 80);
+    wait_cycle(release_cycle(0, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "before the faults");
+    check_arrivals(1, "while every lane reads");
     wait_cycle(release_cycle(0, offset) + SLOT * 500);
-    note("faults sent: parity on lane 0, BX number on lane 1, truncated frame on lane 2, lost frame on lane 3, underflow on lane 0");
+    note("faults sent: parity on every lane, BX number on lane 1, truncated frame on lane 2, lost frame on lane 3, underflow on lane 0");
     check_status(32'h03, 32'h0F3, "with every lane out of step");
-    parity = '{2, 0, 0, 0};
+    check_arrivals(0, "with every lane in seek");
+    parity = '{2, 5, 6, 11};
     bx_number = '{0, 1, 0, 1};
     alignment = '{1, 1, 1, 1};
     check_counters(parity, bx_number, alignment, "after the faults");
     wait_cycle(release_cycle(1, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "after release in the next orbit");
+    check_arrivals(1, "after release in the next orbit");
     host_read(ADDRESS_BXZ_ERRORS, value);
     if (value != 32'h0001_0000)
       fail($sformatf("BXZ_ERRORS is %08h, expected one missing bx_zero", value));
     wait_cycle(release_cycle(1, offset) + SLOT * 300);
-    check_counters(parity, bx_number, alignment, "after recovery");
-    host_write(ADDRESS_PARITY_ERRORS, 32'h1);
-    host_write(ADDRESS_ALIGN_ERRORS + 15'(16 * 3), 32'h1);
+    note("BX-number faults sent on lanes 0 and 2 in the second orbit");
+    bx_number = '{1, 1, 1, 1};
+    alignment = '{2, 1, 2, 1};
+    check_counters(parity, bx_number, alignment, "after the second faults");
+    note("clearing the counters one by one");
+    for (int kind = 0; kind < 3; kind++)
+      for (int lane = 0; lane < 4; lane++) begin
+        host_write(ADDRESS_PARITY_ERRORS + 15'(16 * lane + 4 * kind), 32'h1);
+        if (kind == 0)
+          parity[lane] = 0;
+        else if (kind == 1)
+          bx_number[lane] = 0;
+        else
+          alignment[lane] = 0;
+        check_counters(parity, bx_number, alignment, $sformatf("after clearing counter %0d of lane %0d", kind, lane));
+      end
     host_write(ADDRESS_BXZ_ERRORS, 32'h1);
-    parity = '{0, 0, 0, 0};
-    alignment = '{1, 1, 1, 0};
-    check_counters(parity, bx_number, alignment, "after clearing");
     host_read(ADDRESS_BXZ_ERRORS, value);
     if (value != 0)
       fail($sformatf("BXZ_ERRORS is %08h after clearing", value));
     report_figures(0);
+  endtask
+
+  // Arrival valid bits, and the counts of valid ones against the lane delays
+  task automatic check_arrivals(bit valid, string when);
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      host_read(ADDRESS_ARRIVAL + 15'(4 * lane), value);
+      if (value[31] != valid)
+        fail($sformatf("%s: ARRIVAL%0d is %08h, valid expected %0b", when, lane, value, valid));
+      else if (valid && (real'(value[11:0]) < expected_arrival(lane) - 1.5 || real'(value[11:0]) > expected_arrival(lane) + 0.5))
+        fail($sformatf("%s: ARRIVAL%0d is %0d, expected about %0.1f", when, lane, value[11:0], expected_arrival(lane)));
+    end
   endtask
 
   // Misplaced bx_zero: outputs drop, the block restarts empty, events after realignment are correct
@@ -1577,12 +1621,14 @@ module tpp_tb;
   task automatic run_reset_all();
     int offset;
     int spread[4];
+    int shift[4];
     longint asserted;
     logic [31:0] value;
     bit error;
     bit aborted;
     offset = 16;
     spread = '{5, 0, 12, 20};
+    shift = '{0, 2, 1, 3};
     place_delays(offset, spread);
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 2);
     wait_cycle(release_cycle(0, offset) + SLOT * 900);
@@ -1616,9 +1662,14 @@ module tpp_tb;
     check_registers_reset("after every reset");
     read_back_tables();
     host_write(ADDRESS_FINE_GRAIN, 32'h0002_0150);
-    set_offsets(offset);
+    for (int lane = 0; lane < 4; lane++)
+      host_write(ADDRESS_OFFSET + 15'(4 * lane), 32'(offset + shift[lane]));
     host_write(ADDRESS_CTRL, 32'h0);
+    note($sformatf("lanes released again at their own offsets %0d %0d %0d %0d", offset, offset + shift[1],
+                   offset + shift[2], offset + shift[3]));
     open_epoch(release_cycle(1, offset), ORBIT, offset);
+    epochs[$].shift = shift;
+    epochs[$].first = 3;
     wait_cycle(release_cycle(1, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "after realignment");
     wait_cycle(release_cycle(1, offset) + SLOT * 200);
