@@ -164,6 +164,11 @@ changes exactly one bit.
      - 24
      - 16
 
+This design is built with ``EB_DEPTH`` = 80: 40 entries, 7-bit pointers, a
+code offset of 24 and a deskew window of 16 BX. The requirements plan 64
+words and accept 48 to 80. Of the legal depths, 80 gives the netlist nearest
+the planned 31,000 placed cells (synthesis run record, Choice).
+
 The writer compares its pointer with the synchronized read pointer. When the
 buffer is full, the pair is not written and is lost. The read mux and the
 reader's frame register are in the core domain. Every read-data bit has a
@@ -175,11 +180,11 @@ BX timing
 ---------
 
 The deskew unit keeps the core BX count (0 to 3563) and the slot cycle (0 to
-2). The core cycle in which ``bx_zero`` is sampled high is slot cycle 0 of BX
-count 0. After a core reset the BX timing is invalid until the first
+2). The core cycle that follows the clock edge at which ``bx_zero`` is
+sampled high is slot cycle 0 of BX count 0. After a core reset the BX timing is invalid until the first
 ``bx_zero``, which sets the count and makes the timing valid without an
 error. Afterwards ``bx_zero`` is expected exactly in the cycle in which the
-count wraps from 3563 to 0.
+count wraps from 3563 to 0 (slot cycle 2 of BX count 3563).
 
 - A ``bx_zero`` in any other cycle is misplaced. It counts a misplaced
   error, sets the count to BX 0, slot cycle 0, and resynchronizes (see
@@ -236,7 +241,8 @@ Read
    ``x mod 128``. Any of these counts one alignment error, flags the towers
    that the lane feeds in this event, and returns the reader to seek after
    the slot. A pair 1 entry with its parity or BX-number bit set counts that
-   error and flags the towers, and the reader stays in step.
+   error and flags the towers, and the reader stays in step. Its BX-number
+   error is counted even when the same slot also counts an alignment error.
 
 Software sets the four ``OFFSET`` registers to the same value, the largest
 arrival status plus 1. Every lane's BX-zero frame is then read in the same
@@ -312,7 +318,8 @@ bits 9:0, 19:10 and 29:20. Bits 31:30 are stored and read back but not used.
 The SRAM is read in every cycle while ``CTRL.HOLD`` is 0. While ``CTRL.HOLD``
 is 1 the tables belong to the register bridge and are written and read over
 AHB. A table access with ``CTRL.HOLD`` at 0 gets an ERROR response, so a
-table access and a calibration read never meet.
+table access and a calibration read never meet. No reset clears the tables,
+so their contents survive a core reset.
 
 Tower adder
 -----------
@@ -473,7 +480,8 @@ Resets
      - one ``hclk`` cycle
 
 The core and lane resets are asserted asynchronously and released through a
-two-stage synchronizer in every domain that they clear. ``hresetn`` is
+two-stage synchronizer in every domain that they clear. A lane reset sends
+that lane's reader to seek without counting an alignment error. ``hresetn`` is
 released synchronously by the fabric and is used directly. A synchronized
 copy of the core reset reaches the host domain: while it is asserted, every
 access that needs the core gets an ERROR response, and a bridge request in
@@ -512,52 +520,63 @@ rows.
 Outline
 ~~~~~~~
 
-The first estimate counts about 7,000 scan flops and 24,000 other cells, with
-the cell and SRAM sizes of the PDK's LEF views.
+The plan's first estimate counted about 7,000 scan flops at 63.50 um2
+(``sg13g2_sdfrbpq_1``, 16.80 x 3.78 um) and 24,000 other cells at an assumed
+mean of 11.0 um2, between a two-input NAND (7.26 um2) and a two-input
+multiplexer (18.14 um2). The SRAMs are eight
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um) and two
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36 um), 738,737 um2 in all.
+The synthesized netlist at ``EB_DEPTH`` = 80 replaces that estimate (synthesis
+run record, Counts). The scan swap adds 14.515 um2 to each of its flops
+(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Count
-     - Size (um)
-     - Area (um2)
-   * - scan flop ``sg13g2_sdfrbpq_1``
+     - First estimate
+     - Synthesis at ``EB_DEPTH`` = 80
+   * - cells
+     - 31,000
+     - 22,124
+   * - flops
      - 7,000
-     - 16.80 x 3.78
-     - 444,528
-   * - other cells, assumed mean 11.0 um2
-     - 24,000
+     - 7,715
+   * - cell area before the scan swap (um2)
      -
-     - 264,000
-   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - 8
-     - 416.64 x 191.34
-     - 637,759
-   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-     - 2
-     - 784.48 x 64.36
-     - 100,978
-   * - Total
-     -
-     -
+     - 516,049
+   * - cell area with scan flops (um2)
+     - 708,528
+     - 628,034
+   * - cells and SRAMs (um2)
      - 1,447,265
+     - 1,366,771
+   * - core area at 53% (um2)
+     - 2,730,690
+     - 2,578,814
+   * - core (um)
+     - 2098 x 1300
+     - 2039.52 x 1266.30 (335 rows)
+   * - die (um)
+     - 2118 x 1323
+     - 2059.68 x 1288.98
+   * - starting utilization
+     - 53.0%
+     - 52.9%
 
-The mean of the other cells lies between a two-input NAND (7.26 um2) and a
-two-input multiplexer (18.14 um2). At 53% the core must hold 2,730,690 um2.
-With the margins above and the die at 1.6:1, the core is 2098.56 um by
-1300.32 um (344 rows) and the die 2118.72 um by 1323.00 um, which gives a
-starting utilization of 53.0%. These sizes are estimates. The floorplan
-script applies the same rule to the synthesized netlist, counting every flop
-at the area of its scan twin, and the outline is fixed from its result at RTL
-freeze.
+The netlist has fewer cells than planned, but its flops make up most of the
+difference in area. The sizes from synthesis are estimates until the netlist
+is placed. The floorplan script applies the same rule to the netlist that it
+is given, counting every flop at the area of its scan twin, and the outline
+is fixed from its result at RTL freeze. The positions below use the
+synthesis column.
 
 Regions
 ~~~~~~~
 
 Coordinates are in um from the southwest corner of the core and rest on the
-estimate above. The three gaps between the lane band, the two calibration
-columns and the east band are equal, 158.85 um each. They carry the frame
+outline above. The three gaps between the lane band, the two calibration
+columns and the east band are equal, 139.17 um each. They carry the frame
 buses into the columns and the tower words to the east, and hold the
 regional clock taps.
 
@@ -572,33 +591,35 @@ regional clock taps.
      - receivers, elastic buffers, read muxes and readers, lane 0 southmost
        to lane 3 northmost
      - 0 to 500
-     - 0 to 1300
+     - 0 to 1266
    * - Control
      - ``bx_zero`` register, BX counter, deskew
-     - 500 to 659
+     - 500 to 639
      - 0 to 250
    * - Calibration column 1
      - tables 0, 4, 1 and 5 with adders 0 and 1
-     - 659 to 1075
+     - 639 to 1056
      - 0 to 1085
    * - Calibration column 2
      - tables 2, 6, 3 and 7 with adders 2 and 3
-     - 1234 to 1651
+     - 1195 to 1612
      - 0 to 1085
    * - East band
      - transpose banks, transpose control, holding and output registers
-     - 1810 to 2099
-     - 258 to 1042 for the banks
+     - 1751 to 2040
+     - 241 to 1025 for the banks
    * - Host
      - AHB slave, bridge, registers and counters
-     - 500 to 1810
-     - 1085 to 1300
+     - 500 to 1751
+     - 1085 to 1266
 
 The lane band holds the largest share of the cells. Each lane has about
-1,420 scan flops (32 entries of 35 bits, the receiver and the reader), the
-35-bit read mux over 32 entries and 32 entry clock gates, about 117,000 um2.
-The four lanes fill about 72% of the band (estimate), so the band is the
-densest region, and its readers may spread into the gap east of it.
+1,580 scan flops (40 entries of 35 bits, the receiver and the reader), the
+35-bit read mux over 40 entries and 40 entry clock gates, about 120,000 um2
+(estimate). The four lanes would fill about 76% of the band, so the readers
+and read muxes, which are in the core domain, are placed in the gap east of
+it, beside the storage of their lane. That spreads the lane cells to about
+59% over 639 um.
 
 Each adder sits in a channel between its electromagnetic SRAM, flipped so
 that its pins face up, and its hadronic SRAM, whose pins face down. The two
@@ -614,7 +635,7 @@ A channel holds the 64 read-data flops at the SRAM pins, the address and
 tower registers, the adder and its seven threshold comparators, about
 15,000 um2 (estimate). At 60% density over the 416.64 um length of the
 channel, ``c = 15,000 / (0.6 x 416.64) = 60`` um. The column is then
-1085.36 um high, which leaves 214.96 um of the core above it for the host
+1085.36 um high, which leaves 180.94 um of the core above it for the host
 band.
 
 .. list-table::
@@ -717,7 +738,7 @@ evenly over the span given. Buses run from bit 0.
        ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      - Metal2
    * - east, south to north
-     - y 258 to 1042, beside the transpose banks
+     - y 241 to 1025, beside the transpose banks
      - for stream N = 0 to 3, ``outN_valid``, ``outN_start``,
        ``outN_data[15:0]``
      - Metal5
@@ -736,15 +757,15 @@ whole core: the readers and read muxes in the lane band, the calibration
 channels and SRAMs, the east band, the registers in the host band and the
 control region. Their centre lies near the crossing of the gap between the
 calibration columns and the gap between the pairs of a column, at about
-(1155, 543), where cells can be placed. The tree has three parts.
+(1125, 543), where cells can be placed. The tree has three parts.
 
-- A trunk of ``sg13g2_buf_16`` from the pin to that centre, 1719 um, on
+- A trunk of ``sg13g2_buf_16`` from the pin to that centre, 1690 um, on
   Metal5 for the east-west runs and TopMetal1 for the north-south runs, with
   a non-default rule of double width and double spacing. Its repeaters stand
   in cell area, never over an SRAM.
 - A balanced H-tree on the same layers and rule from the centre to four
-  regional taps at (580, 217), (580, 869), (1730, 217) and (1730, 869),
-  with 901 um of wire from the centre to each.
+  regional taps at (570, 217), (570, 869), (1681, 217) and (1681, 869),
+  with 882 um of wire from the centre to each.
 - Below each tap, a tree built by the clock tree tool with a skew bound of
   0.25 ns.
 
@@ -765,13 +786,13 @@ double-width Metal5 wire. It is an estimate made by hand, not a run.
    * - Stage
      - Cell and load
      - Delay (ns)
-   * - port buffer and first half of the trunk, 860 um
+   * - port buffer and first half of the trunk, 845 um
      - ``sg13g2_buf_16``, 0.18 pF
      - 0.21
-   * - trunk repeater and second half, 860 um
+   * - trunk repeater and second half, 845 um
      - ``sg13g2_buf_16``, 0.18 pF
      - 0.21
-   * - H-tree root, two branches of 575 um
+   * - H-tree root, two branches of 556 um
      - ``sg13g2_buf_16``, 0.25 pF
      - 0.23
    * - H-tree second level, two branches of 326 um
@@ -796,7 +817,7 @@ Lane trees
 Each ``rx_clkN`` pin sits in the middle of its lane's pins, and its tree
 stays inside that lane's quarter of the lane band, with at most 1.2 ns of
 insertion and 0.5 ns of skew. The tree is kept shallow. The root buffer at
-the pin drives the four drivers of the 32 entry clock gates directly, eight
+the pin drives the five drivers of the 40 entry clock gates directly, eight
 gates each, and each gated clock reaches its 35 storage flops through five
 buffers. The receiver, the write pointer and the synchronizers of the lane
 domain, about 160 flops, are on a branch of their own that the tool balances
@@ -809,7 +830,7 @@ nets too, and every buffer in these trees stays within it.
    * - Stage
      - Cell and load
      - Delay (ns)
-   * - root buffer at the pin, four gate drivers, the branch of the
+   * - root buffer at the pin, five gate drivers, the branch of the
        ungated flops and 600 um
      - ``sg13g2_buf_16``, 0.16 pF
      - 0.19
@@ -896,19 +917,19 @@ energies of the PDK's Liberty files.
      - one write (50.5 pJ) and one read (39.1 pJ) a cycle
      - 10.8
    * - flops
-     - 2,200 core flops and 640 ungated lane flops at about 30 fJ a clock
+     - 1,500 core flops and 600 ungated lane flops at about 30 fJ a clock
        cycle, the gated storage
-     - 11.4
+     - 8.7
    * - clock wiring
-     - about 11 pF in the core tree and 7 pF in the lane trees
-     - 3.5
+     - about 8 pF in the core tree and 6 pF in the lane trees
+     - 2.8
    * - logic
-     - 24,000 cells, 10 fF a net at an activity of 0.15, internal power as
-       much again
-     - 12
+     - 14,400 other cells, 10 fF a net at an activity of 0.15, internal
+       power as much again
+     - 7.5
    * - Total (estimate)
      -
-     - 72, or 60 mA
+     - 64, or 54 mA
 
 The largest drops of the grid above, at that power, are these.
 
