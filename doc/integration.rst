@@ -5,8 +5,9 @@ The tower builder ``tpp`` is a flat hard block in IHP SG13G2. It uses Metal1
 to TopMetal1 and leaves TopMetal2 to the chip. Place it with its west edge
 toward the lane deserializers, its east edge toward the output serializers
 and its southwest corner at the core clock pin and the timing decoder. The
-specification estimates the die at 2118.72 by 1323.00 um. The outline is
-fixed at RTL freeze, and the LEF view gives the size that you must use.
+specification estimates the die at 2059.68 by 1288.98 um from the
+synthesized netlist. The outline is fixed at RTL freeze, and the LEF view
+gives the size that you must use.
 
 Views
 -----
@@ -150,7 +151,8 @@ are on the bus. Bring the block into operation as follows.
    against the valid BX count.
 3. Read ``ARRIVAL0`` to ``ARRIVAL3`` until bit 31 (valid) is set in all
    four, which takes at most one orbit. Their values must lie within the
-   deskew window of each other (12 BX at the planned depth).
+   deskew window of each other (16 BX at the depth of 80 words that this
+   design uses).
 4. Write every ``OFFSET`` register with the largest arrival value plus 1.
    Each write resynchronizes the block.
 5. Clear ``CTRL.HOLD``, which resynchronizes the block again. The readers
