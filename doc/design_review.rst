@@ -7,8 +7,9 @@ reported only faults that they could show with a failing case, and the plan
 was then fixed. Rows R1 to R7 are their findings. Rows C1 to C5 are further
 failing cases that the specification fixes in the same way.
 
-A test marked planned has not landed yet, and the name given is that of the
-bench run or flow step that is meant to cover the case.
+The last column names the bench run (``+test=NAME``) or the flow step that
+is meant to cover the case. One marked planned has not landed yet. Whether a
+landed run passes is recorded with the sign-off status, not here.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +44,9 @@ bench run or flow step that is meant to cover the case.
        synchronously, with recovery and removal timed. A synchronized copy
        of the core reset gives ERROR to every access that needs the core
        and ends a bridge request in flight with ERROR.
-     - ``test=resets``: an access in the first cycle after ``hresetn``, and
-       a core reset alone under AHB traffic with the ERROR responses
-       checked, planned.
+     - ``test=reset_host``: an access in the first cycle after
+       ``hresetn``, and a core reset during host traffic with the ERROR
+       responses checked.
    * - R3
      - medium
      - After a core reset, a ``bx_zero`` that comes while the reset
@@ -58,10 +59,10 @@ bench run or flow step that is meant to cover the case.
        ``bx_zero``, and no reader is released before it. A ``bx_zero`` off
        the wrap counts an error, sets the counter and sends every reader
        back to seek. The orbit is fixed at 3564 BX.
-     - ``test=resets`` (core reset in mid-traffic) and ``test=errors``
-       (misplaced ``bx_zero``), with the model checking that no event is
-       lost or repeated and that the latency is unchanged once realigned,
-       planned.
+     - ``test=reset_core`` (core reset in mid-traffic, then realignment)
+       and ``test=bx_zero`` (misplaced ``bx_zero``), with the model checking
+       that no event is lost or repeated and that the latency is unchanged
+       once realigned.
    * - R4
      - medium
      - The bridge request and acknowledge cross between ``hclk`` and
@@ -86,8 +87,7 @@ bench run or flow step that is meant to cover the case.
        simulation.
      - The enumeration in the specification (Transpose buffer); the bank
        assertions of the transpose unit in every bench run; the same
-       latency for every event in ``test=workload`` and ``test=streams``,
-       planned.
+       latency for every event in ``test=workload`` and ``test=streams``.
    * - R6
      - low
      - The rule that the calibration and the adders both handle ring ``e``
@@ -97,8 +97,8 @@ bench run or flow step that is meant to cover the case.
      - Each stage handles ring (slot cycle minus stage depth) mod 3, or
        carries a ring tag. The pipeline table of the specification gives
        the cycle of every step.
-     - ``test=tables``: a different calibration for each eta ring, checked
-       against the model, planned.
+     - ``test=workload`` and ``test=tables``: random calibrated energies in
+       each ring field of every table word, checked against the model.
    * - R7
      - low
      - The outline estimate counts the area of scan flops, but the die was
@@ -119,7 +119,7 @@ bench run or flow step that is meant to cover the case.
      - Every entry carries a start-of-frame flag. Seek steps one entry at a
        time, and a flag out of place while reading counts an alignment
        error, flags the towers and sends the reader back to seek.
-     - ``test=errors``: truncated frames and single lost pairs, planned.
+     - ``test=errors``: truncated frames and a lost frame.
    * - C2
      - high
      - When one frame is lost on a lane that arrives early, that lane runs
@@ -128,8 +128,8 @@ bench run or flow step that is meant to cover the case.
      - In every slot the reader checks the BX-zero marker and the BX number
        of pair 0 against the expected event number. A mismatch counts an
        alignment error, flags the towers and sends the reader to seek.
-     - ``test=errors`` and ``test=window``: a lost frame on the earliest
-       lane, planned.
+     - ``test=errors``: a lost frame, and ``test=window``: the latest lane
+       at the edge of the deskew window.
    * - C3
      - medium
      - A ``bx_zero`` off the counter's wrap moves the slot phase and the
@@ -140,8 +140,9 @@ bench run or flow step that is meant to cover the case.
        reader returns to seek, every valid bit in the pipeline, the
        transpose buffer and the streams is dropped, and the block restarts
        empty. The bank proof in the specification states this case.
-     - ``test=errors``: a misplaced ``bx_zero`` in mid-traffic with the
-       bank assertions active, planned.
+     - ``test=bx_zero``: a misplaced ``bx_zero`` in mid-traffic, with the
+       outputs dropped, the block restarting empty and the bank assertions
+       active.
    * - C4
      - medium
      - A host reset during a bridge write clears the host side while the
@@ -151,8 +152,8 @@ bench run or flow step that is meant to cover the case.
      - The held address, write data and direction are outside ``hresetn``.
        A request that the core has seen finishes with the held values, and
        a new access waits until the acknowledge is low again.
-     - ``test=resets``: ``hresetn`` in each cycle of a bridge write,
-       planned.
+     - ``test=reset_host``: ``hresetn`` in each cycle of a bridge write,
+       with the target read back.
    * - C5
      - medium
      - The BX number that selects the output stream had two meanings, the
@@ -162,8 +163,8 @@ bench run or flow step that is meant to cover the case.
      - ``b`` is the event's own BX number, the BX count minus ``OFFSET0``,
        modulo 3564. The stream is ``b mod 4``, and the transpose schedule
        counts from ``b``.
-     - ``test=streams``: non-zero offsets, with every event checked on
-       stream ``b mod 4``, planned.
+     - ``test=streams``: offsets of 6 and 7, which must put the same event
+       BX number on the same stream.
 
 The review also left three lower points to the specification, which settles
 each of them. An empty tower gets code 0. An overflow of the earliest lane at
