@@ -564,8 +564,8 @@ run record, Counts). The scan swap adds 14.515 um2 to each of its flops
      - 53.0%
      - 52.9%
 
-The netlist has fewer cells than planned, but its flops make up most of the
-difference in area. The sizes from synthesis are estimates until the netlist
+The netlist has 29% fewer cells than planned but only 11% less cell area,
+because it has more flops and fewer small cells than the estimate. The sizes from synthesis are estimates until the netlist
 is placed. The floorplan script applies the same rule to the netlist that it
 is given, counting every flop at the area of its scan twin, and the outline
 is fixed from its result at RTL freeze. The positions below use the
