@@ -51,7 +51,7 @@ Pins
 The pins are on the edges and in the order that the specification gives
 (Floorplan, Pins). The lanes are on the west, lane 0 southmost, each with
 its ``rx_clkN`` in the middle of its own pins. The output streams are on the
-east, stream 0 southmost, on Metal5. The AHB-Lite port and ``hclk`` are on
+east, stream 0 southmost. The AHB-Lite port and ``hclk`` are on
 the north. ``clk_core``, ``bx_zero`` and ``rst_core_n`` are the first pins
 of the south edge at the southwest corner, and the scan ports follow them on
 the south edge.
