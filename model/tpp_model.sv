@@ -5,8 +5,7 @@ package tpp_model;
   // Sizes and timing
   localparam int ORBIT = 3564;
   localparam int SLOT = 3;
-  localparam int EB_DEPTH = 64;
-  localparam int ENTRIES = EB_DEPTH / 2;
+  localparam int EB_DEPTH = 80;
   localparam int WINDOW = EB_DEPTH / 4 - 4;
   localparam int RINGS = 3;
   localparam int COLUMNS = 4;
@@ -73,10 +72,6 @@ package tpp_model;
     return frame[55 - 9 * index -: 9];
   endfunction
 
-  function automatic bit frame_parity_bad(logic [63:0] frame);
-    return (^{frame[63:32], frame[1]}) != 1'b0 || (^{frame[31:2], frame[0]}) != 1'b0;
-  endfunction
-
   // Hadronic-fraction code by the threshold rule
   function automatic int fraction_code(int electromagnetic, int hadronic);
     int code;
@@ -113,15 +108,6 @@ package tpp_model;
 
   function automatic int output_count(int bx_number, int offset);
     return (bx_number + offset + 3) % ORBIT;
-  endfunction
-
-  // Cyclic Gray code of the elastic-buffer pointers
-  function automatic int pointer_code(int count);
-    int bits;
-    int value;
-    bits = $clog2(EB_DEPTH);
-    value = count + (1 << (bits - 1)) - EB_DEPTH / 2;
-    return value ^ (value >> 1);
   endfunction
 
   // Place of a byte address in the map

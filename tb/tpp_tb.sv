@@ -198,6 +198,7 @@ module tpp_tb;
   real previous_core_edge_time = 0.0;
   longint bx_zero_cycles[$];
   longint skipped_bx_zero[$];
+  longint bx_origin = 0;
 
   // Plan bx_zero once an orbit from the first one
   function automatic void plan_bx_zero(longint first_cycle, int orbits);
@@ -225,6 +226,8 @@ module tpp_tb;
     core_edge_time = $realtime;
     check_streams(core_cycle - 1, previous_core_edge_time);
     bx_zero <= bx_zero_planned(core_cycle);
+    if (bx_zero_planned(core_cycle))
+      bx_origin = core_cycle + 1;
   end
 
   always @(posedge hclk)
@@ -600,6 +603,15 @@ module tpp_tb;
         fail($sformatf("stream %0d: event %0d (BX %0d) word %0d is %04h, expected %04h (mask %04h)", stream,
                        stream_event_number[stream], orbit_number(stream_event_number[stream]), position,
                        out_data[stream], word, mask));
+      end
+      if (position == 0 && cycle >= bx_origin) begin
+        longint since_origin;
+        since_origin = cycle - bx_origin;
+        if (since_origin % SLOT != 0
+            || (since_origin / SLOT) % ORBIT != output_count(orbit_number(stream_event_number[stream]), epochs[active].offset))
+          fail($sformatf("event %0d starts in slot cycle %0d of BX count %0d, not slot cycle 0 of BX count %0d",
+                         orbit_number(stream_event_number[stream]), since_origin % SLOT, (since_origin / SLOT) % ORBIT,
+                         output_count(orbit_number(stream_event_number[stream]), epochs[active].offset)));
       end
       if (position == 0) begin
         events_checked++;
@@ -1282,7 +1294,7 @@ module tpp_tb;
   task automatic run_window();
     int offset;
     int spread[4];
-    offset = 18;
+    offset = 22;
     spread = '{4 * WINDOW, 17, 30, 0};
     place_delays(offset, spread);
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 1);
@@ -1300,7 +1312,7 @@ module tpp_tb;
     int parity[4];
     int alignment[4];
     logic [31:0] value;
-    offset = 22;
+    offset = 26;
     spread = '{0, 4 * WINDOW + 16, 4, 8};
     place_delays(offset, spread);
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 1);
