@@ -1,7 +1,7 @@
 // Trigger tower builder
 
 module tpp #(
-  parameter int EB_DEPTH = 64
+  parameter int EB_DEPTH = 80
 ) (
   input  logic        rx_clk0,
   input  logic        rst_rx0_n,
