@@ -184,12 +184,13 @@ module transpose (
   assign read_load[3] = (stream_q == 2'd3);
 
   // Check the bank pattern and the slot rule
+  // The word compare is exact in four states, because flagged towers may carry unknown energies.
   bank_apart: assert property (@(posedge clk) disable iff (!rst_n) write_bank != read_bank);
   ring0_word: assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid && $past(read_ring) == 2'd0 |-> $past(write_valid, 3) && $past(write_addr, 3) == $past(read_addr) && read_data == $past(write_word, 3));
+    read_valid && $past(read_ring) == 2'd0 |-> $past(write_valid, 3) && $past(write_addr, 3) == $past(read_addr) && read_data === $past(write_word, 3));
   ring1_word: assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid && $past(read_ring) == 2'd1 |-> $past(write_valid, 6) && $past(write_addr, 6) == $past(read_addr) && read_data == $past(write_word, 6));
+    read_valid && $past(read_ring) == 2'd1 |-> $past(write_valid, 6) && $past(write_addr, 6) == $past(read_addr) && read_data === $past(write_word, 6));
   ring2_word: assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid && $past(read_ring) == 2'd2 |-> $past(write_valid, 9) && $past(write_addr, 9) == $past(read_addr) && read_data == $past(write_word, 9));
+    read_valid && $past(read_ring) == 2'd2 |-> $past(write_valid, 9) && $past(write_addr, 9) == $past(read_addr) && read_data === $past(write_word, 9));
 
 endmodule
