@@ -4,7 +4,8 @@ module lane_buffer #(
   parameter int EB_DEPTH = 64,
   // Size the pointers for the legal depths of 48 to 80 words
   localparam int POINTER_BITS = (EB_DEPTH > 64) ? 7 : 6,
-  localparam int INDEX_BITS = POINTER_BITS - 1
+  localparam int INDEX_BITS = POINTER_BITS - 1,
+  localparam int ENTRIES = EB_DEPTH / 2
 ) (
   input  logic                    wr_clk,
   input  logic                    wr_rst_n,
@@ -14,12 +15,11 @@ module lane_buffer #(
   input  logic                    rd_clk,
   input  logic                    rd_rst_n,
   input  logic [POINTER_BITS-1:0] rd_gray,
-  input  logic [INDEX_BITS-1:0]   rd_index,
+  input  logic [ENTRIES-1:0]      rd_select,
   output logic [POINTER_BITS-1:0] wr_count,
   output logic [34:0]             rd_entry
 );
 
-  localparam int ENTRIES = EB_DEPTH / 2;
   localparam logic [POINTER_BITS-1:0] LAST_COUNT = POINTER_BITS'(EB_DEPTH - 1);
   localparam logic [POINTER_BITS-1:0] CODE_OFFSET = POINTER_BITS'((1 << (POINTER_BITS - 1)) - ENTRIES);
   localparam logic [POINTER_BITS-1:0] CODE_MASK = CODE_OFFSET ^ (CODE_OFFSET >> 1);
@@ -65,7 +65,7 @@ module lane_buffer #(
   logic                    write;
   logic [INDEX_BITS-1:0]   write_index;
   logic [ENTRIES-1:0]      entry_clock;
-  logic [34:0]             storage [1 << INDEX_BITS];
+  logic [34:0]             storage [ENTRIES];
   logic [POINTER_BITS-1:0] write_gray_sync;
 
   // Bring the read pointer into the lane domain
@@ -124,11 +124,6 @@ module lane_buffer #(
     assign storage[entry] = word;
   end
 
-  // Read zero past the last entry, which no valid index reaches
-  for (genvar entry = ENTRIES; entry < (1 << INDEX_BITS); entry++) begin : g_spare
-    assign storage[entry] = '0;
-  end
-
   // Bring the write pointer into the core domain and decode it
   sync_cell #(
     .WIDTH (POINTER_BITS)
@@ -148,9 +143,14 @@ module lane_buffer #(
   end
 
   // Select the entry for the reader
-  // The storage is in the lane domain and the select in the core domain.
-  // Every path through this mux is bounded at 6.0 ns to the reader.
-  assign rd_entry = storage[rd_index];
+  // The storage is in the lane domain and the one-hot select in the core
+  // domain. Every path through this mux is bounded at 6.0 ns to the reader.
+  always_comb begin
+    rd_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      rd_entry = rd_entry | (storage[entry] & {35{rd_select[entry]}});
+    end
+  end
 
   // Check the pointers
   assert property (@(posedge wr_clk) disable iff (!wr_rst_n) $onehot0(write_gray ^ $past(write_gray)));

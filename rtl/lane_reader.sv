@@ -4,13 +4,14 @@ module lane_reader #(
   parameter int EB_DEPTH = 64,
   // Size the pointers for the legal depths of 48 to 80 words
   localparam int POINTER_BITS = (EB_DEPTH > 64) ? 7 : 6,
-  localparam int INDEX_BITS = POINTER_BITS - 1
+  localparam int INDEX_BITS = POINTER_BITS - 1,
+  localparam int ENTRIES = EB_DEPTH / 2
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [POINTER_BITS-1:0] wr_count,
   output logic [POINTER_BITS-1:0] rd_gray,
-  output logic [INDEX_BITS-1:0]   rd_index,
+  output logic [ENTRIES-1:0]      rd_select,
   input  logic [34:0]             rd_entry,
   input  logic [1:0]              slot_cycle,
   input  logic [11:0]             bx_count,
@@ -30,12 +31,12 @@ module lane_reader #(
   output logic                    align_error
 );
 
-  localparam int ENTRIES = EB_DEPTH / 2;
   localparam logic [POINTER_BITS-1:0] LAST_COUNT = POINTER_BITS'(EB_DEPTH - 1);
   localparam logic [POINTER_BITS-1:0] CODE_OFFSET = POINTER_BITS'((1 << (POINTER_BITS - 1)) - ENTRIES);
   localparam logic [POINTER_BITS-1:0] CODE_MASK = CODE_OFFSET ^ (CODE_OFFSET >> 1);
   localparam logic [11:0] ORBIT = 12'd3564;
   localparam logic [6:0] NUMBER_WRAP = 7'(ORBIT);
+  localparam logic [ENTRIES-1:0] FIRST_ENTRY = ENTRIES'(1);
 
   // Code a count as the buffer does
   function automatic logic [POINTER_BITS-1:0] pointer_code(input logic [POINTER_BITS-1:0] count);
@@ -51,6 +52,10 @@ module lane_reader #(
   function automatic logic [POINTER_BITS-1:0] count_distance(input logic [POINTER_BITS-1:0] later,
                                                             input logic [POINTER_BITS-1:0] earlier);
     return (later >= earlier) ? later - earlier : later - earlier + POINTER_BITS'(EB_DEPTH);
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] select_step(input logic [ENTRIES-1:0] select);
+    return {select[ENTRIES-2:0], select[ENTRIES-1]};
   endfunction
 
   function automatic logic [INDEX_BITS-1:0] count_index(input logic [POINTER_BITS-1:0] count);
@@ -72,6 +77,9 @@ module lane_reader #(
   logic                    read_tail;
   logic                    read_take;
   logic                    advance;
+  logic [ENTRIES-1:0]      read_flip;
+  logic [ENTRIES-1:0]      read_select;
+  logic [ENTRIES-1:0]      select_next;
   logic [12:0]             difference;
   logic                    event_zero;
   logic [6:0]              event_number;
@@ -91,9 +99,19 @@ module lane_reader #(
 
   // Measure the occupancy
   assign occupancy = count_distance(wr_count, read_count);
-  assign present_one = occupancy != '0;
-  assign present_two = occupancy >= POINTER_BITS'(2);
-  assign nearly_full = occupancy >= POINTER_BITS'(ENTRIES - 1);
+  assign present_one = wr_count != read_count;
+  assign present_two = present_one & (wr_count != count_step(read_count));
+
+  // Flag a hold that has filled the buffer
+  // The flag is registered to keep the subtraction off the pointer and select
+  // paths, so a full hold is acted on one cycle after it is seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nearly_full <= 1'b0;
+    end else begin
+      nearly_full <= occupancy >= POINTER_BITS'(ENTRIES - 1);
+    end
+  end
 
   // Seek one entry a cycle
   // The entry at the read pointer is looked at one cycle after it is
@@ -108,11 +126,10 @@ module lane_reader #(
   assign read_tail = in_read & (slot_cycle == 2'd1);
   assign read_take = (read_head | read_tail) & present_one;
 
-  // Select the entry to fetch
+  // Advance the read pointer
   // A reader that leaves its hold drops the BX-zero entry, or the seek that
   // follows would find the same stale frame again at once.
   assign advance = seek_discard | read_take | ((in_hold | seek_found) & enter_seek);
-  assign rd_index = count_index(seek_discard ? count_step(read_count) : read_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,6 +140,25 @@ module lane_reader #(
       rd_gray <= pointer_code(count_step(read_count));
     end
   end
+
+  // Select the entry to fetch
+  // The select is one-hot, steps by rotation and comes from registers, so no
+  // decode of the read pointer lies on the read mux path. A seek that holds
+  // an entry fetches the one after it, used only if the held one is
+  // discarded. Bit 0 is held inverted, so that the select resets to entry 0
+  // without a set flop.
+  assign read_select = read_flip ^ FIRST_ENTRY;
+  assign select_next = advance ? select_step(read_select) : read_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_flip <= '0;
+    end else begin
+      read_flip <= select_next ^ FIRST_ENTRY;
+    end
+  end
+
+  assign rd_select = (in_seek & peek_valid) ? select_step(read_select) : read_select;
 
   // Load the frame register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -260,5 +296,7 @@ module lane_reader #(
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_gray ^ $past(rd_gray)));
   assert property (@(posedge clk) disable iff (!rst_n) occupancy <= POINTER_BITS'(ENTRIES));
   assert property (@(posedge clk) disable iff (!rst_n) !(in_hold && in_read));
+  assert property (@(posedge clk) disable iff (!rst_n) read_select == FIRST_ENTRY << count_index(read_count));
+  assert property (@(posedge clk) disable iff (!rst_n) rd_select == (in_seek && peek_valid ? select_step(read_select) : read_select));
 
 endmodule

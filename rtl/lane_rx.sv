@@ -20,6 +20,7 @@ module lane_rx (
   logic [6:0]  reference;
   logic        number_error;
   logic        parity_high;
+  logic        parity_low;
   logic        parity_error;
 
   // Register the lane pins
@@ -77,24 +78,33 @@ module lane_rx (
     end
   end
 
-  // Fold words 0 and 1 into their parity
+  // Fold words 0 to 2 into their parity groups
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_high <= 1'b0;
-    end else if (in_frame && position == 2'd1) begin
-      parity_high <= ^{first_word, data_word};
+      parity_low <= 1'b0;
+    end else begin
+      if (in_frame && position == 2'd1) begin
+        parity_high <= ^{first_word, data_word};
+      end
+      if (in_frame && position == 2'd2) begin
+        parity_low <= ^data_word;
+      end
     end
   end
 
   // Check both parity groups with word 3
   assign parity_error = (parity_high ^ data_word[1])
-                      | (^{first_word, data_word[15:2], data_word[0]});
+                      | (parity_low ^ (^{data_word[15:2], data_word[0]}));
 
   // Write pair 0 after word 1 and pair 1 after word 3
+  // In a write cycle the word before was word 0 or word 2, so the pair
+  // follows from the last position alone and the comma stays off the
+  // status bits, which load every entry.
   assign wr_valid = in_frame & position[0];
-  assign wr_entry[34] = ~position[1];
-  assign wr_entry[33] = position[1] & parity_error;
-  assign wr_entry[32] = position[1] & number_error;
+  assign wr_entry[34] = ~last_position[1];
+  assign wr_entry[33] = last_position[1] & parity_error;
+  assign wr_entry[32] = last_position[1] & number_error;
   assign wr_entry[31:16] = first_word;
   assign wr_entry[15:0] = data_word;
 
