@@ -935,12 +935,13 @@ module tpp_tb;
       cycles_per_event = 0.0;
     note($sformatf("%0d events and %0d words checked, %0d lost, %0d extra, %0d wrong", events_checked,
                    words_checked, words_lost, words_extra, words_wrong));
-    note($sformatf("events per stream %0d %0d %0d %0d", stream_starts[0], stream_starts[1], stream_starts[2],
-                   stream_starts[3]));
-    if (events_checked > 0)
+    if (events_checked > 0) begin
+      note($sformatf("events per stream %0d %0d %0d %0d", stream_starts[0], stream_starts[1], stream_starts[2],
+                     stream_starts[3]));
       foreach (stream_starts[stream])
         if (stream_starts[stream] == 0)
           fail($sformatf("stream %0d was never used", stream));
+    end
     if (workload) begin
       $display("FIGURE cycles_per_event %0.3f", cycles_per_event);
       $display("FIGURE latency_cycles %0.2f", worst_latency);
@@ -1362,6 +1363,16 @@ module tpp_tb;
       core_reset_during_access(delay);
     note("core reset alone during host traffic");
     core_reset_with_traffic();
+    note("core reset with test_mode set, which bypasses the reset synchronizers");
+    test_mode = 1;
+    host_write(ADDRESS_OFFSET + 15'd8, 32'h0000_0123);
+    rst_core_n = 0;
+    #(100.0);
+    rst_core_n = 1;
+    model.reset_core();
+    test_mode = 0;
+    wait_core_ready();
+    check_registers_reset("after a core reset in test mode");
     report_figures(0);
   endtask
 
