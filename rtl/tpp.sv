@@ -56,7 +56,7 @@ module tpp #(
 );
 
   localparam int POINTER_BITS = (EB_DEPTH > 64) ? 7 : 6;
-  localparam int INDEX_BITS = POINTER_BITS - 1;
+  localparam int ENTRIES = EB_DEPTH / 2;
 
   logic        core_rst_n;
   logic        host_core_ready;
@@ -72,7 +72,7 @@ module tpp #(
   logic [34:0] write_entry0;
   logic [POINTER_BITS-1:0] write_count0;
   logic [POINTER_BITS-1:0] read_gray0;
-  logic [INDEX_BITS-1:0]   read_index0;
+  logic [ENTRIES-1:0]      read_select0;
   logic [34:0] read_entry0;
   logic [31:0] frame_hi0;
   logic [31:0] frame_lo0;
@@ -81,7 +81,7 @@ module tpp #(
   logic [34:0] write_entry1;
   logic [POINTER_BITS-1:0] write_count1;
   logic [POINTER_BITS-1:0] read_gray1;
-  logic [INDEX_BITS-1:0]   read_index1;
+  logic [ENTRIES-1:0]      read_select1;
   logic [34:0] read_entry1;
   logic [31:0] frame_hi1;
   logic [31:0] frame_lo1;
@@ -90,7 +90,7 @@ module tpp #(
   logic [34:0] write_entry2;
   logic [POINTER_BITS-1:0] write_count2;
   logic [POINTER_BITS-1:0] read_gray2;
-  logic [INDEX_BITS-1:0]   read_index2;
+  logic [ENTRIES-1:0]      read_select2;
   logic [34:0] read_entry2;
   logic [31:0] frame_hi2;
   logic [31:0] frame_lo2;
@@ -99,7 +99,7 @@ module tpp #(
   logic [34:0] write_entry3;
   logic [POINTER_BITS-1:0] write_count3;
   logic [POINTER_BITS-1:0] read_gray3;
-  logic [INDEX_BITS-1:0]   read_index3;
+  logic [ENTRIES-1:0]      read_select3;
   logic [34:0] read_entry3;
   logic [31:0] frame_hi3;
   logic [31:0] frame_lo3;
@@ -269,17 +269,17 @@ module tpp #(
   lane_buffer #(
     .EB_DEPTH (EB_DEPTH)
   ) u_buf0 (
-    .wr_clk   (rx_clk0),
-    .wr_rst_n (lane_rst0_n),
-    .scan_en  (scan_en),
-    .wr_valid (write_valid0),
-    .wr_entry (write_entry0),
-    .rd_clk   (clk_core),
-    .rd_rst_n (reader_rst0_n),
-    .rd_gray  (read_gray0),
-    .rd_index (read_index0),
-    .wr_count (write_count0),
-    .rd_entry (read_entry0)
+    .wr_clk    (rx_clk0),
+    .wr_rst_n  (lane_rst0_n),
+    .scan_en   (scan_en),
+    .wr_valid  (write_valid0),
+    .wr_entry  (write_entry0),
+    .rd_clk    (clk_core),
+    .rd_rst_n  (reader_rst0_n),
+    .rd_gray   (read_gray0),
+    .rd_select (read_select0),
+    .wr_count  (write_count0),
+    .rd_entry  (read_entry0)
   );
 
   lane_reader #(
@@ -289,7 +289,7 @@ module tpp #(
     .rst_n         (reader_rst0_n),
     .wr_count      (write_count0),
     .rd_gray       (read_gray0),
-    .rd_index      (read_index0),
+    .rd_select     (read_select0),
     .rd_entry      (read_entry0),
     .slot_cycle    (slot_cycle),
     .bx_count      (bx_count),
@@ -321,17 +321,17 @@ module tpp #(
   lane_buffer #(
     .EB_DEPTH (EB_DEPTH)
   ) u_buf1 (
-    .wr_clk   (rx_clk1),
-    .wr_rst_n (lane_rst1_n),
-    .scan_en  (scan_en),
-    .wr_valid (write_valid1),
-    .wr_entry (write_entry1),
-    .rd_clk   (clk_core),
-    .rd_rst_n (reader_rst1_n),
-    .rd_gray  (read_gray1),
-    .rd_index (read_index1),
-    .wr_count (write_count1),
-    .rd_entry (read_entry1)
+    .wr_clk    (rx_clk1),
+    .wr_rst_n  (lane_rst1_n),
+    .scan_en   (scan_en),
+    .wr_valid  (write_valid1),
+    .wr_entry  (write_entry1),
+    .rd_clk    (clk_core),
+    .rd_rst_n  (reader_rst1_n),
+    .rd_gray   (read_gray1),
+    .rd_select (read_select1),
+    .wr_count  (write_count1),
+    .rd_entry  (read_entry1)
   );
 
   lane_reader #(
@@ -341,7 +341,7 @@ module tpp #(
     .rst_n         (reader_rst1_n),
     .wr_count      (write_count1),
     .rd_gray       (read_gray1),
-    .rd_index      (read_index1),
+    .rd_select     (read_select1),
     .rd_entry      (read_entry1),
     .slot_cycle    (slot_cycle),
     .bx_count      (bx_count),
@@ -373,17 +373,17 @@ module tpp #(
   lane_buffer #(
     .EB_DEPTH (EB_DEPTH)
   ) u_buf2 (
-    .wr_clk   (rx_clk2),
-    .wr_rst_n (lane_rst2_n),
-    .scan_en  (scan_en),
-    .wr_valid (write_valid2),
-    .wr_entry (write_entry2),
-    .rd_clk   (clk_core),
-    .rd_rst_n (reader_rst2_n),
-    .rd_gray  (read_gray2),
-    .rd_index (read_index2),
-    .wr_count (write_count2),
-    .rd_entry (read_entry2)
+    .wr_clk    (rx_clk2),
+    .wr_rst_n  (lane_rst2_n),
+    .scan_en   (scan_en),
+    .wr_valid  (write_valid2),
+    .wr_entry  (write_entry2),
+    .rd_clk    (clk_core),
+    .rd_rst_n  (reader_rst2_n),
+    .rd_gray   (read_gray2),
+    .rd_select (read_select2),
+    .wr_count  (write_count2),
+    .rd_entry  (read_entry2)
   );
 
   lane_reader #(
@@ -393,7 +393,7 @@ module tpp #(
     .rst_n         (reader_rst2_n),
     .wr_count      (write_count2),
     .rd_gray       (read_gray2),
-    .rd_index      (read_index2),
+    .rd_select     (read_select2),
     .rd_entry      (read_entry2),
     .slot_cycle    (slot_cycle),
     .bx_count      (bx_count),
@@ -425,17 +425,17 @@ module tpp #(
   lane_buffer #(
     .EB_DEPTH (EB_DEPTH)
   ) u_buf3 (
-    .wr_clk   (rx_clk3),
-    .wr_rst_n (lane_rst3_n),
-    .scan_en  (scan_en),
-    .wr_valid (write_valid3),
-    .wr_entry (write_entry3),
-    .rd_clk   (clk_core),
-    .rd_rst_n (reader_rst3_n),
-    .rd_gray  (read_gray3),
-    .rd_index (read_index3),
-    .wr_count (write_count3),
-    .rd_entry (read_entry3)
+    .wr_clk    (rx_clk3),
+    .wr_rst_n  (lane_rst3_n),
+    .scan_en   (scan_en),
+    .wr_valid  (write_valid3),
+    .wr_entry  (write_entry3),
+    .rd_clk    (clk_core),
+    .rd_rst_n  (reader_rst3_n),
+    .rd_gray   (read_gray3),
+    .rd_select (read_select3),
+    .wr_count  (write_count3),
+    .rd_entry  (read_entry3)
   );
 
   lane_reader #(
@@ -445,7 +445,7 @@ module tpp #(
     .rst_n         (reader_rst3_n),
     .wr_count      (write_count3),
     .rd_gray       (read_gray3),
-    .rd_index      (read_index3),
+    .rd_select     (read_select3),
     .rd_entry      (read_entry3),
     .slot_cycle    (slot_cycle),
     .bx_count      (bx_count),
