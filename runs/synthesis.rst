@@ -93,6 +93,44 @@ the pointer decode reach the frame register with 0.001 ns to spare by the
 estimate. At depth 64 the worst path is the tower add (field select, sum,
 saturation, code and fine-grain flag), with 0.050 ns to spare.
 
+Built at depth 80
+-----------------
+
+The RTL now builds at ``EB_DEPTH`` = 80, and the readers drive the read mux
+from a one-hot select register (RTL of commit 4e5ee58). Synthesis gives
+22,485 cells, of which 7,883 are flops, 1,249 buffers, 1,721 inverters and
+160 clock gates, with 527,609 um2 of cell area. The worst paths by the
+estimate, which adds 10% to every path between registers, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Start
+     - End
+     - Slack (ns)
+   * - ``clk_core``
+     - ``u_reader0.in_read``
+     - ``u_reader0.frame_hi[30]``
+     - 0.023
+   * - ``clk_core``
+     - ``u_adder3.ring_select[0]``
+     - ``u_adder3.tower[13]``
+     - 0.080
+   * - ``rx_clk0`` to ``rx_clk3``
+     - ``u_rxN.data_word[13]``
+     - ``u_bufN.g_entry[1].word[33]``
+     - 0.019 to 0.044 (ideal clocks, no margin)
+   * - ``hclk``
+     - ``ahb_hsel``
+     - ``u_ahb.ahb_hresp``
+     - 9.746 (ideal clocks, no margin)
+
+The lane paths end at the parity-error bit of the pair 1 entry, which fans
+out to all 40 entries of the buffer. The equivalence check proves this
+netlist equal to the RTL, and the early sign-off passes its constraints in
+both modes.
+
 Not checked
 -----------
 
