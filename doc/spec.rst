@@ -87,8 +87,9 @@ The receiver checks the BX number of every complete frame. The frame after a
 frame with BX number ``n`` must carry ``(n + 1) mod 128``, except that a frame
 with the BX-zero marker must carry 0 and is always accepted as the new
 reference. A marker with a non-zero number, or a number that does not follow,
-is a BX-number error. The first frame after a reset or after discarded words
-sets the reference and is not checked.
+is a BX-number error. A frame is checked only if it directly follows a
+complete frame. The frame after a reset, after discarded words or after a
+truncated frame is not checked and only sets the reference.
 
 Elastic buffer
 --------------
@@ -119,7 +120,7 @@ entries. Each entry is 35 bits:
 Pair 0 is written on the ``rx_clkN`` edge after word 1 has been registered,
 and pair 1 on the edge after word 3 has been registered, once parity and BX
 number are known. The storage is in the lane domain, and each entry is
-written through its own clock gate.
+written through its own clock gate. The storage is not reset.
 
 The write and read pointers count entries modulo ``EB_DEPTH`` (twice the
 number of entries), so that a full buffer differs from an empty one. Each
@@ -128,7 +129,10 @@ two-stage synchronizer. With ``k = ceil(log2(EB_DEPTH))`` bits, count ``c``
 is coded as the reflected Gray code of ``c + 2^(k-1) - EB_DEPTH/2``. The
 first and last codes of that range are mirror images in the reflected code,
 so they differ only in the top bit, and every step, the wrap included,
-changes exactly one bit.
+changes exactly one bit. Each pointer register holds that code XORed with the
+code of count 0, so that every pointer register and synchronizer resets to
+zero. A constant XOR keeps the one-bit steps, and at depth 64 the code is
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +174,9 @@ words and accept 48 to 80. Of the legal depths, 80 gives the netlist nearest
 the planned 31,000 placed cells (synthesis run record, Choice).
 
 The writer compares its pointer with the synchronized read pointer. When the
-buffer is full, the pair is not written and is lost. The read mux and the
+buffer is full, the pair is not written and is lost. The full flag is
+registered, which is enough because writes come at least two lane cycles
+apart, and an assertion checks that spacing. The read mux and the
 reader's frame register are in the core domain. Every read-data bit has a
 maximum delay of 6.0 ns from its storage flop to the frame register, and
 every Gray bit 3.0 ns to its first synchronizer stage, so data is settled
@@ -181,7 +187,8 @@ BX timing
 
 The deskew unit keeps the core BX count (0 to 3563) and the slot cycle (0 to
 2). The core cycle that follows the clock edge at which ``bx_zero`` is
-sampled high is slot cycle 0 of BX count 0. After a core reset the BX timing is invalid until the first
+sampled high is slot cycle 0 of BX count 0. The count, slot and valid
+registers sample ``bx_zero`` directly, with no input register of its own. After a core reset the BX timing is invalid until the first
 ``bx_zero``, which sets the count and makes the timing valid without an
 error. Afterwards ``bx_zero`` is expected exactly in the cycle in which the
 count wraps from 3563 to 0 (slot cycle 2 of BX count 3563).
@@ -214,16 +221,26 @@ synchronized write pointer. It has three states.
 Seek
    The reader discards one entry per core cycle while the occupancy is at
    least 1, until the entry at the read pointer is a pair 0 entry whose bit
-   31 (the BX-zero marker) is set. It then holds.
+   31 (the BX-zero marker) is set. It then holds. The reader looks at an
+   entry one cycle after fetching it and fetches the next one at the same
+   time, so it still discards one entry a cycle. The arrival status is
+   cleared in every seek cycle except the one in which the BX-zero entry is
+   found, and that cycle already counts as holding, for the arrival and for
+   the release.
 
 Hold
    The read pointer stays on that entry. The first core cycle in which the
    occupancy is at least 2 (both pairs present) records the current BX
    count as the lane's arrival status, and sets the arrival valid bit. While
    the BX timing is valid, the reader is released in slot cycle 0 of the BX
-   count that equals its ``OFFSET`` register. If the occupancy reaches
-   ``E - 1`` while holding, the reader counts an alignment error and returns
-   to seek.
+   count that equals its ``OFFSET`` register, so it enters the read state at
+   the end of slot cycle 2 of BX count ``OFFSET - 1``. An ``OFFSET`` above
+   3563 never releases. If the occupancy reaches ``E - 1`` while holding,
+   the reader counts an alignment error and returns to seek. The overflow is
+   acted on one cycle after the occupancy reaches ``E - 1`` and is not
+   counted in a cycle that resynchronizes. A reader that leaves the hold for
+   any reason first drops its BX-zero entry, so that the next seek does not
+   find the same stale frame.
 
    While ``CTRL.HOLD`` is 1 the readers seek, hold and record their arrival
    status as usual, but are never released. A holding reader then neither
@@ -240,9 +257,12 @@ Read
    3564), which must give a marker exactly when ``x = 0`` and a BX number of
    ``x mod 128``. Any of these counts one alignment error, flags the towers
    that the lane feeds in this event, and returns the reader to seek after
-   the slot. A pair 1 entry with its parity or BX-number bit set counts that
-   error and flags the towers, and the reader stays in step. Its BX-number
-   error is counted even when the same slot also counts an alignment error.
+   the slot. A pair 0 entry that is missing in slot cycle 0 is such an
+   underflow. A pair 1 entry with its parity or BX-number bit set counts that
+   error and flags the towers, and the reader stays in step. Parity and
+   BX-number errors are counted whenever such an entry is read in slot cycle
+   1, even in a slot that fails alignment. The error pulses are registered at
+   the end of slot cycle 2.
 
 Software sets the four ``OFFSET`` registers to the same value, the largest
 arrival status plus 1. Every lane's BX-zero frame is then read in the same
@@ -1087,10 +1107,12 @@ The Gray bits are bounded for two reasons.
 The read data is safe within 6.0 ns because an entry and the write pointer
 that shows it are written on the same ``rx_clkN`` edge. The first
 synchronizer stage can take the new pointer on the next ``clk_core`` edge at
-the earliest, the second stage passes it one period later, and the reader's
-frame register can take the entry no earlier than the edge after that. At
-least two core periods (16.6 ns) therefore lie between the write and the
-earliest capture, and one would be enough. With 6.0 ns of path, 0.34 ns of
+the earliest, the second stage passes it one period later, the decoded count
+is registered one period after that, and the reader's frame register can
+take the entry no earlier than the edge after that. More than three core
+periods (24.9 ns) therefore lie between the write and the earliest capture,
+and one would be enough. The decoded count itself is registered at most 3
+core cycles after the write edge. With 6.0 ns of path, 0.34 ns of
 setup and 0.25 ns of uncertainty, 1.7 ns of one period remains for the skew
 between the storage flops and the pointer flops (at most 0.5 ns) and between
 the synchronizer and the frame register (at most 0.6 ns). An entry is
