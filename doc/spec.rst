@@ -223,9 +223,9 @@ Seek
    least 1, until the entry at the read pointer is a pair 0 entry whose bit
    31 (the BX-zero marker) is set. It then holds. The reader looks at an
    entry one cycle after fetching it and fetches the next one at the same
-   time, so it still discards one entry a cycle. The arrival status is
-   cleared in every seek cycle except the one in which the BX-zero entry is
-   found, and that cycle already counts as holding, for the arrival and for
+   time, so it still discards one entry a cycle. The arrival status and
+   its valid bit are cleared in every seek cycle except the one in which the
+   BX-zero entry is found, and that cycle already counts as holding, for the arrival and for
    the release.
 
 Hold
@@ -245,7 +245,7 @@ Hold
    While ``CTRL.HOLD`` is 1 the readers seek, hold and record their arrival
    status as usual, but are never released. A holding reader then neither
    counts the overflow nor returns to seek, so its arrival status stays
-   valid. Entering seek clears the arrival status and its valid bit.
+   valid.
 
 Read
    In slot cycle 0 the reader reads the entry at its pointer into the high
