@@ -330,11 +330,11 @@ module tpp_tb;
       comma = 1;
     end
     data = current_frame[lane][63 - 16 * lane_word[lane] -: 16];
-    if (lane_word[lane] == 1 && lane_faults[lane].exists(lane_frame[lane])
-        && lane_faults[lane][lane_frame[lane]] == FAULT_TRUNCATED) begin
+    if (lane_faults[lane].exists(lane_frame[lane]) && lane_faults[lane][lane_frame[lane]] == FAULT_TRUNCATED
+        && lane_word[lane] == lane_fault_length[lane][lane_frame[lane]] - 1) begin
+      lane_dropout[lane] = 4 - lane_fault_length[lane][lane_frame[lane]];
       lane_word[lane] = 0;
       lane_frame[lane]++;
-      lane_dropout[lane] = 2;
       return;
     end
     lane_word[lane]++;
@@ -729,6 +729,39 @@ module tpp_tb;
     repeat (cycles) @(posedge hclk);
   endtask
 
+  // Back-to-back transfers: each address phase overlaps the data phase before it
+  task automatic host_pipeline(bit write[$], logic [14:0] address[$], logic [31:0] data[$]);
+    logic [31:0] expected;
+    logic [31:0] known;
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address[0];
+    ahb_hwrite <= write[0];
+    ahb_hsize <= 3'd2;
+    do
+      @(posedge hclk);
+    while (!ahb_hready);
+    foreach (address[index]) begin
+      ahb_hwdata <= data[index];
+      if (index + 1 < address.size()) begin
+        ahb_haddr <= address[index + 1];
+        ahb_hwrite <= write[index + 1];
+      end else begin
+        ahb_hsel <= 0;
+        ahb_htrans <= 2'b00;
+      end
+      do
+        @(posedge hclk);
+      while (!ahb_hready);
+      if (ahb_hresp)
+        fail($sformatf("pipelined %s of %04h got ERROR", write[index] ? "write" : "read", address[index]));
+      else if (write[index])
+        model.write(address[index], data[index]);
+      else if (model.read_value(address[index], expected, known) && ((ahb_hrdata ^ expected) & known) != 0)
+        fail($sformatf("pipelined read %04h gives %08h, expected %08h", address[index], ahb_hrdata, expected));
+    end
+  endtask
+
   function automatic logic [14:0] table_address(int table_index, int word);
     return ADDRESS_TABLE + 15'(table_index * 'h800 + word * 4);
   endfunction
@@ -1088,6 +1121,31 @@ module tpp_tb;
       host_read(table_address(table_index, 511), value);
     end
 
+    note("back-to-back transfers");
+    begin
+      bit write[$];
+      logic [14:0] address[$];
+      logic [31:0] data[$];
+      for (int lane = 0; lane < 4; lane++) begin
+        write.push_back(1);
+        address.push_back(ADDRESS_OFFSET + 15'(4 * lane));
+        data.push_back(32'(40 + 7 * lane));
+        write.push_back(0);
+        address.push_back(ADDRESS_OFFSET + 15'(4 * lane));
+        data.push_back(32'h0);
+      end
+      write.push_back(1);
+      address.push_back(table_address(5, 300));
+      data.push_back(32'hC0FF_EE00);
+      write.push_back(0);
+      address.push_back(table_address(5, 300));
+      data.push_back(32'h0);
+      write.push_back(0);
+      address.push_back(ADDRESS_ID);
+      data.push_back(32'h0);
+      host_pipeline(write, address, data);
+    end
+
     note("register fields and reserved bits");
     repeat (4) begin
       host_write(ADDRESS_FINE_GRAIN, $urandom);
@@ -1183,6 +1241,11 @@ module tpp_tb;
     lane_fault_length[0][400] = 3;
     lane_faults[1][150] = FAULT_BX_NUMBER;
     lane_faults[2][200] = FAULT_TRUNCATED;
+    lane_fault_length[2][200] = 2;
+    lane_faults[1][ORBIT + 140] = FAULT_TRUNCATED;
+    lane_fault_length[1][ORBIT + 140] = 3;
+    lane_faults[3][ORBIT + 160] = FAULT_TRUNCATED;
+    lane_fault_length[3][ORBIT + 160] = 1;
     lane_faults[3][250] = FAULT_LOST;
     lane_faults[0][ORBIT + 100] = FAULT_BX_NUMBER;
     lane_faults[2][ORBIT + 120] = FAULT_BX_NUMBER;
@@ -1192,6 +1255,8 @@ module tpp_tb;
     flag_lane(3, 250, ORBIT, 1);
     flag_lane(0, ORBIT + 100, 2 * ORBIT, 1);
     flag_lane(2, ORBIT + 120, 2 * ORBIT, 1);
+    flag_lane(1, ORBIT + 140, 2 * ORBIT, 1);
+    flag_lane(3, ORBIT + 160, 2 * ORBIT, 1);
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 4);
     skipped_bx_zero.push_back(bx_zero_cycles[1]);
     wait_cycle(release_cycle(0, offset) + SLOT * 40);
@@ -1212,10 +1277,13 @@ module tpp_tb;
     if (value != 32'h0001_0000)
       fail($sformatf("BXZ_ERRORS is %08h, expected one missing bx_zero", value));
     wait_cycle(release_cycle(1, offset) + SLOT * 300);
-    note("BX-number faults sent on lanes 0 and 2 in the second orbit");
-    bx_number = '{1, 1, 1, 1};
-    alignment = '{2, 1, 2, 1};
+    note("second orbit: BX-number faults on lanes 0 and 2, frames cut after three words on lane 1 and one word on lane 3");
+    bx_number = '{1, 1, 1, -1};
+    alignment = '{2, 2, 2, 2};
     check_counters(parity, bx_number, alignment, "after the second faults");
+    host_read(ADDRESS_BXNUM_ERRORS + 15'd48, value);
+    bx_number[3] = int'(value);
+    note($sformatf("BXNUM_ERRORS3 is %0d after the frame cut after one word", value));
     note("clearing the counters one by one");
     for (int kind = 0; kind < 3; kind++)
       for (int lane = 0; lane < 4; lane++) begin
@@ -1337,12 +1405,19 @@ module tpp_tb;
     spread = '{0, 0, 0, 0};
     place_delays(6, spread);
     preset_start(PRESET_WORDS, 6, PRESET_BX_ZERO, 2);
+    wait_cycle(release_cycle(0, 6) + SLOT * 200);
+    note("CTRL written with HOLD still 0, which changes nothing");
+    host_write(ADDRESS_CTRL, 32'h0);
     wait_cycle(release_cycle(0, 6) + SLOT * 400);
-    note("offset 6 checked, changing every offset to 7");
+    note("offset 6 checked, HOLD set while running, every offset changed to 7, HOLD cleared");
     resync = core_cycle;
     cut_epoch(resync, NEVER);
-    set_offsets(7);
+    host_write(ADDRESS_CTRL, 32'h1);
     epochs[$].cut_to = core_cycle + 3;
+    wait_cycle(core_cycle + 30);
+    check_status(32'h0001, 32'h0FF3, "with HOLD set after running");
+    set_offsets(7);
+    host_write(ADDRESS_CTRL, 32'h0);
     wait_cycle(core_cycle + 30);
     open_epoch(release_cycle(1, 7), ORBIT, 7);
     wait_cycle(release_cycle(1, 7) + SLOT * 400);
