@@ -3,12 +3,19 @@
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-TOOL_INPUTS := tools/tools.mk tools/synth.tcl tools/eqcheck/tpp.yaml tools/eqcheck/remove_output.py
+TOOL_INPUTS := tools/tools.mk tools/synth.tcl tools/eqcheck/tpp.yaml tools/eqcheck/remove_output.py \
+               tools/placed_netlist.tcl
 
 # Synthesis
 # $(1) is the output folder. EB_DEPTH, when set, overrides the RTL's elastic-buffer depth.
 define synthesize
 gatesyn tools/synth.tcl out=$(1) threads=$(THREADS) $(if $(EB_DEPTH),depth=$(EB_DEPTH)) $(RTL_FILES) 2>&1 | tee $(1).log
+endef
+
+# Verilog of the placed database
+# $(1) is the database and $(2) the netlist.
+define write_placed_netlist
+PLACED_ODB=$(1) PLACED_NETLIST=$(2) laypnr -exit -no_init -threads $(THREADS) tools/placed_netlist.tcl
 endef
 
 # Equivalence of a netlist with the RTL
