@@ -19,12 +19,11 @@ BENCH_TOP   := $(call design_list,["bench"]["top"])
 MACROS      := $(call design_list,["macros"])
 
 include tools/tools.mk
--include tools/pnr.mk
 
 SYNTH_DIR  := $(BUILD)/synth
 STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
-SIGNOFF    := signoff run signoff/tpp.toml
+SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
 .PHONY: synth place eqcheck eqcheck-synth early early-synth floorplan-check bench sim ci FORCE
 
@@ -51,22 +50,27 @@ $(SYNTH_DIR)/tpp.v: $(STAMPS)/synth.sha256
 	$(call synthesize,$(SYNTH_DIR))
 
 # Placement through the layout flow
-$(eval $(call content_stamp,place,$(SYNTH_DIR)/tpp.v $(SDC_FILES) $(PLACE_INPUTS),$(PLACE_SETTINGS),$(SYNTH_DIR)/tpp.v))
+# The flow has its own make file and runs as a make of its own, so that its targets stay apart.
+LAYOUT        := $(MAKE) --no-print-directory -f tools/pnr.mk PNR_THREADS=$(THREADS)
+PLACE_DIR     := $(BUILD)/pnr/results/ihp-sg13g2/tpp/base
+PLACED_ODB    := $(PLACE_DIR)/3_place.odb
+PLACED_DEF    := $(PLACE_DIR)/3_place.def
+PLACED_NETLIST := $(BUILD)/placed/tpp.v
+PLACE_INPUTS  := tools/pnr.mk $(wildcard flow/*.tcl flow/*.mk scripts/*.tcl)
 
-ifeq ($(PLACED_DEF),)
-place:
-	@echo "place: the layout flow defines no placement step"
-	@exit 1
-else
-place: $(PLACED_DEF)
+$(eval $(call content_stamp,place,$(SYNTH_DIR)/tpp.v $(SDC_FILES) $(PLACE_INPUTS),,$(SYNTH_DIR)/tpp.v))
 
-$(PLACED_DEF): $(STAMPS)/place.sha256
+place: $(PLACED_NETLIST)
+
+$(PLACED_NETLIST): $(STAMPS)/place.sha256
 	@echo "placement: $(SYNTH_DIR)/tpp.v through the layout flow"
-	$(MAKE) --no-print-directory pnr_place
-endif
+	$(LAYOUT) place
+	@test -s $(PLACED_DEF) || { echo "placement: no placed DEF at $(PLACED_DEF)"; exit 1; }
+	@mkdir -p $(@D)
+	$(call write_placed_netlist,$(PLACED_ODB),$@)
 
 floorplan-check: place
-	$(MAKE) --no-print-directory check_floorplan
+	$(LAYOUT) check_floorplan
 
 # Equivalence with the RTL
 EQCHECK_DIR := $(abspath $(shell realpath -m $(BUILD)))/eqcheck
@@ -76,7 +80,6 @@ eqcheck-synth: $(SYNTH_DIR)/tpp.v
 	$(call check_equivalence,$(abspath $(SYNTH_DIR)/tpp.v),$(EQCHECK_DIR)/synth)
 
 eqcheck: place
-	@test -n "$(PLACED_NETLIST)" || { echo "eqcheck: the layout flow names no placed netlist"; exit 1; }
 	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
 	$(call check_equivalence,$(abspath $(PLACED_NETLIST)),$(EQCHECK_DIR)/placed)
 
