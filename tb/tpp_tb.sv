@@ -44,6 +44,11 @@ module tpp_tb;
   logic [31:0] ahb_hrdata;
   bit hready_low = 0;
 
+  // Inputs change a little after the clock edge, as from a driving register, and never at the edge itself
+  localparam real HOST_DRIVE = 2.0;
+  localparam real CORE_DRIVE = 1.0;
+  localparam real LANE_DRIVE = 0.5;
+
   // Streams and test ports
   logic [15:0] out_data[4];
   logic [3:0] out_valid;
@@ -54,6 +59,23 @@ module tpp_tb;
   logic [19:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout & ~hready_low;
+
+  // Sample the slave's outputs in the middle of each hclk cycle, so that no read races the edge
+  logic host_ready = 1'b1;
+  logic host_bus_ready = 1'b1;
+  logic host_response = 1'b0;
+  logic [31:0] host_read_data = '0;
+  int host_resets = 0;
+
+  always @(negedge hresetn)
+    host_resets++;
+
+  always @(negedge hclk) begin
+    host_ready = ahb_hreadyout;
+    host_bus_ready = ahb_hready;
+    host_response = ahb_hresp;
+    host_read_data = ahb_hrdata;
+  end
 
   tpp dut (
     .rx_clk0(rx_clk[0]),
@@ -218,21 +240,32 @@ module tpp_tb;
     return 0;
   endfunction
 
+  // Sample the streams in the middle of each core cycle and check them at the next edge
+  logic [3:0] stream_valid = '0;
+  logic [3:0] stream_start = '0;
+  logic [15:0] stream_data[4] = '{16'h0, 16'h0, 16'h0, 16'h0};
+
+  always @(negedge clk_core) begin
+    stream_valid = out_valid;
+    stream_start = out_start;
+    stream_data = out_data;
+  end
+
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
-    if (rst_core_n && core_cycle > 40 && $isunknown({out_valid, out_start}))
-      fail($sformatf("stream control outputs unknown: valid %b start %b", out_valid, out_start));
+    if (rst_core_n && core_cycle > 40 && $isunknown({stream_valid, stream_start}))
+      fail($sformatf("stream control outputs unknown: valid %b start %b", stream_valid, stream_start));
     previous_core_edge_time = core_edge_time;
     core_edge_time = $realtime;
     check_streams(core_cycle - 1, previous_core_edge_time);
-    bx_zero <= bx_zero_planned(core_cycle);
+    bx_zero <= #(CORE_DRIVE) bx_zero_planned(core_cycle);
     if (bx_zero_planned(core_cycle))
       bx_origin = core_cycle + 1;
   end
 
   always @(posedge hclk)
-    if (hresetn && core_cycle > 40 && $isunknown({ahb_hreadyout, ahb_hresp}))
-      fail($sformatf("host control outputs unknown: ready %b response %b", ahb_hreadyout, ahb_hresp));
+    if (hresetn && core_cycle > 40 && $isunknown({host_ready, host_response}))
+      fail($sformatf("host control outputs unknown: ready %b response %b", host_ready, host_response));
 
   // Lane transmitters
 
@@ -326,7 +359,7 @@ module tpp_tb;
       end
       sent_frame[lane][history_slot(lane_frame[lane])] = current_frame[lane];
       sent_index[lane][history_slot(lane_frame[lane])] = lane_frame[lane];
-      sent_time[lane][history_slot(lane_frame[lane])] = $realtime;
+      sent_time[lane][history_slot(lane_frame[lane])] = $realtime + LANE_DRIVE;
       comma = 1;
     end
     data = current_frame[lane][63 - 16 * lane_word[lane] -: 16];
@@ -352,8 +385,8 @@ module tpp_tb;
       logic comma;
       if (lanes_configured) begin
         next_lane_word(lane, data, comma);
-        lane_data[lane] <= data;
-        lane_comma[lane] <= comma;
+        lane_data[lane] <= #(LANE_DRIVE) data;
+        lane_comma[lane] <= #(LANE_DRIVE) comma;
       end
     end
   end
@@ -573,36 +606,36 @@ module tpp_tb;
       end
       if (tolerant && cancelled)
         expect_valid = 0;
-      if (tolerant && expect_valid && !out_valid[stream] && !out_start[stream] && out_data[stream] == 0) begin
+      if (tolerant && expect_valid && !stream_valid[stream] && !stream_start[stream] && stream_data[stream] == 0) begin
         cancelled = 1;
         expect_valid = 0;
       end
       if (!expect_valid) begin
-        if (out_valid[stream] || out_start[stream] || out_data[stream] != 0) begin
+        if (stream_valid[stream] || stream_start[stream] || stream_data[stream] != 0) begin
           words_extra++;
           fail($sformatf("stream %0d: unexpected output valid=%0b start=%0b data=%04h", stream,
-                         out_valid[stream], out_start[stream], out_data[stream]));
+                         stream_valid[stream], stream_start[stream], stream_data[stream]));
         end
         continue;
       end
       words_checked++;
-      if (!out_valid[stream]) begin
+      if (!stream_valid[stream]) begin
         words_lost++;
         fail($sformatf("stream %0d: word %0d of event %0d missing (valid 0)", stream, position,
                        stream_event_number[stream]));
         continue;
       end
-      if (out_start[stream] != (position == 0)) begin
+      if (stream_start[stream] != (position == 0)) begin
         words_wrong++;
-        fail($sformatf("stream %0d: start=%0b on word %0d of event %0d", stream, out_start[stream], position,
+        fail($sformatf("stream %0d: start=%0b on word %0d of event %0d", stream, stream_start[stream], position,
                        stream_event_number[stream]));
       end
-      if (((out_data[stream] ^ word) & mask) != 0
-          && !(stream_either[stream] && ((out_data[stream] ^ flagged_word) & flagged_mask) == 0)) begin
+      if (((stream_data[stream] ^ word) & mask) != 0
+          && !(stream_either[stream] && ((stream_data[stream] ^ flagged_word) & flagged_mask) == 0)) begin
         words_wrong++;
         fail($sformatf("stream %0d: event %0d (BX %0d) word %0d is %04h, expected %04h (mask %04h)", stream,
                        stream_event_number[stream], orbit_number(stream_event_number[stream]), position,
-                       out_data[stream], word, mask));
+                       stream_data[stream], word, mask));
       end
       if (position == 0 && cycle >= bx_origin) begin
         longint since_origin;
@@ -634,42 +667,47 @@ module tpp_tb;
   endfunction
 
   // One single transfer: address phase, then the data phase until the slave is ready
+  // Start after an edge unless the caller has just passed one, so that the address phase is set up before the next
   task automatic ahb_transfer(input bit write, input logic [14:0] address, input logic [31:0] write_data,
                               input logic [2:0] size, output logic [31:0] read_data, output bit error,
-                              output bit aborted);
+                              output bit aborted, input bit at_edge = 0);
     bit previous_ready;
     bit previous_response;
     int waits;
+    int resets;
     aborted = 0;
-    ahb_hsel <= 1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= address;
-    ahb_hwrite <= write;
-    ahb_hsize <= size;
-    ahb_hburst <= 3'b000;
-    ahb_hprot <= 4'b0011;
-    ahb_hmastlock <= 0;
+    read_data = '0;
+    error = 0;
+    if (!at_edge)
+      @(posedge hclk);
+    resets = host_resets;
+    ahb_hsel <= #(HOST_DRIVE) 1;
+    ahb_htrans <= #(HOST_DRIVE) 2'b10;
+    ahb_haddr <= #(HOST_DRIVE) address;
+    ahb_hwrite <= #(HOST_DRIVE) write;
+    ahb_hsize <= #(HOST_DRIVE) size;
+    ahb_hburst <= #(HOST_DRIVE) 3'b000;
+    ahb_hprot <= #(HOST_DRIVE) 4'b0011;
+    ahb_hmastlock <= #(HOST_DRIVE) 0;
     do
       @(posedge hclk);
-    while (!ahb_hready);
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= write_data;
+    while (!host_bus_ready);
+    ahb_hsel <= #(HOST_DRIVE) 0;
+    ahb_htrans <= #(HOST_DRIVE) 2'b00;
+    ahb_hwdata <= #(HOST_DRIVE) write_data;
     previous_ready = 1;
     previous_response = 0;
     waits = 0;
     forever begin
       @(posedge hclk);
-      if (!hresetn) begin
+      if (host_resets != resets) begin
         aborted = 1;
-        read_data = '0;
-        error = 0;
         return;
       end
-      if (ahb_hreadyout)
+      if (host_ready)
         break;
-      previous_ready = ahb_hreadyout;
-      previous_response = ahb_hresp;
+      previous_ready = host_ready;
+      previous_response = host_response;
       waits++;
       if (waits > 400) begin
         fail($sformatf("host access to %04h never completes", address));
@@ -677,8 +715,8 @@ module tpp_tb;
         return;
       end
     end
-    error = ahb_hresp;
-    read_data = ahb_hrdata;
+    error = host_response;
+    read_data = host_read_data;
     if (error && !(previous_response && !previous_ready))
       fail($sformatf("ERROR response to %04h without its first cycle", address));
   endtask
@@ -733,32 +771,33 @@ module tpp_tb;
   task automatic host_pipeline(bit write[$], logic [14:0] address[$], logic [31:0] data[$]);
     logic [31:0] expected;
     logic [31:0] known;
-    ahb_hsel <= 1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= address[0];
-    ahb_hwrite <= write[0];
-    ahb_hsize <= 3'd2;
+    @(posedge hclk);
+    ahb_hsel <= #(HOST_DRIVE) 1;
+    ahb_htrans <= #(HOST_DRIVE) 2'b10;
+    ahb_haddr <= #(HOST_DRIVE) address[0];
+    ahb_hwrite <= #(HOST_DRIVE) write[0];
+    ahb_hsize <= #(HOST_DRIVE) 3'd2;
     do
       @(posedge hclk);
-    while (!ahb_hready);
+    while (!host_bus_ready);
     foreach (address[index]) begin
-      ahb_hwdata <= data[index];
+      ahb_hwdata <= #(HOST_DRIVE) data[index];
       if (index + 1 < address.size()) begin
-        ahb_haddr <= address[index + 1];
-        ahb_hwrite <= write[index + 1];
+        ahb_haddr <= #(HOST_DRIVE) address[index + 1];
+        ahb_hwrite <= #(HOST_DRIVE) write[index + 1];
       end else begin
-        ahb_hsel <= 0;
-        ahb_htrans <= 2'b00;
+        ahb_hsel <= #(HOST_DRIVE) 0;
+        ahb_htrans <= #(HOST_DRIVE) 2'b00;
       end
       do
         @(posedge hclk);
-      while (!ahb_hready);
-      if (ahb_hresp)
+      while (!host_bus_ready);
+      if (host_response)
         fail($sformatf("pipelined %s of %04h got ERROR", write[index] ? "write" : "read", address[index]));
       else if (write[index])
         model.write(address[index], data[index]);
-      else if (model.read_value(address[index], expected, known) && ((ahb_hrdata ^ expected) & known) != 0)
-        fail($sformatf("pipelined read %04h gives %08h, expected %08h", address[index], ahb_hrdata, expected));
+      else if (model.read_value(address[index], expected, known) && ((host_read_data ^ expected) & known) != 0)
+        fail($sformatf("pipelined read %04h gives %08h, expected %08h", address[index], host_read_data, expected));
     end
   endtask
 
@@ -927,7 +966,7 @@ module tpp_tb;
     rst_rx_n = 4'b1111;
     rst_core_n = 1;
     @(posedge hclk);
-    hresetn <= 1;
+    hresetn <= #(HOST_DRIVE) 1;
     note("resets released");
     repeat (4) @(posedge hclk);
   endtask
@@ -1070,16 +1109,16 @@ module tpp_tb;
     note("idle and busy transfers");
     for (int kind = 0; kind < 2; kind++) begin
       @(posedge hclk);
-      ahb_hsel <= 1;
-      ahb_htrans <= kind == 0 ? 2'b00 : 2'b01;
-      ahb_haddr <= ADDRESS_CTRL;
-      ahb_hwrite <= 1;
+      ahb_hsel <= #(HOST_DRIVE) 1;
+      ahb_htrans <= #(HOST_DRIVE) kind == 0 ? 2'b00 : 2'b01;
+      ahb_haddr <= #(HOST_DRIVE) ADDRESS_CTRL;
+      ahb_hwrite <= #(HOST_DRIVE) 1;
       @(posedge hclk);
-      ahb_hsel <= 0;
-      ahb_htrans <= 2'b00;
-      ahb_hwdata <= 32'h0;
+      ahb_hsel <= #(HOST_DRIVE) 0;
+      ahb_htrans <= #(HOST_DRIVE) 2'b00;
+      ahb_hwdata <= #(HOST_DRIVE) 32'h0;
       @(posedge hclk);
-      if (!ahb_hreadyout || ahb_hresp)
+      if (!host_ready || host_response)
         fail($sformatf("%s transfer not answered with a zero-wait OKAY", kind == 0 ? "IDLE" : "BUSY"));
     end
     host_read(ADDRESS_CTRL, value);
@@ -1087,25 +1126,25 @@ module tpp_tb;
     note("transfer not selected or with HREADY low is not taken");
     host_read(ADDRESS_FINE_GRAIN, previous_value);
     @(posedge hclk);
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= ADDRESS_FINE_GRAIN;
-    ahb_hwrite <= 1;
+    ahb_hsel <= #(HOST_DRIVE) 0;
+    ahb_htrans <= #(HOST_DRIVE) 2'b10;
+    ahb_haddr <= #(HOST_DRIVE) ADDRESS_FINE_GRAIN;
+    ahb_hwrite <= #(HOST_DRIVE) 1;
     @(posedge hclk);
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= 32'h0000_0011;
-    hready_low = 1;
+    ahb_htrans <= #(HOST_DRIVE) 2'b00;
+    ahb_hwdata <= #(HOST_DRIVE) 32'h0000_0011;
+    hready_low <= #(HOST_DRIVE) 1;
     @(posedge hclk);
-    ahb_hsel <= 1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= ADDRESS_FINE_GRAIN;
-    ahb_hwrite <= 1;
+    ahb_hsel <= #(HOST_DRIVE) 1;
+    ahb_htrans <= #(HOST_DRIVE) 2'b10;
+    ahb_haddr <= #(HOST_DRIVE) ADDRESS_FINE_GRAIN;
+    ahb_hwrite <= #(HOST_DRIVE) 1;
     @(posedge hclk);
     @(posedge hclk);
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
+    ahb_hsel <= #(HOST_DRIVE) 0;
+    ahb_htrans <= #(HOST_DRIVE) 2'b00;
     @(posedge hclk);
-    hready_low = 0;
+    hready_low <= #(HOST_DRIVE) 0;
     host_idle(20);
     host_read(ADDRESS_FINE_GRAIN, value);
 
@@ -1482,8 +1521,8 @@ module tpp_tb;
     #(60.0);
     rst_core_n = 1;
     repeat (10) @(posedge hclk);
-    hresetn <= 1;
-    ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, value, error, aborted);
+    hresetn <= #(HOST_DRIVE) 1;
+    ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, value, error, aborted, 1);
     if (error || value != ID_VALUE)
       fail($sformatf("access in the first cycle after hresetn: %s %08h", error ? "ERROR" : "OKAY", value));
     else
@@ -1518,9 +1557,9 @@ module tpp_tb;
       begin
         @(posedge hclk);
         repeat (delay) @(posedge hclk);
-        hresetn <= 0;
+        hresetn <= #(HOST_DRIVE) 0;
         @(posedge hclk);
-        hresetn <= 1;
+        hresetn <= #(HOST_DRIVE) 1;
       end
     join
     if (!aborted) begin
@@ -1528,7 +1567,10 @@ module tpp_tb;
         fail($sformatf("write to %04h ended with ERROR before the host reset", address));
       model.write(address, new_value);
     end else begin
-      host_read(neighbours[1], value);
+      ahb_transfer(0, neighbours[1], 32'h0, 3'd2, value, error, aborted, 1);
+      if (error || (model.read_value(neighbours[1], check, known) && ((value ^ check) & known) != 0))
+        fail($sformatf("read of %04h in the first cycle after hresetn: %s %08h", neighbours[1],
+                       error ? "ERROR" : "OKAY", value));
       data_after_reset(address, old_value, new_value);
     end
     foreach (neighbours[index])
@@ -1628,7 +1670,7 @@ module tpp_tb;
     model.reset_core();
     @(posedge hclk);
     rst_core_n = 1;
-    ahb_transfer(1, ADDRESS_FINE_GRAIN, 32'h0002_0055, 3'd2, value, error, aborted);
+    ahb_transfer(1, ADDRESS_FINE_GRAIN, 32'h0002_0055, 3'd2, value, error, aborted, 1);
     note($sformatf("write in the first host cycle after the core reset: %s", error ? "ERROR" : "OKAY"));
     if (!error)
       model.write(ADDRESS_FINE_GRAIN, 32'h0002_0055);
@@ -1750,8 +1792,8 @@ module tpp_tb;
       begin
         hresetn = 0;
         @(posedge hclk);
-        hresetn <= 1;
-        ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, value, error, aborted);
+        hresetn <= #(HOST_DRIVE) 1;
+        ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, value, error, aborted, 1);
         if (!error)
           fail("access in the first host cycle after hresetn got OKAY while the core was still in reset");
       end
