@@ -274,6 +274,8 @@ module tpp_tb;
     FAULT_PARITY,
     FAULT_BX_NUMBER,
     FAULT_LOST,
+    FAULT_SKIP,
+    FAULT_PAUSE,
     FAULT_TRUNCATED,
     FAULT_DROPOUT
   } fault_t;
@@ -343,6 +345,13 @@ module tpp_tb;
         lane_frame[lane] += lane_fault_length[lane][lane_frame[lane]];
         return;
       end
+      if (fault == FAULT_PAUSE) begin
+        lane_filler[lane] = 4 * lane_fault_length[lane][lane_frame[lane]] - 1;
+        lane_faults[lane].delete(lane_frame[lane]);
+        return;
+      end
+      if (fault == FAULT_SKIP)
+        lane_frame[lane] += lane_fault_length[lane][lane_frame[lane]];
       if (fault == FAULT_LOST) begin
         lane_frame[lane]++;
         lane_dropout[lane] = 4;
@@ -989,7 +998,7 @@ module tpp_tb;
   task automatic preset_start(int words_per_table, int offset, longint first_bx_zero, int orbits);
     bring_up(first_bx_zero, orbits);
     load_tables(words_per_table);
-    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(2 + $urandom % 4), 6'b0, 10'(100 + $urandom % 300)});
+    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'($urandom % 7), 6'b0, 10'($urandom % 64)});
     set_offsets(offset);
     host_write(ADDRESS_CTRL, 32'h0);
     if (core_cycle > first_bx_zero - 50)
@@ -1045,7 +1054,7 @@ module tpp_tb;
     bring_up(first_bx_zero, 6);
     check_status(32'h0, 32'h3, "before bx_zero");
     load_tables(32);
-    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(2 + $urandom % 4), 6'b0, 10'(100 + $urandom % 300)});
+    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'd0, 6'b0, 10'd12});
     check_status(32'h1, 32'h3, "after the first bx_zero");
     collect_arrivals(arrival, 3000);
     check_status(32'hF01, 32'hFF3, "while every lane holds with HOLD set");
@@ -1296,6 +1305,13 @@ module tpp_tb;
     flag_lane(2, ORBIT + 120, 2 * ORBIT, 1);
     flag_lane(1, ORBIT + 140, 2 * ORBIT, 1);
     flag_lane(3, ORBIT + 160, 2 * ORBIT, 1);
+    lane_faults[0][2 * ORBIT + 50] = FAULT_PARITY;
+    flag_lane(0, 2 * ORBIT + 50, 2 * ORBIT + 51, 1);
+    for (int lane = 1; lane < 4; lane++) begin
+      lane_faults[lane][2 * ORBIT + 80 + 20 * lane] = FAULT_DROPOUT;
+      lane_fault_length[lane][2 * ORBIT + 80 + 20 * lane] = 10;
+      flag_lane(lane, 2 * ORBIT + 80 + 20 * lane, 3 * ORBIT, 1);
+    end
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 4);
     skipped_bx_zero.push_back(bx_zero_cycles[1]);
     wait_cycle(release_cycle(0, offset) + SLOT * 40);
@@ -1323,6 +1339,11 @@ module tpp_tb;
     host_read(ADDRESS_BXNUM_ERRORS + 15'd48, value);
     bx_number[3] = int'(value);
     note($sformatf("BXNUM_ERRORS3 is %0d after the frame cut after one word", value));
+    wait_cycle(release_cycle(2, offset) + SLOT * 300);
+    note("third orbit: parity on lane 0, underflow by a 10-frame dropout on lanes 1 to 3");
+    parity[0] = 3;
+    alignment = '{2, 3, 3, 3};
+    check_counters(parity, bx_number, alignment, "after the third faults");
     note("clearing the counters one by one");
     for (int kind = 0; kind < 3; kind++)
       for (int lane = 0; lane < 4; lane++) begin
@@ -1413,26 +1434,43 @@ module tpp_tb;
     report_figures(0);
   endtask
 
-  // A lane beyond the window overflows while it holds, and the block never runs
+  // Lanes beyond the window overflow while they hold, and the block never runs
   task automatic run_overflow();
     int offset;
     int spread[4];
-    int parity[4];
+    int zeros[4];
     int alignment[4];
+    int bx_number[4];
     logic [31:0] value;
     offset = 26;
-    spread = '{0, 4 * WINDOW + 16, 4, 8};
+    spread = '{0, 4 * WINDOW + 16, 4, 4 * WINDOW + 20};
+    zeros = '{0, 0, 0, 0};
     place_delays(offset, spread);
-    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 1);
+    lane_faults[0][3000] = FAULT_SKIP;
+    lane_fault_length[0][3000] = 21;
+    lane_faults[2][3000] = FAULT_SKIP;
+    lane_fault_length[2][3000] = 21;
+    lane_faults[1][3000] = FAULT_PAUSE;
+    lane_fault_length[1][3000] = 20;
+    lane_faults[3][3000] = FAULT_PAUSE;
+    lane_fault_length[3][3000] = 20;
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 2);
     epochs.delete();
     wait_cycle(release_cycle(0, offset) + SLOT * 100);
-    check_status(32'hD1, 32'h0F3, "with lane 1 overflowed");
-    parity = '{0, 0, 0, 0};
-    alignment = '{0, 1, 0, 0};
-    check_counters(parity, parity, alignment, "after the overflow");
-    host_read(ADDRESS_ARRIVAL + 15'd4, value);
-    if (value[31])
-      fail("ARRIVAL1 still valid after lane 1 returned to seek");
+    check_status(32'h51, 32'h0F3, "with lanes 1 and 3 overflowed");
+    alignment = '{0, 1, 0, 1};
+    check_counters(zeros, zeros, alignment, "after lanes 1 and 3 overflowed");
+    for (int lane = 0; lane < 4; lane++) begin
+      host_read(ADDRESS_ARRIVAL + 15'(4 * lane), value);
+      if (value[31] != (lane % 2 == 0))
+        fail($sformatf("ARRIVAL%0d is %08h with lane %0d %s", lane, value, lane, lane % 2 == 0 ? "reading" : "in seek"));
+    end
+    note("lanes 0 and 2 jump 21 BX ahead and lanes 1 and 3 fall back 20 BX");
+    wait_cycle(release_cycle(1, offset) + SLOT * 100);
+    check_status(32'hA1, 32'h0F3, "with lanes 0 and 2 overflowed");
+    alignment = '{2, 1, 2, 1};
+    bx_number = '{1, 0, 1, 0};
+    check_counters(zeros, bx_number, alignment, "after lanes 0 and 2 overflowed");
     report_figures(0);
   endtask
 
@@ -1730,12 +1768,16 @@ module tpp_tb;
     spread = '{0, 12, 24, 6};
     place_delays(offset, spread);
     frames = '{300, 700, 1100, ORBIT - 1};
-    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 2);
+    preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 3);
     for (int lane = 0; lane < 4; lane++)
       lane_reset(lane, frames[lane]);
     wait_cycle(release_cycle(1, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "after every lane was released again");
     wait_cycle(release_cycle(1, offset) + SLOT * 200);
+    lane_reset_across_marker(2, 2 * ORBIT);
+    wait_cycle(release_cycle(2, offset) + SLOT * 40);
+    check_status(32'hB3, 32'hFF3, "after lane 2 missed its BX-zero frame");
+    wait_cycle(release_cycle(2, offset) + SLOT * 200);
     check_no_errors("after the lane resets");
     report_figures(0);
   endtask
@@ -1750,11 +1792,28 @@ module tpp_tb;
     #(launch + 1.0 - 40.0 - $realtime);
     rst_rx_n[lane] = 0;
     event_number = (core_cycle - epochs[0].release_cycle) / SLOT + epochs[0].base_frame;
+    flag_lane(lane, event_number - 1, event_number + 2, 0);
+    flag_lane(lane, event_number + 2, next_marker(event_number), 1);
     #(40.0);
     rst_rx_n[lane] = 1;
     note($sformatf("lane %0d reset for 40 ns while event %0d was read, frame %0d follows", lane, event_number, frame));
+  endtask
+
+  // Hold a lane in reset while its BX-zero frame arrives, so that its reader waits one more orbit
+  task automatic lane_reset_across_marker(int lane, longint marker);
+    real launch;
+    longint event_number;
+    while (sent_index[lane][history_slot(marker - 2)] != marker - 2)
+      @(posedge rx_clk[lane]);
+    launch = sent_time[lane][history_slot(marker - 2)] + 8.0 * lane_period;
+    #(launch - 2.0 * lane_period - $realtime);
+    rst_rx_n[lane] = 0;
+    event_number = (core_cycle - epochs[0].release_cycle) / SLOT + epochs[0].base_frame;
     flag_lane(lane, event_number - 1, event_number + 2, 0);
-    flag_lane(lane, event_number + 2, next_marker(event_number), 1);
+    flag_lane(lane, event_number + 2, marker + ORBIT, 1);
+    #(10.0 * lane_period);
+    rst_rx_n[lane] = 1;
+    note($sformatf("lane %0d held in reset while its frame %0d arrived", lane, marker));
   endtask
 
   // All resets together at their minimum lengths, from a random start state
