@@ -1,0 +1,114 @@
+# Clock insertion and skew report
+
+# Limits in ns, insertion then skew, which bind at the slow corner
+set limits [dict create \
+  clk_core {3.0 0.6} \
+  rx_clk0 {1.2 0.5} rx_clk1 {1.2 0.5} rx_clk2 {1.2 0.5} rx_clk3 {1.2 0.5} \
+  hclk {}]
+set clock_gate_cells sg13g2_slgcp_*
+
+source [file join [file dirname [info script]] read_corner.tcl]
+
+set failures 0
+proc verdict {passed text} {
+  if {$passed} {
+    puts "PASS: $text"
+  } else {
+    puts "FAIL: $text"
+    incr ::failures
+  }
+}
+
+# Find the clock pins of the clock gates
+set gate_pins {}
+foreach gate [get_cells -quiet -filter "ref_name =~ $clock_gate_cells" *] {
+  lappend gate_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+}
+puts "Clock gates: [llength $gate_pins]"
+
+set summary {}
+dict for {clock limit} $limits {
+  if {[get_clocks -quiet $clock] eq ""} {
+    cannot_run "the constraints define no clock $clock"
+  }
+
+  # Collect the sinks: register and SRAM clock pins, and the clock pins of its clock gates
+  set sinks [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set kind [expr {[string match RM_IHPSG13_* [get_property $cell ref_name]] ? "SRAM" : "flop"}]
+    dict lappend sinks $kind $pin
+  }
+  foreach pin $gate_pins {
+    if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      dict lappend sinks "clock gate" $pin
+    }
+  }
+  if {![dict exists $sinks flop]} {
+    cannot_run "$clock reaches no flop"
+  }
+
+  # Measure the latest arrival of the rising edge at every sink
+  puts ""
+  puts "Clock $clock, $corner corner"
+  puts [format "  %-10s %6s %9s %9s  %s" sinks count earliest latest "latest sink"]
+  set all {}
+  set earliest_pin ""
+  set latest_pin ""
+  dict for {kind pins} $sinks {
+    set values {}
+    foreach pin $pins {
+      set value [arrival $pin max_rise]
+      lappend values $value
+      if {$earliest_pin eq "" || $value < $earliest} {
+        set earliest $value
+        set earliest_pin [get_full_name $pin]
+      }
+      if {$latest_pin eq "" || $value > $latest} {
+        set latest $value
+        set latest_pin [get_full_name $pin]
+      }
+    }
+    set kind_latest [tcl::mathfunc::max {*}$values]
+    set kind_latest_pin [get_full_name [lindex $pins [lsearch -exact $values $kind_latest]]]
+    puts [format "  %-10s %6d %9.3f %9.3f  %s" $kind [llength $pins] [tcl::mathfunc::min {*}$values] $kind_latest $kind_latest_pin]
+    lappend all {*}$values
+  }
+  set insertion $latest
+  set skew [expr {$latest - $earliest}]
+  puts "  earliest sink $earliest_pin"
+  puts "  latest sink   $latest_pin"
+
+  # Hold the figures to their limits
+  set shown [format "%s insertion %.3f ns, skew %.3f ns over %d sinks" $clock $insertion $skew [llength $all]]
+  if {[llength $limit] == 0} {
+    puts "INFO: $shown (no limit)"
+    set limit_text "-"
+  } elseif {$corner ne "slow"} {
+    puts "INFO: $shown (limits [lindex $limit 0] and [lindex $limit 1] ns bind at the slow corner)"
+    set limit_text "slow only"
+  } else {
+    lassign $limit insertion_limit skew_limit
+    verdict [expr {$insertion <= $insertion_limit}] [format "%s insertion %.3f ns, limit %.1f ns" $clock $insertion $insertion_limit]
+    verdict [expr {$skew <= $skew_limit}] [format "%s skew %.3f ns, limit %.1f ns" $clock $skew $skew_limit]
+    set limit_text [format "%.1f / %.1f" $insertion_limit $skew_limit]
+  }
+  lappend summary [format "%-9s %6d %10.3f %8.3f  %s" $clock [llength $all] $insertion $skew $limit_text]
+}
+
+# Summarize
+puts ""
+puts "Summary, $corner corner, parasitics $parasitics (ns)"
+puts [format "%-9s %6s %10s %8s  %s" clock sinks insertion skew limits]
+foreach line $summary {
+  puts $line
+}
+if {$failures > 0} {
+  puts "RESULT: FAIL, $failures items missed at the $corner corner"
+  exit 1
+}
+if {$corner ne "slow"} {
+  puts "RESULT: PASS at the $corner corner, where the figures are printed and no limit binds"
+} else {
+  puts "RESULT: PASS at the $corner corner"
+}
