@@ -1478,7 +1478,6 @@ module tpp_tb;
   task automatic run_streams();
     int spread[4];
     longint resync;
-    int per_stream[4];
     spread = '{0, 0, 0, 0};
     place_delays(6, spread);
     preset_start(PRESET_WORDS, 6, PRESET_BX_ZERO, 2);
@@ -1637,8 +1636,6 @@ module tpp_tb;
     logic [31:0] value;
     bit error;
     bit aborted;
-    longint asserted;
-    longint completed;
     real asserted_time;
     real completed_time;
     asserted_time = 0.0;
@@ -1683,6 +1680,7 @@ module tpp_tb;
 
   task automatic check_registers_reset(string when);
     logic [31:0] value;
+    note($sformatf("registers read back %s", when));
     host_read(ADDRESS_CTRL, value);
     host_read(ADDRESS_FINE_GRAIN, value);
     for (int lane = 0; lane < 4; lane++)
