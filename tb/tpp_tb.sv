@@ -8,6 +8,7 @@ module tpp_tb;
 
   // Run selection
   string test_name;
+  int code_limit;
   real core_period;
   real lane_period;
   real host_period;
@@ -817,11 +818,14 @@ module tpp_tb;
   // Software steps
 
   // Draw a calibrated energy with enough zeros, small values and large values
+  // Multiples of small numbers make the ratios of E and H fall exactly on the code thresholds
   function automatic logic [9:0] draw_energy();
     int kind;
-    kind = int'($urandom % 10);
+    kind = int'($urandom % 12);
     if (kind == 0)
       return 10'd0;
+    if (kind >= 10)
+      return 10'((1 + $urandom % 8) * (1 + $urandom % 24));
     if (kind < 4)
       return 10'($urandom % 64);
     if (kind < 8)
@@ -998,7 +1002,7 @@ module tpp_tb;
   task automatic preset_start(int words_per_table, int offset, longint first_bx_zero, int orbits);
     bring_up(first_bx_zero, orbits);
     load_tables(words_per_table);
-    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'($urandom % 7), 6'b0, 10'($urandom % 64)});
+    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(code_limit), 6'b0, 10'($urandom % 64)});
     set_offsets(offset);
     host_write(ADDRESS_CTRL, 32'h0);
     if (core_cycle > first_bx_zero - 50)
@@ -1098,7 +1102,10 @@ module tpp_tb;
     logic [31:0] data;
     logic [31:0] previous_value;
     logic [14:0] invalid[$];
-    bring_up(64'h7FFF_FFFF, 0);
+    int spread[4];
+    spread = '{0, 6, 10, 16};
+    place_delays(12, spread);
+    bring_up(4300, 3);
     note("reset values");
     host_read(ADDRESS_ID, value);
     host_read(ADDRESS_CTRL, value);
@@ -1194,6 +1201,11 @@ module tpp_tb;
       host_pipeline(write, address, data);
     end
 
+    wait_cycle(bx_zero_cycles[1] + SLOT * (latest_arrival() + 4));
+    note("HOLD cleared a few BX after the lanes' second BX-zero frames, which the full buffers had to drop");
+    host_write(ADDRESS_CTRL, 32'h0);
+    check_status(32'h001, 32'hFF3, "with HOLD cleared and every lane seeking");
+
     note("register fields and reserved bits");
     repeat (4) begin
       host_write(ADDRESS_FINE_GRAIN, $urandom);
@@ -1227,7 +1239,7 @@ module tpp_tb;
     for (int lane = 0; lane < 4; lane++)
       host_write(ADDRESS_ARRIVAL + 15'(4 * lane), 32'hFFFF_FFFF);
     host_read(ADDRESS_ID, value);
-    check_status(32'h0, 32'hFFF, "after writes to read-only registers");
+    check_status(32'h001, 32'hFF3, "after writes to read-only registers");
     host_read(ADDRESS_FINE_GRAIN, value);
     for (int lane = 0; lane < 4; lane++) begin
       host_read(ADDRESS_OFFSET + 15'(4 * lane), value);
@@ -1282,8 +1294,8 @@ module tpp_tb;
     place_delays(offset, spread);
     for (int lane = 0; lane < 4; lane++)
       for (int frame = 0; frame < parity_frames[lane]; frame++) begin
-        lane_faults[lane][60 + 10 * lane + frame] = FAULT_PARITY;
-        flag_lane(lane, 60 + 10 * lane + frame, 61 + 10 * lane + frame, 1);
+        lane_faults[lane][60 + 25 * lane + 2 * frame] = FAULT_PARITY;
+        flag_lane(lane, 60 + 25 * lane + 2 * frame, 61 + 25 * lane + 2 * frame, 1);
       end
     lane_faults[0][400] = FAULT_DROPOUT;
     lane_fault_length[0][400] = 3;
@@ -1746,7 +1758,7 @@ module tpp_tb;
     wait_core_ready();
     check_status(32'h0, 32'hFF3, "after the core reset");
     read_back_tables();
-    host_write(ADDRESS_FINE_GRAIN, 32'h0003_0100);
+    host_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(code_limit), 16'h0100});
     set_offsets(offset);
     host_write(ADDRESS_CTRL, 32'h0);
     open_epoch(release_cycle(1, offset), ORBIT, offset);
@@ -1874,7 +1886,17 @@ module tpp_tb;
     report_figures(0);
   endtask
 
+  // Give each run with traffic its own fine-grain code limit, so that every limit is met
   task automatic run_test();
+    case (test_name)
+      "errors": code_limit = 1;
+      "bx_zero": code_limit = 2;
+      "window": code_limit = 3;
+      "streams": code_limit = 4;
+      "reset_core": code_limit = 5;
+      "reset_lane": code_limit = 6;
+      default: code_limit = 7;
+    endcase
     case (test_name)
       "workload": run_workload();
       "tables": run_tables();
