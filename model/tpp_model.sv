@@ -5,6 +5,7 @@ package tpp_model;
   // Sizes and timing
   localparam int ORBIT = 3564;
   localparam int SLOT = 3;
+  // Use the built depth of the specification, since the bench cannot read the design's parameter
   localparam int EB_DEPTH = 80;
   localparam int WINDOW = EB_DEPTH / 4 - 4;
   localparam int RINGS = 3;
