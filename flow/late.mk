@@ -20,3 +20,19 @@ export CLOCK_SINK_SLEW        = 0.2
 # The flow unsets SDC_FILE before this stage, so the constraints come under a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/tpp_func.sdc
+export SHIFT_CONSTRAINTS_SDC  = $(PROJECT_DIR)/constraints/tpp_shift.sdc
+
+# Global route
+# The layer adjustments come with FASTROUTE_TCL, and both modes are timed again before the
+# repair on global-route parasitics. Antennas are repaired after the route in a
+# step of their own, with a margin below the allowed ratios.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_modes.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+export ANTENNA_RATIO_MARGIN  = 30
+export ANTENNA_DIODE_CELL    = sg13g2_antennanp
+
+# Detailed route
+# Fill cells go in ahead of the detailed route, which then routes clean around them.
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/fill.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
