@@ -47,7 +47,8 @@ export SCAN_CLOCK_GATES = sg13g2_slgcp_1
 # Macros
 # Channel widths and halos are in microns. The SRAM positions follow from them and the SRAM sizes.
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
-export LANE_BAND_WIDTH     = 500
+export LANE_UNITS          = u_rx u_buf u_reader u_rst_rx u_rst_rdr
+export LANE_DENSITY        = 0.60
 export SRAM_PIN_HALO       = 40
 export SRAM_SIDE_HALO      = 10
 export ADDER_CHANNEL       = 60
@@ -62,8 +63,7 @@ export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_start.tcl
-export LANE_UNITS             = u_rx u_buf u_reader u_rst_rx u_rst_rdr
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/lane_release.tcl
 export SCAN_CHAINS_PER_DOMAIN = rx_clk0 3 rx_clk1 3 rx_clk2 3 rx_clk3 3 clk_core 7 hclk 1
 export SCAN_CHAIN_LIMIT       = 600
 export SCAN_FIRST_STAGE       = *.stage1*
@@ -76,3 +76,6 @@ export TNS_END_PERCENT   = 100
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Clock tree, routing and the stages after them
+include $(FLOW_DIR)/late.mk

@@ -1,5 +1,7 @@
 # Macro placement
 
+source [file join [file dirname [info script]] regions.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -58,17 +60,15 @@ set placement [list \
   [dict get $transpose 0] $bank0_x $bank_y R90 east \
   [dict get $transpose 1] $bank1_x $bank_y R270 west]
 
-# Share the free width between the lane band and the calibration columns
-# Half of it widens the lane band, which holds most of the logic, and the rest is split between
-# the channel between the columns and the one before the east band.
-set free_width [expr {$bank0_x - $side_halo - $::env(LANE_BAND_WIDTH) - 2 * $cal_width}]
-set gap [expr {$free_width / 4.0}]
+# Spread the two calibration columns evenly between the lane band and the east band
+set free_width [expr {$bank0_x - $side_halo - $::lane_band_width - 2 * $cal_width}]
+set gap [expr {$free_width / 3.0}]
 if {$gap < 2 * $side_halo} {
   utl::error FLW 913 [format "calibration columns leave gaps of %.1f um" $gap]
 }
 set column_x [list \
-  [snap [expr {$::env(LANE_BAND_WIDTH) + 2 * $gap}] $site_width] \
-  [snap [expr {$::env(LANE_BAND_WIDTH) + 3 * $gap + $cal_width}] $site_width]]
+  [snap [expr {$::lane_band_width + $gap}] $site_width] \
+  [snap [expr {$::lane_band_width + 2 * $gap + $cal_width}] $site_width]]
 
 # Stack two pairs in each column around their adder channels
 # The electromagnetic SRAM of pair k (table k) is flipped so that its pins face up, and the

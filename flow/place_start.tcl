@@ -1,7 +1,5 @@
 # Design entering placement
 
-source [file join [file dirname [info script]] regions.tcl]
-
 # Write it for the floorplan check, which takes the starting utilization from it
 write_def $::env(RESULTS_DIR)/3_2_place_start.def
 

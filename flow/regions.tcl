@@ -1,12 +1,12 @@
-# Lane regions
+# Lane band and regions
 
 # Fence each lane into its quarter of the lane band, lane 0 southmost. A lane takes the cells of
 # its units by name, and then every unnamed cell whose neighbours are all of that lane, so that
-# the read mux stays with the storage that it reads.
+# the read mux stays with the storage that it reads. The band is as wide as the lane cells need
+# at the lane density.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set band_width [expr {round($::env(LANE_BAND_WIDTH) * $dbu)}]
 set quarter [expr {[$core dy] / 4}]
 
 # Claim the cells of the lane units by name
@@ -63,6 +63,18 @@ for {set pass 0} {$pass < 20} {incr pass} {
     break
   }
 }
+
+# Size the band from the area of the lane cells
+set lane_area 0.0
+dict for {inst lane} $lane_of {
+  set master [$inst getMaster]
+  set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set band_width [expr {int(ceil($lane_area / [$core dy] / $::env(LANE_DENSITY) / $site_width)) * $site_width}]
+set ::lane_band_width [expr {double($band_width) / $dbu}]
+puts [format "Regions: lane cells %.0f um2, lane band %.2f um wide at a density of %.2f" \
+  [expr {$lane_area / $dbu / $dbu}] $::lane_band_width $::env(LANE_DENSITY)]
 
 # Make the fences
 foreach lane {0 1 2 3} {

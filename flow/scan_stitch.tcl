@@ -171,18 +171,29 @@ foreach chain $stitched root $chain_domain {
   if {$input eq "NULL" || $output eq "NULL"} {
     utl::error FLW 955 "chain $index has no scan_in or scan_out port"
   }
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $input connect $net
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $input connect $port_net
   }
+
+  # Buffer the input beside its pin, so that no port drives a flop directly
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer$index"]
+  set net [odb::dbNet_create $block "scan_in_chain$index"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set pin [[lindex [$input getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
+
   foreach inst $chain {
     [$inst findITerm SCD] connect $net
     set net [pin_net $block [$inst findITerm Q] "scan_chain${index}_[$inst getName]"]
     puts $order "$index [$inst getName]"
   }
 
-  # Drive the port from the last flop through a buffer placed beside it
+  # Drive the port from the last flop through a buffer beside its pin
   set port_net [$output getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -194,8 +205,8 @@ foreach chain $stitched root $chain_domain {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer$index"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
-  lassign [[lindex $chain end] getLocation] x y
-  $buffer setLocation $x $y
+  set pin [[lindex [$output getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
   $buffer setPlacementStatus PLACED
 
   puts $report [format "chain %2d  %-8s  %4d flops  first %s  last %s" $index $root [llength $chain] \

@@ -255,6 +255,33 @@ foreach inst $macros {
   check [expr {$inside && $apart && [$inst isFixed]}] "[$inst getName] is fixed inside the core and overlaps no SRAM"
 }
 
+puts "Lanes"
+
+# Hold each lane's receiver and storage to its quarter of the west band
+set west_edge [tcl::mathfunc::min {*}[lmap inst [dict values $tables] {[$inst getBBox] xMin}]]
+foreach lane {0 1 2 3} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_(rx|buf)${lane}\\." [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$xs eq {}} {
+    check 0 "lane $lane has receiver and storage cells"
+    continue
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set low [expr {[$core yMin] + $lane * [$core dy] / 4.0}]
+  set high [expr {$low + [$core dy] / 4.0}]
+  check [expr {$mean_y >= $low && $mean_y < $high && $mean_x < $west_edge}] \
+    [format "lane %d: %d receiver and storage cells centred at %.0f, %.0f um, in quarter %d west of the SRAMs" \
+      $lane [llength $xs] [um $mean_x] [um $mean_y] $lane]
+}
+
 puts "Keep-outs"
 
 # Hold standard cells off the pin-edge halo of every SRAM
