@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run below used the slow corner for setup and the fast corner for hold,
+with 5% derates and the specification's uncertainty. Placement runs time ideal
+clocks on estimated wires. Overflow is the global router's count of missing
+tracks after its extra iterations, with the flow's layer adjustments unless
+the row says otherwise. No run so far reached detailed routing, so no DRC count
+exists yet. Utilization is standard cells and SRAMs over the core, at the start of
+placement and after detailed placement where it was read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS ``clk_core`` / worst lane (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (tracks)
+     - DRC
+     - Utilization, start / placed
+     - Commit
+   * - ``place-64-free``, depth 64
+     - detailed placement
+     - +0.82 / +0.95
+     - 0
+     - not read
+     - not run
+     - n/a
+     - 53.0% / not read
+     - before 6f63820
+   * - ``place-80-band500``, lanes fenced to the end
+     - detailed placement
+     - +0.83 / +0.62
+     - 0
+     - not read
+     - 129,871
+     - n/a
+     - 53.0% / 53.1%
+     - 6f63820
+   * - ``place-80-band683``, lanes fenced to the end
+     - detailed placement
+     - −2.45 / −1.11
+     - −58.9
+     - not read
+     - 241,328
+     - n/a
+     - 53.0% / not read
+     - between 6f63820 and d80f33f
+   * - ``place-80-free``, no fences
+     - detailed placement
+     - +0.88 / +1.14
+     - 0
+     - not read
+     - 62
+     - n/a
+     - 53.0% / not read
+     - between 6f63820 and d80f33f
+   * - ``place-80-release``, fenced for the first placement only
+     - detailed placement
+     - +0.86 / +2.18
+     - 0
+     - −0.41 (into ``u_transpose.u_bank0`` ``A_DIN[31]``)
+     - 658
+     - n/a
+     - 53.0% / 52.8%
+     - d80f33f
+
+The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
+fixes behind these rows. The picture ``tpp_place.png`` shows
+``place-80-release`` and is made by ``make -f tools/pnr.mk layout_picture``.
