@@ -36,3 +36,12 @@ export ANTENNA_DIODE_CELL    = sg13g2_antennanp
 # Fill cells go in ahead of the detailed route, which then routes clean around them.
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/fill.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Timing ECO on the routed database
+# The ECO runs where the flow would lay metal fill, and repairs only when extracted wires miss
+# these margins. The hold margin covers the distance from the flow's one extraction corner to
+# the maximum and minimum RC of sign-off.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_SETUP_MARGIN      = 0.0
+export ECO_HOLD_MARGIN       = 0.03
+export ECO_FILL_CELLS        = $(FILL_CELLS)
