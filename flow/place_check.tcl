@@ -3,6 +3,20 @@
 # Stop on an illegal placement
 check_placement -verbose
 
+# Stop on a supply pin without a net
+set open {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$open ne {}} {
+  utl::error FLW 962 "[llength $open] supply pins are unconnected, such as [lindex $open 0]"
+}
+
 # Stop on an unconstrained endpoint, an unclocked register, a loop or a stray generated clock
 set setup_report $::env(REPORTS_DIR)/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report

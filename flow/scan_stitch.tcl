@@ -219,3 +219,6 @@ if {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
   utl::error FLW 956 "scan_in has more bits than the $index chains"
 }
 puts "Scan: $index chains stitched, see scan_chains.rpt"
+
+# Join the supply pins of the new buffers
+global_connect
