@@ -25,7 +25,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Messages by which the timer reports a constraint that matches nothing
 PNR_UNMATCHED = STA-0349|STA-0350|STA-0351|STA-0352|STA-0353|STA-0471
 
-.PHONY: pnr_netlist floorplan place check_floorplan layout_picture
+.PHONY: pnr_netlist floorplan place place_again check_floorplan layout_picture
 
 # Hand the netlist and the constraints to the flow
 # The constraints are sourced from their own folder, since they source their neighbours.
@@ -46,6 +46,10 @@ floorplan: pnr_netlist
 
 # Global placement, scan stitching, repair and detailed placement
 place: floorplan
+	$(PNR_FLOW) clean_place place
+
+# Placement again from the saved floorplan, after a change to the placement steps alone
+place_again:
 	$(PNR_FLOW) clean_place place
 
 # Hold the placed design to the floorplan and scan targets
