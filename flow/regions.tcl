@@ -64,6 +64,13 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 
+# Stop if a lane has no cells of its own
+foreach lane {0 1 2 3} {
+  if {[lsearch -exact [dict values $lane_of] $lane] < 0} {
+    utl::error FLW 915 "lane $lane has no cells named after $::env(LANE_UNITS)"
+  }
+}
+
 # Size the band from the area of the lane cells
 set lane_area 0.0
 dict for {inst lane} $lane_of {
