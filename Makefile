@@ -25,7 +25,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: synth place eqcheck eqcheck-synth early early-synth floorplan-check check_floorplan bench sim ci FORCE
+.PHONY: synth place eqcheck eqcheck-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -70,10 +70,6 @@ $(PLACED_NETLIST): $(STAMPS)/place.sha256
 	$(call write_placed_netlist,$(PLACED_ODB),$@)
 
 floorplan-check: place
-	$(LAYOUT) check_floorplan
-
-# Pass on the flow's own call of its check, which names this make file
-check_floorplan:
 	$(LAYOUT) check_floorplan
 
 # Equivalence with the RTL
