@@ -221,7 +221,10 @@ synchronized write pointer. It has three states.
 Seek
    The reader discards one entry per core cycle while the occupancy is at
    least 1, until the entry at the read pointer is a pair 0 entry whose bit
-   31 (the BX-zero marker) is set. It then holds. The reader looks at an
+   31 (the BX-zero marker) is set. It then holds. While the BX timing is
+   invalid (after a core reset, before the first ``bx_zero``) the reader
+   only discards, so no arrival is recorded on a count that has not been
+   set. The reader looks at an
    entry one cycle after fetching it and fetches the next one at the same
    time, so it still discards one entry a cycle. The arrival status and
    its valid bit are cleared in every seek cycle except the one in which the
@@ -264,8 +267,10 @@ Read
    1, even in a slot that fails alignment. The error pulses are registered at
    the end of slot cycle 2.
 
-Software sets the four ``OFFSET`` registers to the same value, the largest
-arrival status plus 1. Every lane's BX-zero frame is then read in the same
+Software sets the four ``OFFSET`` registers to the same value, the latest
+arrival status plus 1, modulo 3564. The arrivals lie within the deskew
+window, so where they straddle the orbit wrap (3562 and 2, for example) the
+latest is the one just after the wrap (2), and the offset is 3. Every lane's BX-zero frame is then read in the same
 slot, and the lanes stay in step. The deskew window is ``EB_DEPTH/4 - 4`` BX:
 the latest lane may arrive that many BX after the earliest without an
 overflow.

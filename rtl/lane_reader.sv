@@ -117,7 +117,7 @@ module lane_reader #(
   // The entry at the read pointer is looked at one cycle after it is
   // fetched, so a discard fetches the next entry at once to keep the rate.
   assign in_seek = ~in_hold & ~in_read;
-  assign seek_found = peek_valid & entry_start & frame_hi[31];
+  assign seek_found = peek_valid & entry_start & frame_hi[31] & bx_valid;
   assign seek_discard = in_seek & peek_valid & ~seek_found;
   assign seek_fetch = in_seek & (peek_valid ? ~seek_found & present_two : present_one);
 
