@@ -58,7 +58,7 @@ Ports
      - 1
      - ``clk_core``
      - southwest
-     - BX-zero strobe, one core cycle a orbit
+     - BX-zero strobe, one core cycle in every orbit
    * - ``hclk``
      - in
      - 1
