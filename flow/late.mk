@@ -13,7 +13,10 @@ export CLOCK_TRUNK_SPACING    = 800
 export CLOCK_TRUNK_LAYERS     = Metal5-TopMetal1
 export CLOCK_LANE_LAG_CELLS   = sg13g2_buf_2 sg13g2_buf_2
 export CTS_CLUSTER_SIZE       = 8
-export CLOCK_SKEW_BOUND       = 0.25
+export CLOCK_SKEW_BOUND       = 0.15
+export CLOCK_TAP_DELAY_CELL   = sg13g2_buf_4
+export CLOCK_TAP_STEP         = 0.06
+export CLOCK_TAP_ROUNDS       = 6
 export CLOCK_SINK_SLEW        = 0.2
 
 # Repair behind the tree
