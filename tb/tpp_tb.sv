@@ -293,6 +293,8 @@ module tpp_tb;
   logic [63:0] sent_frame[4][HISTORY];
   longint sent_index[4][HISTORY];
   real sent_time[4][HISTORY];
+  longint sent_edge[4][HISTORY];
+  longint lane_edges[4] = '{-1, -1, -1, -1};
   logic [63:0] current_frame[4];
   bit lanes_configured = 0;
 
@@ -370,6 +372,7 @@ module tpp_tb;
       sent_frame[lane][history_slot(lane_frame[lane])] = current_frame[lane];
       sent_index[lane][history_slot(lane_frame[lane])] = lane_frame[lane];
       sent_time[lane][history_slot(lane_frame[lane])] = $realtime + LANE_DRIVE;
+      sent_edge[lane][history_slot(lane_frame[lane])] = lane_edges[lane];
       comma = 1;
     end
     data = current_frame[lane][63 - 16 * lane_word[lane] -: 16];
@@ -393,6 +396,7 @@ module tpp_tb;
     always @(posedge rx_clk[lane]) begin
       logic [15:0] data;
       logic comma;
+      lane_edges[lane]++;
       if (lanes_configured) begin
         next_lane_word(lane, data, comma);
         lane_data[lane] <= #(LANE_DRIVE) data;
@@ -912,6 +916,24 @@ module tpp_tb;
     return pair_time / (SLOT * core_period);
   endfunction
 
+  // BX count at which a lane's BX-zero frame becomes readable: pair 1 is written on the fifth lane edge after
+  // word 0 leaves, and the core sees it two core edges later. The later count allows one more register.
+  function automatic void arrival_counts(int lane, longint marker, output int earliest, output int latest);
+    longint edge_number;
+    real write_time;
+    longint first_edge;
+    edge_number = sent_edge[lane][history_slot(marker)] + 5;
+    write_time = lane_phase[lane] + real'(edge_number) * lane_period + wander(lane, edge_number);
+    first_edge = longint'($floor((write_time - core_phase) / core_period)) + 2;
+    earliest = int'(((first_edge + 1 - bx_origin_of(marker)) / SLOT) % ORBIT);
+    latest = int'(((first_edge + 2 - bx_origin_of(marker)) / SLOT) % ORBIT);
+  endfunction
+
+  // Cycle of slot cycle 0 of BX count 0 in the orbit of a lane frame, before any misplaced bx_zero
+  function automatic longint bx_origin_of(longint marker);
+    return bx_zero_cycles[0] + 1 + (marker / ORBIT) * ORBIT * SLOT;
+  endfunction
+
   task automatic wait_cycle(longint cycle);
     while (core_cycle < cycle)
       @(posedge clk_core);
@@ -1064,11 +1086,14 @@ module tpp_tb;
     check_status(32'hF01, 32'hFF3, "while every lane holds with HOLD set");
     latest = 0;
     for (int lane = 0; lane < 4; lane++) begin
-      note($sformatf("ARRIVAL%0d = %0d (expected about %0.1f)", lane, arrival[lane], expected_arrival(lane)));
+      int earliest;
+      int last;
+      arrival_counts(lane, 0, earliest, last);
+      note($sformatf("ARRIVAL%0d = %0d (expected %0d or %0d)", lane, arrival[lane], earliest, last));
       if (arrival[lane] > latest)
         latest = arrival[lane];
-      if (real'(arrival[lane]) < expected_arrival(lane) - 1.5 || real'(arrival[lane]) > expected_arrival(lane) + 0.5)
-        fail($sformatf("ARRIVAL%0d is %0d, expected about %0.1f", lane, arrival[lane], expected_arrival(lane)));
+      if (arrival[lane] != earliest && arrival[lane] != last)
+        fail($sformatf("ARRIVAL%0d is %0d, expected %0d or %0d", lane, arrival[lane], earliest, last));
     end
     offset = latest + 1;
     if (latest == 0) begin
@@ -1328,18 +1353,18 @@ module tpp_tb;
     skipped_bx_zero.push_back(bx_zero_cycles[1]);
     wait_cycle(release_cycle(0, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "before the faults");
-    check_arrivals(1, "while every lane reads");
+    check_arrivals(1, 0, "while every lane reads");
     wait_cycle(release_cycle(0, offset) + SLOT * 500);
     note("faults sent: parity on every lane, BX number on lane 1, truncated frame on lane 2, lost frame on lane 3, underflow on lane 0");
     check_status(32'h03, 32'h0F3, "with every lane out of step");
-    check_arrivals(0, "with every lane in seek");
+    check_arrivals(0, 0, "with every lane in seek");
     parity = '{2, 5, 6, 11};
     bx_number = '{0, 1, 0, 1};
     alignment = '{1, 1, 1, 1};
     check_counters(parity, bx_number, alignment, "after the faults");
     wait_cycle(release_cycle(1, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "after release in the next orbit");
-    check_arrivals(1, "after release in the next orbit");
+    check_arrivals(1, ORBIT, "after release in the next orbit");
     host_read(ADDRESS_BXZ_ERRORS, value);
     if (value != 32'h0001_0000)
       fail($sformatf("BXZ_ERRORS is %08h, expected one missing bx_zero", value));
@@ -1376,14 +1401,17 @@ module tpp_tb;
   endtask
 
   // Arrival valid bits, and the counts of valid ones against the lane delays
-  task automatic check_arrivals(bit valid, string when);
+  task automatic check_arrivals(bit valid, longint marker, string when);
     logic [31:0] value;
+    int earliest;
+    int latest;
     for (int lane = 0; lane < 4; lane++) begin
       host_read(ADDRESS_ARRIVAL + 15'(4 * lane), value);
+      arrival_counts(lane, marker, earliest, latest);
       if (value[31] != valid)
         fail($sformatf("%s: ARRIVAL%0d is %08h, valid expected %0b", when, lane, value, valid));
-      else if (valid && (real'(value[11:0]) < expected_arrival(lane) - 1.5 || real'(value[11:0]) > expected_arrival(lane) + 0.5))
-        fail($sformatf("%s: ARRIVAL%0d is %0d, expected about %0.1f", when, lane, value[11:0], expected_arrival(lane)));
+      else if (valid && int'(value[11:0]) != earliest && int'(value[11:0]) != latest)
+        fail($sformatf("%s: ARRIVAL%0d is %0d, expected %0d or %0d", when, lane, value[11:0], earliest, latest));
     end
   endtask
 
