@@ -131,6 +131,22 @@ out to all 40 entries of the buffer. The equivalence check proves this
 netlist equal to the RTL, and the early sign-off passes its constraints in
 both modes.
 
+Equivalence and early sign-off
+------------------------------
+
+``make eqcheck-synth`` proved the synthesized netlist equal to the RTL (exit
+0, 6 s). To see the check fail, one ``sg13g2_nand2_1`` of a copy of the
+netlist was changed to ``sg13g2_nor2_1``, and the same job ended with exit 1::
+
+   Found difference for PO: u_cal3.u_ram.u_sram.A_ADDR[7] (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+``make ci`` on a clean export of commit 9b9f8af ran every step in 2.5 minutes
+and closed with ``8 passed, 0 failed``. The placed netlist, with its scan
+chains stitched, was proved equal to the RTL, and the early sign-off passed
+sdc, constrained and exceptions on the placed DEF in both modes. The lock
+check had no locked folder beside that export and was not applicable there.
+
 Not checked
 -----------
 
