@@ -207,6 +207,15 @@ the usual two cycles, when:
 - a table is accessed while ``CTRL.HOLD`` is 0;
 - the core is in reset, or enters reset while the access is in flight.
 
+A wrong size or a misaligned address is answered by the host side at once,
+with no wait states. The other cases are decided in the core and answered
+after the bridge returns, and while the core is in reset every register,
+``ID`` included, gets ERROR. ``ahb_hrdata`` is 0 except in the cycle that
+completes an OKAY read, and ``ahb_hresp`` is 1 only in the two ERROR
+cycles. Every write to an ``OFFSETN`` register resynchronizes, even with the
+value it already holds. A write to ``CTRL`` that leaves ``HOLD`` unchanged
+does not.
+
 The slave accepts a transfer in the first ``hclk`` cycle after ``hresetn``
 rises. After ``hresetn`` falls during a bridge access, the next access waits
 until the core has finished the old one.

@@ -476,11 +476,22 @@ Register bridge
 
 The host side holds the word address, write data and direction in registers
 that no reset clears, raises a request and waits. The core side synchronizes
-the request, does the access (register in one cycle, table in two), holds
-the read data and an error bit, and raises the acknowledge. The host side
-synchronizes the acknowledge, completes the AHB transfer, and lowers the
-request; the core lowers the acknowledge when it sees the request low. A new
-request is raised only when the synchronized acknowledge is low.
+the request, does the access (register in one cycle, table read in three:
+the SRAM cycle, the data register at the SRAM pins and the bridge's hold
+register), holds the read data and an error bit, and raises the
+acknowledge. The host side synchronizes the acknowledge, completes the AHB
+transfer, and lowers the request; the core lowers the acknowledge when it
+sees the request low. A new request is raised only when the synchronized
+acknowledge is low. A register access takes about 6 wait states and a table
+read about 7, one more or less with the clock phase.
+
+After ``hresetn`` rises the host side raises no request for 7 ``hclk``
+cycles and then waits for the acknowledge to be low. A request that the core
+saw before the host reset shows its acknowledge within about 100 ns, so the
+held values cannot change while the core may still be capturing them. This
+guard rests on that timing argument. The bench shows the outcome (the access
+done once with the held values, or not at all) but cannot show the mixed
+capture that the guard prevents.
 
 Resets
 ------
