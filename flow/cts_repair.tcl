@@ -77,6 +77,31 @@ set_dont_touch [get_cells clock_*]
 # Repair setup and hold in both modes at both corners
 estimate_parasitics -placement
 repair_timing_helper
+
+# Buffer every port that meets logic directly
+# Repair may take out the buffers that placement put at the ports, so put them back and keep them.
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match $::env(PORT_BUFFER_CELLS) [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name port_buffer$index -net_name port_net$index]
+    set_dont_touch $buffer
+    puts "Ports: buffer [get_full_name $buffer] at [$bterm getName]"
+    incr index
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

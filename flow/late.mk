@@ -22,6 +22,8 @@ export CLOCK_SINK_SLEW        = 0.2
 # Repair behind the tree
 # The flow unsets SDC_FILE before this stage, so the constraints come under a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_BUFFER_CELL       = sg13g2_buf_4
+export PORT_BUFFER_CELLS      = sg13g2_buf_*
 export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/tpp_func.sdc
 export SHIFT_CONSTRAINTS_SDC  = $(PROJECT_DIR)/constraints/tpp_shift.sdc
 
