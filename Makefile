@@ -92,7 +92,7 @@ early: place
 
 # Testbench
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 sim:
 	$(call simulate,$(BUILD)/sim,$(TEST))
