@@ -700,9 +700,9 @@ module tpp_tb;
     ahb_haddr <= #(HOST_DRIVE) address;
     ahb_hwrite <= #(HOST_DRIVE) write;
     ahb_hsize <= #(HOST_DRIVE) size;
-    ahb_hburst <= #(HOST_DRIVE) 3'b000;
-    ahb_hprot <= #(HOST_DRIVE) 4'b0011;
-    ahb_hmastlock <= #(HOST_DRIVE) 0;
+    ahb_hburst <= #(HOST_DRIVE) 3'($urandom);
+    ahb_hprot <= #(HOST_DRIVE) 4'($urandom);
+    ahb_hmastlock <= #(HOST_DRIVE) 1'($urandom);
     do
       @(posedge hclk);
     while (!host_bus_ready);
@@ -781,7 +781,8 @@ module tpp_tb;
     repeat (cycles) @(posedge hclk);
   endtask
 
-  // Back-to-back transfers: each address phase overlaps the data phase before it
+  // Back-to-back transfers as an undefined-length burst: each address phase, SEQ after the first, overlaps the
+  // data phase before it
   task automatic host_pipeline(bit write[$], logic [14:0] address[$], logic [31:0] data[$]);
     logic [31:0] expected;
     logic [31:0] known;
@@ -797,6 +798,8 @@ module tpp_tb;
     foreach (address[index]) begin
       ahb_hwdata <= #(HOST_DRIVE) data[index];
       if (index + 1 < address.size()) begin
+        ahb_htrans <= #(HOST_DRIVE) 2'b11;
+        ahb_hburst <= #(HOST_DRIVE) 3'b001;
         ahb_haddr <= #(HOST_DRIVE) address[index + 1];
         ahb_hwrite <= #(HOST_DRIVE) write[index + 1];
       end else begin
