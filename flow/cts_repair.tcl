@@ -102,8 +102,11 @@ foreach bterm [$block getBTerms] {
     incr index
   }
 }
+
+# Legalize the new cells and join them to the supplies
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # Report the trees and the slack at each corner
