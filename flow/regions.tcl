@@ -1,29 +1,35 @@
 # Lane band and regions
 
 # Fence each lane into its quarter of the lane band, lane 0 southmost. A lane takes the cells of
-# its units by name, and then every unnamed cell whose neighbours are all of that lane, so that
-# the read mux stays with the storage that it reads. The band is as wide as the lane cells need
-# at the lane density.
+# its units by name, and then the unnamed cells that only it reaches, so that the read mux
+# stays with the storage that it reads. The band is as wide as the lane cells need at the
+# lane density.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set quarter [expr {[$core dy] / 4}]
 
-# Claim the cells of the lane units by name
-set lane_of [dict create]
+# Label the named cells, by lane for the lane units and as core for the rest
+set label [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match _* [$inst getName]]} {
+    continue
+  }
+  dict set label $inst core
   foreach unit $::env(LANE_UNITS) {
     if {[regexp "^${unit}(\\d)\\." [$inst getName] -> lane]} {
-      dict set lane_of $inst $lane
+      dict set label $inst $lane
     }
   }
 }
 
-# Grow each lane over unnamed cells whose neighbours all belong to it
-# Nets of more than 16 pins, such as clocks, resets and selects, join no neighbours.
+# Grow the labels over the unnamed cells, one ring of neighbours a pass
+# A cell takes a label only when all its labelled neighbours agree, so a cell between two
+# lanes, or between a lane and the core, stays free. Nets of more than 16 pins, such as
+# clocks, resets and selects, join no neighbours.
 set neighbours [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $lane_of $inst] || [[$inst getMaster] isBlock] || ![string match _* [$inst getName]]} {
+  if {[dict exists $label $inst] || [[$inst getMaster] isBlock]} {
     continue
   }
   set near {}
@@ -40,29 +46,23 @@ foreach inst [$block getInsts] {
   }
   dict set neighbours $inst $near
 }
-for {set pass 0} {$pass < 20} {incr pass} {
-  set grown 0
+for {set pass 0} {$pass < 40} {incr pass} {
+  set taken {}
   dict for {inst near} $neighbours {
-    set lanes {}
-    set free 0
-    foreach other $near {
-      if {[dict exists $lane_of $other]} {
-        lappend lanes [dict get $lane_of $other]
-      } elseif {![string match _* [$other getName]]} {
-        set free 1
-      }
-    }
-    set lanes [lsort -unique $lanes]
-    if {!$free && [llength $lanes] == 1} {
-      dict set lane_of $inst [lindex $lanes 0]
-      dict unset neighbours $inst
-      incr grown
+    set labels [lsort -unique [lmap other $near {expr {[dict exists $label $other] ? [dict get $label $other] : [continue]}}]]
+    if {[llength $labels] == 1} {
+      lappend taken $inst [lindex $labels 0]
     }
   }
-  if {$grown == 0} {
+  if {$taken eq {}} {
     break
   }
+  foreach {inst name} $taken {
+    dict set label $inst $name
+    dict unset neighbours $inst
+  }
 }
+set lane_of [dict filter $label value {[0-3]}]
 
 # Stop if a lane has no cells of its own
 foreach lane {0 1 2 3} {
