@@ -66,6 +66,14 @@ a density of 0.5 and 0.54, and fences on the lane-clock cells alone, were also
 tried with the fences kept to the end: all of them overflowed (14% to 45% of
 the die over capacity).
 
+The cells that a lane takes beyond its named units are found by growing
+labels over the unnamed cells. Grown from the lanes alone, about 1,900 cells
+that lead only to the core joined whichever lane came first (6,260 cells
+against 4,270). The lanes and the core now grow their labels together, and a
+cell that both reach joins neither. On the RTL of 3448684 the global route
+then overflowed by 25 tracks instead of 184, with the band at 658 um instead
+of 684 um and the same slack.
+
 Not checked: the global routes above are estimates on the placed database,
 with no clock tree. Hold at the fast corner on ideal clocks is −0.41 ns into
 the transpose SRAM's data pins, which the clock-tree stage repairs.

@@ -66,6 +66,15 @@ placement and after detailed placement where it was read.
      - n/a
      - 53.0% / 52.8%
      - d80f33f
+   * - ``place-80-labels``, lane and core labels grown together, RTL of 3448684
+     - detailed placement
+     - +0.85 / +2.50
+     - 0
+     - −0.43 (into ``u_transpose.u_bank0`` ``A_DIN[31]``)
+     - 25
+     - n/a
+     - 53.0% / 52.8%
+     - 7bea136
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind these rows. The picture ``tpp_place.png`` shows
