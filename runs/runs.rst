@@ -78,4 +78,4 @@ placement and after detailed placement where it was read.
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind these rows. The picture ``tpp_place.png`` shows
-``place-80-release`` and is made by ``make -f tools/pnr.mk layout_picture``.
+``place-80-labels`` and is made by ``make -f tools/pnr.mk layout_picture``.
