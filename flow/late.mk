@@ -45,8 +45,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Timing ECO on the routed database
 # The ECO runs where the flow would lay metal fill, and repairs only when extracted wires miss
 # these margins. The hold margin covers the distance from the flow's one extraction corner to
-# the maximum and minimum RC of sign-off.
+# the minimum RC of sign-off, which read 0.026 ns less hold slack on the same layout.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_SETUP_MARGIN      = 0.0
-export ECO_HOLD_MARGIN       = 0.03
+export ECO_HOLD_MARGIN       = 0.05
 export ECO_FILL_CELLS        = $(FILL_CELLS)
