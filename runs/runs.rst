@@ -5,9 +5,11 @@ Every run below used the slow corner for setup and the fast corner for hold,
 with 5% derates and the specification's uncertainty. Placement runs time ideal
 clocks on estimated wires. Overflow is the global router's count of missing
 tracks after its extra iterations, with the flow's layer adjustments unless
-the row says otherwise. No run so far reached detailed routing, so no DRC count
-exists yet. Utilization is standard cells and SRAMs over the core, at the start of
-placement and after detailed placement where it was read.
+the row says otherwise. Routed runs are timed by the sign-off command on
+extracted wires, with propagated clocks, and their DRC column gives the
+router's own count. Utilization is standard cells and SRAMs over the core, at
+the start of placement and after detailed placement or routing where it was
+read.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +77,26 @@ placement and after detailed placement where it was read.
      - n/a
      - 53.0% / 52.8%
      - 7bea136
+   * - ``route-80-release-taps``, sign-off timing on extracted wires
+     - routed, GDS
+     - +0.94 / +2.10
+     - 0
+     - +0.048 (``clk_core``, func fast)
+     - 542 (424 gcell edges, each with free tracks)
+     - 0 router violations, KLayout not run
+     - 53.0% / 54.5%
+     - 5f770e3 on the d80f33f placement
+   * - ``route-80-release-ports``, sign-off timing on extracted wires
+     - routed, GDS
+     - +0.94 / +2.10
+     - 0
+     - +0.025 (``clk_core``, func fast)
+     - 542 (424 gcell edges, each with free tracks)
+     - 0 router violations, KLayout not run
+     - 53.0% / 54.5%
+     - e293eb7 on the d80f33f placement
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
-fixes behind these rows. The picture ``tpp_place.png`` shows
-``place-80-labels`` and is made by ``make -f tools/pnr.mk layout_picture``.
+fixes behind the placement rows, and ``clock_tree.rst`` those behind the
+routed rows. The picture ``tpp_place.png`` shows ``place-80-labels`` and is
+made by ``make -f tools/pnr.mk layout_picture``.
