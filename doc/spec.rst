@@ -87,9 +87,11 @@ The receiver checks the BX number of every complete frame. The frame after a
 frame with BX number ``n`` must carry ``(n + 1) mod 128``, except that a frame
 with the BX-zero marker must carry 0 and is always accepted as the new
 reference. A marker with a non-zero number, or a number that does not follow,
-is a BX-number error. A frame is checked only if it directly follows a
-complete frame. The frame after a reset, after discarded words or after a
-truncated frame is not checked and only sets the reference.
+is a BX-number error. The check is made at word 0, and only when the word
+before it was word 3 of a frame. The frame after a reset, after discarded
+words or after a truncated frame is therefore not checked. Every word 0 sets
+the reference, and the result travels in that frame's pair 1 entry, so a
+frame cut short before word 3 reports no BX-number error of its own.
 
 Elastic buffer
 --------------
