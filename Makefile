@@ -25,7 +25,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: synth place eqcheck eqcheck-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: synth place route gds signoff eqcheck eqcheck-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -72,6 +72,29 @@ $(PLACED_NETLIST): $(STAMPS)/place.sha256
 floorplan-check: place
 	$(LAYOUT) check_floorplan
 
+# Clock trees, routing and stream-out
+# The later stages have their own make file, which redoes a stage when its inputs change.
+LAYOUT_LATE  := $(MAKE) --no-print-directory -f tools/route.mk PNR_THREADS=$(THREADS)
+ROUTE_INPUTS := tools/route.mk $(wildcard flow/*.tcl flow/*.mk)
+
+$(eval $(call content_stamp,route,$(PLACED_DEF) $(ROUTE_INPUTS),,$(PLACED_NETLIST)))
+
+ROUTED_ODB := $(PLACE_DIR)/5_route.odb
+FINAL_GDS  := $(PLACE_DIR)/6_final.gds
+
+route: $(ROUTED_ODB)
+
+# Remove the results after placement first, since the flow goes by their dates alone.
+$(ROUTED_ODB): $(STAMPS)/route.sha256
+	@echo "routing: the placed design through clock trees, repair and routing"
+	rm -f $(PLACE_DIR)/4_* $(PLACE_DIR)/5_* $(PLACE_DIR)/6_*
+	$(LAYOUT_LATE) route
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED_ODB)
+	$(LAYOUT_LATE) gds
+
 # Equivalence with the RTL
 EQCHECK_DIR := $(abspath $(shell realpath -m $(BUILD)))/eqcheck
 
@@ -89,6 +112,10 @@ early-synth: $(SYNTH_DIR)/tpp.v
 
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/early/placed
+
+# Sign-off of the whole design
+signoff: gds
+	$(SIGNOFF) --out $(BUILD)/signoff/tpp
 
 # Testbench
 bench:

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tpp.v"
+def = "build/pnr/results/ihp-sg13g2/tpp/base/6_final.def"
+gds = "build/pnr/results/ihp-sg13g2/tpp/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
