@@ -39,7 +39,8 @@ proc mean_latency {pins corner clock} {
 
 # Balance the taps of the core tree
 # The tool balances the tree below each tap on its own, so delay each earlier tap by buffers
-# ahead of it until its registers come within the step of one buffer of the latest tap.
+# ahead of it. A tap is delayed only when it is early by over half the delay of one such
+# buffer (about 0.15 ns at slow), since a smaller gap would only turn around.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]

@@ -15,7 +15,7 @@ export CLOCK_LANE_LAG_CELLS   = sg13g2_buf_2 sg13g2_buf_2
 export CTS_CLUSTER_SIZE       = 8
 export CLOCK_SKEW_BOUND       = 0.15
 export CLOCK_TAP_DELAY_CELL   = sg13g2_buf_4
-export CLOCK_TAP_STEP         = 0.06
+export CLOCK_TAP_STEP         = 0.08
 export CLOCK_TAP_ROUNDS       = 6
 export CLOCK_SINK_SLEW        = 0.2
 
