@@ -38,7 +38,7 @@ proc place_row {ports edge start step} {
   foreach port $ports {
     switch -- $edge {
       west  { set layer Metal3; set location [list 0.0 $position] }
-      east  { set layer Metal3; set location [list $die_width $position] }
+      east  { set layer Metal5; set location [list $die_width $position] }
       south { set layer Metal2; set location [list $position 0.0] }
       north { set layer Metal2; set location [list $position $die_height] }
     }
@@ -79,13 +79,16 @@ proc free_spans {block edge low high clearance} {
 }
 
 # Lanes on the west edge, lane 0 southmost, each centred in its quarter of the core
+# The lane clock sits in the middle of its data bits, where its tree starts.
 foreach lane {0 1 2 3} {
-  set ports [concat [port_bits $block lane${lane}_data] lane${lane}_comma rx_clk$lane rst_rx${lane}_n]
+  set data [port_bits $block lane${lane}_data]
+  set ports [concat rst_rx${lane}_n [lrange $data 0 7] rx_clk$lane [lrange $data 8 15] lane${lane}_comma]
   set centre [expr {$core_y + ($lane + 0.5) * $core_height / 4.0}]
   place_row $ports west [expr {$centre - ([llength $ports] - 1) * $pitch / 2.0}] $pitch
 }
 
 # Streams on the east edge, stream 0 southmost, in front of the outer transpose bank
+# Their pins are on Metal5, the layer on which their wires cross the bank.
 set east_low $core_y
 set east_high [expr {$core_y + $core_height}]
 foreach inst [$block getInsts] {
