@@ -77,6 +77,15 @@ read.
      - n/a
      - 53.0% / 52.8%
      - 7bea136
+   * - ``place-80-pins``, lane clock pins inside their groups, stream pins on Metal5
+     - detailed placement
+     - +0.72 / +2.57
+     - 0
+     - −0.31 (into ``u_transpose.u_bank0`` ``A_DIN[28]``)
+     - 20
+     - n/a
+     - 53.0% / 52.8%
+     - e443b26
    * - ``route-80-release-taps``, sign-off timing on extracted wires
      - routed, GDS
      - +0.94 / +2.10
