@@ -32,7 +32,7 @@ dict for {clock limit} $limits {
     cannot_run "the constraints define no clock $clock"
   }
 
-  # Collect the sinks: register and SRAM clock pins, and the clock pins of its clock gates
+  # Collect the register and SRAM clock pins, and the clock pins of the clock gates
   set sinks [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -49,10 +49,14 @@ dict for {clock limit} $limits {
   }
 
   # Measure the latest arrival of the rising edge at every sink
+  # Register and SRAM clock pins are the sinks of the tree. A clock gate's clock pin lies inside
+  # the tree, one gate and one buffer ahead of its flops, so it is printed beside them and kept
+  # out of the skew. The timing checks of the gate itself cover it.
   puts ""
   puts "Clock $clock, $corner corner"
-  puts [format "  %-10s %6s %9s %9s  %s" sinks count earliest latest "latest sink"]
+  puts [format "  %-10s %6s %9s %9s  %s" pins count earliest latest "latest pin"]
   set all {}
+  set gated {}
   set earliest_pin ""
   set latest_pin ""
   dict for {kind pins} $sinks {
@@ -60,6 +64,9 @@ dict for {clock limit} $limits {
     foreach pin $pins {
       set value [arrival $pin max_rise]
       lappend values $value
+      if {$kind eq "clock gate"} {
+        continue
+      }
       if {$earliest_pin eq "" || $value < $earliest} {
         set earliest $value
         set earliest_pin [get_full_name $pin]
@@ -72,12 +79,20 @@ dict for {clock limit} $limits {
     set kind_latest [tcl::mathfunc::max {*}$values]
     set kind_latest_pin [get_full_name [lindex $pins [lsearch -exact $values $kind_latest]]]
     puts [format "  %-10s %6d %9.3f %9.3f  %s" $kind [llength $pins] [tcl::mathfunc::min {*}$values] $kind_latest $kind_latest_pin]
-    lappend all {*}$values
+    if {$kind eq "clock gate"} {
+      set gated $values
+    } else {
+      lappend all {*}$values
+    }
   }
   set insertion $latest
   set skew [expr {$latest - $earliest}]
   puts "  earliest sink $earliest_pin"
   puts "  latest sink   $latest_pin"
+  if {[llength $gated] > 0} {
+    puts [format "  with the %d clock-gate pins the spread would be %.3f ns (no limit)" [llength $gated] \
+      [expr {max($latest, [tcl::mathfunc::max {*}$gated]) - min($earliest, [tcl::mathfunc::min {*}$gated])}]]
+  }
 
   # Hold the figures to their limits
   set shown [format "%s insertion %.3f ns, skew %.3f ns over %d sinks" $clock $insertion $skew [llength $all]]
