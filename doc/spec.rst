@@ -551,7 +551,10 @@ which the data flows. Its size follows from the starting utilization of 53%,
 which is the cell area of the netlist as it enters placement, with its scan
 flops in place, plus the SRAM area, over the core area. Clock trees, timing
 repair and hold buffers are added after that point and are carried on top of
-it. The core lies 10.08 um (21 sites) inside the die on the west and east and
+it. The floorplan script sizes the die before the scan swap, so it counts
+every flop at the area of its scan twin, and every tie cell once for each pin
+that it ties, because the floorplan gives each tied pin a tie cell of its own.
+The core lies 10.08 um (21 sites) inside the die on the west and east and
 11.34 um (3 rows) on the south and north, and is snapped to whole sites and
 rows.
 
@@ -560,63 +563,54 @@ Outline
 
 The plan's first estimate counted about 7,000 scan flops at 63.50 um2
 (``sg13g2_sdfrbpq_1``, 16.80 x 3.78 um) and 24,000 other cells at an assumed
-mean of 11.0 um2, between a two-input NAND (7.26 um2) and a two-input
-multiplexer (18.14 um2). The SRAMs are eight
-``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um) and two
-``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36 um), 738,737 um2 in all.
-The synthesized netlist at ``EB_DEPTH`` = 80 replaces that estimate (synthesis
-run record, Counts). The scan swap adds 14.515 um2 to each of its flops
-(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``).
+mean of 11.0 um2. The SRAMs are eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+(416.64 x 191.34 um) and two ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+(784.48 x 64.36 um), 738,737 um2 in all. The netlist at ``EB_DEPTH`` = 80
+replaces that estimate. The figures in the second column are those of the
+placement run ``place-80-pins`` (the runs table), on the RTL as of the
+reader's seek change.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - First estimate
-     - Synthesis at ``EB_DEPTH`` = 80
-   * - cells
+     - Netlist entering placement
+   * - synthesized cells
      - 31,000
-     - 22,124
+     - 22,586
    * - flops
      - 7,000
-     - 7,715
-   * - cell area before the scan swap (um2)
+     - 7,883
+   * - cells entering placement, tie cells included
      -
-     - 516,049
-   * - cell area with scan flops (um2)
+     - 30,738
+   * - cell area with scan flops and tie cells (um2)
      - 708,528
-     - 628,034
+     - 698,219
    * - cells and SRAMs (um2)
      - 1,447,265
-     - 1,366,771
-   * - core area at 53% (um2)
-     - 2,730,690
-     - 2,578,814
+     - 1,436,956
    * - core (um)
      - 2098 x 1300
-     - 2039.52 x 1266.30 (335 rows)
+     - 2090.88 x 1296.54 (343 rows)
    * - die (um)
      - 2118 x 1323
-     - 2059.68 x 1288.98
+     - 2111.04 x 1319.22
    * - starting utilization
      - 53.0%
-     - 52.9%
+     - 53.01%
 
-The netlist has 29% fewer cells than planned but only 11% less cell area,
-because it has more flops and fewer small cells than the estimate. The sizes from synthesis are estimates until the netlist
-is placed. The floorplan script applies the same rule to the netlist that it
-is given, counting every flop at the area of its scan twin, and the outline
-is fixed from its result at RTL freeze. The positions below use the
-synthesis column.
+The tie cells matter. The storage flops of the elastic buffers have no reset,
+and every flop of the kit has a reset pin, so about 5,600 reset pins are tied
+high, each by its own cell. Counted as written, they started the first
+placement, at a depth of 64, at 54.8% instead of 53%. The outline is fixed
+from the figure above at RTL freeze.
 
 Regions
 ~~~~~~~
 
-Coordinates are in um from the southwest corner of the core and rest on the
-outline above. The three gaps between the lane band, the two calibration
-columns and the east band are equal, 139.17 um each. They carry the frame
-buses into the columns and the tower words to the east, and hold the
-regional clock taps.
+Coordinates are in um from the southwest corner of the core.
 
 .. list-table::
    :header-rows: 1
@@ -626,55 +620,71 @@ regional clock taps.
      - x
      - y
    * - Lane band
-     - receivers, elastic buffers, read muxes and readers, lane 0 southmost
-       to lane 3 northmost
-     - 0 to 500
-     - 0 to 1266
-   * - Control
-     - ``bx_zero`` register, BX counter, deskew
-     - 500 to 639
-     - 0 to 250
+     - receivers, elastic buffers, read muxes and readers, lane ``N`` in
+       quarter ``N`` of the height, lane 0 southmost
+     - 0 to 658
+     - 0 to 1297
    * - Calibration column 1
-     - tables 0, 4, 1 and 5 with adders 0 and 1
-     - 639 to 1056
-     - 0 to 1085
+     - tables 0 and 4 (pair 0) in the south row, tables 2 and 6 (pair 2) in
+       the north row, adders 0 and 2
+     - 757.92 to 1174.56
+     - 0 to 1296.54
    * - Calibration column 2
-     - tables 2, 6, 3 and 7 with adders 2 and 3
-     - 1195 to 1612
-     - 0 to 1085
+     - tables 1 and 5 (pair 1), tables 3 and 7 (pair 3), adders 1 and 3
+     - 1274.88 to 1691.52
+     - 0 to 1296.54
    * - East band
      - transpose banks, transpose control, holding and output registers
-     - 1751 to 2040
-     - 241 to 1025 for the banks
-   * - Host
-     - AHB slave, bridge, registers and counters
-     - 500 to 1751
-     - 1085 to 1266
+     - 1801.92 to 2090.88
+     - 253.26 to 1037.74 for the banks
 
-The lane band holds the largest share of the cells. Each lane has about
-1,580 scan flops (40 entries of 35 bits, the receiver and the reader), the
-35-bit read mux over 40 entries and 40 entry clock gates, about 120,000 um2
-(estimate). The four lanes would fill about 76% of the band, so the readers
-and read muxes, which are in the core domain, are placed in the gap east of
-it, beside the storage of their lane. That spreads the lane cells to about
-59% over 639 um.
+The lane band holds most of the cells. A lane owns the cells of its
+receiver, elastic buffer, reader and reset synchronizers, found by their
+names, and every unnamed cell that only these reach, which takes in the read
+mux. At a depth of 80 the four lanes own 511,868 um2, and the band is as wide
+as they need at a density of 0.6: ``511,868 / (0.6 x 1296.54) = 658`` um. The
+first estimate of 500 um would fill the band to 79%, and the placement
+``place-80-band500`` left 15% of the die over its routing capacity. The rest
+of the width is shared equally between three gaps of about 100 um: west of
+column 1, between the columns, and between column 2 and the east band. They
+carry the frame buses into the columns and the tower words to the east, and
+hold the regional clock taps.
+
+Each lane is fenced into its quarter of the band for the first global
+placement only. The fences set the lanes in order, with each lane near its
+pins and its own clock tree. Kept to the end, they held the read muxes and
+the logic that meets the readers apart from their neighbours, doubled the
+wire length and left a quarter of the die over capacity. Released, every
+lane stays in its quarter and the wires are as short as in a placement
+without fences (lane band run record). The control unit (``bx_zero``
+register, BX counter, deskew), the host side and the registers are not
+fenced. The placer puts the deskew near the middle of the core (about 1130,
+590 um), between the readers and the columns that its slot count and release
+signals reach, and the AHB slave in the north third. ``bx_zero`` then has a
+wire of about 1.7 mm from its pin, within its 4.77 ns budget.
 
 Each adder sits in a channel between its electromagnetic SRAM, flipped so
 that its pins face up, and its hadronic SRAM, whose pins face down. The two
 read buses that meet at the adder are then short. Adder ``k`` takes table
-``k`` below its channel and table ``4 + k`` above it. A column holds two such
-pairs, and its height is
+``k`` below its channel and table ``4 + k`` above it. Pairs 0 and 1 form the
+south row, so that the electromagnetic tables of lane 0 lie in the south
+quarter beside lane 0, and pairs 2 and 3 the north row, beside lane 3. A
+column needs
 
-``4 x 191.34 + 2 x (80 + c) + 40`` um,
+``4 x 191.34 + 2 x (80 + c) + 40`` um
 
-in which 80 um is the two pin halos of a pair, ``c`` is the cell channel
-between them and 40 um is the gap between the plain edges of the two pairs.
-A channel holds the 64 read-data flops at the SRAM pins, the address and
-tower registers, the adder and its seven threshold comparators, about
-15,000 um2 (estimate). At 60% density over the 416.64 um length of the
-channel, ``c = 15,000 / (0.6 x 416.64) = 60`` um. The column is then
-1085.36 um high, which leaves 180.94 um of the core above it for the host
-band.
+of height, in which 80 um is the two pin halos of a pair, ``c`` is the cell
+channel between them and 40 um is the least gap between the plain edges of
+the two pairs. A channel holds the 64 read-data flops at the SRAM pins, the
+address and tower registers, the adder and its seven threshold comparators,
+about 15,000 um2 (estimate). At 60% density over the 416.64 um length of the
+channel, ``c = 15,000 / (0.6 x 416.64) = 60`` um, and the column needs
+1085.36 um. The lower pair sits on the south edge of the core and the upper
+pair under the north edge, so that every SRAM that touches an edge is flush
+with it. The 211 um of height left over widen the band between the pairs to
+251 um, where the placer puts the logic that meets both rows. Positions
+below the top pair are snapped to whole rows, which makes the lower channel
+57.52 um and the upper one 62.74 um.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +693,7 @@ band.
      - Orientation
      - y from
      - y to
-   * - table 0 (table 2)
+   * - table 0 (table 1)
      - FS, pins up
      - 0
      - 191.34
@@ -691,42 +701,42 @@ band.
      -
      - 191.34
      - 231.34
-   * - adder 0 channel (adder 2)
+   * - adder 0 channel (adder 1)
      -
      - 231.34
-     - 291.34
+     - 288.86
    * - pin halo
      -
-     - 291.34
-     - 331.34
-   * - table 4 (table 6)
+     - 288.86
+     - 328.86
+   * - table 4 (table 5)
      - N, pins down
-     - 331.34
-     - 522.68
-   * - gap between the pairs
+     - 328.86
+     - 520.20
+   * - band between the pairs
      -
-     - 522.68
-     - 562.68
-   * - table 1 (table 3)
+     - 520.20
+     - 771.12
+   * - table 2 (table 3)
      - FS, pins up
-     - 562.68
-     - 754.02
+     - 771.12
+     - 962.46
    * - pin halo
      -
-     - 754.02
-     - 794.02
-   * - adder 1 channel (adder 3)
+     - 962.46
+     - 1002.46
+   * - adder 2 channel (adder 3)
      -
-     - 794.02
-     - 854.02
+     - 1002.46
+     - 1065.20
    * - pin halo
      -
-     - 854.02
-     - 894.02
-   * - table 5 (table 7)
+     - 1065.20
+     - 1105.20
+   * - table 6 (table 7)
      - N, pins down
-     - 894.02
-     - 1085.36
+     - 1105.20
+     - 1296.54
 
 The transpose banks are 784.48 um long, more than the east band is wide, so
 they stand on end, side by side, with their pin edges facing a shared
@@ -739,50 +749,54 @@ wide. The banks are centred on the core height. The write bus from the
 adders and the output wires to the east pins cross them on Metal5, which the
 SRAMs leave free, since their obstructions stop at Metal4.
 
-Every SRAM has a halo of 40 um on its pin edge and 10 um on its other edges.
-SRAMs sit flush with the core edge where they touch it, with no halo there:
-tables 0 and 2 on the south edge and the east transpose bank on the east
+Every SRAM has a halo of 40 um on its pin edge and 10 um on its other edges,
+made as hard placement blockages and cut at the core edge. SRAMs sit flush
+with the core edge where they touch it: tables 0 and 1 on the south edge,
+tables 6 and 7 on the north edge and the east transpose bank on the east
 edge.
 
 Pins
 ~~~~
 
-Pins are placed by script on their edges, in the order below and spread
-evenly over the span given. Buses run from bit 0.
+Pins are placed by script on their edges, in the order below. Buses run from
+bit 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Span
+     - Span and pitch
      - Order
      - Layer
    * - west, south to north
-     - each lane's quarter of the edge, lane 0 southmost
+     - centred in each lane's quarter of the core height, lane 0 southmost,
+       5.04 um
      - ``rst_rxN_n``, ``laneN_data[7:0]``, ``rx_clkN``,
        ``laneN_data[15:8]``, ``laneN_comma``
      - Metal3
    * - south, west to east
-     - x 0 to 500
-     - ``clk_core``, ``bx_zero`` and ``rst_core_n`` at the corner, then
-       ``scan_en``, ``test_mode``, and ``scan_in[k]`` beside
-       ``scan_out[k]`` for k = 0 to 19
+     - from 30 um east of the southwest corner, 10.08 um
+     - ``clk_core``, ``rst_core_n``, ``bx_zero``, ``scan_en``,
+       ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - Metal2
    * - north, west to east
-     - over the host band
-     - ``hresetn``, ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,
-       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``,
-       ``ahb_hready``, ``ahb_haddr``, ``hclk``, ``ahb_hwdata``,
-       ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - spread evenly over the edge outside the SRAMs that touch it, 30 um
+       clear of both corners
+     - ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
+       ``ahb_hmastlock``, ``ahb_hready``, ``ahb_hwdata``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - Metal2
    * - east, south to north
-     - y 241 to 1025, beside the transpose banks
-     - for stream N = 0 to 3, ``outN_valid``, ``outN_start``,
-       ``outN_data[15:0]``
+     - centred in each quarter of the east transpose bank's height, stream 0
+       southmost, 5.04 um
+     - ``outN_data[15:0]``, ``outN_valid``, ``outN_start``
      - Metal5
 
-The stream pins are on Metal5 because their wires cross the east transpose
-bank on that layer.
+The lane clock sits in the middle of its group, where its tree starts. The
+stream pins are on Metal5 because their wires cross the east transpose bank
+on that layer. Signal routing uses Metal2 to TopMetal1, and TopMetal2 stays
+empty.
 
 Clock trees
 -----------
@@ -898,8 +912,8 @@ budgets, which are taken from the mean clock arrival.
 Power grid
 ----------
 
-The block has one supply pair, VDD and VSS. Both the VDD and the VDDARRAY
-pins of every SRAM join VDD.
+The block has one supply pair, VDD and VSS. Both the VDD! and the VDDARRAY!
+pins of every SRAM join VDD, and VSS! joins VSS.
 
 .. list-table::
    :header-rows: 1
@@ -916,24 +930,40 @@ pins of every SRAM join VDD.
      - 7.56
    * - Metal5
      - horizontal
-     - straps across the cells and over the calibration SRAMs
-     - 2.0
-     - 50
+     - straps over the calibration SRAMs only
+     - 2.2
+     - 22.68
    * - TopMetal1
      - vertical
      - straps over the full core height, the block's supply pins
-     - 5.0
-     - 100
+     - 3.28
+     - 45.6
 
 The Metal1 rails join the TopMetal1 straps through via stacks wherever they
-cross. The Metal5 straps join the TopMetal1 straps wherever they cross, and
-the vertical Metal4 supply pins of the calibration SRAMs wherever they pass
-over them. The transpose banks stand on end, so their Metal4 supply pins run
-east to west, parallel to Metal5, and no Metal5 strap can join them. Each
-transpose bank gets two TopMetal1 straps of each net of its own, which join
-its Metal4 pins through stacks over Metal5 at every crossing. TopMetal2 is
+cross. Over each calibration SRAM, Metal5 straps cross its upright Metal4
+supply pins and join them, and join the TopMetal1 straps above. TopMetal2 is
 not used. It belongs to the chip grid, which lands on the TopMetal1 straps
 wherever it crosses them.
+
+The architecture also asks for Metal5 straps across the standard cells. On
+this kit Metal5 runs east to west, like the Metal1 rails, so a strap over the
+rows meets a rail only where the two overlap, and most rails would reach no
+strap. The grid generator refuses such a grid, since it cannot join those
+rails. The rails therefore join TopMetal1 directly, and Metal5 carries supply
+only over the calibration SRAMs, where it crosses their pins.
+
+The transpose banks stand on end, so their Metal4 supply pins run east to
+west, parallel to Metal5, and no Metal5 strap can join them. The TopMetal1
+straps of the core cross them instead and join their pins through stacks over
+Metal5. A bank has a VDD! part near its pin edge, a VDDARRAY! part away from
+it (18.9 um wide) and VSS! throughout, and every part must lie under a strap
+of its net. The grid script therefore chooses the largest pitch, from 20
+TopMetal1 tracks (45.6 um) down, and the offset on the tracks, at which every
+part of both banks is covered. At the floorplan of ``place-80-pins`` that is
+a pitch of 45.6 um at an offset of 4.56 um. At a pitch of 75.6 um the
+VDDARRAY! part of the west bank stayed open. Both nets pass the grid's
+connectivity check after every floorplan, and the flow stops when they do
+not.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -977,28 +1007,31 @@ The largest drops of the grid above, at that power, are these.
    * - Path
      - Case
      - Drop (mV)
-   * - Metal1 rail between two TopMetal1 straps 100 um apart
+   * - Metal1 rail between two TopMetal1 straps 45.6 um apart
      - 45 mW/mm2 in the lane band, fed from both ends
-     - 0.1
+     - below 0.1
    * - via stack from Metal1 to TopMetal1
-     - 28 uA through about 2 ohm
-     - 0.1
+     - 13 uA through about 2 ohm
+     - below 0.1
    * - Metal5 strap over a calibration SRAM
-     - 0.9 mA for each strap, fed every 100 um
-     - 0.2
+     - 0.4 mA for each strap, fed every 45.6 um
+     - below 0.1
    * - TopMetal1 strap fed along its length by the chip grid
      -
      - below 0.1
    * - TopMetal1 strap fed at one end only, the bounding case
-     - 3.6 mA in one strap over a calibration column, 0.0042 ohm/um
-     - 8
+     - 1.6 mA in one strap over a calibration column, 0.0064 ohm/um
+     - 6
 
-The drop is therefore about 0.5 mV when the chip grid feeds the pins along
-their length and about 8 mV (0.7%) in the bounding case, against 36 mV
-(3%) at 1.2 V or 32 mV at 1.08 V. These figures are estimates. The 3% counts
-from the block's pins. In the chip the drop of the chip grid down to those
-pins adds to the block's own, so the chip's limit is shared between the two
-levels.
+The drop is therefore well under 1 mV when the chip grid feeds the pins along
+their length and about 6 mV (0.5%) in the bounding case, against 36 mV (3%)
+at 1.2 V or 32 mV at 1.08 V. These figures are estimates. An analysis of the
+grid on the placed design of ``place-80-release``, at the typical corner with
+an input activity of 0.2 and no workload (75 mW), fed at every TopMetal1
+strap, gave a worst drop of 4.6 mV (0.39%) on VDD and 2.4 mV (0.20%) on VSS,
+also an estimate. The 3% counts from the block's pins. In the chip the drop
+of the chip grid down to those pins adds to the block's own, so the chip's
+limit is shared between the two levels.
 
 Timing budget and exceptions
 ----------------------------
