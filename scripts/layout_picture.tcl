@@ -15,5 +15,5 @@ set options {}
 foreach option {Layers/TopMetal1 Layers/TopMetal2 Layers/Metal5 Layers/Metal1} {
   lappend options -display_option [list $option false]
 }
-save_image -width 720 {*}$options $::env(PICTURE)
+save_image -width 600 {*}$options $::env(PICTURE)
 puts "Picture: $::env(PICTURE)"
