@@ -76,7 +76,7 @@ def far_gray_bit(layout):
 
 def missing_gray_net(parasitics):
     """Drop the parasitics of bit 0 of the write pointer of lane 0 from a SPEF."""
-    name = r"u_buf0\.write_gray\\\[0\\\]"
+    name = r"u_buf0\\?\.write_gray\\?\[0\\?\]"
     mapped = re.search(r"^(\*\d+)\s+" + name + r"\s*$", parasitics, re.M)
     key = re.escape(mapped.group(1)) if mapped else name
     block = re.compile(r"^\*D_NET " + key + r" .*?^\*END\n", re.M | re.S)
