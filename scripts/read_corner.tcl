@@ -89,7 +89,7 @@ if {$estimated} {
     cannot_run "the parasitic annotation report has no counts of unannotated drivers"
   }
   if {[llength $missing] > 0} {
-    cannot_run "[llength $missing] loaded drivers have no parasitics in $::env(LAYOUT_SPEF), first [lindex $missing 0]"
+    cannot_run "loaded drivers without parasitics in $::env(LAYOUT_SPEF): [llength $missing], first [lindex $missing 0]"
   }
   set parasitics "read from $::env(LAYOUT_SPEF)"
 }
