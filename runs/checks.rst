@@ -152,7 +152,10 @@ The chain trace walked all 20 chains of the final netlist from ``scan_in`` to
 ``scan_out`` through the port buffers and found each chain's flops in the
 order of the stitch report: 495 or 494 flops in each lane chain, 264 or 258
 in the core chains and 105 in the host chain, 7,883 scan flops in all, none
-left off a chain and no chain ending on a first synchronizer stage. The shift
+left off a chain and no chain ending on a first synchronizer stage. Every flop
+of a chain is clocked from the chain's own clock port (chains 0 to 11 from
+``rx_clk0`` to ``rx_clk3``, three each, 12 to 18 from ``clk_core`` and 19 from
+``hclk``), traced back through the clock buffers and gates. The shift
 simulation ran all six clocks at 40 ns with ``test_mode`` and ``scan_en`` at
 1 for 1,996 shifts. In every chain the walking one reached ``scan_out`` after
 exactly the reported length, and the walking zero and the 0110 pattern that

@@ -7,6 +7,11 @@ import re
 import sys
 
 CHAINS = 20
+CHAIN_CLOCKS = [f"rx_clk{chain // 3}" for chain in range(12)] + ["clk_core"] * 7 + ["hclk"]
+CLOCK_PORTS = {"clk_core", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "hclk"}
+
+# Output pins of the cells that a clock passes, with the input that the clock enters on
+CLOCK_OUTPUTS = {"X": "A", "Y": "A", "GCLK": "CLK"}
 FIRST_STAGE = re.compile(r"\.stage1\b|\.stage1\[|\.stage1\$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.([A-Za-z_]\w*)\s*\(\s*(\\\S+\s*|[^()]*?)\s*\)")
@@ -39,12 +44,14 @@ def read_netlist(path):
     pins = {}
     loads = collections.defaultdict(list)
     assigns = collections.defaultdict(list)
+    drivers = {}
     for statement in text.split(";"):
         if not statement.strip() or DECLARATION.match(statement):
             continue
         found = ASSIGN.match(statement)
         if found:
             assigns[plain(found.group(2))].append(plain(found.group(1)))
+            drivers[plain(found.group(1))] = ("assign", plain(found.group(2)))
             continue
         found = INSTANCE.match(statement)
         if not found:
@@ -55,11 +62,13 @@ def read_netlist(path):
         for pin, net in PIN.findall(body):
             net = plain(net)
             pins[instance][pin] = net
-            if net:
+            if net and pin in CLOCK_OUTPUTS:
+                drivers[net] = (instance, CLOCK_OUTPUTS[pin])
+            elif net:
                 loads[net].append((instance, pin))
     if not cells:
         raise CannotRun(f"{path} has no instances")
-    return cells, pins, loads, assigns
+    return cells, pins, loads, assigns, drivers
 
 
 def read_report(path):
@@ -93,7 +102,7 @@ def is_inverter(cell):
 
 def successors(net, parity, netlist, seen):
     """Give the scan inputs and scan outputs that a net reaches through buffers and inverters."""
-    cells, pins, loads, assigns = netlist
+    cells, pins, loads, assigns = netlist[:4]
     if net in seen:
         return []
     seen.add(net)
@@ -112,6 +121,27 @@ def successors(net, parity, netlist, seen):
     for target in assigns.get(net, []):
         found += successors(target, parity, netlist, seen)
     return found
+
+
+def clock_root(flop, netlist):
+    """Give the clock port that reaches a flop through buffers, inverters and clock gates."""
+    pins, drivers = netlist[1], netlist[4]
+    net = pins[flop].get("CLK", "")
+    for _ in range(64):
+        if net in CLOCK_PORTS:
+            return net
+        driver = drivers.get(net)
+        if driver is None:
+            return f"undriven net {net}"
+        instance, entry = driver
+        if instance == "assign":
+            net = entry
+            continue
+        cell = netlist[0][instance]
+        if not (is_buffer(cell) or is_inverter(cell) or cell.startswith("sg13g2_slgcp")):
+            return f"{cell} {instance}"
+        net = pins[instance].get(entry, "")
+    return f"no port within 64 stages of {flop}"
 
 
 def trace(chain, netlist):
@@ -183,12 +213,16 @@ def main():
                                 f"{flops[differ[0]]} against {listed[differ[0]]}")
         if flops and FIRST_STAGE.search(flops[-1]):
             problems.append(f"ends on the first synchronizer stage {flops[-1]}")
+        roots = collections.Counter(clock_root(flop, netlist) for flop in flops)
+        foreign = {root: count for root, count in roots.items() if root != CHAIN_CLOCKS[chain]}
+        if foreign:
+            problems.append(f"flops outside {CHAIN_CLOCKS[chain]}: {foreign}")
         if problems:
             failed += 1
             print(f"FAIL: chain {chain}: " + "; ".join(problems))
         else:
-            print(f"PASS: chain {chain}: {len(flops)} flops from scan_in[{chain}] to scan_out[{chain}], "
-                  f"in the order of the report")
+            print(f"PASS: chain {chain}: {len(flops)} flops on {CHAIN_CLOCKS[chain]} from scan_in[{chain}] "
+                  f"to scan_out[{chain}], in the order of the report")
 
     # Every scan flop must sit on a chain
     scan_flops = {name for name, cell in cells.items() if is_scan_flop(cell, pins[name])}
