@@ -119,7 +119,7 @@ signoff: gds
 
 # Testbench
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 sim:
 	$(call simulate,$(BUILD)/sim,$(TEST))
