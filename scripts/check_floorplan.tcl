@@ -505,6 +505,28 @@ check [expr {$plain == 0}] "no register is left without scan ($plain)"
 check [expr {$loose == 0}] "every scan flop is on a chain ([dict size $chained] chained, $loose not)"
 check [expr {[dict keys $enables] eq {scan_en}}] "every scan enable comes from scan_en ([dict keys $enables])"
 
+# Hold the scan enable to a tree of buffers and inverters within the kit's fanout of 8
+set queue [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+set tree_cells 0
+while {$queue ne {}} {
+  set queue [lassign $queue net]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set widest [expr {max($widest, [llength $loads])}]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      incr tree_cells
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+}
+check [expr {$widest <= 8 && $tree_cells > 0}] "scan_en drives its pins through $tree_cells buffers and inverters, at most $widest loads a net"
+
 puts "Supply layers"
 
 # Keep TopMetal2 empty
