@@ -8,7 +8,7 @@ GRT_INPUTS  := flow/fastroute.tcl flow/route_modes.tcl flow/antenna.tcl
 DRT_INPUTS  := flow/fill.tcl
 ECO_INPUTS  := $(wildcard flow/eco*.tcl)
 
-.PHONY: cts global_route detail_route route finish gds
+.PHONY: cts global_route detail_route route finish gds picture
 
 cts: $(PNR_RESULTS)/4_cts.odb
 global_route: $(PNR_RESULTS)/5_1_grt.odb
@@ -46,3 +46,8 @@ $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(ECO_INPUTS) $(LATE_INPU
 $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def
 	$(PNR_FLOW) do-gds
 	@test -s $@ || { echo "gds: no final GDS"; exit 1; }
+
+# Small picture of the routed design
+picture: $(PNR_RESULTS)/6_final.def
+	ROUTED_DEF=$< PICTURE=runs/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	timeout 600 openroad -exit -no_init flow/route_picture.tcl
