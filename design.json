@@ -50,6 +50,7 @@
       "+test=window",
       "+test=overflow",
       "+test=streams",
+      "+test=wrap",
       "+test=reset_host +verilator+rand+reset+2",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_lane",

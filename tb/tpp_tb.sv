@@ -1245,6 +1245,18 @@ module tpp_tb;
     end
     host_write(ADDRESS_CTRL, 32'hFFFF_FFFE | 32'h1);
     host_read(ADDRESS_CTRL, value);
+    for (int lane = 0; lane < 4; lane++)
+      host_write(ADDRESS_OFFSET + 15'(4 * lane), 32'(12'h5A5 ^ (12'h111 << lane)));
+    host_write(ADDRESS_FINE_GRAIN, 32'hFFFF_FFFF);
+    host_write(ADDRESS_BXZ_ERRORS, 32'hFFFF_FFFF);
+    host_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
+    host_write(ADDRESS_FINE_GRAIN, 32'h0);
+    host_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
+    host_write(table_address(6, 7), 32'hFFFF_FFFF);
+    for (int lane = 0; lane < 4; lane++)
+      host_read(ADDRESS_OFFSET + 15'(4 * lane), value);
+    host_read(ADDRESS_FINE_GRAIN, value);
+    host_read(ADDRESS_CTRL, value);
 
     note("ERROR responses");
     for (int size = 0; size < 8; size++)
@@ -1308,63 +1320,75 @@ module tpp_tb;
   endfunction
 
   // Parity, BX-number, truncation, lost frame, underflow and a missing bx_zero
+  // Long runs of parity errors drive the counters to their eleventh bit, and frames cut after two or three words
+  // move each lane's pair-1 entries to the other half of the buffer for the second orbit.
   task automatic run_errors();
     int offset;
     int spread[4];
     int parity[4];
     int bx_number[4];
     int alignment[4];
-    int parity_frames[4];
+    int isolated[4];
+    int block[4];
     logic [31:0] value;
     offset = 20;
     spread = '{0, 3, 20, 28};
-    parity_frames = '{2, 5, 6, 11};
+    isolated = '{1, 2, 4, 7};
+    block = '{1500, 1100, 700, 2047};
     place_delays(offset, spread);
-    for (int lane = 0; lane < 4; lane++)
-      for (int frame = 0; frame < parity_frames[lane]; frame++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int frame = 0; frame < isolated[lane]; frame++) begin
         lane_faults[lane][60 + 25 * lane + 2 * frame] = FAULT_PARITY;
         flag_lane(lane, 60 + 25 * lane + 2 * frame, 61 + 25 * lane + 2 * frame, 1);
       end
-    lane_faults[0][400] = FAULT_DROPOUT;
-    lane_fault_length[0][400] = 3;
-    lane_faults[1][150] = FAULT_BX_NUMBER;
-    lane_faults[2][200] = FAULT_TRUNCATED;
-    lane_fault_length[2][200] = 2;
-    lane_faults[1][ORBIT + 140] = FAULT_TRUNCATED;
-    lane_fault_length[1][ORBIT + 140] = 3;
-    lane_faults[3][ORBIT + 160] = FAULT_TRUNCATED;
-    lane_fault_length[3][ORBIT + 160] = 1;
-    lane_faults[3][250] = FAULT_LOST;
-    lane_faults[0][ORBIT + 100] = FAULT_BX_NUMBER;
-    lane_faults[2][ORBIT + 120] = FAULT_BX_NUMBER;
-    flag_lane(0, 400, ORBIT, 1);
-    flag_lane(1, 150, ORBIT, 1);
-    flag_lane(2, 200, ORBIT, 1);
-    flag_lane(3, 250, ORBIT, 1);
-    flag_lane(0, ORBIT + 100, 2 * ORBIT, 1);
-    flag_lane(2, ORBIT + 120, 2 * ORBIT, 1);
-    flag_lane(1, ORBIT + 140, 2 * ORBIT, 1);
-    flag_lane(3, ORBIT + 160, 2 * ORBIT, 1);
+      for (int frame = 300; frame < 300 + block[lane]; frame++)
+        lane_faults[lane][frame] = FAULT_PARITY;
+      flag_lane(lane, 300, 300 + block[lane], 1);
+      for (int frame = ORBIT + 30 + 25 * lane; frame < ORBIT + 50 + 25 * lane; frame++)
+        lane_faults[lane][frame] = FAULT_PARITY;
+      flag_lane(lane, ORBIT + 30 + 25 * lane, ORBIT + 50 + 25 * lane, 1);
+      lane_faults[lane][2 * ORBIT + 100 + 20 * lane] = FAULT_DROPOUT;
+      lane_fault_length[lane][2 * ORBIT + 100 + 20 * lane] = 10;
+      flag_lane(lane, 2 * ORBIT + 100 + 20 * lane, 3 * ORBIT, 1);
+    end
+    lane_faults[0][3100] = FAULT_TRUNCATED;
+    lane_fault_length[0][3100] = 3;
+    lane_faults[1][3150] = FAULT_BX_NUMBER;
+    lane_faults[2][3200] = FAULT_TRUNCATED;
+    lane_fault_length[2][3200] = 2;
+    lane_faults[3][3250] = FAULT_LOST;
+    lane_faults[1][3300] = FAULT_TRUNCATED;
+    lane_fault_length[1][3300] = 2;
+    lane_faults[3][3350] = FAULT_TRUNCATED;
+    lane_fault_length[3][3350] = 3;
+    for (int lane = 0; lane < 4; lane++)
+      flag_lane(lane, 3100 + 50 * lane, ORBIT, 1);
+    lane_faults[0][ORBIT + 200] = FAULT_BX_NUMBER;
+    lane_faults[2][ORBIT + 220] = FAULT_BX_NUMBER;
+    lane_faults[1][ORBIT + 240] = FAULT_TRUNCATED;
+    lane_fault_length[1][ORBIT + 240] = 3;
+    lane_faults[3][ORBIT + 260] = FAULT_TRUNCATED;
+    lane_fault_length[3][ORBIT + 260] = 1;
+    flag_lane(0, ORBIT + 200, 2 * ORBIT, 1);
+    flag_lane(2, ORBIT + 220, 2 * ORBIT, 1);
+    flag_lane(1, ORBIT + 240, 2 * ORBIT, 1);
+    flag_lane(3, ORBIT + 260, 2 * ORBIT, 1);
     lane_faults[0][2 * ORBIT + 50] = FAULT_PARITY;
     flag_lane(0, 2 * ORBIT + 50, 2 * ORBIT + 51, 1);
-    for (int lane = 1; lane < 4; lane++) begin
-      lane_faults[lane][2 * ORBIT + 80 + 20 * lane] = FAULT_DROPOUT;
-      lane_fault_length[lane][2 * ORBIT + 80 + 20 * lane] = 10;
-      flag_lane(lane, 2 * ORBIT + 80 + 20 * lane, 3 * ORBIT, 1);
-    end
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 4);
     skipped_bx_zero.push_back(bx_zero_cycles[1]);
     wait_cycle(release_cycle(0, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "before the faults");
     check_arrivals(1, 0, "while every lane reads");
-    wait_cycle(release_cycle(0, offset) + SLOT * 500);
-    note("faults sent: parity on every lane, BX number on lane 1, truncated frame on lane 2, lost frame on lane 3, underflow on lane 0");
+    wait_cycle(release_cycle(0, offset) + SLOT * 3400);
+    note("first orbit: parity errors on every lane, then a cut frame on lanes 0 and 2, a BX-number error on lane 1 and a lost frame on lane 3");
     check_status(32'h03, 32'h0F3, "with every lane out of step");
     check_arrivals(0, 0, "with every lane in seek");
-    parity = '{2, 5, 6, 11};
+    for (int lane = 0; lane < 4; lane++)
+      parity[lane] = isolated[lane] + block[lane];
     bx_number = '{0, 1, 0, 1};
     alignment = '{1, 1, 1, 1};
-    check_counters(parity, bx_number, alignment, "after the faults");
+    check_counters(parity, bx_number, alignment, "after the first orbit");
     wait_cycle(release_cycle(1, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "after release in the next orbit");
     check_arrivals(1, ORBIT, "after release in the next orbit");
@@ -1372,18 +1396,20 @@ module tpp_tb;
     if (value != 32'h0001_0000)
       fail($sformatf("BXZ_ERRORS is %08h, expected one missing bx_zero", value));
     wait_cycle(release_cycle(1, offset) + SLOT * 300);
-    note("second orbit: BX-number faults on lanes 0 and 2, frames cut after three words on lane 1 and one word on lane 3");
+    note("second orbit: parity errors on every lane, BX-number errors on lanes 0 and 2, frames cut after three words on lane 1 and one word on lane 3");
+    for (int lane = 0; lane < 4; lane++)
+      parity[lane] += 20;
     bx_number = '{1, 1, 1, -1};
     alignment = '{2, 2, 2, 2};
-    check_counters(parity, bx_number, alignment, "after the second faults");
+    check_counters(parity, bx_number, alignment, "after the second orbit");
     host_read(ADDRESS_BXNUM_ERRORS + 15'd48, value);
     bx_number[3] = int'(value);
     note($sformatf("BXNUM_ERRORS3 is %0d after the frame cut after one word", value));
     wait_cycle(release_cycle(2, offset) + SLOT * 300);
-    note("third orbit: parity on lane 0, underflow by a 10-frame dropout on lanes 1 to 3");
-    parity[0] = 3;
-    alignment = '{2, 3, 3, 3};
-    check_counters(parity, bx_number, alignment, "after the third faults");
+    note("third orbit: parity on lane 0, underflow by a 10-frame dropout on every lane");
+    parity[0] += 1;
+    alignment = '{3, 3, 3, 3};
+    check_counters(parity, bx_number, alignment, "after the third orbit");
     note("clearing the counters one by one");
     for (int kind = 0; kind < 3; kind++)
       for (int lane = 0; lane < 4; lane++) begin
@@ -1472,6 +1498,7 @@ module tpp_tb;
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 1);
     wait_cycle(release_cycle(0, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "running at the window's edge");
+    check_arrivals(1, 0, "running at the window's edge");
     wait_cycle(release_cycle(0, offset) + SLOT * 600);
     check_no_errors("at the window's edge");
     report_figures(0);
@@ -1541,6 +1568,35 @@ module tpp_tb;
     open_epoch(release_cycle(1, 7), ORBIT, 7);
     wait_cycle(release_cycle(1, 7) + SLOT * 400);
     check_no_errors("after both offsets");
+    report_figures(0);
+  endtask
+
+  // Offsets at both ends of the orbit: 0 with every lane a few BX ahead of bx_zero, then 3563
+  task automatic run_wrap();
+    int spread[4];
+    spread = '{0, 9, 3, 14};
+    place_delays(ORBIT, spread);
+    for (int lane = 0; lane < 4; lane++)
+      lane_delay_words[lane] -= 8;
+    preset_start(PRESET_WORDS, 0, PRESET_BX_ZERO, 3);
+    epochs.delete();
+    open_epoch(release_cycle(1, 0), 0, 0);
+    note($sformatf("offset 0: BX-zero frames arrive before the orbit ends, release in cycle %0d", release_cycle(1, 0)));
+    wait_cycle(release_cycle(1, 0) + SLOT * 40);
+    check_status(32'hF3, 32'hFF3, "running at offset 0");
+    check_arrivals(1, 0, "running at offset 0");
+    wait_cycle(release_cycle(1, 0) + SLOT * 300);
+    note("every offset changed to 3563");
+    cut_epoch(core_cycle, NEVER);
+    set_offsets(ORBIT - 1);
+    epochs[$].cut_to = core_cycle + 3;
+    wait_cycle(core_cycle + 30);
+    open_epoch(release_cycle(1, ORBIT - 1), ORBIT, ORBIT - 1);
+    wait_cycle(release_cycle(1, ORBIT - 1) + SLOT * 40);
+    check_status(32'hF3, 32'hFF3, "running at offset 3563");
+    check_arrivals(1, ORBIT, "running at offset 3563");
+    wait_cycle(release_cycle(1, ORBIT - 1) + SLOT * 300);
+    check_no_errors("after both ends of the orbit");
     report_figures(0);
   endtask
 
@@ -1795,6 +1851,7 @@ module tpp_tb;
     open_epoch(release_cycle(1, offset), ORBIT, offset);
     wait_cycle(release_cycle(1, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "after realignment");
+    check_arrivals(1, ORBIT, "after realignment");
     wait_cycle(release_cycle(1, offset) + SLOT * 300);
     check_no_errors("after realignment");
     report_figures(0);
@@ -1814,6 +1871,7 @@ module tpp_tb;
       lane_reset(lane, frames[lane]);
     wait_cycle(release_cycle(1, offset) + SLOT * 40);
     check_status(32'hF3, 32'hFF3, "after every lane was released again");
+    check_arrivals(1, ORBIT, "after every lane was released again");
     wait_cycle(release_cycle(1, offset) + SLOT * 200);
     lane_reset_across_marker(2, 2 * ORBIT);
     wait_cycle(release_cycle(2, offset) + SLOT * 40);
@@ -1923,6 +1981,7 @@ module tpp_tb;
       "errors": code_limit = 1;
       "bx_zero": code_limit = 2;
       "window": code_limit = 3;
+      "wrap": code_limit = 0;
       "streams": code_limit = 4;
       "reset_core": code_limit = 5;
       "reset_lane": code_limit = 6;
@@ -1936,6 +1995,7 @@ module tpp_tb;
       "window": run_window();
       "overflow": run_overflow();
       "streams": run_streams();
+      "wrap": run_wrap();
       "reset_host": run_reset_host();
       "reset_core": run_reset_core();
       "reset_lane": run_reset_lane();
@@ -1965,8 +2025,11 @@ module tpp_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.3167;
-    if (!$value$plusargs("seed=%d", seed))
+    if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+      foreach (test_name[index])
+        seed = seed * 31 + int'(test_name[index]);
+    end
     void'($urandom(seed));
     lane_period = core_period * 3.0 / 4.0;
     host_period = 20.0;
