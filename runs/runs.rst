@@ -107,5 +107,5 @@ read.
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, and ``clock_tree.rst`` those behind the
-routed rows. The picture ``tpp_place.png`` shows ``place-80-labels`` and is
+routed rows. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.
