@@ -24,7 +24,7 @@ set gate_pins {}
 foreach gate [get_cells -quiet -filter "ref_name =~ $clock_gate_cells" *] {
   lappend gate_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
 }
-puts "Clock gates: [llength $gate_pins]"
+puts "Sinks: register and SRAM clock pins. The [llength $gate_pins] clock-gate clock pins are nodes of the trees and are printed without a limit."
 
 set summary {}
 dict for {clock limit} $limits {

@@ -38,11 +38,11 @@ expect_failure scan_chains_broken check-scan-chains CHECK_NETLIST="$out/scan_bro
 expect_failure scan_shift_short check-scan-shift CHECK_CHAINS="$out/scan_short.txt"
 expect_failure scan_shift_broken check-scan-shift CHECK_NETLIST="$out/scan_broken.v"
 expect_failure four_state_unknown check-four-state CHECK_NETLIST="$out/xcheck_unknown.v"
-expect_failure gray_far check-gray-slow CHECK_DEF="$out/gray_far.def" CHECK_SPEF=estimate
-expect_failure clocks_without_tree check-clocks-slow CHECK_DEF="$PLACED_DEF" CHECK_SPEF=estimate
+expect_failure gray_far check-gray-slow CHECK_DEF="$out/gray_far.def" CHECK_SPEF_SLOW=estimate
+expect_failure clocks_without_tree check-clocks-slow CHECK_DEF="$PLACED_DEF" CHECK_SPEF_SLOW=estimate
 expect_failure targets_top_metal2 check-targets CHECK_SETTINGS="$out/settings_top_metal2.mk"
 if [ -f "$out/missing_net.spef" ]; then
-  expect_failure gray_missing_parasitics check-gray-slow CHECK_SPEF="$out/missing_net.spef"
+  expect_failure gray_missing_parasitics check-gray-slow CHECK_SPEF_SLOW="$out/missing_net.spef"
 else
   echo "FAIL: no SPEF at $CHECK_SPEF, so the missing-parasitics case cannot run"
   failed=$((failed + 1))
