@@ -1,17 +1,39 @@
-Project sign-off scripts on the first routed layouts
-====================================================
+Project sign-off scripts on the routed layouts
+==============================================
 
 These are the checks that the sign-off command does not make: the Gray
 pointer buses and the buffer read data, clock insertion and skew, the scan
-chains, the reset of the control outputs, and the outline targets. Each was
-run on the routed layout of the 7bea136 placement with the flow at 1adf86c
-(DEF, SPEF and netlist of the final stage), and the timing reports also on the
-placed layout of the 04:28 build with placement estimates. Each script was
-also run on a bad input and failed, as listed at the end.
+chains, the reset of the control outputs, and the outline targets. The
+figures below are from the routed layout that ``make gds`` built at 43dae44
+(placement of e443b26), read with the parasitics that the sign-off run
+``build/signoff/full`` extracted for each corner (capacitance 1.12 times
+nominal at slow, 0.88 at fast), and from its final netlist. Arrivals carry the
+5% derates of the constraints. Each script was also run on a bad input and
+failed, as listed at the end.
 
-The flow extracts one set of parasitics. The fast corner reads the same SPEF
-with the fast Liberty, so its wire delays are those of the slow extraction.
-Arrivals carry the 5% derates of the constraints.
+.. list-table:: Runs of the timing reports, slow corner (ns)
+   :header-rows: 1
+
+   * - Layout and parasitics
+     - Worst Gray bit
+     - Widest Gray spread
+     - Worst read data
+     - Worst lane insertion / skew
+   * - placed (04:28 build), no clock trees, placement estimates
+     - 6.093 (FAIL)
+     - 1.460 (FAIL)
+     - 4.300
+     - 6.328 / 4.999 (FAIL)
+   * - routed, placement of 7bea136, flow's nominal extraction
+     - 0.542
+     - 0.204
+     - 3.345
+     - 1.103 / 0.294
+   * - routed at 43dae44, sign-off extraction at each corner
+     - 0.561
+     - 0.238
+     - 3.693
+     - 1.157 / 0.332
 
 Gray pointers and read data
 ---------------------------
@@ -26,7 +48,7 @@ clock tree report holds their skew. The read data is every path from a
 storage flop to any register of its lane's reader, 67 endpoints a lane, and
 every one of them is bounded by a maximum delay.
 
-.. list-table:: Routed layout, worst bit and spread (ns), limits 3.0 and 1.0
+.. list-table:: Routed layout at 43dae44, worst bit and spread (ns), limits 3.0 and 1.0
    :header-rows: 1
 
    * - Bus
@@ -35,49 +57,49 @@ every one of them is bounded by a maximum delay.
      - Fast, worst
      - Fast, spread
    * - write pointer 0
-     - 0.401
-     - 0.083
-     - 0.171
-     - 0.037
+     - 0.403
+     - 0.077
+     - 0.166
+     - 0.031
    * - read pointer 0
-     - 0.413
-     - 0.078
-     - 0.173
-     - 0.034
+     - 0.561
+     - 0.237
+     - 0.221
+     - 0.087
    * - write pointer 1
-     - 0.420
-     - 0.092
-     - 0.179
-     - 0.040
-   * - read pointer 1
-     - 0.542
-     - 0.204
-     - 0.225
-     - 0.085
-   * - write pointer 2
-     - 0.380
-     - 0.062
-     - 0.161
-     - 0.027
-   * - read pointer 2
-     - 0.412
-     - 0.079
-     - 0.173
+     - 0.433
+     - 0.089
+     - 0.177
      - 0.035
+   * - read pointer 1
+     - 0.408
+     - 0.071
+     - 0.167
+     - 0.029
+   * - write pointer 2
+     - 0.423
+     - 0.109
+     - 0.173
+     - 0.041
+   * - read pointer 2
+     - 0.396
+     - 0.071
+     - 0.164
+     - 0.029
    * - write pointer 3
-     - 0.432
-     - 0.112
-     - 0.183
-     - 0.048
+     - 0.458
+     - 0.142
+     - 0.185
+     - 0.052
    * - read pointer 3
-     - 0.509
-     - 0.170
-     - 0.213
-     - 0.072
+     - 0.556
+     - 0.238
+     - 0.215
+     - 0.082
 
-The read data of lanes 0 to 3 takes 3.115, 3.345, 3.139 and 3.065 ns at the
-slow corner and at most 1.334 ns at the fast one, against 6.0 ns. With the
-clock arrivals included the widest bus spread is 0.373 ns (read pointer 1,
+The read data of lanes 0 to 3 takes 3.693, 3.464, 3.468 and 3.485 ns at the
+slow corner and at most 1.309 ns at the fast one, against 6.0 ns. With the
+clock arrivals included the widest bus spread is 0.437 ns (read pointer 3,
 slow).
 
 On the placed layout without clock trees the same report failed 31 items at
@@ -98,7 +120,7 @@ Insertion is the latest arrival of the rising edge at a register or SRAM
 clock pin, from the clock port. Skew is the latest less the earliest such
 arrival. The limits bind at the slow corner.
 
-.. list-table:: Routed layout (ns)
+.. list-table:: Routed layout at 43dae44 (ns)
    :header-rows: 1
 
    * - Clock
@@ -108,42 +130,47 @@ arrival. The limits bind at the slow corner.
      - Fast insertion / skew
    * - ``clk_core``
      - 1,852
-     - 1.638 / 0.191
+     - 1.701 / 0.207
      - 3.0 / 0.6
-     - 0.712 / 0.085
+     - 0.762 / 0.099
    * - ``rx_clk0``
      - 1,484
-     - 1.085 / 0.248
+     - 1.095 / 0.242
      - 1.2 / 0.5
-     - 0.470 / 0.105
+     - 0.478 / 0.106
    * - ``rx_clk1``
      - 1,484
-     - 1.036 / 0.164
+     - 1.102 / 0.183
      - 1.2 / 0.5
-     - 0.455 / 0.070
+     - 0.485 / 0.084
    * - ``rx_clk2``
      - 1,484
-     - 1.087 / 0.294
+     - 1.133 / 0.332
      - 1.2 / 0.5
-     - 0.476 / 0.131
+     - 0.488 / 0.139
    * - ``rx_clk3``
      - 1,484
-     - 1.103 / 0.262
+     - 1.157 / 0.303
      - 1.2 / 0.5
-     - 0.479 / 0.112
+     - 0.486 / 0.116
    * - ``hclk``
      - 105
-     - 0.809 / 0.006
+     - 0.811 / 0.014
      - none
-     - 0.368 / 0.004
+     - 0.374 / 0.010
 
-The lane trees pass with about 0.1 ns of insertion to spare. The first
-version of the report also counted the clock pins of the 40 entry clock gates
-of each lane as sinks. They arrive at 0.32 to 0.34 ns, one gate and one
-buffer ahead of their flops as the lane trees are planned, and gave lane
-skews of 0.706 to 0.780 ns against 0.5. A gate's clock pin is a node inside
-the tree and is timed by the gating checks, so it is now printed beside the
-sinks with the spread it would give, and kept out of the limit.
+The lane trees pass with little insertion to spare: ``rx_clk3`` arrives
+at 1.157 ns against 1.2 ns, at ``u_buf3.g_entry[3].word[3]``. The core tree
+holds its SRAM clock pins 0.09 ns ahead of its latest flop.
+
+The first version of the report also counted the clock pins of the 40 entry
+clock gates of each lane as sinks. They arrive at 0.32 to 0.34 ns, one gate
+and one buffer ahead of their flops as the lane trees are planned, and gave
+lane skews of 0.706 to 0.780 ns against 0.5 on the 7bea136 layout (0.754 to
+0.823 ns on this one). A gate's clock pin is a node inside the tree and is
+timed by the gating checks, so the skew is held over register and SRAM clock
+pins alone. The report says so at its start and prints the gate pins beside
+the sinks, with the spread that they would give and no limit.
 
 Scan chains
 -----------
@@ -179,7 +206,7 @@ checked here, since the shift simulation compares it bit by bit.
 Outline targets
 ---------------
 
-.. list-table:: Routed layout
+.. list-table:: Routed layout at 43dae44
    :header-rows: 1
 
    * - Target
@@ -192,7 +219,7 @@ Outline targets
      - 53.01% (30,748 cells and SRAMs)
      - 53% within one point
    * - final utilization
-     - 54.53% (31,282 cells and SRAMs, fill left out)
+     - 54.48% (31,201 cells and SRAMs, fill left out)
      - none
    * - top signal layer
      - TopMetal1
@@ -205,8 +232,8 @@ Bad inputs
 ----------
 
 ``tests/cases/run_cases.sh`` makes each bad input from the final layout with
-``make_bad_inputs.py`` and expects a FAIL line and a non-zero exit. All nine
-failed as they must:
+``make_bad_inputs.py`` and expects a FAIL line and a non-zero exit. On the
+43dae44 layout all nine failed as they must:
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +246,7 @@ failed as they must:
      - chain 3: 495 flops in the netlist against 494 in the report
    * - scan input of one flop tied to 0
      - chain trace
-     - chain 7: broken link after ``u_buf2.g_entry[28].word[22]``
+     - chain 7: broken link after ``u_buf2.g_entry[38].word[16]``
    * - chain report one flop short
      - shift simulation
      - chain 3, walking one after 495 shifts, 256 mismatches
@@ -231,7 +258,7 @@ failed as they must:
      - ``out0_valid`` unknown in 781 of 781 cycles
    * - bit 3 of write pointer 0 moved to the far corner
      - Gray report, placement estimates
-     - bit 3 delay 3.999 ns, limit 3.0 ns
+     - bit 3 delay 4.019 ns, limit 3.0 ns
    * - placed layout without clock trees
      - clock report
      - ``clk_core`` insertion 25.550 ns, limit 3.0 ns
