@@ -1320,8 +1320,9 @@ module tpp_tb;
   endfunction
 
   // Parity, BX-number, truncation, lost frame, underflow and a missing bx_zero
-  // Long runs of parity errors drive the counters to their eleventh bit, and frames cut after two or three words
-  // move each lane's pair-1 entries to the other half of the buffer for the second orbit.
+  // Long runs of parity errors bring every parity counter to 2047, with all eleven low bits set, and frames cut
+  // after two or three words move each lane's pair-1 entries to the other half of the buffer for the second
+  // orbit, whose runs of 20 to 23 errors give each counter its own value.
   task automatic run_errors();
     int offset;
     int spread[4];
@@ -1334,7 +1335,7 @@ module tpp_tb;
     offset = 20;
     spread = '{0, 3, 20, 28};
     isolated = '{1, 2, 4, 7};
-    block = '{1500, 1100, 700, 2047};
+    block = '{2046, 2045, 2043, 2040};
     place_delays(offset, spread);
     for (int lane = 0; lane < 4; lane++) begin
       for (int frame = 0; frame < isolated[lane]; frame++) begin
@@ -1344,9 +1345,9 @@ module tpp_tb;
       for (int frame = 300; frame < 300 + block[lane]; frame++)
         lane_faults[lane][frame] = FAULT_PARITY;
       flag_lane(lane, 300, 300 + block[lane], 1);
-      for (int frame = ORBIT + 30 + 25 * lane; frame < ORBIT + 50 + 25 * lane; frame++)
+      for (int frame = ORBIT + 30 + 30 * lane; frame < ORBIT + 50 + 31 * lane; frame++)
         lane_faults[lane][frame] = FAULT_PARITY;
-      flag_lane(lane, ORBIT + 30 + 25 * lane, ORBIT + 50 + 25 * lane, 1);
+      flag_lane(lane, ORBIT + 30 + 30 * lane, ORBIT + 50 + 31 * lane, 1);
       lane_faults[lane][2 * ORBIT + 100 + 20 * lane] = FAULT_DROPOUT;
       lane_fault_length[lane][2 * ORBIT + 100 + 20 * lane] = 10;
       flag_lane(lane, 2 * ORBIT + 100 + 20 * lane, 3 * ORBIT, 1);
@@ -1398,7 +1399,7 @@ module tpp_tb;
     wait_cycle(release_cycle(1, offset) + SLOT * 300);
     note("second orbit: parity errors on every lane, BX-number errors on lanes 0 and 2, frames cut after three words on lane 1 and one word on lane 3");
     for (int lane = 0; lane < 4; lane++)
-      parity[lane] += 20;
+      parity[lane] += 20 + lane;
     bx_number = '{1, 1, 1, -1};
     alignment = '{2, 2, 2, 2};
     check_counters(parity, bx_number, alignment, "after the second orbit");
