@@ -202,7 +202,7 @@ foreach pair {0 1 2 3} {
   check [expr {[pin_edge $em] eq "north" && [pin_edge $had] eq "south"}] \
     "pair $pair: table $pair faces north and table [expr {4 + $pair}] faces south ([$em getOrient], [$had getOrient])"
   check [expr {[$em_box xMin] == [$had_box xMin] && $channel >= 2 * $pin_halo + $least_adder_channel}] \
-    [format "pair %d: SRAMs stacked over a %.2f um channel" $pair $channel]
+    [format "pair %d: SRAMs stacked %.2f um apart in x over a %.2f um channel" $pair [um [expr {[$had_box xMin] - [$em_box xMin]}]] $channel]
 }
 
 # Hold the pairs to two columns and two rows, flush with the core where they touch it
