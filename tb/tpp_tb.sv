@@ -1506,29 +1506,33 @@ module tpp_tb;
   endtask
 
   // Lanes beyond the window overflow while they hold, and the block never runs
-  task automatic run_overflow();
+task automatic run_overflow();
     int offset;
     int spread[4];
     int zeros[4];
     int alignment[4];
     int bx_number[4];
     logic [31:0] value;
-    offset = 26;
-    spread = '{0, 4 * WINDOW + 16, 4, 4 * WINDOW + 20};
+    offset = 40;
+    spread = '{24, 4 * WINDOW + 48, 28, 4 * WINDOW + 52};
     zeros = '{0, 0, 0, 0};
     place_delays(offset, spread);
     lane_faults[0][3000] = FAULT_SKIP;
-    lane_fault_length[0][3000] = 21;
+    lane_fault_length[0][3000] = 30;
     lane_faults[2][3000] = FAULT_SKIP;
-    lane_fault_length[2][3000] = 21;
+    lane_fault_length[2][3000] = 30;
     lane_faults[1][3000] = FAULT_PAUSE;
-    lane_fault_length[1][3000] = 20;
+    lane_fault_length[1][3000] = 22;
     lane_faults[3][3000] = FAULT_PAUSE;
-    lane_fault_length[3][3000] = 20;
+    lane_fault_length[3][3000] = 22;
     preset_start(PRESET_WORDS, offset, PRESET_BX_ZERO, 2);
     epochs.delete();
+
+    // Check before the release slot, when the lanes that overflowed seek and the others still hold
+    wait_cycle(release_cycle(0, offset) - SLOT * 6);
+    check_status(32'h501, 32'hFF3, "before release, with lanes 1 and 3 overflowed");
     wait_cycle(release_cycle(0, offset) + SLOT * 100);
-    check_status(32'h51, 32'h0F3, "with lanes 1 and 3 overflowed");
+    check_status(32'h51, 32'hFF3, "after release, with lanes 1 and 3 overflowed");
     alignment = '{0, 1, 0, 1};
     check_counters(zeros, zeros, alignment, "after lanes 1 and 3 overflowed");
     for (int lane = 0; lane < 4; lane++) begin
@@ -1536,12 +1540,14 @@ module tpp_tb;
       if (value[31] != (lane % 2 == 0))
         fail($sformatf("ARRIVAL%0d is %08h with lane %0d %s", lane, value, lane, lane % 2 == 0 ? "reading" : "in seek"));
     end
-    note("lanes 0 and 2 jump 21 BX ahead and lanes 1 and 3 fall back 20 BX");
-    wait_cycle(release_cycle(1, offset) + SLOT * 100);
-    check_status(32'hA1, 32'h0F3, "with lanes 0 and 2 overflowed");
+    note("lanes 0 and 2 jump 30 BX ahead and lanes 1 and 3 fall back 22 BX");
+    wait_cycle(release_cycle(1, offset) - SLOT * 6);
+    check_status(32'hA01, 32'hFF3, "before release, with lanes 0 and 2 overflowed");
     alignment = '{2, 1, 2, 1};
     bx_number = '{1, 0, 1, 0};
-    check_counters(zeros, bx_number, alignment, "after lanes 0 and 2 overflowed");
+    check_counters(zeros, bx_number, alignment, "before release, after lanes 0 and 2 overflowed");
+    wait_cycle(release_cycle(1, offset) + SLOT * 100);
+    check_status(32'hA1, 32'hFF3, "after release, with lanes 0 and 2 overflowed");
     report_figures(0);
   endtask
 
