@@ -1112,6 +1112,7 @@ module tpp_tb;
     note($sformatf("offsets %0d, release expected in cycle %0d", offset, release_at));
     wait_cycle(release_at + 40);
     check_status(32'hF3, 32'hFF3, "after release");
+    check_arrivals(1, ORBIT, "after release");
     wait_cycle(release_at + SLOT * events);
     note("traffic done, reading the error counters");
     check_no_errors("after the workload");
@@ -1209,12 +1210,12 @@ module tpp_tb;
       bit write[$];
       logic [14:0] address[$];
       logic [31:0] data[$];
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 4; index++) begin
         write.push_back(1);
-        address.push_back(ADDRESS_OFFSET + 15'(4 * lane));
-        data.push_back(32'(40 + 7 * lane));
+        address.push_back(index == 0 ? ADDRESS_FINE_GRAIN : table_address(index, 200 + index));
+        data.push_back(32'(32'h0005_0040 + 32'h1111 * index));
         write.push_back(0);
-        address.push_back(ADDRESS_OFFSET + 15'(4 * lane));
+        address.push_back(index == 0 ? ADDRESS_FINE_GRAIN : table_address(index, 200 + index));
         data.push_back(32'h0);
       end
       write.push_back(1);
@@ -1229,6 +1230,7 @@ module tpp_tb;
       host_pipeline(write, address, data);
     end
 
+    check_arrivals(1, 0, "with the readers parked");
     wait_cycle(bx_zero_cycles[1] + SLOT * (latest_arrival() + 4));
     note("HOLD cleared a few BX after the lanes' second BX-zero frames, which the full buffers had to drop");
     host_write(ADDRESS_CTRL, 32'h0);
@@ -1562,6 +1564,7 @@ task automatic run_overflow();
     note("CTRL written with HOLD still 0, which changes nothing");
     host_write(ADDRESS_CTRL, 32'h0);
     wait_cycle(release_cycle(0, 6) + SLOT * 400);
+    check_arrivals(1, 0, "at offset 6");
     note("offset 6 checked, HOLD set while running, every offset changed to 7, HOLD cleared");
     resync = core_cycle;
     cut_epoch(resync, NEVER);
@@ -1573,6 +1576,8 @@ task automatic run_overflow();
     host_write(ADDRESS_CTRL, 32'h0);
     wait_cycle(core_cycle + 30);
     open_epoch(release_cycle(1, 7), ORBIT, 7);
+    wait_cycle(release_cycle(1, 7) + SLOT * 100);
+    check_arrivals(1, ORBIT, "at offset 7");
     wait_cycle(release_cycle(1, 7) + SLOT * 400);
     check_no_errors("after both offsets");
     report_figures(0);
