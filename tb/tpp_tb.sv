@@ -977,6 +977,19 @@ module tpp_tb;
 
   // Scenario set-up
 
+  // Slot cycle in which a lane's first BX-zero frame becomes readable, for a delay in words
+  function automatic int arrival_slot(int lane, int delay, longint origin);
+    real reference_time;
+    longint edge_number;
+    real write_time;
+    longint first_edge;
+    reference_time = core_phase + real'(origin - 1) * core_period;
+    edge_number = longint'($rtoi((reference_time - lane_phase[lane]) / lane_period + 0.5)) + delay + 5;
+    write_time = lane_phase[lane] + real'(edge_number) * lane_period + wander(lane, edge_number);
+    first_edge = longint'($floor((write_time - core_phase) / core_period)) + 2;
+    return int'((first_edge + 1 - origin) % SLOT);
+  endfunction
+
   // Start clocks, release every reset, and place the lanes for the first bx_zero
   task automatic bring_up(longint first_bx_zero, int orbits);
     #(0.1);
@@ -1078,6 +1091,11 @@ module tpp_tb;
     lane_delay_words[order[3]] = lane_delay_words[order[0]] + 4 * WINDOW;
     lane_delay_words[order[1]] = lane_delay_words[order[0]] + 1 + int'($urandom % (4 * WINDOW - 1));
     lane_delay_words[order[2]] = lane_delay_words[order[0]] + 1 + int'($urandom % (4 * WINDOW - 1));
+
+    // Shift every lane until the latest one becomes readable in slot cycle 0, which waits longest for release
+    for (int shift = 0; shift < 4 && arrival_slot(order[3], lane_delay_words[order[3]], first_bx_zero + 1) != 0; shift++)
+      foreach (lane_delay_words[lane])
+        lane_delay_words[lane]++;
     note($sformatf("lane delays %0d %0d %0d %0d words, earliest lane %0d, latest lane %0d", lane_delay_words[0],
                    lane_delay_words[1], lane_delay_words[2], lane_delay_words[3], order[0], order[3]));
     bring_up(first_bx_zero, 6);
