@@ -104,8 +104,17 @@ read.
      - 0 router violations, KLayout not run
      - 53.0% / 54.5%
      - e293eb7 on the d80f33f placement
+   * - ``signoff-full-1``, the first whole sign-off run
+     - routed, GDS, every check
+     - +0.84 / +2.49
+     - 0
+     - +0.027 (``clk_core``, func fast)
+     - 20 (19 gcell edges, each with free tracks)
+     - 0 router violations, 0 KLayout markers
+     - 53.0% / 54.5%
+     - 43dae44
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
-fixes behind the placement rows, and ``clock_tree.rst`` those behind the
-routed rows. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
+fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
+rows and ``first_pass.rst`` the first whole sign-off run. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.
