@@ -1903,9 +1903,14 @@ task automatic run_overflow();
     check_status(32'hF3, 32'hFF3, "after every lane was released again");
     check_arrivals(1, ORBIT, "after every lane was released again");
     wait_cycle(release_cycle(1, offset) + SLOT * 200);
-    lane_reset_across_marker(2, 2 * ORBIT);
+    fork
+      lane_reset_across_marker(0, 2 * ORBIT);
+      lane_reset_across_marker(1, 2 * ORBIT);
+      lane_reset_across_marker(2, 2 * ORBIT);
+      lane_reset_across_marker(3, 2 * ORBIT);
+    join
     wait_cycle(release_cycle(2, offset) + SLOT * 40);
-    check_status(32'hB3, 32'hFF3, "after lane 2 missed its BX-zero frame");
+    check_status(32'h03, 32'hFF3, "after every lane missed its BX-zero frame");
     wait_cycle(release_cycle(2, offset) + SLOT * 200);
     check_no_errors("after the lane resets");
     report_figures(0);
@@ -1928,7 +1933,7 @@ task automatic run_overflow();
     note($sformatf("lane %0d reset for 40 ns while event %0d was read, frame %0d follows", lane, event_number, frame));
   endtask
 
-  // Hold a lane in reset while its BX-zero frame arrives, so that its reader waits one more orbit
+  // Hold a lane in reset while its BX-zero frame arrives, so that the frame is lost and the lane waits one more orbit
   task automatic lane_reset_across_marker(int lane, longint marker);
     real launch;
     longint event_number;
