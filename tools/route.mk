@@ -8,7 +8,7 @@ GRT_INPUTS  := flow/fastroute.tcl flow/route_modes.tcl flow/antenna.tcl
 DRT_INPUTS  := flow/fill.tcl
 ECO_INPUTS  := $(wildcard flow/eco*.tcl)
 
-.PHONY: cts global_route detail_route route finish gds picture
+.PHONY: cts global_route detail_route route finish gds picture check_route
 
 cts: $(PNR_RESULTS)/4_cts.odb
 global_route: $(PNR_RESULTS)/5_1_grt.odb
@@ -27,15 +27,19 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(GRT_INPUTS) $(LATE_INPUTS
 	$(PNR_FLOW) do-5_1_grt
 
 # Fill, detailed route and antenna repair
-# The router's last report must be empty and no antenna violation may stay.
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(DRT_INPUTS) $(LATE_INPUTS)
 	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory -f tools/route.mk PNR_WORK=$(PNR_WORK) PNR_VARIANT=$(PNR_VARIANT) check_route
+
+# The router's last report must be empty and no antenna violation may stay
+check_route:
 	@test -f $(PNR_REPORTS)/5_route_drc.rpt || { echo "detail_route: no violation report"; exit 1; }
 	@if [ -s $(PNR_REPORTS)/5_route_drc.rpt ]; then \
 		echo "detail_route: $$(grep -c 'violation type' $(PNR_REPORTS)/5_route_drc.rpt) router violations"; exit 1; fi
 	@test -f $(PNR_REPORTS)/drt_antennas.log || { echo "detail_route: no antenna report"; exit 1; }
 	@if [ -s $(PNR_REPORTS)/drt_antennas.log ]; then \
 		echo "detail_route: antenna violations left, see $(PNR_REPORTS)/drt_antennas.log"; exit 1; fi
+	@echo "detail_route: no router or antenna violation"
 
 # ECO, final netlist, DEF and reports
 $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(ECO_INPUTS) $(LATE_INPUTS)
