@@ -122,6 +122,18 @@ free tracks, and detailed routing ended with no violation. The ECO stage
 found 0.029 ns of hold slack on the extracted wires, below its 0.03 ns
 margin, and repaired it to 0.080 ns with setup unchanged at 0.963 ns.
 
+Checks of the route stage
+-------------------------
+
+The check behind ``make -f tools/route.mk route`` was run on bad inputs
+once each. A detailed route stopped after its first iteration
+(``DETAILED_ROUTE_END_ITERATION=1``) left one violation, and the stage
+failed with ``detail_route: 1 router violations``. An antenna report with
+one violation in it and a missing antenna report each failed
+``check_route``, which passes on the clean route. Antenna violations could
+not be left in a real route for this, because the detailed router repairs
+them itself even with the flow's own repair turned off.
+
 Not checked here
 ----------------
 
