@@ -1420,12 +1420,9 @@ module tpp_tb;
     note("second orbit: parity errors on every lane, BX-number errors on lanes 0 and 2, frames cut after three words on lane 1 and one word on lane 3");
     for (int lane = 0; lane < 4; lane++)
       parity[lane] += 20 + lane;
-    bx_number = '{1, 1, 1, -1};
+    bx_number = '{1, 1, 1, 1};
     alignment = '{2, 2, 2, 2};
     check_counters(parity, bx_number, alignment, "after the second orbit");
-    host_read(ADDRESS_BXNUM_ERRORS + 15'd48, value);
-    bx_number[3] = int'(value);
-    note($sformatf("BXNUM_ERRORS3 is %0d after the frame cut after one word", value));
     wait_cycle(release_cycle(2, offset) + SLOT * 300);
     note("third orbit: parity on lane 0, underflow by a 10-frame dropout on every lane");
     parity[0] += 1;
