@@ -34,7 +34,7 @@
     {"port": "rst_rx1_n", "active": "low", "sync": false},
     {"port": "rst_rx2_n", "active": "low", "sync": false},
     {"port": "rst_rx3_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": true}
+    {"port": "hresetn", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "tpp_tb",
