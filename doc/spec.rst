@@ -1205,3 +1205,13 @@ gate fits between the SRAM and the register. An SRAM clock balanced 0.3 ns
 early adds its 0.3 ns to this slack. The transpose banks have a
 clock-to-output of about 5.2 ns at the slow corner and leave about 2 ns for
 the wire from the bank to the holding registers in the channel.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3448684, the last change to ``rtl/``. The first
+whole sign-off run on the routed design (``runs/first_pass.rst``) passed
+every timing, layout and deck check on this RTL and called for no RTL
+change. From here on an RTL change needs a reason from a report, a review or
+a failing test, written in its commit message and in a record under
+``runs/``.
