@@ -236,7 +236,11 @@ Seek
 Hold
    The read pointer stays on that entry. The first core cycle in which the
    occupancy is at least 2 (both pairs present) records the current BX
-   count as the lane's arrival status, and sets the arrival valid bit. While
+   count as the lane's arrival status, and sets the arrival valid bit. With
+   the write pointer's synchronizer and its decode register, the recorded
+   count is that of the cycle after the second core edge that follows the
+   lane edge writing pair 1, or of the cycle after that, depending on the
+   sampling phase. While
    the BX timing is valid, the reader is released in slot cycle 0 of the BX
    count that equals its ``OFFSET`` register, so it enters the read state at
    the end of slot cycle 2 of BX count ``OFFSET - 1``. An ``OFFSET`` above
@@ -516,6 +520,12 @@ Resets
      - the AHB slave and the host side of the bridge, except the held
        address, write data and direction
      - one ``hclk`` cycle
+
+A frame that starts in the first lane cycle after ``rst_rxN_n`` rises can
+be lost while the lane's reset synchronizer releases, so the lane is aligned
+on a later frame. An AHB access in the first ``hclk`` cycle after
+``rst_core_n`` rises gets OKAY or ERROR, depending on when the host side
+sees the core leave its reset; a write answered OKAY has taken effect.
 
 The core and lane resets are asserted asynchronously and released through a
 two-stage synchronizer in every domain that they clear. A lane reset sends
