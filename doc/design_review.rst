@@ -8,8 +8,8 @@ was then fixed. Rows R1 to R7 are their findings. Rows C1 to C5 are further
 failing cases that the specification fixes in the same way.
 
 The last column names the bench run (``+test=NAME``) or the flow step that
-is meant to cover the case. One marked planned has not landed yet. Whether a
-landed run passes is recorded with the sign-off status, not here.
+covers the case. Every run named here passes in the bench check of the
+sign-off command, and the figures are in the README's table.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,8 @@ landed run passes is recorded with the sign-off status, not here.
        derivation, and the floorplan script stops when the core is lower
        than the column.
      - Placement on the designed floorplan and the floorplan check in CI
-       (orientation, keep-outs, legality), planned.
+       (orientation, keep-outs, legality, ``runs/floorplan.rst``); the
+       routed layout picture ``runs/layout.png``.
    * - R2
      - medium
      - With ``hresetn`` taken through a two-stage synchronizer, an access in
@@ -44,9 +45,9 @@ landed run passes is recorded with the sign-off status, not here.
        synchronously, with recovery and removal timed. A synchronized copy
        of the core reset gives ERROR to every access that needs the core
        and ends a bridge request in flight with ERROR.
-     - ``test=reset_host``: an access in the first cycle after
-       ``hresetn``, and a core reset during host traffic with the ERROR
-       responses checked.
+     - ``test=reset_host`` and ``test=reset_all``: an access in the first
+       cycle after ``hresetn``, and a core reset during host traffic with
+       the ERROR responses checked.
    * - R3
      - medium
      - After a core reset, a ``bx_zero`` that comes while the reset
@@ -59,8 +60,10 @@ landed run passes is recorded with the sign-off status, not here.
        ``bx_zero``, and no reader is released before it. A ``bx_zero`` off
        the wrap counts an error, sets the counter and sends every reader
        back to seek. The orbit is fixed at 3564 BX.
-     - ``test=reset_core`` (core reset in mid-traffic, then realignment)
-       and ``test=bx_zero`` (misplaced ``bx_zero``), with the model checking
+     - ``test=reset_core`` (core reset in mid-traffic, then realignment),
+       ``test=bx_zero`` (misplaced ``bx_zero``), ``test=wrap`` (a BX-zero
+       frame before the first ``bx_zero`` is ignored) and ``test=errors``
+       (missing ``bx_zero``), with the model checking
        that no event is lost or repeated and that the latency is unchanged
        once realigned.
    * - R4
@@ -74,7 +77,8 @@ landed run passes is recorded with the sign-off status, not here.
        delay with its hold check removed, 3.0 ns for a Gray bit and 6.0 ns
        otherwise. The held bridge data is bounded in both directions.
      - ``signoff run --early`` in CI (constrained, exceptions) and slack in
-       every mode at the first full sign-off run, planned.
+       every mode at the first whole sign-off run (``runs/first_pass.rst``),
+       where every crossing has its bound and setup and hold are met.
    * - R5
      - low
      - With the natural slot order, in which stream ``s`` reads in the
@@ -108,8 +112,9 @@ landed run passes is recorded with the sign-off status, not here.
        placement with its scan flops, plus the SRAMs, and later growth is
        carried on top. The floorplan script counts every flop at the area of
        its scan twin.
-     - The floorplan check in CI reports the starting utilization, planned.
-       The outline is set from it at RTL freeze.
+     - The floorplan check in CI reports the starting utilization (53.0%,
+       ``runs/floorplan.rst``), and the outline targets script reports it on
+       the routed layout (``runs/checks.rst``).
    * - C1
      - high
      - Without a mark on the first pair of a frame, a frame cut short by an
