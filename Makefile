@@ -95,6 +95,57 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(ROUTED_ODB)
 	$(LAYOUT_LATE) gds
 
+# Project sign-off scripts
+# The reports read the final layout with the parasitics that the sign-off run extracted for each
+# corner, and the simulations read its netlist. Each variable can be set on the command line,
+# which the bad-input cases use.
+include tools/checks.mk
+
+CHECK_DIR       := $(BUILD)/checks
+CHECK_DEF       ?= $(PLACE_DIR)/6_final.def
+CHECK_SPEF_SLOW ?= $(BUILD)/signoff/tpp/parasitics/slow_1p08V_125C.spef
+CHECK_SPEF_FAST ?= $(BUILD)/signoff/tpp/parasitics/fast_1p32V_m40C.spef
+CHECK_NETLIST   ?= $(PLACE_DIR)/6_final.v
+CHECK_CHAINS    ?= $(PLACE_DIR)/scan_chains.txt
+CHECK_START_DEF ?= $(PLACE_DIR)/3_2_place_start.def
+CHECK_SETTINGS  ?= flow/config.mk
+FAST_LIBS       := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+CHECK_TIMER      = LAYOUT_DEF=$(CHECK_DEF) MODE_SDC=constraints/tpp_func.sdc \
+                   timeout 1800 openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: checks check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-targets \
+        check-scan-chains check-scan-shift check-four-state check-cases
+
+checks: check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-targets \
+        check-scan-chains check-scan-shift check-four-state
+
+check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast:
+	@mkdir -p $(CHECK_DIR)
+	CORNER=$(lastword $(subst -, ,$@)) \
+	CORNER_LIBERTY="$(if $(filter %-slow,$@),$(SLOW_LIBS),$(FAST_LIBS))" \
+	LAYOUT_SPEF=$(if $(filter %-slow,$@),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST)) \
+	$(CHECK_TIMER) scripts/$(if $(filter check-gray-%,$@),gray,clock)_report.tcl 2>&1 | tee $(CHECK_DIR)/$@.log
+
+check-targets:
+	@mkdir -p $(CHECK_DIR)
+	START_DEF=$(CHECK_START_DEF) FINAL_DEF=$(CHECK_DEF) FLOW_CONFIG=$(CHECK_SETTINGS) FLOW_DIR=flow \
+	timeout 600 openroad -exit -no_init scripts/targets.tcl 2>&1 | tee $(CHECK_DIR)/$@.log
+
+check-scan-chains:
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/scan/trace_chains.py $(CHECK_NETLIST) $(CHECK_CHAINS) 2>&1 | tee $(CHECK_DIR)/$@.log
+
+check-scan-shift:
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECK_CHAINS),$(CHECK_DIR))
+
+check-four-state:
+	$(call four_state,$(CHECK_NETLIST),$(CHECK_DIR))
+
+check-cases:
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_CHAINS=$(CHECK_CHAINS) \
+	PLACED_DEF=$(PLACED_DEF) bash tests/cases/run_cases.sh $(CHECK_DIR)/cases
+
 # Equivalence with the RTL
 EQCHECK_DIR := $(abspath $(shell realpath -m $(BUILD)))/eqcheck
 
@@ -114,8 +165,10 @@ early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/early/placed
 
 # Sign-off of the whole design
+# The project's own scripts run after the command, since they read its extracted parasitics, and
+# run even when it fails.
 signoff: gds
-	$(SIGNOFF) --out $(BUILD)/signoff/tpp
+	status=0; $(SIGNOFF) --out $(BUILD)/signoff/tpp || status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 # Testbench
 bench:
