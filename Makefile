@@ -56,7 +56,7 @@ PLACE_DIR     := $(BUILD)/pnr/results/ihp-sg13g2/tpp/base
 PLACED_ODB    := $(PLACE_DIR)/3_place.odb
 PLACED_DEF    := $(PLACE_DIR)/3_place.def
 PLACED_NETLIST := $(BUILD)/placed/tpp.v
-PLACE_INPUTS  := tools/pnr.mk $(wildcard flow/*.tcl flow/*.mk scripts/*.tcl)
+PLACE_INPUTS  := tools/pnr.mk $(wildcard flow/*.tcl flow/*.mk) scripts/check_floorplan.tcl
 
 $(eval $(call content_stamp,place,$(SYNTH_DIR)/tpp.v $(SDC_FILES) $(PLACE_INPUTS),,$(SYNTH_DIR)/tpp.v))
 
