@@ -25,7 +25,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: synth place route gds signoff eqcheck eqcheck-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: synth place route gds signoff handoff eqcheck eqcheck-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -169,6 +169,11 @@ early: place
 # run even when it fails.
 signoff: gds
 	status=0; $(SIGNOFF) --out $(BUILD)/signoff/tpp || status=$$?; $(MAKE) -k checks || status=1; exit $$status
+
+# Views for chip integration
+# They come from the last routed database as it stands, so run make gds first.
+handoff:
+	$(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_DIR=$(BUILD)/handoff HANDOFF_THREADS=$(THREADS) MACROS="$(MACROS)"
 
 # Testbench
 bench:
