@@ -13,7 +13,12 @@ Views
 -----
 
 ``make handoff`` builds every view from the last routed database and puts it
-in ``build/handoff/``.
+in ``build/handoff/``. It reads the database, DEF and GDS that ``make gds``
+left, so run that first, and it stops when one of them is missing or older
+than the database. It then reads every view back and stops on the first
+fault, and takes about 40 s with 4 threads. Its logs are in
+``build/handoff/logs/``. The figures below come from the layout of the run
+``signoff-full-1``.
 
 .. list-table::
    :header-rows: 1
@@ -23,27 +28,72 @@ in ``build/handoff/``.
      - Contents
    * - layout
      - ``tpp.gds``
-     - the block merged with the cell and SRAM layouts of the PDK
+     - the routed block merged with the cell and SRAM layouts of the PDK, a
+       copy of the stream-out of the flow
    * - abstract
      - ``tpp.lef``
-     - outline, pins, and obstructions on Metal1 to TopMetal1
-   * - timing model
-     - ``tpp_slow.lib``, ``tpp_fast.lib``
-     - the slow (1.08 V, 125 C) and fast (1.32 V) corners, with the
-       insertion of the built clock trees
+     - the outline (2111.04 by 1319.22 um), the 292 signal pins with their
+       layers, VDD and VSS on TopMetal1, and obstructions on Metal1 to
+       TopMetal1 that cover every SRAM on Metal1 to Metal4
+   * - timing models
+     - ``tpp_slow.lib``, ``tpp_typ.lib``, ``tpp_fast.lib``
+     - the functional mode at the slow (1.08 V, 125 C), typical (1.2 V,
+       25 C) and fast (1.32 V, -40 C, with the SRAMs at -55 C) corners,
+       with the insertion of the built clock trees
    * - netlist
      - ``tpp.v``
-     - the routed netlist with its scan chains, without supply pins
+     - the routed netlist with its scan chains and antenna diodes, without
+       supply pins and without the fill cells
    * - parasitics
-     - ``tpp_slow.spef``, ``tpp_fast.spef``
-     - maximum and minimum RC
+     - ``tpp_slow.spef``, ``tpp_typ.spef``, ``tpp_fast.spef``
+     - 31734 nets extracted from the routed database, with maximum,
+       nominal and minimum capacitance
    * - constraints
      - ``tpp_func.sdc``, ``tpp_shift.sdc``
-     - one file for each mode, as timed at sign-off, with every port budget
-       resolved to standard SDC commands
+     - one file for each mode, as timed at sign-off, in plain SDC
    * - pin order
      - ``tpp_pins.csv``
-     - every pin with its edge, layer and position in the routed database
+     - every signal pin with its direction, edge, order along the edge,
+       layer and position
+
+Each timing model is written in a session of its own, with its corner alone
+loaded, from constraints without the driving cell of the inputs, so that
+neither the slow corner's figures nor the input buffer enter another model.
+Every model holds 158 setup and 158 hold checks, 126 clock-to-output arcs and
+the minimum and maximum clock-tree paths of the six clocks. Each
+clock-to-output arc has a second timing group, marked with an
+``sdf_cond``, that holds its early delay. The longest clock-to-output from
+``clk_core`` is 5.38 ns at the slow corner and 2.18 ns at the fast corner,
+at the largest load of the tables, and the clock-tree insertion of
+``clk_core`` at the fastest input slew is 1.60 ns and 0.70 ns.
+
+The models leave out the exceptions that end on inner cells. The core and
+lane reset inputs therefore carry setup and hold checks, although the block
+bounds each of them to 6.0 ns at its synchronizers and drops their hold
+check. Time ``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n`` as
+asynchronous inputs in the chip, as the block does. There is no model of the
+shift mode, which you can time with the netlist, the parasitics and
+``tpp_shift.sdc``.
+
+The parasitics are extracted with the RC rules of the platform, with the cut
+resistances of the technology LEF. The rules hold one nominal model, so each
+file carries the factor of its corner in its ``*C_UNIT`` line: 1.12 at the
+slow corner, 1 at the typical and 0.88 at the fast corner, with resistance as
+extracted. These are the RC corners of sign-off.
+
+The constraints need no helper. Each port budget that counts from the mean
+clock arrival at the registers is given against one register clock pin
+(``-reference_pin``), the one nearest to that mean at both the slow and the
+fast corner, and the head of each file lists these pins and the mean
+arrivals. With the netlist and ``tpp_slow.spef``, both files give the same
+worst setup and hold slack at the slow corner in OpenSTA as the committed
+constraints do on the routed database, within 5 ps.
+
+In the pin list, the pins of the west and east edges are counted from south
+to north and those of the north and south edges from west to east. The
+position is the centre of the pin shape in um from the lower left corner of
+the die. VDD and VSS are straps over the whole core and are given in the
+abstract only.
 
 Pins
 ----
