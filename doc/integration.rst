@@ -73,7 +73,9 @@ bounds each of them to 6.0 ns at its synchronizers and drops their hold
 check. Time ``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n`` as
 asynchronous inputs in the chip, as the block does. There is no model of the
 shift mode, which you can time with the netlist, the parasitics and
-``tpp_shift.sdc``.
+``tpp_shift.sdc``. Note that ``report_lib_cell`` of OpenSTA 3.1.0 crashes on
+the clock-tree path arcs of these models, although reading them and timing
+through them works.
 
 The parasitics are extracted with the RC rules of the platform, with the cut
 resistances of the technology LEF. The rules hold one nominal model, so each
