@@ -9,7 +9,9 @@ the row says otherwise. Routed runs are timed by the sign-off command on
 extracted wires, with propagated clocks, and their DRC column gives the
 router's own count. Utilization is standard cells and SRAMs over the core, at
 the start of placement and after detailed placement or routing where it was
-read.
+read, so it gives the area. At depth 80 the core is 2090.88 x 1296.54 um
+(2,710,909 um2), so 53.0% is 1,436,956 um2 of cells and SRAMs, of which the
+ten SRAMs take 738,737 um2.
 
 .. list-table::
    :header-rows: 1
