@@ -7,7 +7,7 @@ built by ``make gds THREADS=4`` at 43dae44, which holds the placement of
 e443b26 and the clock-tree and route flow of 1adf86c. The working tree then
 also held uncommitted edits to ``design.json``, ``tb/tpp_tb.sv`` and
 ``tests/cases/make_bad_inputs.py``, which the run read. The run took
-50 minutes, 44 of them in DRC.
+50 minutes, and DRC, the longest check, ended 44 minutes in.
 
 Verdict
 -------
