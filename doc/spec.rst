@@ -831,6 +831,17 @@ calibration columns and the gap between the pairs of a column, at about
 - Below each tap, a tree built by the clock tree tool with a skew bound of
   0.25 ns.
 
+As built (``flow/cts.tcl``), the trunk repeaters are ``sg13g2_buf_16`` at
+most 800 um apart, on the L-shaped path from the pin to the mean of the
+core sinks that lands them closest to their ideal places, which here runs
+north along the west edge and then east. The H-tree taps sit at the sinks'
+mean distance from the centre, and each sink goes to the tap of its
+quarter. Below the taps the tool's trees have a skew bound of 0.15 ns, a
+maximum slew of 0.2 ns and clusters of at most 8, and an ``sg13g2_buf_4`` is
+put ahead of any tap that is more than 0.08 ns early at the slow corner.
+The SRAM clock pins are balanced with the flops and come out 0.03 ns to
+0.1 ns early. The measured insertion and skew are in the README's table.
+
 The limits are 3.0 ns of insertion and 0.6 ns of skew at the slow corner.
 The SRAM clock pins may be balanced up to 0.3 ns early. That time goes to
 the calibration read path, and it eases the SRAM input hold, which at the
@@ -882,8 +893,8 @@ insertion and 0.5 ns of skew. The tree is kept shallow. The root buffer at
 the pin drives the five drivers of the 40 entry clock gates directly, eight
 gates each, and each gated clock reaches its 35 storage flops through five
 buffers. The receiver, the write pointer and the synchronizers of the lane
-domain, about 160 flops, are on a branch of their own that the tool balances
-against the gated branches. The Liberty fanout limit of 8 holds on clock
+domain, about 160 flops, are on a branch of their own, where two
+``sg13g2_buf_2`` delay them to meet the gated storage flops. The Liberty fanout limit of 8 holds on clock
 nets too, and every buffer in these trees stays within it.
 
 .. list-table::
@@ -915,8 +926,9 @@ nets too, and every buffer in these trees stays within it.
 Host tree
 ~~~~~~~~~
 
-The ``hclk`` pin is in the middle of the AHB pins, and its tree stays in the
-host band. It has no limit of its own. Its insertion counts in the AHB port
+The ``hclk`` pin is in the middle of the AHB pins, and its tree is left to
+the clock tree tool, which keeps it in the host band. It has no limit of its
+own. Its insertion counts in the AHB port
 budgets, which are taken from the mean clock arrival.
 
 Power grid
