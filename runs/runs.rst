@@ -124,9 +124,18 @@ ten SRAMs take 738,737 um2.
      - 0 router violations, 0 KLayout markers
      - 53.0% / 54.5%
      - 5c45656
+   * - ``signoff-clean-3``, the same build, SIGNOFF PASS
+     - routed, GDS, every check
+     - +0.84 / +2.49
+     - 0
+     - +0.027 (``clk_core``, func fast)
+     - 20 (19 gcell edges, each with free tracks)
+     - 0 router violations, 0 KLayout markers
+     - 53.0% / 54.5%
+     - build of 5c45656, read at c7d3dc7
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
-rows, and ``first_pass.rst`` and ``second_pass.rst`` the whole sign-off
-runs. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
+rows, and ``first_pass.rst``, ``second_pass.rst`` and ``signoff_pass.rst``
+the whole sign-off runs. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.
