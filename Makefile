@@ -25,7 +25,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: synth place route gds signoff handoff eqcheck eqcheck-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: synth place route gds signoff handoff equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -147,15 +147,15 @@ check-cases:
 	PLACED_DEF=$(PLACED_DEF) bash tests/cases/run_cases.sh $(CHECK_DIR)/cases
 
 # Equivalence with the RTL
-EQCHECK_DIR := $(abspath $(shell realpath -m $(BUILD)))/eqcheck
+EQUIVALENCE_DIR := $(abspath $(shell realpath -m $(BUILD)))/equivalence
 
-eqcheck-synth: $(SYNTH_DIR)/tpp.v
+equivalence-synth: $(SYNTH_DIR)/tpp.v
 	@echo "equivalence: $(SYNTH_DIR)/tpp.v against the RTL"
-	$(call check_equivalence,$(abspath $(SYNTH_DIR)/tpp.v),$(EQCHECK_DIR)/synth)
+	$(call check_equivalence,$(abspath $(SYNTH_DIR)/tpp.v),$(EQUIVALENCE_DIR)/synth)
 
-eqcheck: place
+equivalence: place
 	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
-	$(call check_equivalence,$(abspath $(PLACED_NETLIST)),$(EQCHECK_DIR)/placed)
+	$(call check_equivalence,$(abspath $(PLACED_NETLIST)),$(EQUIVALENCE_DIR)/placed)
 
 # Early sign-off of the constraints and taps
 early-synth: $(SYNTH_DIR)/tpp.v
@@ -184,7 +184,7 @@ sim:
 
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
-CI_STEPS := bench synth eqcheck-synth early-synth place floorplan-check eqcheck early
+CI_STEPS := bench synth equivalence-synth early-synth place floorplan-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=""; \

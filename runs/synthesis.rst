@@ -134,7 +134,7 @@ both modes.
 Equivalence and early sign-off
 ------------------------------
 
-``make eqcheck-synth`` proved the synthesized netlist equal to the RTL (exit
+``make equivalence-synth`` proved the synthesized netlist equal to the RTL (exit
 0, 6 s). To see the check fail, one ``sg13g2_nand2_1`` of a copy of the
 netlist was changed to ``sg13g2_nor2_1``, and the same job ended with exit 1::
 
