@@ -71,3 +71,8 @@ max = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 2111.04 x 1319.22 um, 1.6:1, 53% starting utilization
+min = 2757000
+max = 2785000
