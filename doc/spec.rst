@@ -614,8 +614,16 @@ reader's seek change.
 The tie cells matter. The storage flops of the elastic buffers have no reset,
 and every flop of the kit has a reset pin, so about 5,600 reset pins are tied
 high, each by its own cell. Counted as written, they started the first
-placement, at a depth of 64, at 54.8% instead of 53%. The outline is fixed
-from the figure above at RTL freeze.
+placement, at a depth of 64, at 54.8% instead of 53%.
+
+The outline was fixed from the figures above at RTL freeze. The layout
+settings give the die (0, 0) to (2111.04, 1319.22) um and the core (10.08,
+11.34) to (2100.96, 1307.88) um as numbers, so that a resynthesis, a tool
+version or an ECO cannot move the outline, the pins or the hand-off LEF. The
+floorplan stage counts the netlist as above, prints the starting utilization
+that it gives inside that outline, and stops when it leaves 52.5% to 53.5%.
+The floorplan check holds the settings and the placed design to the same
+numbers. The die is 2,784,926 um2.
 
 Regions
 ~~~~~~~

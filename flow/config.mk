@@ -24,12 +24,12 @@ export CORNERS              = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Floorplan
-# The die is sized before the scan swap from the area that the netlist will have with its
-# scan flops, so the starting utilization holds for the netlist that enters placement.
-export FLOORPLAN_UTILIZATION = 53
-export FLOORPLAN_ASPECT      = 1.6
-export FLOORPLAN_MARGIN      = 10.08 11.34
-export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
+# The outline was fixed at RTL freeze, from 53% starting utilization at 1.6:1. The floorplan
+# stage stops when the netlist, counted with its scan flops and tie cells, leaves the range.
+export DIE_AREA                    = 0 0 2111.04 1319.22
+export CORE_AREA                   = 10.08 11.34 2100.96 1307.88
+export FLOORPLAN_UTILIZATION_RANGE = 52.5 53.5
+export PRE_FLOORPLAN_TCL           = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export FOOTPRINT_TCL         = $(FLOW_DIR)/pins.tcl

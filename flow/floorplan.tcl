@@ -1,4 +1,4 @@
-# Die and core size
+# Outline and starting utilization
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -34,26 +34,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Solve the die for the utilization and the aspect ratio
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
-lassign $::env(FLOORPLAN_MARGIN) margin_x margin_y
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set b [expr {2.0 * $margin_x + 2.0 * $aspect * $margin_y}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-# Snap the core to whole rows and sites
-foreach lib [$db getLibs] {
-  foreach candidate [$lib getSites] {
-    if {[$candidate getName] eq $::env(PLACE_SITE)} {
-      set site_width [expr {double([$candidate getWidth]) / $dbu}]
-      set row_height [expr {double([$candidate getHeight]) / $dbu}]
-    }
-  }
-}
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
+# Read the fixed outline
+lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
+lassign $::env(DIE_AREA) die_x1 die_y1 die_x2 die_y2
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
 
 # Check the calibration column against the core height
 # A column holds two pairs of SRAMs, each around its adder channel, back to back.
@@ -63,12 +48,13 @@ if {$core_height < $column_height} {
   utl::error FLW 901 [format "core height %.2f um is below the calibration column of %.2f um" $core_height $column_height]
 }
 
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
+# Stop when the netlist leaves the utilization range of the outline
+set utilization [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]
+lassign $::env(FLOORPLAN_UTILIZATION_RANGE) least most
 puts [format "Floorplan: cells %.0f um2 with scan flops, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $sram_area $core_width $core_height $die_width $die_height]
-puts [format "Floorplan: starting utilization %.2f %%, column %.2f of %.2f um" \
-  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}] $column_height $core_height]
+  $cell_area $sram_area $core_width $core_height [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}]]
+puts [format "Floorplan: starting utilization %.2f %%, range %.1f to %.1f %%, column %.2f of %.2f um" \
+  $utilization $least $most $column_height $core_height]
+if {$utilization < $least || $utilization > $most} {
+  utl::error FLW 902 [format "starting utilization %.2f %% is outside %.1f to %.1f %% in the fixed outline" $utilization $least $most]
+}

@@ -12,6 +12,32 @@ count corrected, the floorplan and the design entering placement agree::
     Floorplan: starting utilization 53.00 %, column 1085.36 of 1296.54 um
     Placement: starting utilization 53.00 % of a core of 2710287 um2
 
+Fixed outline
+-------------
+
+Since RTL freeze the die and core are numbers in the layout settings, and the
+floorplan stage no longer solves them from the netlist. On the netlist of
+3448684 at depth 80 the stage prints the same outline and utilization as the
+sizing that fixed it, and the routed DEF is the same as that of the sign-off
+build of 5c45656 (equal hashes without the date lines)::
+
+    Floorplan: cells 698219 um2 with scan flops, SRAMs 738737 um2, core 2090.88 x 1296.54 um, die 2111.04 x 1319.22 um
+    Floorplan: starting utilization 53.01 %, range 52.5 to 53.5 %, column 1085.36 of 1296.54 um
+
+The stop was seen once on a bad input. The same RTL synthesized at a depth of
+64 into a scratch folder and taken through the floorplan stage alone gave::
+
+    Floorplan: cells 602858 um2 with scan flops, SRAMs 738737 um2, core 2090.88 x 1296.54 um, die 2111.04 x 1319.22 um
+    Floorplan: starting utilization 49.49 %, range 52.5 to 53.5 %, column 1085.36 of 1296.54 um
+    [ERROR FLW-0902] starting utilization 49.49 % is outside 52.5 to 53.5 % in the fixed outline
+
+The floorplan check holds the settings and the placed DEF to the die and core.
+It failed on a copy of the settings with the core's north edge moved down two
+rows, and on a copy of the placed DEF with the die doubled::
+
+    FAIL: core is set to 10.08 11.34 2100.96 1300.32
+    FAIL: die 0.00 0.00 4222.08 2638.44 um
+
 Power grid
 ----------
 

@@ -1,8 +1,9 @@
 # Floorplan and scan check
 
 # Targets of the floorplan and of scan
-set target_utilization 53.0
-set utilization_tolerance 1.0
+set target_die {0 0 2111.04 1319.22}
+set target_core {10.08 11.34 2100.96 1307.88}
+set utilization_range {52.5 53.5}
 set target_aspect 1.6
 set aspect_tolerance 0.02
 set pin_halo 40.0
@@ -55,7 +56,7 @@ foreach line [split $text \n] {
     dict set settings $key [regsub -all {\s+} $value " "]
   }
 }
-foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT SCAN_CHAIN_LIMIT
+foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIE_AREA CORE_AREA FLOORPLAN_UTILIZATION_RANGE SCAN_CHAIN_LIMIT
              SCAN_CHAINS_PER_DOMAIN SCAN_FIRST_STAGE SRAM_PIN_HALO} {
   if {![dict exists $settings $key]} {
     cannot_run "flow setting $key is missing"
@@ -90,8 +91,21 @@ set low [lsearch -exact $layers [dict get $settings MIN_ROUTING_LAYER]]
 set high [lsearch -exact $layers [dict get $settings MAX_ROUTING_LAYER]]
 check [expr {$low >= [lsearch -exact $layers $lowest_layer] && $high >= $low && $high <= [lsearch -exact $layers $highest_layer]}] \
   "routing layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER] lie within $lowest_layer to $highest_layer"
-check [expr {[dict get $settings FLOORPLAN_UTILIZATION] == $target_utilization && [dict get $settings FLOORPLAN_ASPECT] == $target_aspect}] \
-  "floorplan is set to [dict get $settings FLOORPLAN_UTILIZATION] % at [dict get $settings FLOORPLAN_ASPECT]:1"
+proc same_numbers {given target} {
+  if {[llength $given] != [llength $target]} {
+    return 0
+  }
+  foreach a $given b $target {
+    if {![string is double -strict $a] || abs($a - $b) > 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+check [same_numbers [dict get $settings DIE_AREA] $target_die] "die is set to [dict get $settings DIE_AREA]"
+check [same_numbers [dict get $settings CORE_AREA] $target_core] "core is set to [dict get $settings CORE_AREA]"
+check [same_numbers [dict get $settings FLOORPLAN_UTILIZATION_RANGE] $utilization_range] \
+  "starting utilization range is set to [dict get $settings FLOORPLAN_UTILIZATION_RANGE] %"
 check [expr {[dict get $settings SCAN_CHAIN_LIMIT] <= $chain_limit && [dict get $settings SCAN_FIRST_STAGE] eq $first_stage}] \
   "scan chains are limited to [dict get $settings SCAN_CHAIN_LIMIT] flops and kept off $first_stage"
 check [expr {[dict get $settings SRAM_PIN_HALO] >= $pin_halo}] "SRAM pin halo is set to [dict get $settings SRAM_PIN_HALO] um"
@@ -103,7 +117,11 @@ check [expr {$chains_set eq [list {*}$chain_clocks]}] "scan chains are set as [d
 
 puts "Outline and utilization"
 
-# Measure the outline
+# Hold the outline to its numbers
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+check [same_numbers $die_box $target_die] [format "die %.2f %.2f %.2f %.2f um" {*}$die_box]
+check [same_numbers $core_box $target_core] [format "core %.2f %.2f %.2f %.2f um" {*}$core_box]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 check [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] [format "die %.2f x %.2f um is %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
 
@@ -130,7 +148,7 @@ foreach line [split [string range $start $first $last] \n] {
   incr start_cells
 }
 set start_utilization [expr {100.0 * $start_area / ([$core dx] * double([$core dy]))}]
-check [expr {abs($start_utilization - $target_utilization) <= $utilization_tolerance}] \
+check [expr {$start_utilization >= [lindex $utilization_range 0] && $start_utilization <= [lindex $utilization_range 1]}] \
   [format "starting utilization %.2f %% over %d cells and SRAMs" $start_utilization $start_cells]
 
 # Report the growth since
