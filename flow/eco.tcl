@@ -1,11 +1,62 @@
 # Timing ECO on the routed database
 
-# Time both modes on extracted wires
 source [file join [file dirname [info script]] route_modes.tcl]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns on extracted wires" $setup_slack $hold_slack]
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires for every scene
+# Sign-off extracts once at nominal and scales the capacitance for each corner, maximum at slow
+# and minimum at fast, so the stage does the same and its margins are on that basis.
+proc read_scaled_parasitics {stage} {
+  set nominal [file join $::env(RESULTS_DIR) 6_eco_${stage}_nominal.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $nominal
+  foreach {corner scale} $::env(ECO_RC_SCALE) {
+    set scaled [file join $::env(RESULTS_DIR) 6_eco_${stage}_${corner}.spef]
+    set input [open $nominal]
+    set output [open $scaled w]
+    set units 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+        set line "*C_UNIT $scale PF"
+        incr units
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {$units != 1} {
+      utl::error FLW 911 "$nominal has $units capacitance unit lines of 1 PF, not one"
+    }
+    foreach scene [list $corner ${corner}_shift] {
+      read_spef -corner $scene $scaled
+    }
+  }
+}
+
+# Report the worst slack of each scene
+proc worst_slacks {label} {
+  set worst(max) 1e9
+  set worst(min) 1e9
+  foreach corner $::env(CORNERS) {
+    foreach scene [list $corner ${corner}_shift] {
+      foreach delay {max min} {
+        with_output_to_variable text {report_checks -path_delay $delay -scenes $scene -format slack_only -digits 3}
+        set slacks [regexp -all -inline -line {^\S.*\s(-?\d+\.\d+)\s*$} $text]
+        if {$slacks eq {}} {
+          utl::error FLW 912 "no slack was reported for $delay at $scene"
+        }
+        set least [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]
+        set worst($delay) [expr {min($worst($delay), $least)}]
+        puts [format "ECO: %s, %s %s worst slack %.3f ns" $label $scene [expr {$delay eq "max" ? "setup" : "hold"}] $least]
+      }
+    }
+  }
+  puts [format "ECO: %s, worst setup slack %.3f ns, worst hold slack %.3f ns on the sign-off basis" $label $worst(max) $worst(min)]
+  return [list $worst(max) $worst(min)]
+}
+
+read_scaled_parasitics before
+lassign [worst_slacks "before repair"] setup_slack hold_slack
 
 # Leave a clean database as it is
 if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
@@ -15,9 +66,12 @@ if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_M
 
 # Repair the misses with the routes open for edits
 # Only the cells that the repair adds or resizes move, and only their nets are routed again.
+# The repair aims at the margins themselves and pads no end that meets them, so that the routed
+# database changes as little as possible.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -hold_beyond 0 -hold_missed_only -verbose
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1
@@ -29,7 +83,6 @@ check_placement
 check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.rpt]
 
 # Report the result and replace the stage's database
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-puts [format "ECO: after repair, worst setup slack %.3f ns, worst hold slack %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+read_scaled_parasitics after
+worst_slacks "after repair"
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]

@@ -43,10 +43,10 @@ export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/fill.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Timing ECO on the routed database
-# The ECO runs where the flow would lay metal fill, and repairs only when extracted wires miss
-# these margins. The hold margin covers the distance from the flow's one extraction corner to
-# the minimum RC of sign-off, which read 0.026 ns less hold slack on the same layout.
+# The ECO runs where the flow would lay metal fill, times both modes at both corners with the
+# capacitance scaled as sign-off scales it, and repairs where they miss these margins.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_RC_SCALE          = slow 1.12 fast 0.88
 export ECO_SETUP_MARGIN      = 0.0
 export ECO_HOLD_MARGIN       = 0.05
 export ECO_FILL_CELLS        = $(FILL_CELLS)
