@@ -109,16 +109,19 @@ CHECK_NETLIST   ?= $(PLACE_DIR)/6_final.v
 CHECK_CHAINS    ?= $(PLACE_DIR)/scan_chains.txt
 CHECK_START_DEF ?= $(PLACE_DIR)/3_2_place_start.def
 CHECK_SETTINGS  ?= flow/config.mk
+CHECK_SYNTH     ?= $(SYNTH_DIR)/tpp.v
+CELL_LEFS       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 FAST_LIBS       := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 CHECK_TIMER      = LAYOUT_DEF=$(CHECK_DEF) MODE_SDC=constraints/tpp_func.sdc \
                    timeout 1800 openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: checks check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-targets \
-        check-scan-chains check-scan-shift check-four-state check-cases
+        check-cells check-scan-chains check-scan-shift check-four-state check-cases
 
 checks: check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-targets \
-        check-scan-chains check-scan-shift check-four-state
+        check-cells check-scan-chains check-scan-shift check-four-state
 
 check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast:
 	@mkdir -p $(CHECK_DIR)
@@ -131,6 +134,11 @@ check-targets:
 	@mkdir -p $(CHECK_DIR)
 	START_DEF=$(CHECK_START_DEF) FINAL_DEF=$(CHECK_DEF) FLOW_CONFIG=$(CHECK_SETTINGS) FLOW_DIR=flow \
 	timeout 600 openroad -exit -no_init scripts/targets.tcl 2>&1 | tee $(CHECK_DIR)/$@.log
+
+check-cells:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/cell_kinds.py --def $(CHECK_DEF) --start-def $(CHECK_START_DEF) --netlist $(CHECK_SYNTH) \
+	  --settings $(CHECK_SETTINGS) --lef $(CELL_LEFS) 2>&1 | tee $(CHECK_DIR)/$@.log
 
 check-scan-chains:
 	@mkdir -p $(CHECK_DIR)

@@ -40,6 +40,8 @@ expect_failure scan_shift_broken check-scan-shift CHECK_NETLIST="$out/scan_broke
 expect_failure four_state_unknown check-four-state CHECK_NETLIST="$out/xcheck_unknown.v"
 expect_failure gray_far check-gray-slow CHECK_DEF="$out/gray_far.def" CHECK_SPEF_SLOW=estimate
 expect_failure clocks_without_tree check-clocks-slow CHECK_DEF="$PLACED_DEF" CHECK_SPEF_SLOW=estimate
+sed '0,/^    - _/s/^    - _/    - mystery_/' "$CHECK_DEF" > "$out/cells_unknown.def"
+expect_failure cells_unknown check-cells CHECK_DEF="$out/cells_unknown.def"
 expect_failure targets_top_metal2 check-targets CHECK_SETTINGS="$out/settings_top_metal2.mk"
 if [ -f "$out/missing_net.spef" ]; then
   expect_failure gray_missing_parasitics check-gray-slow CHECK_SPEF_SLOW="$out/missing_net.spef"
