@@ -25,7 +25,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: synth place route gds signoff handoff equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: synth place route gds signoff release handoff equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -173,13 +173,34 @@ early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/early/placed
 
 # Sign-off of the whole design
-# The project's own scripts run after the command, since they read its extracted parasitics, and
-# run even when it fails.
-signoff: gds
-	status=0; $(SIGNOFF) --out $(BUILD)/signoff/tpp || status=$$?; $(MAKE) -k checks || status=1; exit $$status
+# One run builds the layout, runs the sign-off command and then the project's own scripts, which
+# read its extracted parasitics, and builds and reads back the hand-off views from the same
+# database. Each part after the layout runs also when another has failed, and the last line
+# names the parts that failed. SIGNOFF_FLAGS can add --record.
+SIGNOFF_FLAGS ?=
+
+signoff:
+	@failed=""; \
+	run_part() { \
+	  local name=$$1 start=$$(date +%s); shift; \
+	  echo "signoff: $$name: $$*"; \
+	  if "$$@"; then echo "signoff: $$name passed in $$(( $$(date +%s) - start )) s"; \
+	  else echo "signoff: $$name FAILED in $$(( $$(date +%s) - start )) s"; failed="$$failed $$name"; fi; \
+	}; \
+	run_part layout $(MAKE) --no-print-directory gds THREADS=$(THREADS); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: layout, so nothing else ran"; exit 1; fi; \
+	run_part sign-off $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tpp; \
+	run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS); \
+	run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS); \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
+
+# Release bars on the build that make signoff left
+release: signoff
+	$(SIGNOFF) --release --out $(BUILD)/signoff/release
 
 # Views for chip integration
-# They come from the last routed database as it stands, so run make gds first.
+# They come from the last routed database as it stands; make signoff builds them after the layout.
 handoff:
 	$(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_DIR=$(BUILD)/handoff HANDOFF_THREADS=$(THREADS) MACROS="$(MACROS)"
 
