@@ -25,7 +25,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: synth place route gds signoff release handoff equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -192,6 +192,7 @@ signoff:
 	run_part sign-off $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tpp; \
 	run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS); \
 	run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS); \
+	run_part figures $(MAKE) --no-print-directory handoff-figures; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -203,6 +204,11 @@ release: signoff
 # They come from the last routed database as it stands; make signoff builds them after the layout.
 handoff:
 	$(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_DIR=$(BUILD)/handoff HANDOFF_THREADS=$(THREADS) MACROS="$(MACROS)"
+
+# Figures of the views and of the sign-off run, for the integration notes
+handoff-figures:
+	python3 scripts/handoff_figures.py --handoff $(BUILD)/handoff --report $(BUILD)/signoff/tpp/report.json \
+	  2>&1 | tee $(BUILD)/handoff/figures.txt
 
 # Testbench
 bench:
