@@ -226,6 +226,19 @@ if {[catch {flat eval [list source [file normalize $::env(MODE_SDC)]]} message]}
 }
 interp delete flat
 
+# Cut the core and lane resets in the model
+# Liberty has no form for a bound that ignores the clock. The model writer drops the reset
+# bounds, or keeps them as setup checks, and turns the recovery and removal checks of the
+# synchronizers into setup and hold at the pins, so an integrator would time them as
+# synchronous inputs. The model gets no path from these pins, and the block meets the bound
+# from its pins.
+set model_lines {
+  ""
+  "# Core and lane resets in the timing model"
+  "# The release is asynchronous, so the model carries no check on these pins."
+  "set_false_path -from [get_ports {rst_core_n rst_rx*_n}]"
+}
+
 # Write the two files
 # The timing model is made without the driving cell of the inputs, which would otherwise be
 # counted into every arc of the model.
@@ -239,12 +252,12 @@ foreach {clock entry} $references {
   lassign $entry pin slow fast
   lappend head [format "#   %-8s %6.3f %6.3f  %s" $clock $slow $fast $pin]
 }
-set counts {}
+
 foreach {path model} [list $::env(HANDOFF_SDC) 0 $::env(MODEL_SDC) 1] {
   set output [open $path w]
   puts $output [join $head \n]
   set written 0
-  foreach line $lines {
+  foreach line [expr {$model ? [concat $lines $model_lines] : $lines}] {
     if {$model && [string match "set_driving_cell *" $line]} {
       continue
     }
