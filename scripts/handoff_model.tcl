@@ -37,7 +37,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 puts "handoff timing model: $unannotated drivers without parasitics"
 
-# Time the functional mode without the driving cell of the inputs
+# Time the mode without the driving cell of the inputs
+puts "handoff timing model: reading $::env(MODEL_SDC)"
 read_sdc $::env(MODEL_SDC)
 if {[llength [all_clocks]] != 6} {
   cannot_run "$::env(MODEL_SDC) gives [llength [all_clocks]] clocks, not 6"
@@ -45,8 +46,9 @@ if {[llength [all_clocks]] != 6} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the model
-write_timing_model -library_name tpp_$corner -cell_name tpp $::env(HANDOFF_LIB)
+# Write the model, with the library named after its file
+set library [file rootname [file tail $::env(HANDOFF_LIB)]]
+write_timing_model -library_name $library -cell_name tpp $::env(HANDOFF_LIB)
 if {![file exists $::env(HANDOFF_LIB)] || [file size $::env(HANDOFF_LIB)] == 0} {
   cannot_run "no timing model was written"
 }
