@@ -28,6 +28,13 @@ fast_LIBERTY := $(call corner_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
 LAYPNR := timeout 1800 laypnr -exit -no_init -threads $(HANDOFF_THREADS)
 TIMER  := timeout 1800 sta -no_init -exit -threads $(HANDOFF_THREADS)
 
+# Timing model of mode $(1) at corner $(2), named tpp_$(3)
+timing_model = \
+	  ROUTED_ODB=$(ROUTED_ODB) CORNER=$(2) CORNER_LIBERTY="$($(2)_LIBERTY)" \
+	  CORNER_SPEF=$(HANDOFF_DIR)/tpp_$(2).spef MODEL_SDC=$(LOG_DIR)/tpp_$(1)_model.sdc \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/tpp_$(3).lib \
+	    $(LAYPNR) scripts/handoff_model.tcl 2>&1 | tee $(LOG_DIR)/model_$(3).log;
+
 .PHONY: handoff handoff_inputs
 .DEFAULT_GOAL := handoff
 
@@ -44,8 +51,9 @@ handoff_inputs:
 	done
 
 # Build and read back every view
-# Each corner's timing model is written in a laypnr session with that corner alone. The timer
-# that reads the views back is OpenSTA, which has no part in writing them.
+# Each timing model is written in a laypnr session with its corner alone: the functional mode
+# at every corner and the shift mode at the slow and fast ones. The timer that reads the views
+# back is OpenSTA, which has no part in writing them.
 handoff: handoff_inputs
 	@start=$$(date +%s); \
 	rm -rf $(HANDOFF_DIR); mkdir -p $(LOG_DIR); \
@@ -67,11 +75,8 @@ handoff: handoff_inputs
 	  SLACK_RECORD=$(LOG_DIR)/slack_$$mode.txt \
 	    $(LAYPNR) scripts/handoff_sdc.tcl 2>&1 | tee $(LOG_DIR)/sdc_$$mode.log; \
 	done; \
-	$(foreach corner,slow typ fast, \
-	  ROUTED_ODB=$(ROUTED_ODB) CORNER=$(corner) CORNER_LIBERTY="$($(corner)_LIBERTY)" \
-	  CORNER_SPEF=$(HANDOFF_DIR)/tpp_$(corner).spef MODEL_SDC=$(LOG_DIR)/tpp_func_model.sdc \
-	  HANDOFF_LIB=$(HANDOFF_DIR)/tpp_$(corner).lib \
-	    $(LAYPNR) scripts/handoff_model.tcl 2>&1 | tee $(LOG_DIR)/model_$(corner).log;) \
+	$(foreach corner,slow typ fast,$(call timing_model,func,$(corner),$(corner))) \
+	$(foreach corner,slow fast,$(call timing_model,shift,$(corner),shift_$(corner))) \
 	for mode in func shift; do \
 	  HANDOFF_DIR=$(HANDOFF_DIR) MODE=$$mode ROUTED_DEF=$(ROUTED_DEF) SRAM_LEFS="$(SRAM_LEFS)" \
 	  SLOW_LIBERTY="$(slow_LIBERTY)" SLACK_RECORD=$(LOG_DIR)/slack_$$mode.txt \
