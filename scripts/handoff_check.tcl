@@ -31,7 +31,6 @@ foreach name {HANDOFF_DIR MODE ROUTED_DEF SRAM_LEFS SLOW_LIBERTY SLACK_RECORD} {
 }
 set dir $::env(HANDOFF_DIR)
 set mode $::env(MODE)
-set corners {slow typ fast}
 
 # Read the pin list
 set pins {}
@@ -187,14 +186,6 @@ puts [format "handoff check: %s at the slow corner, worst setup slack %.3f ns, w
 lassign [string trim [read_file $::env(SLACK_RECORD)]] committed_setup committed_hold
 verdict [expr {abs($setup - $committed_setup) < 0.005 && abs($hold - $committed_hold) < 0.005}] \
   [format "%s times as with the committed constraints, whose worst slacks are %.3f and %.3f ns" $mode $committed_setup $committed_hold]
-if {$mode ne "func"} {
-  if {$failures} {
-    puts "handoff check: $failures checks failed"
-    exit 1
-  }
-  puts "handoff check: every check of $mode passed"
-  exit 0
-}
 
 # Check each timing model
 # The timer reads each model, and its text gives the late clock-to-output of every arc. The
@@ -246,49 +237,115 @@ proc late_outputs {text} {
   return $found
 }
 
-foreach corner $corners {
-  set path $dir/tpp_$corner.lib
+# Read the clock of each scan chain from the plain constraints
+if {$mode eq "shift"} {
+  set scan_clocks {}
+  foreach line [split [read_file [file join $dir tpp_shift.sdc]] \n] {
+    if {[regexp {^set_(?:input|output)_delay -clock (\S+) .*\[get_ports \{?(scan_(?:in|out)\[\d+\])\}?\]$} $line -> clock port]} {
+      dict set scan_clocks $port $clock
+    }
+  }
+  set scan_ports [lsearch -all -inline -regexp [dict keys $pins] {^scan_(in|out)\[}]
+  if {[llength $scan_ports] == 0 || [lsort [dict keys $scan_clocks]] ne [lsort $scan_ports]} {
+    cannot_run "tpp_shift.sdc gives [dict size $scan_clocks] of the [llength $scan_ports] scan ports a clock"
+  }
+}
+
+# Each mode has its own models, from slow to fast
+set models [dict get {func {tpp_slow tpp_typ tpp_fast} shift {tpp_shift_slow tpp_shift_fast}} $mode]
+set resets {rst_core_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n}
+foreach model $models {
+  set path $dir/$model.lib
   set text [read_file $path]
   read_liberty $path
-  set cell [lindex [get_lib_cells -quiet tpp_$corner/tpp] 0]
+  set cell [lindex [get_lib_cells -quiet $model/tpp] 0]
   if {$cell eq ""} {
     verdict 0 "$path holds the cell tpp"
+    set late($model) {}
     continue
   }
   set missing {}
   dict for {pin entry} $pins {
-    if {[get_lib_pins -quiet tpp_$corner/tpp/$pin] eq ""} {
+    if {[get_lib_pins -quiet $model/tpp/$pin] eq ""} {
       lappend missing $pin
     }
   }
-  verdict [expr {[llength $missing] == 0}] "tpp_$corner has every signal pin (missing: [llength $missing] [lrange $missing 0 4])"
+  verdict [expr {[llength $missing] == 0}] "$model has every signal pin (missing: [llength $missing] [lrange $missing 0 4])"
   set clocks {}
   foreach clock {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
-    set lib_pin [lindex [get_lib_pins -quiet tpp_$corner/tpp/$clock] 0]
+    set lib_pin [lindex [get_lib_pins -quiet $model/tpp/$clock] 0]
     if {$lib_pin ne "" && [get_property $lib_pin is_clock]} {
       lappend clocks $clock
     }
   }
-  verdict [expr {[llength $clocks] == 6}] "tpp_$corner marks [llength $clocks] of 6 clock pins as clocks"
+  verdict [expr {[llength $clocks] == 6}] "$model marks [llength $clocks] of 6 clock pins as clocks"
+
+  # Sort the arcs by role and by the pin that they end on
   set roles {}
+  set arcs {}
   foreach arc_set [$cell timing_arc_sets] {
-    dict incr roles [$arc_set role]
+    set role [$arc_set role]
+    dict incr roles $role
+    set from [$arc_set from]
+    set from_name [expr {$from eq "NULL" ? "" : [$from name]}]
+    dict lappend arcs [[$arc_set to] name] [list $from_name $role]
   }
-  puts "handoff check: tpp_$corner arcs: [join [lmap {role count} $roles { format "%s %d" $role $count }] {, }]"
+  puts "handoff check: $model arcs: [join [lmap {role count} $roles { format "%s %d" $role $count }] {, }]"
   foreach role {setup hold {Reg Clk to Q}} {
-    verdict [expr {[dict exists $roles $role] && [dict get $roles $role] > 0}] "tpp_$corner has $role arcs"
+    verdict [expr {[dict exists $roles $role] && [dict get $roles $role] > 0}] "$model has $role arcs"
   }
-  set late($corner) [late_outputs $text]
-  set insertion [dict filter $late($corner) key "insertion *"]
-  puts "handoff check: tpp_$corner clock-tree insertion at the fastest slew, ns: [join [lmap {key time} $insertion { format "%s %.3f" [lindex $key 1] $time }] {, }]"
-  set late($corner) [dict remove $late($corner) {*}[dict keys $insertion]]
+
+  # See no check on the core and lane resets
+  # Their release is asynchronous, so a setup, hold, recovery or removal arc on one of them
+  # would have the chip time it as a synchronous input.
+  set checked {}
+  foreach reset $resets {
+    set found [expr {[dict exists $arcs $reset] ? [dict get $arcs $reset] : {}}]
+    set shown [lmap arc $found { join $arc " " }]
+    puts "handoff check: $model $reset arcs: [expr {[llength $shown] ? [join $shown {, }] : {none}}]"
+    foreach arc $found {
+      if {[lindex $arc 1] in {setup hold recovery removal}} {
+        lappend checked "[lindex $arc 0] $reset [lindex $arc 1]"
+      }
+    }
+  }
+  verdict [expr {[llength $checked] == 0}] \
+    "$model puts no setup, hold, recovery or removal check on [join $resets {, }] (found: [llength $checked] [lrange $checked 0 3])"
+
+  # See the scan ports timed in shift
+  # Every scan input must have setup and hold against the clock of its chain, and every scan
+  # output a clock-to-output from it.
+  if {$mode eq "shift"} {
+    set untimed {}
+    set sample {}
+    dict for {port clock} $scan_clocks {
+      set found [expr {[dict exists $arcs $port] ? [lsort -unique [dict get $arcs $port]] : {}}]
+      set wanted [expr {[string match scan_in* $port] ? {setup hold} : {{Reg Clk to Q}}}]
+      foreach role $wanted {
+        if {[list $clock $role] ni $found} {
+          lappend untimed "$clock $port $role"
+        }
+      }
+      if {$port in {scan_in[0] scan_out[0] scan_in[12] scan_out[12] scan_in[19] scan_out[19]}} {
+        lappend sample "$port [join [lmap arc $found { join $arc " " }] {, }]"
+      }
+    }
+    puts "handoff check: $model scan arcs, for example: [join $sample {; }]"
+    verdict [expr {[llength $untimed] == 0}] \
+      "$model times all [dict size $scan_clocks] scan ports against the clocks of their chains (untimed: [llength $untimed] [lrange $untimed 0 3])"
+  }
+
+  set late($model) [late_outputs $text]
+  set insertion [dict filter $late($model) key "insertion *"]
+  puts "handoff check: $model clock-tree insertion at the fastest slew, ns: [join [lmap {key time} $insertion { format "%s %.3f" [lindex $key 1] $time }] {, }]"
+  verdict [expr {[dict size $insertion] == 6}] "$model gives the clock-tree insertion of [dict size $insertion] of 6 clocks"
+  set late($model) [dict remove $late($model) {*}[dict keys $insertion]]
 }
 
 # Compare the corners
-# The fast model must give a shorter clock-to-output on every arc than the slow one. A model
-# written with both corners loaded carries the slow figures in both.
-foreach pair {{slow typ} {typ fast}} {
-  lassign $pair slower faster
+# Each faster model must give a shorter clock-to-output on every arc than the slower one. A
+# model written with both corners loaded carries the slow figures in both.
+foreach slower [lrange $models 0 end-1] faster [lrange $models 1 end] {
   set not_shorter {}
   dict for {arc time} $late($slower) {
     if {![dict exists $late($faster) $arc] || [dict get $late($faster) $arc] >= $time} {
@@ -296,19 +353,19 @@ foreach pair {{slow typ} {typ fast}} {
     }
   }
   verdict [expr {[dict size $late($slower)] > 0 && [llength $not_shorter] == 0}] \
-    "tpp_$faster clock-to-output is below tpp_$slower on all [dict size $late($slower)] arcs (not below: [llength $not_shorter] [lrange $not_shorter 0 2])"
+    "$faster clock-to-output is below $slower on all [dict size $late($slower)] arcs (not below: [llength $not_shorter] [lrange $not_shorter 0 2])"
 }
 foreach clock {clk_core hclk} {
   set times {}
-  foreach corner $corners {
-    set values [dict values [dict filter $late($corner) key "$clock *"]]
-    lappend times [format %.3f [tcl::mathfunc::max {*}$values]]
+  foreach model $models {
+    set values [dict values [dict filter $late($model) key "$clock *"]]
+    lappend times [expr {[llength $values] ? [format %.3f [tcl::mathfunc::max {*}$values]] : "none"}]
   }
-  puts "handoff check: longest clock-to-output from $clock, slow typ fast: [join $times { }] ns"
+  puts "handoff check: longest clock-to-output from $clock, [join $models { }]: [join $times { }] ns"
 }
 
 if {$failures} {
   puts "handoff check: $failures checks failed"
   exit 1
 }
-puts "handoff check: every check passed"
+puts "handoff check: every check of $mode passed"
