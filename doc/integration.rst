@@ -40,6 +40,10 @@ fault, and takes about 40 s with 4 threads. Its logs are in
      - the functional mode at the slow (1.08 V, 125 C), typical (1.2 V,
        25 C) and fast (1.32 V, -40 C, with the SRAMs at -55 C) corners,
        with the insertion of the built clock trees
+   * - shift timing models
+     - ``tpp_shift_slow.lib``, ``tpp_shift_fast.lib``
+     - the scan shift mode at the slow and fast corners, with the insertion
+       of the built clock trees
    * - netlist
      - ``tpp.v``
      - the routed netlist with its scan chains and antenna diodes, without
@@ -67,13 +71,14 @@ clock-to-output arc has a second timing group, marked with an
 at the largest load of the tables, and the clock-tree insertion of
 ``clk_core`` at the fastest input slew is 1.60 ns and 0.70 ns.
 
-The models leave out the exceptions that end on inner cells. The core and
-lane reset inputs therefore carry setup and hold checks, although the block
-bounds each of them to 6.0 ns at its synchronizers and drops their hold
-check. Time ``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n`` as
-asynchronous inputs in the chip, as the block does. There is no model of the
-shift mode, which you can time with the netlist, the parasitics and
-``tpp_shift.sdc``. Note that ``report_lib_cell`` of OpenSTA 3.1.0 crashes on
+The models carry no check on ``rst_core_n`` and ``rst_rx0_n`` to
+``rst_rx3_n``, whose timing is given under Resets. Liberty has no form for
+the bound that the block puts on these pins, so the constraints from which
+the models are written cut every path from them. The shift models time each
+scan port against the clock of its chain, with all six clocks at 40 ns, so
+you can time the scan ports and the test clocks at the chip without the
+netlist. ``test_mode`` and ``scan_en`` are constant in both modes and carry
+no arc in any model. Note that ``report_lib_cell`` of OpenSTA 3.1.0 crashes on
 the clock-tree path arcs of these models, although reading them and timing
 through them works.
 
@@ -166,13 +171,34 @@ the chip grid to keep the two together within the chip's own budget.
 Resets
 ------
 
-``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n`` may be asserted at any
-time without a clock. They are released through two-stage synchronizers, so
-their release needs no timing from you, but keep the clocks of the domains
-that a reset clears running while it is released. ``hresetn`` must be
-released synchronously to ``hclk``, as AHB requires, and is timed like the
-AHB inputs. What each reset clears and its minimum length are given in the
-specification (Resets).
+``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n`` are asynchronous. They
+may be asserted at any time without a clock and are released through
+two-stage synchronizers in every domain that they clear, so you must not time
+them against a clock. The block bounds the path from each pin to every stage
+of its synchronizers to 6.0 ns, and meets that bound from the pin, so the
+chip adds no constraint to it. Keep the clocks of the domains that a reset
+clears running while it is released. ``hresetn`` must be released
+synchronously to ``hclk``, as AHB requires, and is timed like the AHB inputs.
+What each reset clears is given in the specification (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Hold check
+     - Minimum length
+   * - ``rst_core_n``
+     - asynchronous
+     - asynchronous, at every synchronizer stage within 6.0 ns of the pin
+     - none
+     - 100 ns
+   * - ``rst_rx0_n`` to ``rst_rx3_n``
+     - asynchronous
+     - asynchronous, at every synchronizer stage within 6.0 ns of the pin
+     - none
+     - 40 ns
 
 A lane whose deserializer has not locked can be held in reset by its own
 ``rst_rxN_n``. The other lanes are not affected, and the towers that the
@@ -185,9 +211,11 @@ In functional use, tie ``test_mode`` and ``scan_en`` to 0 and ``scan_in`` to
 0, and leave ``scan_out`` open. For a scan shift, set ``test_mode`` and
 ``scan_en`` to 1, run all six clocks at 25 MHz and hold the resets
 deasserted. ``test_mode`` bypasses the reset synchronizers, so that the reset
-pins drive the flops directly. There are 20 chains, each inside one clock
-domain, and the specification (Scan) gives which chain belongs to which
-domain. The routed netlist holds the order of every chain.
+pins drive the flops directly. The shift models carry no check on the
+resets either, because they must stand still while you shift. There are 20
+chains, each inside one clock domain, and the specification (Scan) gives
+which chain belongs to which domain. The routed netlist holds the order of
+every chain.
 
 Programming sequence
 --------------------
