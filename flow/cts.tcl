@@ -74,6 +74,12 @@ proc pin_centre {iterms} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
 proc pin_place {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -212,18 +218,32 @@ foreach lane {0 1 2 3} {
   lassign [port_place rx_clk$lane] pin_x pin_y
   set root [clock_buffer clock_lane${lane}_root $trunk_cell $pin_x $pin_y $lane_net]
 
-  # Group the gates by height into sets of eight
-  set gates [lsort -command {apply {{a b} {
-    expr {[lindex [pin_place $a] 1] < [lindex [pin_place $b] 1] ? -1 : 1}
-  }}} $gates]
-  set groups [expr {int(ceil([llength $gates] / 8.0))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $gates [expr {$group * 8}] [expr {$group * 8 + 7}]]
+  # Place each entry clock gate at the centre of its storage flops
+  # Placement leaves the gates beside their enable logic, up to 550 um from the flops that they
+  # clock, and the single-strength gate then drives that wire itself.
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    set master [$gate getMaster]
+    lassign [free_place {*}[pin_centre [clock_loads [[$gate findITerm GCLK] getNet]]]] x y
+    $gate setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  }
+
+  # Group the gates by place into sets of eight, the farthest from the pin first
+  set group 0
+  while {[llength $gates] > 0} {
+    set by_reach [lsort -real -decreasing -index 0 [lmap iterm $gates {
+      list [distance [pin_place $iterm] [list $pin_x $pin_y]] $iterm
+    }]]
+    set seed [pin_place [lindex $by_reach 0 1]]
+    set by_distance [lsort -real -index 0 [lmap iterm $gates { list [distance [pin_place $iterm] $seed] $iterm }]]
+    set members [lmap entry [lrange $by_distance 0 7] { lindex $entry 1 }]
+    set gates [lmap entry [lrange $by_distance 8 end] { lindex $entry 1 }]
     set gate_net [clock_buffer clock_lane${lane}_gates$group $::env(CLOCK_DRIVER_CELL) {*}[pin_centre $members] $root]
     move_loads $members $gate_net
     foreach iterm $members {
       lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
     }
+    incr group
   }
 
   # Delay the ungated flops by about one clock gate, so that they meet the gated ones
