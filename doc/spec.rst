@@ -931,6 +931,19 @@ nets too, and every buffer in these trees stays within it.
      -
      - 0.87
 
+As built (``flow/cts.tcl``), every entry clock gate is moved to the centre of
+its storage flops before the tree is built, because placement leaves the gates
+beside their enable logic, far from the flops that they clock. The gates are
+then grouped by place into sets of eight, starting from the one farthest from
+the pin, and each driver stands at the centre of its eight gates. Below each
+gate the tool builds one buffer and five or six leaf buffers, one level more
+than the estimate, because the single-strength gate drives one buffer and not
+the leaves. A storage flop is thus five cells below the pin, the fewest that
+the fanout limit allows. The
+measured insertion of the four trees is 1.00 to 1.06 ns at the slow corner,
+with 0.13 to 0.17 ns of skew, as the run record of the clock trees gives
+under Entry clock gates of the lane trees.
+
 Host tree
 ~~~~~~~~~
 
