@@ -133,6 +133,15 @@ ten SRAMs take 738,737 um2.
      - 0 router violations, 0 KLayout markers
      - 53.0% / 54.5%
      - build of 5c45656, read at c7d3dc7
+   * - ``route-80-gates-placed``, entry clock gates at their storage, sign-off timing only
+     - routed, GDS
+     - +0.94 / +1.84
+     - 0
+     - +0.029 (``clk_core``, func fast)
+     - 43 (37 gcell edges, each with free tracks)
+     - 0 router violations, KLayout not run
+     - 53.0% / 54.3%
+     - 6c56417
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
