@@ -392,6 +392,9 @@ module tpp_tb;
     end
   endtask
 
+  // Edge on which a lane sends an extra comma, which starts a short frame without the BX-zero marker
+  longint spare_comma_edge[4] = '{-1, -1, -1, -1};
+
   for (genvar lane = 0; lane < 4; lane++) begin : lane_drivers
     always @(posedge rx_clk[lane]) begin
       logic [15:0] data;
@@ -399,6 +402,10 @@ module tpp_tb;
       lane_edges[lane]++;
       if (lanes_configured) begin
         next_lane_word(lane, data, comma);
+        if (lane_edges[lane] == spare_comma_edge[lane]) begin
+          data[15] = 1'b0;
+          comma = 1;
+        end
         lane_data[lane] <= #(LANE_DRIVE) data;
         lane_comma[lane] <= #(LANE_DRIVE) comma;
       end
@@ -1947,6 +1954,205 @@ task automatic run_overflow();
     note($sformatf("lane %0d held in reset while its frame %0d arrived", lane, marker));
   endtask
 
+  // Lane reset sweep
+
+  typedef struct {
+    longint frame;
+    longint launch_edge;
+    real window_start;
+    real window_end;
+    real assert_time;
+    longint first_edge;
+    int gap;
+    longint taken;
+    bit clear;
+  } sweep_plan_t;
+
+  function automatic real lane_edge_time(int lane, longint edge_number);
+    return lane_phase[lane] + real'(edge_number) * lane_period + wander(lane, edge_number);
+  endfunction
+
+  function automatic real core_edge_at(longint cycle);
+    return core_phase + real'(cycle - 1) * core_period;
+  endfunction
+
+  // Core cycle in progress at a time, which is the number of core edges up to it
+  function automatic longint core_cycle_at(real time_ns);
+    return longint'($floor((time_ns - core_phase) / core_period)) + 1;
+  endfunction
+
+  function automatic longint lane_edge_after(int lane, real time_ns);
+    longint edge_number;
+    edge_number = longint'($floor((time_ns - lane_phase[lane]) / lane_period)) - 2;
+    while (lane_edge_time(lane, edge_number) <= time_ns)
+      edge_number++;
+    return edge_number;
+  endfunction
+
+  function automatic real core_edge_distance(real time_ns);
+    real earlier;
+    real later;
+    earlier = time_ns - core_edge_at(core_cycle_at(time_ns));
+    later = core_edge_at(core_cycle_at(time_ns) + 1) - time_ns;
+    return earlier < later ? earlier : later;
+  endfunction
+
+  function automatic real lane_edge_distance(int lane, real time_ns);
+    real earlier;
+    real later;
+    later = lane_edge_time(lane, lane_edge_after(lane, time_ns)) - time_ns;
+    earlier = time_ns - lane_edge_time(lane, lane_edge_after(lane, time_ns) - 1);
+    return earlier < later ? earlier : later;
+  endfunction
+
+  // Place a 40 ns reset in one cycle of the write of frame marker - back
+  // Positions 0 to 4 are the lane cycles from word 0 at the pins to the pair 1 write, and 5 to 8 the core cycles
+  // of the pair 1 pointer's crossing: before the first synchronizer stage, in each stage and in the decode
+  // register. The reset starts at least 0.15 ns from every clock edge and ends at least 0.5 ns from a lane edge,
+  // so that the cycle that it hits does not depend on the simulator's ordering at an edge.
+  function automatic sweep_plan_t plan_sweep(int lane, int position, longint marker, int back, longint known_frame);
+    sweep_plan_t plan;
+    real fractions[9] = '{0.3, 0.5, 0.7, 0.2, 0.4, 0.6, 0.8, 0.1, 0.9};
+    longint cycle;
+    longint next_frame;
+    plan.frame = marker - back;
+    plan.launch_edge = sent_edge[lane][history_slot(known_frame)] + 4 * (plan.frame - known_frame);
+    if (position < 5) begin
+      plan.window_start = lane_edge_time(lane, plan.launch_edge + position);
+      plan.window_end = lane_edge_time(lane, plan.launch_edge + position + 1);
+    end else begin
+      cycle = core_cycle_at(lane_edge_time(lane, plan.launch_edge + 5)) + position - 5;
+      plan.window_start = position == 5 ? lane_edge_time(lane, plan.launch_edge + 5) : core_edge_at(cycle);
+      plan.window_end = core_edge_at(cycle + 1);
+    end
+    plan.assert_time = plan.window_start + 0.5 * (plan.window_end - plan.window_start);
+    plan.clear = 0;
+    foreach (fractions[index]) begin
+      real candidate;
+      candidate = plan.window_start + fractions[index] * (plan.window_end - plan.window_start);
+      if (core_edge_distance(candidate) >= 0.15 && lane_edge_distance(lane, candidate) >= 0.15
+          && lane_edge_distance(lane, candidate + 40.0) >= 0.5) begin
+        plan.assert_time = candidate;
+        plan.clear = 1;
+        break;
+      end
+    end
+
+    // Find the first frame that the lane must take: the word sent on the first lane edge after the reset may be
+    // lost, so the frame after it counts
+    plan.first_edge = lane_edge_after(lane, plan.assert_time + 40.0);
+    next_frame = plan.frame + (plan.first_edge - plan.launch_edge + 3) / 4;
+    plan.gap = int'(plan.launch_edge + 4 * (next_frame - plan.frame) - plan.first_edge);
+    plan.taken = plan.gap == 0 ? next_frame + 1 : next_frame;
+    return plan;
+  endfunction
+
+  function automatic string sweep_position(int position);
+    case (position)
+      0: return "word 0 at the pins";
+      1: return "word 0 registered";
+      2: return "pair 0 write pending";
+      3: return "pair 0 written";
+      4: return "pair 1 write pending";
+      5: return "pair 1 written, before the first synchronizer stage";
+      6: return "pair 1 pointer in the first synchronizer stage";
+      7: return "pair 1 pointer in the second synchronizer stage";
+      default: return "pair 1 pointer in the decode register";
+    endcase
+  endfunction
+
+  // Reset a reading lane for 40 ns in one sweep position, with a comma on the first lane edge after the reset and
+  // the BX-zero frame next, and expect the lane back in read on that frame with no error
+  task automatic lane_reset_sweep_case(int lane, int position, longint marker);
+    sweep_plan_t plan;
+    longint known_frame;
+    longint cycle;
+    longint first_flagged;
+    int slot_phase;
+    int failures_before;
+    int earliest;
+    int latest;
+    logic [31:0] value;
+    string name;
+    name = $sformatf("lane %0d, %s", lane, sweep_position(position));
+    failures_before = failures;
+    known_frame = marker - 8;
+    while (sent_index[lane][history_slot(known_frame)] != known_frame)
+      @(posedge rx_clk[lane]);
+
+    // Choose the frame that leaves the BX-zero frame as the first one after the lost word
+    plan.taken = -1;
+    for (int back = 2; back <= 6 && plan.taken != marker; back++)
+      plan = plan_sweep(lane, position, marker, back, known_frame);
+    if (plan.taken != marker) begin
+      fail($sformatf("%s: no frame places the reset before BX-zero frame %0d", name, marker));
+      return;
+    end
+
+    // Send a comma on the first lane edge after the reset, unless a frame starts there
+    if (plan.gap != 0)
+      spare_comma_edge[lane] = plan.first_edge;
+
+    // Flag the lane from the first event that it cannot finish reading, and the event in whose slot cycle 2 the
+    // reset starts either way, until the BX-zero frame
+    cycle = core_cycle_at(plan.assert_time) - epochs[0].release_cycle;
+    first_flagged = cycle / SLOT + epochs[0].base_frame;
+    slot_phase = int'(cycle % SLOT);
+    if (slot_phase == 2) begin
+      flag_lane(lane, first_flagged, first_flagged + 1, 0);
+      first_flagged++;
+    end
+    flag_lane(lane, first_flagged, marker, 1);
+    if (!plan.clear)
+      note($sformatf("%s: the window leaves no start clear of the clock edges, so the reset starts in its middle", name));
+
+    #(plan.assert_time - $realtime);
+    rst_rx_n[lane] = 0;
+    #(40.0);
+    rst_rx_n[lane] = 1;
+    note($sformatf("%s: frame %0d, reset %0.2f ns into a %0.2f ns window, in slot cycle %0d of event %0d, comma %0d lane cycles before BX-zero frame %0d",
+                   name, plan.frame, plan.assert_time - plan.window_start, plan.window_end - plan.window_start,
+                   slot_phase, cycle / SLOT + epochs[0].base_frame, plan.gap == 0 ? 4 : plan.gap, marker));
+
+    // Check the lane back in read on the BX-zero frame, with no error counted
+    wait_cycle(release_cycle(int'(marker / ORBIT), epochs[0].offset) + SLOT * 30);
+    check_status(32'hF3, 32'hFF3, $sformatf("%s, after the release", name));
+    host_read(ADDRESS_ARRIVAL + 15'(4 * lane), value);
+    arrival_counts(lane, marker, earliest, latest);
+    if (!value[31] || (int'(value[11:0]) != earliest && int'(value[11:0]) != latest))
+      fail($sformatf("%s: ARRIVAL%0d is %08h, expected %0d or %0d", name, lane, value, earliest, latest));
+    check_no_errors(name);
+    note($sformatf("%s: %s", name, failures == failures_before ? "passed" : "FAILED"));
+  endtask
+
+  localparam int SWEEP_POSITIONS = 9;
+
+  // Sweep a lane reset over one frame write and its pointer crossing, first on the earliest lane, then on the latest
+  task automatic run_reset_lane_sweep();
+    int lanes[2];
+    longint marker;
+    lanes = '{0, 0};
+    for (int lane = 0; lane < 4; lane++) begin
+      if (expected_arrival(lane) < expected_arrival(lanes[0]))
+        lanes[0] = lane;
+      if (expected_arrival(lane) > expected_arrival(lanes[1]))
+        lanes[1] = lane;
+    end
+    // Plan bx_zero up to one orbit past the last case, whose BX-zero frame is in orbit 4 + 2 * SWEEP_POSITIONS - 1
+    for (int orbit = bx_zero_cycles.size(); orbit <= 4 + 2 * SWEEP_POSITIONS; orbit++)
+      bx_zero_cycles.push_back(bx_zero_cycles[0] + longint'(orbit) * ORBIT * SLOT);
+    note($sformatf("lane reset sweep on lane %0d, then on lane %0d, the latest of the window", lanes[0], lanes[1]));
+    marker = 4 * ORBIT;
+    foreach (lanes[index])
+      for (int position = 0; position < SWEEP_POSITIONS; position++) begin
+        lane_reset_sweep_case(lanes[index], position, marker);
+        marker += ORBIT;
+      end
+    wait_cycle(core_cycle + SLOT * 100);
+    check_no_errors("after the lane reset sweep");
+    report_figures(0);
+  endtask
+
   // All resets together at their minimum lengths, from a random start state
   task automatic run_reset_all();
     int offset;
@@ -2030,16 +2236,23 @@ task automatic run_overflow();
       "wrap": run_wrap();
       "reset_host": run_reset_host();
       "reset_core": run_reset_core();
-      "reset_lane": run_reset_lane();
+      "reset_lane": begin
+        run_reset_lane();
+        run_reset_lane_sweep();
+      end
       "reset_all": run_reset_all();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
 
   // Watchdog
+  // The lane reset run waits one orbit for each case of its sweep, so it gets longer.
   initial begin
-    #(2_000_000.0);
-    fail("watchdog: the run did not end in 2 ms of simulated time");
+    real limit;
+    #(1.0);
+    limit = test_name == "reset_lane" ? 3_000_000.0 : 2_000_000.0;
+    #(limit - 1.0);
+    fail($sformatf("watchdog: the run did not end in %0.0f ms of simulated time", limit / 1.0e6));
     $display("BENCH FAIL %s: watchdog", test_name);
     $finish;
   end
