@@ -13,9 +13,10 @@ space     := $(subst ,, )
 
 # Design files, as design.json lists them
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+design_item = $(shell python3 -c 'import json; print(json.load(open("design.json"))$(1))')
 RTL_FILES   := $(call design_list,["files"])
 BENCH_FILES := $(call design_list,["bench"]["files"])
-BENCH_TOP   := $(call design_list,["bench"]["top"])
+BENCH_TOP   := $(call design_item,["bench"]["top"])
 MACROS      := $(call design_list,["macros"])
 
 include tools/tools.mk
