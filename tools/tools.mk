@@ -35,13 +35,15 @@ endef
 
 # Simulation of the testbench
 # $(1) is the work folder and $(2) the test name. The kit's models stand in for the SRAMs
-# and the clock gate.
+# and the clock gate. The cell models need their primitives and run without their specify
+# blocks.
 SIM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 define simulate
 mkdir -p $(1)
 printf '%s\n' $(SIM_MODELS) $(BENCH_FILES) $(RTL_FILES) > $(1)/files.f
-poppy sim -f $(1)/files.f --top $(BENCH_TOP) --seed $(SEED) +test=$(2) 2>&1 | tee $(1)/$(2).log
+poppy sim -f $(1)/files.f --top $(BENCH_TOP) -nospecify --seed $(SEED) +test=$(2) 2>&1 | tee $(1)/$(2).log
 endef
