@@ -9,6 +9,7 @@ module lane_reader #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    core_rst_n,
   input  logic [POINTER_BITS-1:0] wr_count,
   output logic [POINTER_BITS-1:0] rd_gray,
   output logic [ENTRIES-1:0]      rd_select,
@@ -171,12 +172,21 @@ module lane_reader #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Clear pair 1 with the core alone
+  // Ring 2 is still addressed from it in slot cycle 0 of the next event, after
+  // the slot's flag has gone down the pipeline, so a lane reset must not change it.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       frame_lo <= '0;
-      tail_status <= '0;
     end else if (read_tail && present_one) begin
       frame_lo <= rd_entry[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_status <= '0;
+    end else if (read_tail && present_one) begin
       tail_status <= rd_entry[34:32];
     end
   end

@@ -287,6 +287,7 @@ module tpp #(
   ) u_reader0 (
     .clk           (clk_core),
     .rst_n         (reader_rst0_n),
+    .core_rst_n    (core_rst_n),
     .wr_count      (write_count0),
     .rd_gray       (read_gray0),
     .rd_select     (read_select0),
@@ -339,6 +340,7 @@ module tpp #(
   ) u_reader1 (
     .clk           (clk_core),
     .rst_n         (reader_rst1_n),
+    .core_rst_n    (core_rst_n),
     .wr_count      (write_count1),
     .rd_gray       (read_gray1),
     .rd_select     (read_select1),
@@ -391,6 +393,7 @@ module tpp #(
   ) u_reader2 (
     .clk           (clk_core),
     .rst_n         (reader_rst2_n),
+    .core_rst_n    (core_rst_n),
     .wr_count      (write_count2),
     .rd_gray       (read_gray2),
     .rd_select     (read_select2),
@@ -443,6 +446,7 @@ module tpp #(
   ) u_reader3 (
     .clk           (clk_core),
     .rst_n         (reader_rst3_n),
+    .core_rst_n    (core_rst_n),
     .wr_count      (write_count3),
     .rd_gray       (read_gray3),
     .rd_select     (read_select3),
