@@ -514,7 +514,8 @@ Resets
      - 100 ns
    * - ``rst_rxN_n``
      - lane ``N``'s receiver, write pointer and synchronizers, and lane
-       ``N``'s reader in the core domain
+       ``N``'s reader in the core domain, except the reader's pair 1
+       register
      - 40 ns
    * - ``hresetn``
      - the AHB slave and the host side of the bridge, except the held
@@ -529,7 +530,10 @@ sees the core leave its reset; a write answered OKAY has taken effect.
 
 The core and lane resets are asserted asynchronously and released through a
 two-stage synchronizer in every domain that they clear. A lane reset sends
-that lane's reader to seek without counting an alignment error. ``hresetn`` is
+that lane's reader to seek without counting an alignment error. The reader's
+pair 1 register clears with the core reset only, because ring 2 of an event
+is still looked up from it in slot cycle 0 of the next event, after that
+event's flag has left the reader. ``hresetn`` is
 released synchronously by the fabric and is used directly. A synchronized
 copy of the core reset reaches the host domain: while it is asserted, every
 access that needs the core gets an ERROR response, and a bridge request in
@@ -1258,3 +1262,9 @@ every timing, layout and deck check on this RTL and called for no RTL
 change. From here on an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message and in a record under
 ``runs/``.
+
+One change has been made since. The lane reset sweep of ``test=reset_lane``
+found that a lane reset starting in slot cycle 0 cleared the reader's pair 1
+register while the calibration still addressed ring 2 of the event before
+from it. Commit 4ae39a7 clears that register with the core reset alone
+(``runs/lane_reset_sweep.rst``).
