@@ -46,4 +46,5 @@ define simulate
 mkdir -p $(1)
 printf '%s\n' $(SIM_MODELS) $(BENCH_FILES) $(RTL_FILES) > $(1)/files.f
 poppy sim -f $(1)/files.f --top $(BENCH_TOP) -nospecify --seed $(SEED) +test=$(2) 2>&1 | tee $(1)/$(2).log
+tail -n 1 $(1)/$(2).log | grep -qx 'BENCH PASS'
 endef
