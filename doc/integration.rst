@@ -5,20 +5,21 @@ The tower builder ``tpp`` is a flat hard block in IHP SG13G2. It uses Metal1
 to TopMetal1 and leaves TopMetal2 to the chip. Place it with its west edge
 toward the lane deserializers, its east edge toward the output serializers
 and its southwest corner at the core clock pin and the timing decoder. The
-specification estimates the die at 2059.68 by 1288.98 um from the
-synthesized netlist. The outline is fixed at RTL freeze, and the LEF view
-gives the size that you must use.
+die is 2111.04 by 1319.22 um, fixed since RTL freeze. Every figure in these
+notes comes from the views and the sign-off report of the Release 1.0 run,
+``make release`` on a clean clone of 115b9fc (``runs/release.rst``), as
+``make handoff-figures`` printed them.
 
 Views
 -----
 
-``make handoff`` builds every view from the last routed database and puts it
-in ``build/handoff/``. It reads the database, DEF and GDS that ``make gds``
-left, so run that first, and it stops when one of them is missing or older
-than the database. It then reads every view back and stops on the first
-fault, and takes about 40 s with 4 threads. Its logs are in
-``build/handoff/logs/``. The figures below come from the layout of the run
-``signoff-full-1``.
+``make signoff`` builds every view from the routed database of the same run,
+after the sign-off command and the project's scripts, and puts it in
+``build/handoff/``. ``make handoff`` alone does the same from the last
+routed database, and stops when the DEF or GDS is missing or older than the
+database. Each view is read back, and the step stops on the first fault. In
+the release run it took 35 s with 8 threads. Its logs are in
+``build/handoff/logs/``.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,8 @@ fault, and takes about 40 s with 4 threads. Its logs are in
    * - abstract
      - ``tpp.lef``
      - the outline (2111.04 by 1319.22 um), the 292 signal pins with their
-       layers, VDD and VSS on TopMetal1, and obstructions on Metal1 to
-       TopMetal1 that cover every SRAM on Metal1 to Metal4
+       layers, VDD and VSS on TopMetal1 (46 shapes each), and obstructions
+       on Metal1 to TopMetal1 that cover every SRAM on Metal1 to Metal4
    * - timing models
      - ``tpp_slow.lib``, ``tpp_typ.lib``, ``tpp_fast.lib``
      - the functional mode at the slow (1.08 V, 125 C), typical (1.2 V,
@@ -50,7 +51,7 @@ fault, and takes about 40 s with 4 threads. Its logs are in
        supply pins and without the fill cells
    * - parasitics
      - ``tpp_slow.spef``, ``tpp_typ.spef``, ``tpp_fast.spef``
-     - 31734 nets extracted from the routed database, with maximum,
+     - every net extracted from the routed database, with maximum,
        nominal and minimum capacitance
    * - constraints
      - ``tpp_func.sdc``, ``tpp_shift.sdc``
@@ -63,13 +64,46 @@ fault, and takes about 40 s with 4 threads. Its logs are in
 Each timing model is written in a session of its own, with its corner alone
 loaded, from constraints without the driving cell of the inputs, so that
 neither the slow corner's figures nor the input buffer enter another model.
-Every model holds 158 setup and 158 hold checks, 126 clock-to-output arcs and
-the minimum and maximum clock-tree paths of the six clocks. Each
-clock-to-output arc has a second timing group, marked with an
-``sdf_cond``, that holds its early delay. The longest clock-to-output from
-``clk_core`` is 5.38 ns at the slow corner and 2.18 ns at the fast corner,
-at the largest load of the tables, and the clock-tree insertion of
-``clk_core`` at the fastest input slew is 1.60 ns and 0.70 ns.
+Every model holds 126 clock-to-output arcs and the minimum and maximum
+clock-tree paths of the six clocks. Each clock-to-output arc has a second
+timing group, marked with an ``sdf_cond``, that holds its early delay. The
+clock-tree insertion of the models at the fastest input slew, early and
+late, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 1.339 / 1.489
+     - 0.848 / 0.941
+     - 0.579 / 0.642
+   * - ``rx_clk0``
+     - 0.729 / 0.860
+     - 0.461 / 0.549
+     - 0.317 / 0.372
+   * - ``rx_clk1``
+     - 0.726 / 0.867
+     - 0.460 / 0.558
+     - 0.317 / 0.379
+   * - ``rx_clk2``
+     - 0.806 / 0.938
+     - 0.518 / 0.605
+     - 0.356 / 0.413
+   * - ``rx_clk3``
+     - 0.782 / 0.921
+     - 0.501 / 0.601
+     - 0.341 / 0.410
+   * - ``hclk``
+     - 0.760 / 0.768
+     - 0.494 / 0.500
+     - 0.342 / 0.348
+
+The shift models carry the same insertion as the functional models of their
+corner.
 
 The models carry no check on ``rst_core_n`` and ``rst_rx0_n`` to
 ``rst_rx3_n``, whose timing is given under Resets. Liberty has no form for
@@ -126,19 +160,19 @@ at 40 ns.
      - Entry
      - Period (ns)
      - Insertion limit (ns)
-     - Estimate (ns)
+     - Built, slow (ns)
      - Skew limit (ns)
    * - ``clk_core``
      - southwest corner
      - 8.3167
      - 3.0
-     - 1.7
+     - 1.578
      - 0.6
    * - ``rx_clk0`` to ``rx_clk3``
      - west edge, middle of the lane
      - 6.23753
      - 1.2
-     - 0.87
+     - 0.968 to 1.047
      - 0.5
    * - ``hclk``
      - north edge, middle of the AHB pins
@@ -147,9 +181,9 @@ at 40 ns.
      -
      -
 
-The limits hold at the slow corner. The estimates are hand calculations of
-the specification (Clock trees), not measurements, and the timing models
-carry the insertion of the built trees. The lane inputs are timed against
+The limits hold at the slow corner. The built figures are the latest
+register or SRAM clock pin in the project's clock report of the release
+run, and the timing models carry the insertion of the built trees. The lane inputs are timed against
 ``rx_clkN`` at the pin, so you must deliver them 0.3 ns to 2.8 ns after the
 lane clock at the west pins. Every other port budget counts from the mean
 clock arrival at the registers, which the timing models include.
@@ -158,14 +192,17 @@ Power
 -----
 
 VDD and VSS are pins on TopMetal1. They are vertical straps over the full
-core height, 5.0 um wide, one of each net every 100 um. Land the chip grid
+core height (about 1297 um), 3.28 um wide, 46 of each net at a pitch of
+45.6 um, the first VSS strap at x = 13.00 um and the first VDD strap at
+x = 35.80 um. Land the chip grid
 on them from TopMetal2 wherever it crosses them. The block has no TopMetal2,
 so the chip grid may cross it anywhere. The array supply of the SRAMs is
 joined to VDD inside the block.
 
 The block's static drop is limited to 3% of the supply, counted from its
-pins, and the specification estimates it at about 8 mV at 1.2 V in the worst
-feed case. The drop of the chip grid down to these pins adds to it, so plan
+pins. Sign-off read 0.051% (0.61 mV) with the supplies ideal at the
+TopMetal1 pins, at a power of 73.2 mW (7.8 mW in the clocks, 31.6 mW in the
+SRAMs, 0.011 mW leakage). The drop of the chip grid down to these pins adds to it, so plan
 the chip grid to keep the two together within the chip's own budget.
 
 Resets

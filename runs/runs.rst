@@ -11,7 +11,10 @@ router's own count. Utilization is standard cells and SRAMs over the core, at
 the start of placement and after detailed placement or routing where it was
 read, so it gives the area. At depth 80 the core is 2090.88 x 1296.54 um
 (2,710,909 um2), so 53.0% is 1,436,956 um2 of cells and SRAMs, of which the
-ten SRAMs take 738,737 um2.
+ten SRAMs take 738,737 um2. The area column gives the standard cells alone,
+without fill. Where the sign-off command or ``make check-cells`` read it, it
+is their figure; for the older rows it follows from the placed utilization,
+rounded to 1,000 um2, since the area itself was not read.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +27,7 @@ ten SRAMs take 738,737 um2.
      - Overflow (tracks)
      - DRC
      - Utilization, start / placed
+     - Standard-cell area, placed (um2)
      - Commit
    * - ``place-64-free``, depth 64
      - detailed placement
@@ -33,6 +37,7 @@ ten SRAMs take 738,737 um2.
      - not run
      - n/a
      - 53.0% / not read
+     - not read
      - before 6f63820
    * - ``place-80-band500``, lanes fenced to the end
      - detailed placement
@@ -42,6 +47,7 @@ ten SRAMs take 738,737 um2.
      - 129,871
      - n/a
      - 53.0% / 53.1%
+     - about 701,000, from the utilization
      - 6f63820
    * - ``place-80-band683``, lanes fenced to the end
      - detailed placement
@@ -51,6 +57,7 @@ ten SRAMs take 738,737 um2.
      - 241,328
      - n/a
      - 53.0% / not read
+     - not read
      - between 6f63820 and d80f33f
    * - ``place-80-free``, no fences
      - detailed placement
@@ -60,6 +67,7 @@ ten SRAMs take 738,737 um2.
      - 62
      - n/a
      - 53.0% / not read
+     - not read
      - between 6f63820 and d80f33f
    * - ``place-80-release``, fenced for the first placement only
      - detailed placement
@@ -69,6 +77,7 @@ ten SRAMs take 738,737 um2.
      - 658
      - n/a
      - 53.0% / 52.8%
+     - about 693,000, from the utilization
      - d80f33f
    * - ``place-80-labels``, lane and core labels grown together, RTL of 3448684
      - detailed placement
@@ -78,6 +87,7 @@ ten SRAMs take 738,737 um2.
      - 25
      - n/a
      - 53.0% / 52.8%
+     - about 693,000, from the utilization
      - 7bea136
    * - ``place-80-pins``, lane clock pins inside their groups, stream pins on Metal5
      - detailed placement
@@ -87,6 +97,7 @@ ten SRAMs take 738,737 um2.
      - 20
      - n/a
      - 53.0% / 52.8%
+     - about 693,000, from the utilization
      - e443b26
    * - ``route-80-release-taps``, sign-off timing on extracted wires
      - routed, GDS
@@ -96,6 +107,7 @@ ten SRAMs take 738,737 um2.
      - 542 (424 gcell edges, each with free tracks)
      - 0 router violations, KLayout not run
      - 53.0% / 54.5%
+     - about 739,000, from the utilization
      - 5f770e3 on the d80f33f placement
    * - ``route-80-release-ports``, sign-off timing on extracted wires
      - routed, GDS
@@ -105,6 +117,7 @@ ten SRAMs take 738,737 um2.
      - 542 (424 gcell edges, each with free tracks)
      - 0 router violations, KLayout not run
      - 53.0% / 54.5%
+     - about 739,000, from the utilization
      - e293eb7 on the d80f33f placement
    * - ``signoff-full-1``, the first whole sign-off run
      - routed, GDS, every check
@@ -114,6 +127,7 @@ ten SRAMs take 738,737 um2.
      - 20 (19 gcell edges, each with free tracks)
      - 0 router violations, 0 KLayout markers
      - 53.0% / 54.5%
+     - about 739,000, from the utilization
      - 43dae44
    * - ``signoff-clean-2``, whole sign-off run on a clean clone
      - routed, GDS, every check
@@ -123,6 +137,7 @@ ten SRAMs take 738,737 um2.
      - 20 (19 gcell edges, each with free tracks)
      - 0 router violations, 0 KLayout markers
      - 53.0% / 54.5%
+     - about 739,000, from the utilization
      - 5c45656
    * - ``signoff-clean-3``, the same build, SIGNOFF PASS
      - routed, GDS, every check
@@ -132,6 +147,7 @@ ten SRAMs take 738,737 um2.
      - 20 (19 gcell edges, each with free tracks)
      - 0 router violations, 0 KLayout markers
      - 53.0% / 54.5%
+     - about 739,000, from the utilization
      - build of 5c45656, read at c7d3dc7
    * - ``route-80-gates-placed``, entry clock gates at their storage, sign-off timing only
      - routed, GDS
@@ -141,10 +157,42 @@ ten SRAMs take 738,737 um2.
      - 43 (37 gcell edges, each with free tracks)
      - 0 router violations, KLayout not run
      - 53.0% / 54.3%
+     - about 733,000, from the utilization
      - 6c56417
+   * - ``route-80-eco``, ECO on the sign-off basis, sign-off timing only
+     - routed, GDS
+     - +0.84 / not separated
+     - 0
+     - +0.050 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - 53.0% / 54.5%
+     - 738,172 (``make check-cells``)
+     - 01e85a1
+   * - ``route-80-rtlfix``, reader pair 1 on the core reset, sign-off subset with gatesim
+     - routed, GDS
+     - +0.87 / not separated
+     - 0
+     - +0.052 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - 53.0% / 54.5%
+     - not read
+     - 4ae39a7
+   * - ``release-1.0``, clean clone, ``make release``, SIGNOFF PASS and release bars
+     - routed, GDS, every check, hand-off
+     - +0.88 / not separated
+     - 0
+     - +0.052 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, 0 KLayout markers (main and extra rules)
+     - 53.0% / 54.5%
+     - 737,394 (sign-off and ``make check-cells``)
+     - 115b9fc
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
 rows, and ``first_pass.rst``, ``second_pass.rst`` and ``signoff_pass.rst``
-the whole sign-off runs. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
+the whole sign-off runs, ``eco.rst`` the ECO stage and ``release.rst`` the
+release build. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.
