@@ -268,3 +268,9 @@ x = 808 um in lane 0), which lengthens the nets below their gates. That
 belongs to the floorplan and was left. The whole sign-off run, DRC, LVS and
 the project's other checks were not run on this build, and the README and
 ``runs/signoff.csv`` still give the figures of the last whole run.
+
+On the release build of 115b9fc, with the RTL change of 4ae39a7, the
+project's clock report read the lane insertions at the slow corner as 0.968,
+0.976, 1.047 and 1.033 ns (``rx_clk0`` to ``rx_clk3``), with skew at most
+0.151 ns, and ``clk_core`` at 1.578 ns with 0.156 ns of skew
+(``runs/release.rst``). The thinnest lane margin is 0.153 ns, on ``rx_clk2``.

@@ -69,3 +69,16 @@ The stage now reads 0.028 ns less setup and 0.002 to 0.005 ns less hold than
 sign-off, so its margins are on the safe side of the sign-off figures. The
 remaining gap was not traced further. Any later change to the layout reruns
 the stage, which then repairs on this basis.
+
+Release build
+-------------
+
+With the RTL change of 4ae39a7 the layout moved, and on the release build
+of 115b9fc the stage read hold at -0.029 ns on the sign-off basis, added 12
+hold buffers, and read +0.052 ns after repair with setup at +0.880 ns. Both
+sign-off runs of the release read +0.052 ns hold and +0.880 ns setup
+(``func``), so on that layout the stage and sign-off agree within 1 ps. On
+the layout of 4f5a9e4 the stage had read +0.055 ns where sign-off read
++0.0445 ns, at ``A_DIN[8]`` of ``u_transpose.u_bank0``, behind a flop that
+drives 106 fF with a 0.28 ns slew; that gap of about 0.010 ns was not traced
+further.
