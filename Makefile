@@ -26,7 +26,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: eco1-source eco1-synth synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -49,6 +49,38 @@ $(SYNTH_DIR)/tpp.v: $(STAMPS)/synth.sha256
 	@echo "synthesis: $(words $(RTL_FILES)) files into $(SYNTH_DIR)"
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR))
+
+# ECO 1 on release 1.0
+# The ECO's RTL and bench changes are patches that apply to a copy, so that the released
+# sources, and the 1.0 database that make builds from them, stay as they are.
+ECO1_DIR       := $(BUILD)/eco1
+ECO1_SRC       := $(ECO1_DIR)/src
+ECO1_PATCHES   := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_DESIGN    := $(ECO1_DIR)/design.json
+ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_SYNTH     := $(ECO1_DIR)/synth/tpp.v
+
+$(eval $(call content_stamp,eco1_source,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES) scripts/eco_design.py,))
+
+eco1-source: $(ECO1_DESIGN)
+
+$(ECO1_DESIGN): $(STAMPS)/eco1_source.sha256
+	@echo "ECO 1: $(words $(ECO1_PATCHES)) patches onto a copy in $(ECO1_SRC)"
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	tar -cf - $(RTL_FILES) $(BENCH_FILES) | tar -xf - -C $(ECO1_SRC)
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design.py design.json $(ECO1_SRC) > $@
+
+$(eval $(call content_stamp,eco1_synth,$(ECO1_RTL_FILES) $(SDC_FILES) $(TOOL_INPUTS),EB_DEPTH=$(EB_DEPTH),$(ECO1_DESIGN)))
+
+eco1-synth: $(ECO1_SYNTH)
+
+$(ECO1_SYNTH): private RTL_FILES := $(ECO1_RTL_FILES)
+$(ECO1_SYNTH): $(STAMPS)/eco1_synth.sha256
+	@echo "synthesis: the patched RTL of ECO 1 into $(@D)"
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D))
 
 # Placement through the layout flow
 # The flow has its own make file and runs as a make of its own, so that its targets stay apart.
