@@ -26,7 +26,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: eco1-source eco1-synth synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: eco1-source eco1-synth bench-eco1 early-eco1 equivalence-eco1 synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -81,6 +81,21 @@ $(ECO1_SYNTH): $(STAMPS)/eco1_synth.sha256
 	@echo "synthesis: the patched RTL of ECO 1 into $(@D)"
 	@mkdir -p $(@D)
 	$(call synthesize,$(@D))
+
+# Checks of ECO 1 ahead of its layout
+SIGNOFF_ECO1 := signoff run -j $(THREADS) signoff/tpp_eco1.toml
+
+bench-eco1: $(ECO1_DESIGN)
+	$(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench_eco1
+
+early-eco1: $(ECO1_SYNTH)
+	$(SIGNOFF_ECO1) --early $(ECO1_SYNTH) --out $(BUILD)/early/eco1
+
+equivalence-eco1: private RTL_FILES := $(ECO1_RTL_FILES)
+equivalence-eco1: private SYNTH_DIR := $(ECO1_DIR)/synth
+equivalence-eco1: $(ECO1_SYNTH)
+	@echo "equivalence: $(ECO1_SYNTH) against the patched RTL"
+	$(call check_equivalence,$(abspath $(ECO1_SYNTH)),$(EQUIVALENCE_DIR)/eco1_synth)
 
 # Placement through the layout flow
 # The flow has its own make file and runs as a make of its own, so that its targets stay apart.
@@ -252,7 +267,8 @@ sim:
 
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
-CI_STEPS := bench synth equivalence-synth early-synth place floorplan-check equivalence early
+CI_STEPS := bench synth equivalence-synth early-synth place floorplan-check equivalence early \
+            equivalence-eco1 early-eco1
 
 ci:
 	@passed=0; failed=0; failures=""; \
