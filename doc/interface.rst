@@ -214,7 +214,7 @@ after the bridge returns, and while the core is in reset every register,
 completes an OKAY read, and ``ahb_hresp`` is 1 only in the two ERROR
 cycles. Every write to an ``OFFSETN`` register resynchronizes, even with the
 value it already holds. A write to ``CTRL`` that leaves ``HOLD`` unchanged
-does not.
+does not, and from release 1.1 neither does a write to ``TOWER_MASK``.
 
 The slave accepts a transfer in the first ``hclk`` cycle after ``hresetn``
 rises. After ``hresetn`` falls during a bridge access, the next access waits
@@ -236,7 +236,7 @@ Byte addresses, 32-bit access only. Reserved bits read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x54505001
+     - 0x54505001 in release 1.0, 0x54505002 from release 1.1
      - identification
    * - 0x004
      - ``CTRL``
@@ -260,6 +260,12 @@ Byte addresses, 32-bit access only. Reserved bits read 0 and ignore writes.
      - 0
      - 15:0 misplaced ``bx_zero``, 31:16 missing ``bx_zero``; a write clears
        both
+   * - 0x014
+     - ``TOWER_MASK``, from release 1.1
+     - RW
+     - 0
+     - 11:0 tower mask: bit ``4*ring + phi`` masks the tower of eta ring
+       ``ring`` (0 to 2) in phi column ``phi`` (0 to 3)
    * - 0x020 + 4N
      - ``OFFSETN``
      - RW
@@ -295,6 +301,13 @@ Byte addresses, 32-bit access only. Reserved bits read 0 and ignore writes.
 Counters saturate at 0xFFFF. ``ARRIVALN`` is cleared, with its valid bit,
 when lane N enters seek.
 
+From release 1.1, a masked tower leaves with bits 14:0 of its word at 0
+(energy, code, fine-grain flag and saturation) and with bit 15, the link
+error, as computed. ``TOWER_MASK`` clears with ``rst_core_n``, like every
+register in the map. In release 1.0 the address 0x014 is not in the map and
+an access to it gets ERROR, so you can tell the releases apart by this
+address as well as by ``ID``.
+
 Where requests meet
 -------------------
 
@@ -321,3 +334,31 @@ Where requests meet
    * - ``rst_rxN_n`` while running
      - lane N's reader returns to seek and its towers are flagged until it
        is released again
+   * - a write to ``TOWER_MASK`` while events flow, from release 1.1
+     - every event is masked whole with the old value or whole with the new
+       one, and the flow goes on without a resynchronization (the rule
+       below)
+
+The edge rule for ``TOWER_MASK`` follows from the specification (Pipeline
+and ring phase, Tower mask, Register bridge). A write takes effect at the
+``clk_core`` edge that ends the bridge's register access, the same edge at
+which the bridge raises its acknowledge. Call it edge W. An event uses the
+value that ``TOWER_MASK`` holds in the cycle of its ring 0 add (``c3``), and
+its ``outN_start`` rises six core cycles after that cycle begins (``c9``).
+Counting edge W as 0, the rule is therefore:
+
+- an event whose ``outN_start`` rises at edge 6 after W or later is masked
+  whole with the new value;
+- an event whose ``outN_start`` rose at edge 5 after W or earlier is masked
+  whole with the old value.
+
+Events start three core cycles apart, so the first event with the new value
+has its ``outN_start`` at edge 6, 7 or 8 after W.
+
+On the bus, the acknowledge reaches the host side through two ``hclk``
+synchronizer stages, and the OKAY response completes at least three
+``hclk`` cycles (60 ns, more than seven core cycles) after edge W. Every
+event whose first word is at the pins after the write has completed
+therefore carries the new value, and every event whose first word was at the
+pins before the write's address phase carries the old one. An event that
+starts between the two carries one value or the other, whole.

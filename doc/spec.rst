@@ -381,6 +381,34 @@ set when ``E >= FINE_GRAIN.THRESHOLD`` and the code is at most
 ``FINE_GRAIN.CODE_LIMIT``. The add, the saturation and the code complete in
 one core cycle.
 
+Tower mask
+~~~~~~~~~~
+
+From release 1.1 (ECO 1), you can mask single towers through the
+``TOWER_MASK`` register. Bit ``4*ring + phi`` masks the tower of eta ring
+``ring`` (0 to 2) in phi column ``phi`` (0 to 3). A masked tower leaves with
+bits 14:0 at 0 (energy, code, fine-grain flag and saturation) and with bit 15
+as computed, so a masked tower still reports its link.
+
+The mask is taken once for each event. The value in force is the one that
+``TOWER_MASK`` holds in cycle ``c3``, in which the event's ring 0 towers are
+added. In that cycle each adder registers the ring 0 bit of its column and
+keeps the bits of rings 1 and 2, which it applies to the adds of ``c4`` and
+``c5``. An event is therefore masked whole or not at all, even when a write
+lands between its rings. A write to ``TOWER_MASK`` does not resynchronize.
+The interface document gives the outcome of a write while events flow.
+
+The mask acts behind the tower register. The registered mask bit clears bits
+14:0 through an AND gate on the path from the tower register to the
+``A_DIN`` pins of the transpose SRAMs, so the add, the saturation and the code
+keep their whole cycle. No register stage is added to the tower words, and
+the pipeline table, the throughput and the latency stay those of release
+1.0. In the release 1.0 sign-off run these paths had +6.67 ns of setup slack
+at the slow corner and the block's least hold slack, +0.052 ns at the fast
+corner (``u_adder3.tower[9]`` to ``A_DIN[57]`` of bank 1). The gate lies on
+bits 14:0 only. Bit 15 passes ungated, and its paths had +0.071 ns of hold
+slack at the fast corner in the same run.
+
 Transpose buffer
 ----------------
 
@@ -476,6 +504,10 @@ threshold and code limit, ``OFFSET0`` to ``OFFSET3`` the release counts,
 running and lane states, ``BXZ_ERRORS`` the misplaced and missing ``bx_zero``
 counts, and each lane has 16-bit saturating counters of parity,
 BX-number and alignment errors.
+
+From release 1.1, ``TOWER_MASK`` holds the twelve tower mask bits (Tower
+adder), and ``ID`` reads 0x54505002 instead of the 0x54505001 of release 1.0,
+so that software can tell the two releases apart.
 
 Register bridge
 ---------------
@@ -1268,3 +1300,23 @@ found that a lane reset starting in slot cycle 0 cleared the reader's pair 1
 register while the calibration still addressed ring 2 of the event before
 from it. Commit 4ae39a7 clears that register with the core reset alone
 (``runs/lane_reset_sweep.rst``).
+
+ECO 1
+-----
+
+Release 1.0 is the build of commit 115b9fc. ECO 1 is the change after it and
+makes release 1.1. It lets the trigger silence a noisy tower from software
+without stopping the links. It adds the ``TOWER_MASK`` register at 0x014, the tower
+mask behind the tower register of each adder (Tower adder, Tower mask), and
+the new ``ID`` value. The RTL of release 1.0 stays as it is. The change is a
+patch in ``eco/`` that the build applies to a copy, and the layout of
+release 1.1 is the routed database of release 1.0 with the change made in
+place, moving no cell, pin or clock tree of 1.0.
+
+ECO 1 adds the twelve bits of ``TOWER_MASK`` and three flops in each adder,
+two that hold the bits of rings 1 and 2 from ``c3`` and one that holds the
+mask bit of the word in the tower register. It changes no port, no
+pipeline cycle and no register other than ``ID``. The throughput of one event
+every three core cycles and the latency are those of release 1.0, because
+the tower words pass through the same registers. Figures measured on release
+1.1 come from the sign-off run of the level ``tpp_eco1``.

@@ -1,0 +1,410 @@
+Worst slack by clock
+====================
+
+Release 1.0
+-----------
+
+The figures below come from the sign-off run of the release 1.0 build of
+commit 115b9fc, the first of the two runs of ``make release`` in the Release
+1.0 run record (``signoff run -j 8 signoff/tpp.toml --record``). Its folder is
+``/var/cache/tpp-release/signoff/tpp``. The tables are printed by::
+
+    python3 scripts/clock_slacks.py --rst /var/cache/tpp-release/signoff/tpp
+
+which reads ``setup.rpt``, ``hold.rpt`` and ``sta.tsv`` of both modes at the
+slow and the fast corner, and ``report.json``. No timing was run again.
+
+A path counts under its capture clock. The reports put every path in one
+group: a group for each capture clock (paths within that clock, the
+clock-gating checks of the elastic-buffer entry gates and the port paths
+timed against the clock), the group ``path delay`` of paths bounded by a
+maximum delay, and the group ``asynchronous`` of recovery and removal checks.
+The first two tables give the worst path of each clock group. The reports
+list only the five worst paths of a group, so the crossings and the reset
+checks are taken by capture clock from the slack list in ``sta.tsv``. A row
+of that list is a crossing when its start and end match one of the
+``set_max_delay`` commands that the list repeats, and its clock is that of
+the endpoint register. The script stops when the worst of these differs from
+the worst that the report gives for the group, or when the worst setup and
+hold of a mode and corner differ from the run's summary in ``report.json``.
+All of these agreed for this run. On a copy of the folder without the
+fast corner's ``hold.rpt`` it stopped with::
+
+    FAIL: /tmp/bad_run/timing/func/fast_1p32V_m40C/hold.rpt is missing
+
+and on one whose ``shift`` setup report had lost the ``hclk`` group with
+``FAIL: ... setup.rpt: no path group for clock hclk``.
+
+.. The tables up to "Reading the tables" are printed by scripts/clock_slacks.py.
+
+.. list-table:: Own path group of each clock, ``func``
+   :header-rows: 1
+
+   * - Capture clock
+     - Check
+     - slow_1p08V_125C (ns)
+     - Endpoint
+     - fast_1p32V_m40C (ns)
+     - Endpoint
+   * - ``clk_core``
+     - setup
+     - +0.880
+     - ``u_cal2.data[2]$_DFF_P_/D``
+     - +3.473
+     - ``out0_data[5]`` (output setup)
+   * - ``clk_core``
+     - hold
+     - +0.222
+     - ``u_transpose.u_bank0.u_sram/A_DIN[38]``
+     - +0.052
+     - ``u_transpose.u_bank1.u_sram/A_DIN[57]``
+   * - ``rx_clk0``
+     - setup
+     - +1.629
+     - ``u_buf0.g_entry[29].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.118
+     - ``u_rx0.data_word[15]$_DFF_PP0_/D``
+   * - ``rx_clk0``
+     - hold
+     - +0.302
+     - ``u_rx0.data_word[2]$_DFF_PP0_/D``
+     - +0.099
+     - ``u_rx0.data_word[1]$_DFF_PP0_/SCD``
+   * - ``rx_clk1``
+     - setup
+     - +1.216
+     - ``u_buf1.g_entry[26].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.122
+     - ``u_rx1.data_word[7]$_DFF_PP0_/D``
+   * - ``rx_clk1``
+     - hold
+     - +0.318
+     - ``u_rx1.data_word[2]$_DFF_PP0_/D``
+     - +0.125
+     - ``u_buf1.g_entry[30].word[4]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - setup
+     - +1.785
+     - ``u_buf2.g_entry[27].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.153
+     - ``u_rx2.data_word[14]$_DFF_PP0_/D``
+   * - ``rx_clk2``
+     - hold
+     - +0.229
+     - ``u_rx2.data_word[13]$_DFF_PP0_/D``
+     - +0.108
+     - ``u_buf2.g_entry[29].word[23]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - setup
+     - +1.880
+     - ``u_buf3.g_entry[12].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.159
+     - ``u_rx3.data_word[8]$_DFF_PP0_/D``
+   * - ``rx_clk3``
+     - hold
+     - +0.237
+     - ``u_rx3.data_word[11]$_DFF_PP0_/D``
+     - +0.112
+     - ``u_rx3.data_word[11]$_DFF_PP0_/SCD``
+   * - ``hclk``
+     - setup
+     - +8.516
+     - ``u_ahb.bridge_addr[12]$_DFFE_PN0P_/D``
+     - +10.309
+     - ``u_ahb.bridge_addr[12]$_DFFE_PN0P_/D``
+   * - ``hclk``
+     - hold
+     - +0.371
+     - ``u_bridge.held_wdata[26]$_DFFE_PP_/D``
+     - +0.114
+     - ``u_bridge.held_wdata[26]$_DFFE_PP_/D``
+
+.. list-table:: Own path group of each clock, ``shift``
+   :header-rows: 1
+
+   * - Capture clock
+     - Check
+     - slow_1p08V_125C (ns)
+     - Endpoint
+     - fast_1p32V_m40C (ns)
+     - Endpoint
+   * - ``clk_core``
+     - setup
+     - +28.893
+     - ``u_adder1.tower[0]$_DFF_P_/SCD``
+     - +30.113
+     - ``u_adder1.tower[0]$_DFF_P_/SCD``
+   * - ``clk_core``
+     - hold
+     - +0.222
+     - ``u_transpose.u_bank0.u_sram/A_DIN[38]``
+     - +0.052
+     - ``u_transpose.u_bank1.u_sram/A_DIN[57]``
+   * - ``rx_clk0``
+     - setup
+     - +29.930
+     - ``u_buf0.g_entry[7].word[5]$_DFF_P_/SCD``
+     - +30.484
+     - ``u_buf0.g_entry[7].word[5]$_DFF_P_/SCD``
+   * - ``rx_clk0``
+     - hold
+     - +0.329
+     - ``u_buf0.g_entry[13].word[11]$_DFF_P_/SCD``
+     - +0.099
+     - ``u_rx0.data_word[1]$_DFF_PP0_/SCD``
+   * - ``rx_clk1``
+     - setup
+     - +29.314
+     - ``u_buf1.g_entry[25].word[18]$_DFF_P_/SCD``
+     - +30.280
+     - ``u_buf1.g_entry[25].word[18]$_DFF_P_/SCD``
+   * - ``rx_clk1``
+     - hold
+     - +0.379
+     - ``u_buf1.g_entry[30].word[4]$_DFF_P_/SCD``
+     - +0.125
+     - ``u_buf1.g_entry[30].word[4]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - setup
+     - +29.470
+     - ``u_buf2.g_entry[26].word[25]$_DFF_P_/SCD``
+     - +30.319
+     - ``u_buf2.g_entry[26].word[25]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - hold
+     - +0.348
+     - ``u_buf2.g_entry[3].word[33]$_DFF_P_/SCD``
+     - +0.108
+     - ``u_buf2.g_entry[29].word[23]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - setup
+     - +29.305
+     - ``u_buf3.g_entry[31].word[31]$_DFF_P_/SCD``
+     - +30.268
+     - ``u_buf3.g_entry[31].word[31]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - hold
+     - +0.368
+     - ``u_buf3.g_entry[10].word[17]$_DFF_P_/SCD``
+     - +0.112
+     - ``u_rx3.data_word[11]$_DFF_PP0_/SCD``
+   * - ``hclk``
+     - setup
+     - +27.916
+     - ``u_ahb.bridge_addr[12]$_DFFE_PN0P_/D``
+     - +29.709
+     - ``u_ahb.bridge_addr[12]$_DFFE_PN0P_/D``
+   * - ``hclk``
+     - hold
+     - +0.371
+     - ``u_bridge.held_wdata[26]$_DFFE_PP_/D``
+     - +0.114
+     - ``u_bridge.held_wdata[26]$_DFFE_PP_/D``
+
+.. list-table:: Crossings bounded by a maximum delay, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +1.606
+     - +2.687
+     - +1.019
+     - +2.687
+     - ``u_reader1.frame_good$_DFFE_PP0P_/D`` from ``u_buf1.g_entry[13].word[32]$_DFF_P_/Q`` (setup)
+     - ``u_reader1.frame_good$_DFFE_PP0P_/RESET_B`` from ``rst_core_n`` (recovery)
+   * - ``rx_clk0``
+     - +2.091
+     - +2.654
+     - +2.091
+     - +2.654
+     - ``u_buf0.u_read_sync.stage1[5]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[5]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf0.u_read_sync.stage1[5]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[5]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk1``
+     - +2.224
+     - +2.696
+     - +2.224
+     - +2.696
+     - ``u_buf1.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf1.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk2``
+     - +2.228
+     - +2.697
+     - +2.228
+     - +2.697
+     - ``u_buf2.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf2.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk3``
+     - +2.172
+     - +2.677
+     - +1.819
+     - +2.677
+     - ``u_buf3.u_read_sync.stage1[0]$_DFF_PP0_/D`` from ``u_reader3.rd_gray[0]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf3.u_read_sync.stage2[0]$_DFF_PP0_/RESET_B`` from ``rst_core_n`` (recovery)
+   * - ``hclk``
+     - +3.741
+     - +5.100
+     - +0.871
+     - +3.884
+     - ``u_ahb.ahb_hrdata[16]$_DFF_PN0_/D`` from ``u_bridge.ack_error$_DFFE_PP0P_/Q`` (setup)
+     - ``u_bridge.held_wdata[4]$_DFFE_PP_/D`` from ``rst_core_n`` (setup)
+
+.. list-table:: Recovery outside the crossings, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +3.438
+     - +6.240
+     - none
+     - none
+     - ``u_reader1.frame_good$_DFFE_PP0P_/RESET_B`` from ``u_rst_rdr1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk0``
+     - +3.391
+     - +4.985
+     - none
+     - none
+     - ``u_rx0.data_word[4]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk1``
+     - +4.160
+     - +5.310
+     - none
+     - none
+     - ``u_buf1.write_count[2]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk2``
+     - +3.479
+     - +5.061
+     - none
+     - none
+     - ``u_rx2.data_word[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk3``
+     - +3.343
+     - +4.992
+     - none
+     - none
+     - ``u_buf3.u_read_sync.stage2[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``hclk``
+     - +6.122
+     - +9.330
+     - +25.522
+     - +28.730
+     - ``u_ahb.ahb_hrdata[24]$_DFF_PN0_/RESET_B`` from ``hresetn``
+     - ``u_ahb.ahb_hrdata[24]$_DFF_PN0_/RESET_B`` from ``hresetn``
+
+.. list-table:: Removal, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +0.853
+     - +0.302
+     - none
+     - none
+     - ``u_reader1.read_count[5]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rdr1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk0``
+     - +0.689
+     - +0.244
+     - none
+     - none
+     - ``u_buf0.u_read_sync.stage1[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk1``
+     - +0.901
+     - +0.323
+     - none
+     - none
+     - ``u_rx1.last_position[1]$_DFF_PP0_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk2``
+     - +0.675
+     - +0.239
+     - none
+     - none
+     - ``u_buf2.read_count[4]$_DFF_PP0_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk3``
+     - +0.908
+     - +0.326
+     - none
+     - none
+     - ``u_buf3.u_read_sync.stage1[1]$_DFF_PP0_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``hclk``
+     - +1.414
+     - +0.504
+     - +1.414
+     - +0.504
+     - ``u_ahb.bridge_addr[7]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
+     - ``u_ahb.bridge_addr[7]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
+
+Reading the tables
+~~~~~~~~~~~~~~~~~~
+
+The core clock has the least setup slack of the block, +0.880 ns at the slow
+corner, from ``A_DOUT[2]`` of calibration table 2 into its read-data
+register. Hold is least at the fast corner, +0.052 ns from
+``u_adder3.tower[9]`` into ``A_DIN[57]`` of transpose bank 1, in both modes.
+
+Under each lane clock the worst setup check at the slow corner is the
+clock-gating check at the ``GATE`` pin of an entry clock gate, +1.216 ns
+(``rx_clk1``) to +1.880 ns (``rx_clk3``), driven from the write count or the
+receiver's word position. The read-pointer Gray bits, +2.091 ns to +2.228 ns,
+are the worst crossings into the lane clocks. A count over register pins
+alone misses the clock gates and gives the Gray bits as the lane clocks'
+worst figures. At the fast corner the lane clocks are worst on their input
+ports.
+
+Within ``hclk`` the worst setup path is the input ``ahb_hsel`` to
+``u_ahb.bridge_addr[12]``, +8.516 ns. The worst path that ``hclk`` captures
+is the crossing from ``u_bridge.ack_error`` to ``u_ahb.ahb_hrdata[16]``,
++3.741 ns against its 6.0 ns bound.
+
+In ``shift`` every clock has 27.9 ns or more in its own group. The least
+slack of the mode is on the 6.0 ns bound of the reset pins, which reach the
+flops directly in ``test_mode``: +0.871 ns from ``rst_core_n`` to the data pin
+of ``u_bridge.held_wdata[4]``, and +1.019 ns of recovery at
+``u_reader1.frame_good``. The +0.871 ns that sign-off gives as the setup slack
+of ``shift`` at the slow corner is this reset path, not a path of the scan
+chains. For the same reason no recovery check of ``shift`` lies outside the
+crossings except those from ``hresetn``, and the removal checks of the other
+resets are removed with the hold checks of the crossings.
+
+Not covered
+~~~~~~~~~~~
+
+- The typical corner is not tabulated. The script reads the slow and fast
+  corners only.
+- Crossings have no hold figure, because their hold checks are removed by
+  the constraints.
+- Pulse width, slew, capacitance and fanout are not part of these tables.
+
+ECO 1 (``tpp_eco1``)
+--------------------
+
+This section is for the same tables from the sign-off run of the level
+``tpp_eco1``, printed by the same command on that run's folder. No such run
+had been read when this record was written, so no figure of ECO 1 stands
+here yet.
