@@ -114,7 +114,171 @@ Not tested
 - An overflow after release, which cannot happen at the fixed word rate.
 - The ``shift`` mode in the RTL bench. The scan chains are simulated on the
   final netlist instead (``runs/checks.rst``).
-- The host-reset guard of the bridge (seven ``hclk`` cycles after
-  ``hresetn``) rests on a timing argument. The bench shows the outcome of a
-  host reset in every cycle of a write, but not the mixed capture that the
-  guard prevents.
+- The held access of the bridge while the core may capture it. The bench
+  checks the length of the host-reset guard from the pins (see Host-reset
+  guard below), but not the mixed capture that the guard prevents, which a
+  zero-delay simulation cannot produce.
+
+Host-reset guard
+----------------
+
+After ``hresetn`` rises the bridge raises no request for seven ``hclk``
+cycles, so a request rises on edge 8 at the earliest, the response is at the
+pins four edges later and the bench sees it on edge 13. The assertion
+``host_guard`` in ``tb/tpp_tb.sv`` checks in every run that no access that
+waits for the core ends with OKAY before that edge. The first access after
+``hresetn`` in ``test=reset_host`` meets the bound exactly.
+
+The held registers themselves cannot be watched from the bench. A checker in
+its own file, bound to ``reg_bridge``, compared the access that the core
+captures with the held access of its request and watched the held registers
+while the core could capture them. Verilator built it and all twelve runs
+passed, but the sign-off design check refused it (``bench/inside``, at
+``bind reg_bridge``), so it is not part of the bench. With the guard cut to
+one cycle that checker did not fire either: in the simulation the core takes
+a request within three core cycles, long before even a one-cycle guard lets
+the next request out.
+
+The bench was seen to fail on a copy of the project with
+``tests/faults/guard_one_cycle.patch``, which cuts the guard to one cycle.
+``signoff run signoff/tpp.toml -j 4 --only design,bench`` passed the design
+check and failed ``test=reset_host`` with 13 errors, one for the access
+after the first ``hresetn`` and one for each of the 12 host resets of the
+sweep, the first of them::
+
+    ERROR 451 ns cycle 54: host guard: an access ended with OKAY 8 hclk edges after hresetn rose, before the 13 that the guard allows
+
+The other eleven runs passed, because their first access after ``hresetn``
+comes late enough to end after edge 13 with a one-cycle guard too.
+
+ECO 1
+-----
+
+The bench and model changes of ECO 1 are in ``eco/eco1_bench.patch``, which
+``make eco1-source`` applies with the RTL patch to the copy in
+``build/eco1/src``. The model knows ``TOWER_MASK``, its reset value and its
+twelve bits, the ID 0x54505002, and the masked word (bits 14:0 at 0, bit 15
+as computed, every bit known even where the link error leaves the word
+unspecified). The tests go into existing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO 1 test
+   * - ``test=tables``
+     - reset value, read-back of random values with the reserved bits set,
+       a write of all ones, ERROR for every size but a word
+   * - ``test=window``
+     - each of the twelve bits alone for about 38 events, then all twelve,
+       then 0, with ``STATUS`` still running after the writes
+   * - ``test=streams``
+     - six writes, two on each of the ring 0, 1 and 2 adds of an event, with
+       masks that change bits of every ring (FFF, 000, A5A, 5A5, FFF, 000)
+   * - ``test=errors``
+     - masks C63 and 39C over the runs of parity errors, dropouts and cut
+       frames, 43,749 masked towers with a link error and 570 in saturation
+   * - ``test=workload``
+     - 18 random masks, one every 100 to 300 events, 945 masked towers in
+       saturation, with the figures unchanged
+   * - ``test=reset_core``
+     - a mask in force before the core reset reads 0 after it, and the
+       events after realignment are unmasked. Every read-back after a core
+       reset, in the three reset runs that have one, includes ``TOWER_MASK``
+
+The model takes the mask of each event from the cycle of its ring 0 add
+(``c3``, three cycles after the event is read). The bench gives it the
+cycle from which a write holds its value: the bridge raises its request on
+the second ``hclk`` edge after the address phase, and the core writes on the
+fourth core edge after the last core edge before the request (two
+synchronizer stages, the idle step, the access). An event whose ring 0 add
+falls in that cycle or later takes the new value, so the first event with
+the new value starts 6, 7 or 8 core edges after the write's edge, as the
+interface document states. The host-side two edges are not in the
+specification and were taken from the bridge's handshake. The rule holds
+only for a bridge that is idle with its acknowledge low, so every mask write
+waits six idle ``hclk`` cycles and starts where its request is at least
+0.2 ns from a core edge. Every word of every event is compared with the
+model, so a rule one cycle off would fail the writes on a ring 0 or ring 2
+add. Each mask write is also checked to complete at least three ``hclk``
+cycles after its core edge.
+
+On hand-made faults in the patched RTL the bench failed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that failed
+   * - rings 1 and 2 masked with the register of their own cycle
+     - ``window``, ``streams``, ``errors``, ``workload``
+   * - bit 15 cleared with the rest
+     - ``errors``
+   * - the bits of rings 1 and 2 taken in ``c4``
+     - ``window``, ``streams``, ``errors``, ``workload``
+   * - ``TOWER_MASK`` not cleared by ``rst_core_n``
+     - ``reset_core``
+
+The mutant check of the sign-off command drew one mutant in the mask logic,
+at ``--seed 2`` (``build/signoff/h_bench_eco1_seed2``): ``write_strobe``
+stuck at 1 in the ``TOWER_MASK`` write, which ``test=window`` caught.
+
+Results
+-------
+
+Both runs used ``signoff run ... -j 4 --only
+lock,design,bench,coverage,mutants``, the released level on the RTL of 1.0
+with the guard assertion, and ``tpp_eco1`` on the copy that
+``make eco1-source`` made. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tpp`` (``build/signoff/h_bench_base``)
+     - ``tpp_eco1`` (``build/signoff/h_bench_eco1``)
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+   * - simulation time of all runs
+     - 31.7 s
+     - 32.4 s
+   * - cycles per event, latency
+     - 3.0, 17.68 cycles
+     - 3.0, 17.68 cycles
+   * - lines
+     - 594 of 594
+     - 604 of 604
+   * - branches
+     - 254 of 254
+     - 259 of 259
+   * - mutants, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants, control logic
+     - 18 of 20
+     - 18 of 20
+
+In the four-state simulator (``make sim``), ``test=reset_host`` passed on
+the RTL of 1.0, failed with the same ``host guard`` errors on the copy with
+the fault, and ``test=streams`` passed on the ECO 1 copy. The other runs
+were not repeated there.
+
+The simulation time was 23.0 s at c869067 and was measured here on a shared
+machine under load. ``test=reset_lane`` takes 17 to 18 s of it. The limit is
+40 s.
+
+Both levels leave the same four survivors on the default draw, all of the
+kinds listed under Surviving mutants: a lost reset on
+``u_buf1.u_write_sync.stage2`` and on ``u_rx3.data_comma``, bit 3 of
+``u_buf3.read_count`` stuck at 1 in the writer's full detection, and bit 14
+of the misplaced ``bx_zero`` count. No mutant of the default draw falls in
+the mask logic. The draw at ``--seed 2`` on ``tpp_eco1`` caught 27 of 30 and
+18 of 20, with five survivors outside the mask logic: a lost reset on
+``u_rst_rdr1.stage1``, an inverted clock into one entry clock gate of
+``u_buf0``, the write enable of one entry stuck at 1 in ``u_buf1``, the
+event phase in another slot cycle, and bit 0 of ``u_buf0.wr_count`` stuck at
+1 in the occupancy of ``u_reader0``. The last one is not of a listed kind
+and has no test yet. It raises the occupancy that the reader computes by one
+at even write counts, and no run shows the difference. Gate-level runs of
+the new tests were not made.

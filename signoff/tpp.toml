@@ -102,3 +102,7 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+[[fault]]
+patch = "tests/faults/guard_one_cycle.patch"
+fails = "bench"

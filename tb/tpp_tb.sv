@@ -78,6 +78,24 @@ module tpp_tb;
     host_read_data = ahb_hrdata;
   end
 
+  // Check the host-reset guard of the bridge
+  // After hresetn rises the bridge raises no request for 7 hclk cycles, so a request rises on edge 8 at the
+  // earliest. The acknowledge's round trip and the response register add four edges, and the bench samples
+  // the response one edge later, so no access that waits for the core can be seen to end with OKAY before
+  // edge 13. The held access cannot be seen from the pins, so this bound is what the bench checks of the guard.
+  localparam int GUARD_EDGES = 13;
+  int host_edges = 0;
+  bit host_waiting = 0;
+
+  always @(posedge hclk) begin
+    host_edges = hresetn ? host_edges + 1 : 0;
+    if (hresetn && host_waiting && host_ready && !host_response)
+      host_guard: assert (host_edges >= GUARD_EDGES)
+        else fail($sformatf("host guard: an access ended with OKAY %0d hclk edges after hresetn rose, before the %0d that the guard allows",
+                            host_edges, GUARD_EDGES));
+    host_waiting = !host_ready && !host_response;
+  end
+
   tpp dut (
     .rx_clk0(rx_clk[0]),
     .rst_rx0_n(rst_rx_n[0]),
