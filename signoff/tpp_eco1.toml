@@ -107,3 +107,8 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+[[fault]]
+patch = "tests/faults/guard_one_cycle.patch"
+build = "make eco1-source"
+fails = "bench"
