@@ -82,6 +82,10 @@ $(ECO1_SYNTH): $(STAMPS)/eco1_synth.sha256
 	@mkdir -p $(@D)
 	$(call synthesize,$(@D))
 
+# ECO 1 layout
+# The patch goes onto the routed database of release 1.0 as a flow variant of its own.
+include tools/eco1.mk
+
 # Checks of ECO 1 ahead of its layout
 SIGNOFF_ECO1 := signoff run -j $(THREADS) signoff/tpp_eco1.toml
 
@@ -220,12 +224,20 @@ early-synth: $(SYNTH_DIR)/tpp.v
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/early/placed
 
-# Sign-off of the whole design
-# One run builds the layout, runs the sign-off command and then the project's own scripts, which
-# read its extracted parasitics, and builds and reads back the hand-off views from the same
-# database. Each part after the layout runs also when another has failed, and the last line
-# names the parts that failed. SIGNOFF_FLAGS can add --record.
-SIGNOFF_FLAGS ?=
+# Sign-off of both levels
+# One run builds the 1.0 layout and ECO 1 on it, signs off both levels side by side, runs the
+# project's own scripts on both layouts with the parasitics that each sign-off run extracted,
+# and builds and reads back the hand-off views of release 1.1 from the ECO's database. Each
+# part after the layout runs also when another has failed, and the last line names the parts
+# that failed. SIGNOFF_FLAGS can add --record.
+SIGNOFF_FLAGS  ?=
+LEVELS         := tpp tpp_eco1
+LEVEL_THREADS  ?= 7
+ECO1_CHECKS     = CHECK_DIR=$(BUILD)/checks/eco1 CHECK_DEF=$(ECO1_RESULTS)/6_final.def \
+                  CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_eco1/parasitics/slow_1p08V_125C.spef \
+                  CHECK_SPEF_FAST=$(BUILD)/signoff/tpp_eco1/parasitics/fast_1p32V_m40C.spef \
+                  CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v CHECK_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
+                  CHECK_SYNTH=$(ECO1_SYNTH)
 
 signoff:
 	@failed=""; \
@@ -236,26 +248,45 @@ signoff:
 	  else echo "signoff: $$name FAILED in $$(( $$(date +%s) - start )) s"; failed="$$failed $$name"; fi; \
 	}; \
 	run_part layout $(MAKE) --no-print-directory gds THREADS=$(THREADS); \
-	if [ -n "$$failed" ]; then echo "signoff: failed: layout, so nothing else ran"; exit 1; fi; \
-	run_part sign-off $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tpp; \
+	run_part eco1-layout $(MAKE) --no-print-directory eco1-layout THREADS=$(THREADS); \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed, so nothing else ran"; exit 1; fi; \
+	start=$$(date +%s); \
+	mkdir -p $(BUILD)/signoff; \
+	for level in $(LEVELS); do \
+	  echo "signoff: sign-off of $$level into $(BUILD)/signoff/$$level, log $(BUILD)/signoff/$$level.log"; \
+	  signoff run -j $(LEVEL_THREADS) signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 & \
+	  eval "pid_$$level=$$!"; \
+	done; \
+	for level in $(LEVELS); do \
+	  pid=$$(eval echo \$$pid_$$level); \
+	  if wait $$pid; then status=passed; else status=FAILED; failed="$$failed sign-off-$$level"; fi; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(BUILD)/signoff/$$level.log | sed "s/^/$$level: /"; \
+	  echo "signoff: sign-off of $$level $$status in $$(( $$(date +%s) - start )) s"; \
+	done; \
 	run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS); \
+	run_part scripts-eco1 $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(ECO1_CHECKS); \
 	run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS); \
 	run_part figures $(MAKE) --no-print-directory handoff-figures; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# Release bars on the build that make signoff left
+# Release bars of release 1.1 on the build that make signoff left
 release: signoff
-	$(SIGNOFF) --release --out $(BUILD)/signoff/release
+	$(SIGNOFF_ECO1) --release --out $(BUILD)/signoff/release
 
 # Views for chip integration
-# They come from the last routed database as it stands; make signoff builds them after the layout.
+# They come from the routed database of ECO 1 as it stands, which is the block of release 1.1;
+# make signoff builds them after the layout. HANDOFF_ROUTED=$(PLACE_DIR) gives the 1.0 views.
+HANDOFF_ROUTED ?= $(ECO1_RESULTS)
+
 handoff:
-	$(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_DIR=$(BUILD)/handoff HANDOFF_THREADS=$(THREADS) MACROS="$(MACROS)"
+	$(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_DIR=$(BUILD)/handoff HANDOFF_THREADS=$(THREADS) \
+	  MACROS="$(MACROS)" ROUTED_DIR=$(HANDOFF_ROUTED)
 
 # Figures of the views and of the sign-off run, for the integration notes
 handoff-figures:
-	python3 scripts/handoff_figures.py --handoff $(BUILD)/handoff --report $(BUILD)/signoff/tpp/report.json \
+	python3 scripts/handoff_figures.py --handoff $(BUILD)/handoff --report $(BUILD)/signoff/tpp_eco1/report.json \
 	  2>&1 | tee $(BUILD)/handoff/figures.txt
 
 # Testbench
@@ -268,7 +299,7 @@ sim:
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
 CI_STEPS := bench synth equivalence-synth early-synth place floorplan-check equivalence early \
-            equivalence-eco1 early-eco1
+            bench-eco1 equivalence-eco1 early-eco1
 
 ci:
 	@passed=0; failed=0; failures=""; \
