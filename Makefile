@@ -26,7 +26,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: eco1-source eco1-synth bench-eco1 early-eco1 equivalence-eco1 synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: eco1-source eco1-synth eco1-frozen-list eco1-frozen-check bench-eco1 early-eco1 equivalence-eco1 synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -85,6 +85,18 @@ $(ECO1_SYNTH): $(STAMPS)/eco1_synth.sha256
 # ECO 1 layout
 # The patch goes onto the routed database of release 1.0 as a flow variant of its own.
 include tools/eco1.mk
+
+# Removed cells of ECO 1 in the frozen table of its sign-off configuration
+# eco1-frozen-list writes them from the start and final DEF, and eco1-frozen-check fails when the
+# committed list differs from the layout.
+FROZEN_EXCEPT = python3 scripts/frozen_except.py --start $(PLACE_DIR)/6_final.def \
+                --final $(ECO1_RESULTS)/6_final.def --config signoff/tpp_eco1.toml
+
+eco1-frozen-list: eco1-layout
+	$(FROZEN_EXCEPT)
+
+eco1-frozen-check: eco1-layout
+	$(FROZEN_EXCEPT) --check
 
 # Checks of ECO 1 ahead of its layout
 SIGNOFF_ECO1 := signoff run -j $(THREADS) signoff/tpp_eco1.toml
@@ -248,7 +260,7 @@ signoff:
 	  else echo "signoff: $$name FAILED in $$(( $$(date +%s) - start )) s"; failed="$$failed $$name"; fi; \
 	}; \
 	run_part layout $(MAKE) --no-print-directory gds THREADS=$(THREADS); \
-	run_part eco1-layout $(MAKE) --no-print-directory eco1-layout THREADS=$(THREADS); \
+	run_part eco1-layout $(MAKE) --no-print-directory eco1-frozen-check THREADS=$(THREADS); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed, so nothing else ran"; exit 1; fi; \
 	start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \
