@@ -243,7 +243,7 @@ early: place
 # part after the layout runs also when another has failed, and the last line names the parts
 # that failed. SIGNOFF_FLAGS can add --record.
 SIGNOFF_FLAGS  ?=
-LEVELS         := tpp tpp_eco1
+SIGNOFF_RUNS   ?= tpp tpp_eco1
 LEVEL_THREADS  ?= 7
 ECO1_CHECKS     = CHECK_DIR=$(BUILD)/checks/eco1 CHECK_DEF=$(ECO1_RESULTS)/6_final.def \
                   CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_eco1/parasitics/slow_1p08V_125C.spef \
@@ -264,17 +264,20 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed, so nothing else ran"; exit 1; fi; \
 	start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \
-	for level in $(LEVELS); do \
-	  echo "signoff: sign-off of $$level into $(BUILD)/signoff/$$level, log $(BUILD)/signoff/$$level.log"; \
-	  signoff run -j $(LEVEL_THREADS) signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level \
-	    > $(BUILD)/signoff/$$level.log 2>&1 & \
-	  eval "pid_$$level=$$!"; \
+	for run in $(SIGNOFF_RUNS); do \
+	  case $$run in \
+	    release) arguments="signoff/tpp_eco1.toml --release";; \
+	    *) arguments="signoff/$$run.toml $(SIGNOFF_FLAGS)";; \
+	  esac; \
+	  echo "signoff: sign-off run $$run: signoff run $$arguments into $(BUILD)/signoff/$$run, log $(BUILD)/signoff/$$run.log"; \
+	  signoff run -j $(LEVEL_THREADS) $$arguments --out $(BUILD)/signoff/$$run > $(BUILD)/signoff/$$run.log 2>&1 & \
+	  eval "pid_$$run=$$!"; \
 	done; \
-	for level in $(LEVELS); do \
-	  pid=$$(eval echo \$$pid_$$level); \
-	  if wait $$pid; then status=passed; else status=FAILED; failed="$$failed sign-off-$$level"; fi; \
-	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(BUILD)/signoff/$$level.log | sed "s/^/$$level: /"; \
-	  echo "signoff: sign-off of $$level $$status in $$(( $$(date +%s) - start )) s"; \
+	for run in $(SIGNOFF_RUNS); do \
+	  pid=$$(eval echo \$$pid_$$run); \
+	  if wait $$pid; then status=passed; else status=FAILED; failed="$$failed sign-off-$$run"; fi; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(BUILD)/signoff/$$run.log | sed "s/^/$$run: /"; \
+	  echo "signoff: sign-off run $$run $$status in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS); \
 	run_part scripts-eco1 $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(ECO1_CHECKS); \
@@ -283,9 +286,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# Release bars of release 1.1 on the build that make signoff left
-release: signoff
-	$(SIGNOFF_ECO1) --release --out $(BUILD)/signoff/release
+# Release bars of release 1.1
+# The release run of tpp_eco1 goes side by side with the sign-off of both levels, on the same build.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp tpp_eco1 release" LEVEL_THREADS=5
 
 # Views for chip integration
 # They come from the routed database of ECO 1 as it stands, which is the block of release 1.1;
