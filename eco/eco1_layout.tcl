@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO1_BASE_ODB)
 read_sdc $::env(ECO1_BASE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] route_modes.tcl]
+source [file join [file dirname [info script]] .. flow route_modes.tcl]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -96,6 +96,8 @@ foreach net [$block getNets] {
 
 read_scaled_parasitics eco1_before
 eco_slacks "before the patch"
+report_checks -path_delay max -scenes slow -from [get_cells {u_adder*.ring_select*}] \
+  -to [get_pins {u_adder*.tower[*]$*/D}] -fields {fanout cap slew} -digits 4
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Open the routes for edits
@@ -228,21 +230,86 @@ foreach item $eco_register_loads {
 }
 puts "ECO1: $isolated register outputs get a buffer for the patch's loads"
 
-# Move the changed endpoints onto the patch
-set freed {}
+# Count the loads of a net, diodes aside
+proc live_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# Find the input of the 1.0 buffer chain that drives a net
+# The repair and hold buffers of 1.0 in front of changed endpoints stay, and the patch drives
+# the chain's input instead. Sweeping them would delete their nets and make repair buffer the
+# new cone again.
+proc chain_input {net} {
+  set iterm NULL
+  while {1} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![dict exists $::start_cells [$driver getName]]
+        || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return $iterm
+    }
+    set iterm [find_pin $driver A]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [live_loads $net] != 1 || [$net getSigType] ne "SIGNAL"} {
+      return $iterm
+    }
+  }
+}
+
+# Group the changed endpoints by the net that drives them now
+set endpoint_groups [dict create]
 foreach item $eco_reconnect {
   lassign $item name pin target
-  set inst [find_inst $name]
-  set iterm [find_pin $inst $pin]
+  set iterm [find_pin [find_inst $name] $pin]
+  set net [$iterm getNet]
+  set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+  dict lappend endpoint_groups $key [list $iterm $target]
+}
+
+# Move the changed endpoints onto the patch, at the chain's input where every load agrees
+proc reconnect {iterm target} {
+  set inst [$iterm getInst]
   set old [$iterm getNet]
   $iterm disconnect
   lassign [$inst getLocation] x y
-  $iterm connect [target_net $target [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  $iterm connect [target_net $target [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   if {$old ne "NULL"} {
-    lappend freed $old
+    lappend ::freed $old
     touch $old
   }
 }
+set freed {}
+set chain_kept 0
+dict for {key group} $endpoint_groups {
+  set targets [lsort -unique [lmap pair $group {lindex $pair 1}]]
+  set head NULL
+  if {$key ne "" && [llength $targets] == 1} {
+    set net [find_net $key]
+    if {[live_loads $net] == [llength $group] && [llength [$net getBTerms]] == 0
+        && [$net getSigType] eq "SIGNAL"} {
+      set head [chain_input $net]
+    }
+  }
+  if {$head ne "NULL"} {
+    reconnect $head [lindex $targets 0]
+    incr chain_kept [llength $group]
+    continue
+  }
+  foreach pair $group {
+    reconnect {*}$pair
+  }
+}
+puts "ECO1: $chain_kept endpoints keep the buffer chain of 1.0 in front of them"
 
 # Put the new flops into their chains ahead of the flop that followed the link
 foreach stitch $eco_stitches {
@@ -271,16 +338,6 @@ proc keep_cell {inst} {
     }
   }
   return 0
-}
-
-proc live_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-      incr loads
-    }
-  }
-  return [expr {$loads + [llength [$net getBTerms]]}]
 }
 
 set swept {}
@@ -338,13 +395,14 @@ foreach net $freed {
 set planned [lsort $eco_dead]
 set unplanned [llength [lmap name $swept {expr {[lsearch -sorted $planned $name] < 0 ? $name : [continue]}}]]
 puts "ECO1: swept [llength $swept] dead cells, $unplanned of them beyond the plan's [llength $eco_dead]"
+set kept {}
 foreach name $eco_dead {
   set inst [$block findInst [db_name $name]]
   if {$inst ne "NULL"} {
-    set loads [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [live_loads [$iterm getNet]] : [continue]}}]
-    puts "ECO1: planned dead cell $name ([[$inst getMaster] getName]) stays, output loads $loads"
+    lappend kept $name
   }
 }
+puts "ECO1: [llength $kept] of the plan's dead cells stay in kept buffer chains or with live loads"
 
 # Place the new cells with every other cell held where it is
 proc hold_placement {} {
@@ -403,12 +461,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # The patch's gates drive the nets that large repair buffers drove before, so the electrical
 # repair comes first. A round ends with a detailed route and a new extraction, and the rounds
 # go on while a margin is missed, since the routed wires differ from the repair's estimates.
-# Resized cells keep their footprint, so that only the cells that the ECO adds move.
+# Every cell of 1.0 is dont_touch during repair, so that repair sizes or buffers only the
+# ECO's own cells and no cell of 1.0 changes or moves.
 for {set round 1} {$round <= $::env(ECO1_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
-  repair_design -match_cell_footprint -verbose
+  set frozen_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend frozen_cells $inst
+    }
+  }
+  repair_design -verbose
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO1_HOLD_MARGIN) \
-    -hold_beyond 0 -hold_missed_only -match_cell_footprint -skip_cell_moves -verbose
+    -hold_beyond 0 -hold_missed_only -skip_cell_moves -verbose
+  foreach inst $frozen_cells {
+    $inst setDoNotTouch 0
+  }
   array unset movable
   foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} {
@@ -523,4 +592,8 @@ puts "ECO1: $violations antenna violations after the last route"
 # Report the result and write the stage's database
 read_scaled_parasitics eco1_after
 eco_slacks "after repair"
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 4
+report_checks -path_delay max -scenes slow -to [get_pins {u_regs.tower_mask[4]$*/D}] -fields {fanout cap slew} -digits 4
+report_checks -path_delay max -scenes slow -from [get_cells {u_adder*.ring_select*}] \
+  -to [get_pins {u_adder*.tower[*]$*/D}] -fields {fanout cap slew} -digits 4
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]

@@ -205,17 +205,183 @@ configuration. The moved cell is ``_15169_``, an inverter that
 ``repair_design`` sized from ``inv_1`` to ``inv_2`` for the fanout of 15 that
 the patch gave its output, and shifted by one site.
 
+Second run
+----------
+
+The second run changes the layout script in three ways. During each repair
+round every cell of 1.0 is ``dont_touch``, so that repair sizes or buffers
+only the ECO's own cells, and the footprint restriction is gone. The
+changed endpoints keep the repair and hold buffers of 1.0 in front of them.
+Where the net of an endpoint is driven by a buffer of 1.0 and all its loads
+are changed endpoints with the same new driver, the patch drives the input
+of that buffer chain instead, so the chain keeps its cells, nets and wires.
+This holds for 92 of the 133 endpoints. The script also sources the timing
+modes from ``flow/route_modes.tcl`` again, which the move of the script had
+broken, and reports the tower adder's worst path before the patch and after
+repair.
+
+The layout is ``build/pnr/results/ihp-sg13g2/tpp/eco1`` (log
+``build/pnr/logs/ihp-sg13g2/tpp/eco1/6_eco1.log``), and sign-off's figures are
+from ``build/signoff/h5_check`` (``frozen``, ``equiv``, ``slack``). The layout
+was built again with only the added reports, and its ``6_final.def`` was
+identical byte for byte.
+
+.. list-table:: Change counts, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - First run
+     - Second run
+   * - cells added
+     - 1,240
+     - 794
+     - 660
+   * - cells removed
+     - 1,080
+     - 509
+     - 354
+   * - cells resized
+     - 30
+     - 3
+     - 0
+   * - cells moved
+     - 0
+     - 1
+     - 0
+   * - nets rerouted
+     - 1,820
+     - 2,157
+     - 1,899
+
+The rerouted nets were sorted by comparing each net of the 1.0
+``6_final.def`` with the variant's, by name, pins and wiring. The comparison
+gave 2,158 for the first run (one more than sign-off) and 1,899 for the
+second, the same as sign-off.
+
+.. list-table:: Rerouted nets by cause
+   :header-rows: 1
+
+   * - Cause
+     - First run
+     - Second run
+   * - nets deleted with swept cells
+     - 509
+     - 354
+   * - new nets of the patch (24 flops, 541 gates, 12 tie cells)
+     - 577
+     - 577
+   * - new nets of the 20 isolation buffers
+     - 20
+     - 20
+   * - new nets of repair buffers (hold, slew, fanout)
+     - 197
+     - 63
+   * - nets whose pins changed
+     - 626
+     - 649
+   * - nets with the same pins that the router rewired
+     - 229
+     - 236
+
+The 236 nets with unchanged pins are neighbours that the detailed router
+moved while it cleared the violations of the patch route (470 in its first
+iteration). They are not caused by the global route. Accepting its overflow
+(``-allow_congestion -congestion_iterations 0``) left 237 of them, so that
+change was taken back. The goal of 1,820 is still missed by 79 nets.
+
+.. list-table:: Worst slack, ns
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - stage setup, slow
+     - 0.007
+     - 0.034
+   * - stage hold, fast (transpose ``A_DIN``)
+     - 0.056
+     - 0.060
+   * - sign-off setup
+     - 0.269
+     - 0.342
+   * - sign-off hold
+     - 0.0565
+     - 0.0582
+   * - stage tower adder setup, slow (1.0: 1.221)
+     - 1.131
+     - 1.093
+   * - sign-off tower adder setup, slow (1.0: 1.342)
+     - 1.250
+     - 1.209
+
+The sign-off figure of 1.0 for the tower adder is from ``build/signoff/rtlfix``.
+``equiv`` passed. ``frozen`` fails only on its ``except`` list, which still
+names the 509 removed cells of the first run, so that 155 of its names
+(``hold18470`` and others) now match no change. Placement and clock tree
+otherwise show only the 354 removed cells and the 24 added flops.
+
+The tower adder's worst path (``u_adder3.ring_select[2]`` to
+``u_adder3.tower[13]``) lost 0.128 ns at the stage. The stage's reports of
+the same path before and after give the cause:
+
+.. list-table:: Tower adder path, stage, slow
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - ECO
+   * - ``ring_select[2]`` net load, fF
+     - 12.1
+     - 19.1
+   * - ``ring_select[2]/Q`` delay, ns
+     - 0.370
+     - 0.406
+   * - ``_26285_`` delay (input slew 0.089 to 0.124 ns), ns
+     - 0.431
+     - 0.458
+   * - ``_22202_`` net load, fF
+     - 97.5
+     - 101.2
+   * - ``_22202_`` delay, ns
+     - 1.098
+     - 1.135
+   * - launch clock latency, ns
+     - 1.447
+     - 1.454
+
+About 64 ps come from the ``ring_select[2]`` net and the gate after it. The
+net carries the input of the isolation buffer, and its wire was rerouted when
+the buffer's pin was added. About 46 ps come from ``_22202_`` and the gate
+after it. Its own wire is unchanged, but patch wires now run beside it. The
+rest comes from the clocks and small load changes along the path. A clone of
+``ring_select`` beside the mask logic would remove the first part. It was
+not tried, because the clone would need its own scan link and a ``frozen``
+exception.
+
+Sign-off's worst setup path runs from ``u_bridge.core_addr[7]`` to
+``u_regs.tower_mask[4]``. In the first layout of this run it had +0.037 ns
+at the stage (whose worst, into ``tower_mask[9]``, had +0.031 ns) and
++0.291 ns at sign-off (``build/signoff/h5_check_run1``). Clocks, uncertainty,
+pessimism removal and setup time agree within 0.013 ns. The data path is
+0.264 ns slower at the stage, spread over all 21 stages, and each net's load
+is 0 to 13 % higher there (134.2 fF against 125.5 fF on ``core_addr[7]``).
+Both scale capacitance by 1.12 at slow and use the same extraction rules and
+cut resistances, so the difference lies in the extraction itself. The stage
+extracts with the layout tool's own extractor, and sign-off with OpenRCX
+(543,978 pieces of metal at the stage, 208,489 RC segments at sign-off). The
+stage is the pessimistic side.
+
 Open items
 ----------
 
-- Moved cells (1) and rerouted nets (2,157) exceed twice the estimate (0 and
-  1,820), so those goals will fail.
-- The tower adders' worst path lost 0.090 ns at slow. The buffer on
-  ``ring_select[2]`` still adds its input and a short wire to the register
-  output. The AND behind the tower register adds nothing to that path.
-- The stage reads setup at +0.007 ns where sign-off reads +0.269 ns, on the
-  new read path into ``u_regs.tower_mask`` and ``ack_rdata``. The gap was
-  not traced.
+- Rerouted nets (1,899) still exceed the goal of 1,820. The remaining
+  avoidable part is the 236 neighbours that the detailed router moves.
+  Holding them needs the route in a separate session with the held nets
+  made special, which was not tried.
+- The tower adders' worst path lost 0.128 ns at the stage and 0.133 ns at
+  sign-off. A clone of ``ring_select`` for the mask logic was not tried.
+- ``frozen``'s ``except`` list must be written again from this layout.
 - The 278 endpoints left as they are rest on random patterns and on
   sign-off's equivalence check, which passed. The plan proves none of them.
 - Sign-off's electrical, antenna, DRC and LVS checks were not run on the

@@ -272,121 +272,20 @@ except = [
   "_28621_",
   "fanout17672",
   "fanout18911",
-  "hold18470",
-  "hold18471",
   "hold18472",
-  "hold18474",
-  "hold18477",
-  "hold18478",
-  "hold18480",
-  "hold18482",
-  "hold18483",
-  "hold18484",
-  "hold18485",
-  "hold18488",
-  "hold18492",
-  "hold18494",
-  "hold18497",
-  "hold18499",
-  "hold18500",
-  "hold18501",
-  "hold18502",
-  "hold18503",
-  "hold18504",
-  "hold18505",
-  "hold18507",
-  "hold18508",
-  "hold18509",
-  "hold18510",
-  "hold18511",
-  "hold18516",
-  "hold18517",
-  "hold18522",
-  "hold18525",
-  "hold18527",
-  "hold18609",
-  "hold18623",
-  "hold18625",
-  "hold18630",
-  "hold18631",
-  "hold18632",
-  "hold18635",
-  "hold18638",
-  "hold18639",
-  "hold18651",
-  "hold18652",
-  "hold18655",
-  "hold18657",
-  "hold18659",
-  "hold18663",
-  "hold18668",
-  "hold18681",
-  "hold18684",
-  "hold18686",
-  "hold18959",
-  "hold18960",
-  "hold18961",
   "hold18963",
-  "hold18967",
-  "hold18970",
   "hold18978",
   "hold18980",
   "hold18981",
-  "hold18983",
-  "hold18987",
-  "hold18990",
-  "hold18994",
   "hold18996",
   "hold18998",
-  "hold19000",
-  "hold19001",
-  "hold19002",
-  "hold19003",
-  "hold19005",
-  "hold19006",
-  "hold19007",
-  "hold19010",
-  "hold19011",
-  "hold19012",
-  "hold19013",
-  "hold19015",
-  "hold19016",
-  "hold19017",
-  "hold19019",
-  "hold19021",
-  "hold19022",
-  "hold19024",
   "hold19027",
-  "hold19028",
-  "hold19032",
-  "hold19033",
-  "hold19035",
-  "hold19046",
-  "hold19047",
-  "hold19050",
-  "hold19056",
-  "hold19057",
-  "hold19058",
-  "hold19059",
   "hold19066",
   "hold19069",
   "hold19070",
-  "hold19071",
-  "hold19072",
-  "hold19073",
-  "hold19074",
-  "hold19075",
-  "hold19076",
-  "load_slew17178",
-  "load_slew17179",
-  "load_slew17180",
-  "load_slew17251",
-  "load_slew17252",
   "rebuffer10983",
   "rebuffer10984",
   "rebuffer10985",
-  "rebuffer10986",
-  "rebuffer10987",
   "rebuffer10991",
   "rebuffer10992",
   "rebuffer10993",
@@ -400,8 +299,6 @@ except = [
   "rebuffer11010",
   "rebuffer11011",
   "rebuffer11012",
-  "rebuffer11013",
-  "rebuffer11016",
   "rebuffer11020",
   "rebuffer11021",
   "rebuffer11022",
@@ -411,17 +308,11 @@ except = [
   "rebuffer11026",
   "rebuffer11027",
   "rebuffer11028",
-  "rebuffer11046",
   "rebuffer11048",
   "rebuffer11049",
   "rebuffer11050",
   "rebuffer11051",
   "rebuffer11053",
-  "rebuffer11054",
-  "rebuffer11057",
-  "rebuffer11060",
-  "rebuffer11071",
-  "rebuffer11072",
   "rebuffer11075",
   "rebuffer11076",
   "rebuffer11077",
@@ -431,7 +322,6 @@ except = [
   "rebuffer11081",
   "rebuffer11082",
   "rebuffer11083",
-  "rebuffer11106",
   "rebuffer11112",
   "rebuffer11113",
   "rebuffer11114",
@@ -444,10 +334,6 @@ except = [
   "rebuffer11125",
   "rebuffer11126",
   "rebuffer11127",
-  "rebuffer11131",
-  "rebuffer11132",
-  "rebuffer11133",
-  "rebuffer11134",
   "rebuffer11135",
   "rebuffer11136",
   "rebuffer11137",
@@ -462,52 +348,18 @@ except = [
   "rebuffer11146",
   "rebuffer11147",
   "rebuffer11148",
-  "rebuffer11149",
   "rebuffer11150",
   "rebuffer11151",
-  "rebuffer11152",
   "rebuffer11153",
   "rebuffer11154",
-  "rebuffer11155",
   "rebuffer13549",
   "rebuffer13693",
   "rebuffer14014",
   "rebuffer14015",
   "rebuffer14017",
   "rebuffer14065",
-  "rebuffer14392",
-  "rebuffer14393",
-  "rebuffer14394",
-  "rebuffer14395",
-  "rebuffer14396",
-  "rebuffer14397",
-  "rebuffer14398",
-  "rebuffer14399",
-  "rebuffer14401",
-  "rebuffer14402",
-  "rebuffer14403",
-  "rebuffer14404",
-  "rebuffer14405",
-  "rebuffer14406",
-  "rebuffer14408",
-  "rebuffer14410",
-  "rebuffer14411",
-  "rebuffer14412",
-  "rebuffer14415",
-  "rebuffer14416",
-  "rebuffer14417",
-  "rebuffer14418",
-  "rebuffer14419",
-  "rebuffer14420",
-  "rebuffer14425",
-  "rebuffer14426",
-  "rebuffer14427",
   "rebuffer14529",
   "rebuffer14656",
-  "rebuffer14813",
-  "rebuffer14814",
-  "rebuffer14815",
-  "rebuffer14816",
   "rebuffer14820",
   "rebuffer14821",
   "rebuffer14822",
@@ -517,13 +369,6 @@ except = [
   "rebuffer15260",
   "rebuffer15659",
   "rebuffer15660",
-  "rebuffer15662",
-  "rebuffer15663",
-  "rebuffer15664",
-  "rebuffer16448",
-  "rebuffer16449",
-  "rebuffer16450",
-  "rebuffer16451",
   "rebuffer16452",
   "rebuffer16453",
   # end of the removed cells
