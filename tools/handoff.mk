@@ -10,7 +10,7 @@ ROUTED_DIR      ?= build/pnr/results/ihp-sg13g2/tpp/base
 
 ROUTED_ODB := $(ROUTED_DIR)/6_final.odb
 ROUTED_DEF := $(ROUTED_DIR)/6_final.def
-ROUTED_GDS := $(ROUTED_DIR)/6_final.gds
+ROUTED_GDS := $(ROUTED_DIR)/6_filled.gds
 LOG_DIR    := $(HANDOFF_DIR)/logs
 
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
