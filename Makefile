@@ -26,7 +26,7 @@ STAMPS     := $(BUILD)/stamps
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SIGNOFF    := signoff run -j $(THREADS) signoff/tpp.toml
 
-.PHONY: eco1-source eco1-synth eco1-frozen-list eco1-frozen-check bench-eco1 early-eco1 equivalence-eco1 synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
+.PHONY: fill eco1-fill eco1-source eco1-synth eco1-frozen-list eco1-frozen-check bench-eco1 early-eco1 equivalence-eco1 synth place route gds signoff release handoff handoff-figures equivalence equivalence-synth early early-synth floorplan-check bench sim ci FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and changes only when one of them does, so a
@@ -159,6 +159,28 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(ROUTED_ODB)
 	$(LAYOUT_LATE) gds
 
+# Metal and Activ fill of each level's streamed layout
+# The fill goes into the GDS alone, as shapes in the top cell, so the routed databases stay as
+# they are. The block's abstract closes every layer to the chip, so the block meets the kit's
+# density rules by itself.
+PYTHON_EXE  ?= /opt/eda/bin/python
+FILLED_GDS  := $(PLACE_DIR)/6_filled.gds
+ECO1_FILLED := $(ECO1_RESULTS)/6_filled.gds
+
+$(eval $(call content_stamp,fill,$(PLACE_DIR)/6_final.gds flow/metal_fill.py,,$(FINAL_GDS)))
+$(eval $(call content_stamp,eco1_fill,$(ECO1_RESULTS)/6_final.gds flow/metal_fill.py,,eco1-layout))
+
+fill: $(FILLED_GDS)
+eco1-fill: $(ECO1_FILLED)
+
+$(FILLED_GDS): $(STAMPS)/fill.sha256
+	$(PYTHON_EXE) flow/metal_fill.py $(PLACE_DIR)/6_final.gds $(@D)/6_filled.partial.gds $(MACROS)
+	mv $(@D)/6_filled.partial.gds $@
+
+$(ECO1_FILLED): $(STAMPS)/eco1_fill.sha256
+	$(PYTHON_EXE) flow/metal_fill.py $(ECO1_RESULTS)/6_final.gds $(@D)/6_filled.partial.gds $(MACROS)
+	mv $(@D)/6_filled.partial.gds $@
+
 # Project sign-off scripts
 # The reports read the final layout with the parasitics that the sign-off run extracted for each
 # corner, and the simulations read its netlist. Each variable can be set on the command line,
@@ -261,6 +283,7 @@ signoff:
 	}; \
 	run_part layout $(MAKE) --no-print-directory gds THREADS=$(THREADS); \
 	run_part eco1-layout $(MAKE) --no-print-directory eco1-frozen-check THREADS=$(THREADS); \
+	run_part fill $(MAKE) --no-print-directory -j 2 fill eco1-fill; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed, so nothing else ran"; exit 1; fi; \
 	start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \

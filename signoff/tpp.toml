@@ -4,7 +4,11 @@ design = "design.json"
 [files]
 synth = "build/synth/tpp.v"
 def = "build/pnr/results/ihp-sg13g2/tpp/base/6_final.def"
-gds = "build/pnr/results/ihp-sg13g2/tpp/base/6_final.gds"
+gds = "build/pnr/results/ihp-sg13g2/tpp/base/6_filled.gds"
+
+# The kit's density rules, on the GDS with the metal and Activ fill of flow/metal_fill.py
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

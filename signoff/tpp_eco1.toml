@@ -4,7 +4,7 @@ design = "build/eco1/design.json"
 [files]
 synth = "build/eco1/synth/tpp.v"
 def = "build/pnr/results/ihp-sg13g2/tpp/eco1/6_final.def"
-gds = "build/pnr/results/ihp-sg13g2/tpp/eco1/6_final.gds"
+gds = "build/pnr/results/ihp-sg13g2/tpp/eco1/6_filled.gds"
 
 [frozen]
 start = "build/pnr/results/ihp-sg13g2/tpp/base/6_final.def"
@@ -373,6 +373,10 @@ except = [
   "rebuffer16453",
   # end of the removed cells
 ]
+
+# The kit's density rules, on the GDS with the metal and Activ fill of flow/metal_fill.py
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
