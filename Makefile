@@ -161,14 +161,14 @@ $(FINAL_GDS): $(ROUTED_ODB)
 
 # Metal and Activ fill of each level's streamed layout
 # The fill goes into the GDS alone, as shapes in the top cell, so the routed databases stay as
-# they are. The block's abstract closes every layer to the chip, so the block meets the kit's
-# density rules by itself.
+# they are. The chip's fill cannot reach inside the block, whose abstract obstructs every layer
+# that it uses, so the block meets the kit's density rules by itself.
 PYTHON_EXE  ?= /opt/eda/bin/python
 FILLED_GDS  := $(PLACE_DIR)/6_filled.gds
 ECO1_FILLED := $(ECO1_RESULTS)/6_filled.gds
 
-$(eval $(call content_stamp,fill,$(PLACE_DIR)/6_final.gds flow/metal_fill.py,,$(FINAL_GDS)))
-$(eval $(call content_stamp,eco1_fill,$(ECO1_RESULTS)/6_final.gds flow/metal_fill.py,,eco1-layout))
+$(eval $(call content_stamp,fill,$(PLACE_DIR)/6_final.gds flow/metal_fill.py,MACROS=$(MACROS),$(FINAL_GDS)))
+$(eval $(call content_stamp,eco1_fill,$(ECO1_RESULTS)/6_final.gds flow/metal_fill.py,MACROS=$(MACROS),eco1-layout))
 
 fill: $(FILLED_GDS)
 eco1-fill: $(ECO1_FILLED)

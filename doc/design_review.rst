@@ -176,3 +176,72 @@ each of them. An empty tower gets code 0. An overflow of the earliest lane at
 the edge of the window stays an alignment error that is counted. The orbit
 stays a multiple of 4 BX, so that the stream rotation and the bank period
 survive the wrap.
+
+Rows F1 to F5 are the findings of the review of release 1.0, made before
+ECO 1. The runs named in them are in ``runs/release_1_1.rst`` unless the row
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - F1
+     - high
+     - The block holds fill cells alone, and its abstract obstructs every
+       layer to the chip, so no chip fill can reach inside it. The kit's
+       density rules were never run. On the release GDS every metal and
+       Activ is under its global minimum (Metal2 14.4%, Metal5 9.8%, Activ
+       28.3%, against 35%).
+     - Metal and Activ fill in tiles is added to each level's GDS as shapes
+       in the top cell (``flow/metal_fill.py``), and both sign-off
+       configurations run the density rules. Only TM2.c stays: TopMetal2
+       belongs to the chip grid, so the block has none. It stands open in
+       ``signoff/pending`` as a fault of the sign-off command, with the
+       figure 0% against 25%.
+     - ``drc`` with ``[decks] density = true`` on both levels;
+       ``runs/density.rst``.
+   * - F2
+     - medium
+     - The bridge's seven-cycle guard after a host reset is argued, not
+       tested. A guard cut short lets the core capture an access whose
+       held registers are still changing.
+     - The bench assertion ``host_guard`` fails when an access that waits
+       for the core ends with OKAY before ``hclk`` edge 13 after ``hresetn``
+       rises, in every run. The planted fault
+       ``tests/faults/guard_one_cycle.patch`` cuts the guard to one cycle,
+       and ``test=reset_host`` then fails with 13 errors. The equality of
+       the captured and the held access is not observed, because the bench
+       may not reach inside the design, and a checker bound to the bridge is
+       refused by the design check. In zero-delay simulation the core takes
+       a request within three cycles, so a mixed capture cannot show.
+     - ``test=reset_host`` (the host reset sweep) and the ``faults`` check of
+       both levels; ``runs/verification.rst``.
+   * - F3
+     - low
+     - The README gave the lane clocks and ``hclk`` only as passed.
+     - The worst setup and hold of each clock in ``func`` and ``shift``, at
+       slow and fast, are tabled per level from the sign-off reports
+       (``scripts/clock_slacks.py``). The lane clocks' own worst setup is
+       the clock-gating check at the entry gates, not the Gray bits, which
+       are crossings.
+     - ``runs/per_clock.rst``, README.
+   * - F4
+     - medium
+     - The ECO stage's repair rests on the flow's timing, which was never
+       compared with sign-off's on an ECO build.
+     - The ECO stage's worst setup and hold are compared with sign-off's on
+       the ECO build, and the difference is traced.
+     - ``runs/eco1.rst``, ``runs/release_1_1.rst``.
+   * - F5
+     - medium
+     - The masking logic may lie on the path from the adders to the
+       transpose SRAMs, whose hold is +0.052 ns at fast, the thinnest of the
+       block.
+     - The mask acts behind the tower register, so its AND gate adds delay
+       on that path. The ECO stage repairs hold with a margin of 0.055 ns.
+     - ``slack`` of ``tpp_eco1``; ``runs/eco1.rst``.

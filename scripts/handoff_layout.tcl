@@ -18,7 +18,9 @@ puts "handoff abstract: reading $::env(ROUTED_ODB)"
 read_db $::env(ROUTED_ODB)
 
 # Write the abstract
-write_abstract_lef $::env(HANDOFF_LEF)
+# Every layer that the block uses is obstructed over the whole core, because the metal fill
+# of the GDS covers the channels between the routes, where a chip route would break its spacing.
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 
 # Write the netlist without supply pins and without the cells that have no signal pin
 # Antenna diodes stay, since they load the nets of the parasitics.
