@@ -1313,9 +1313,12 @@ patch in ``eco/`` that the build applies to a copy, and the layout of
 release 1.1 is the routed database of release 1.0 with the change made in
 place, moving no cell, pin or clock tree of 1.0.
 
-ECO 1 adds the twelve bits of ``TOWER_MASK`` and three flops in each adder,
-two that hold the bits of rings 1 and 2 from ``c3`` and one that holds the
-mask bit of the word in the tower register. It changes no port, no
+ECO 1 adds the twelve bits of ``TOWER_MASK`` and six flops in each adder:
+a copy of the three-bit ring decode (``mask_select``, equal to
+``ring_select``), two flops that hold the bits of rings 1 and 2 from ``c3``,
+and one that holds the mask bit of the word in the tower register. The mask
+logic reads the copy, so that it puts no load on the ring selects, which
+start the adder's worst path. It changes no port, no
 pipeline cycle and no register other than ``ID``. The throughput of one event
 every three core cycles and the latency are those of release 1.0, because
 the tower words pass through the same registers. Figures measured on release

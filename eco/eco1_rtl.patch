@@ -10,30 +10,40 @@
  );
  
    logic [2:0]  ring_select;
-@@ -30,6 +31,9 @@
+@@ -30,6 +31,10 @@
    logic [2:0]  code;
    logic [7:1]  over_limit;
    logic        fine_grain;
 +  logic [15:0] tower;
++  logic [2:0]  mask_select;
 +  logic [2:1]  event_mask;
 +  logic        tower_masked;
  
    // Decode the ring of the next cycle, which is its slot cycle
    always_ff @(posedge clk) begin
-@@ -145,4 +149,21 @@
+@@ -145,4 +150,30 @@
      tower <= {link_error, saturated, fine_grain, code, energy};
    end
  
++  // Decode the ring again for the mask
++  // mask_select equals ring_select. It is a register of its own, so that the mask logic puts no
++  // load on the ring selects of the add.
++  always_ff @(posedge clk) begin
++    mask_select[0] <= (slot_cycle == 2'd2);
++    mask_select[1] <= (slot_cycle == 2'd0);
++    mask_select[2] <= (slot_cycle == 2'd1);
++  end
++
 +  // Take the event's mask bits with its ring 0 add
 +  // Rings 1 and 2 use the bits of that cycle, so that a mask write never splits an event.
 +  always_ff @(posedge clk) begin
-+    if (ring_select[0]) begin
++    if (mask_select[0]) begin
 +      event_mask <= ring_mask[2:1];
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    tower_masked <= (ring_select[0] & ring_mask[0]) | (ring_select[1] & event_mask[1]) | (ring_select[2] & event_mask[2]);
++    tower_masked <= (mask_select[0] & ring_mask[0]) | (mask_select[1] & event_mask[1]) | (mask_select[2] & event_mask[2]);
 +  end
 +
 +  // Clear a masked tower after its register

@@ -13,6 +13,7 @@ reason = "ECO 1 patches the routed database of release 1.0 and moves none of its
 except = [
   # The registers of ECO 1, each on an existing clk_core leaf net
   "u_regs.tower_mask*",
+  "u_adder*.mask_select*",
   "u_adder*.event_mask*",
   "u_adder*.tower_masked*",
   # The 1.0 logic that the patched RTL no longer uses, with its repair and hold buffers and diodes
@@ -41,9 +42,10 @@ except = [
   "_15984_",
   "_15985_",
   "_15986_",
-  "_15997_",
   "_15998_",
   "_16001_",
+  "_16056_",
+  "_16057_",
   "_16058_",
   "_16060_",
   "_16061_",
@@ -246,6 +248,11 @@ except = [
   "_16364_",
   "_16365_",
   "_16366_",
+  "_16368_",
+  "_16369_",
+  "_16371_",
+  "_16372_",
+  "_16373_",
   "_16374_",
   "_16375_",
   "_16376_",
@@ -257,6 +264,7 @@ except = [
   "_16383_",
   "_16384_",
   "_16385_",
+  "_16393_",
   "_16394_",
   "_16395_",
   "_16396_",
