@@ -94,8 +94,15 @@ foreach net [$block getNets] {
   dict set start_wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
 }
 
+# Route in detail and keep the router's violation report
+proc route_patch {report} {
+  detailed_route -output_drc [file join $::env(ECO1_WORK) $report] -verbose 1
+}
+
 read_scaled_parasitics eco1_before
 eco_slacks "before the patch"
+set tower_pins [get_pins -quiet {u_adder*.tower[*]$*/D}]
+set tower_slack_before [path_slack -path_delay max -scenes slow -to $tower_pins]
 report_checks -path_delay max -scenes slow -from [get_cells {u_adder*.ring_select*}] \
   -to [get_pins {u_adder*.tower[*]$*/D}] -fields {fanout cap slew} -digits 4
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -450,7 +457,7 @@ proc destroy_wires {} {
 }
 puts "ECO1: [dict size $changed_nets] nets with changed pins, [destroy_wires] of them had wires"
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(ECO1_WORK) eco1_patch_drc.rpt] -verbose 1
+route_patch eco1_patch_drc.rpt
 
 # Time the patched design
 read_scaled_parasitics eco1_patched
@@ -473,7 +480,7 @@ for {set round 1} {$round <= $::env(ECO1_REPAIR_ROUNDS)} {incr round} {
     }
   }
   repair_design -verbose
-  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO1_HOLD_MARGIN) \
+  repair_timing -setup_margin $::env(ECO1_SETUP_MARGIN) -hold_margin $::env(ECO1_HOLD_MARGIN) \
     -hold_beyond 0 -hold_missed_only -skip_cell_moves -verbose
   foreach inst $frozen_cells {
     $inst setDoNotTouch 0
@@ -488,12 +495,100 @@ for {set round 1} {$round <= $::env(ECO1_REPAIR_ROUNDS)} {incr round} {
   detailed_placement
   release_placement $held
   global_route -end_incremental
-  detailed_route -output_drc [file join $::env(ECO1_WORK) eco1_repair_drc_$round.rpt] -verbose 1
+  route_patch eco1_repair_drc_$round.rpt
   read_scaled_parasitics eco1_repair_$round
   lassign [eco_slacks "after repair round $round"] setup_slack hold_slack
-  if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO1_HOLD_MARGIN)} {
+  if {$setup_slack >= $::env(ECO1_SETUP_MARGIN) && $hold_slack >= $::env(ECO1_HOLD_MARGIN)} {
     break
   }
+}
+
+# Give the tower adders back their slack of 1.0
+# The patch's new wires run beside the adders' long select nets and clock wires, and their
+# coupling costs the add's worst path a few tens of picoseconds. Each step upsizes the 1.0 gate
+# with the largest delay on the worst path into the tower registers, in place, where the larger
+# cell fits into the free sites beside it, until the path has its slack of 1.0 again. The nets of
+# a resized cell are routed again.
+proc cell_fits {inst} {
+  set box [$inst getBBox]
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin]
+        && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  set core [$::block getCoreArea]
+  return [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}]
+}
+proc upsize_on_path {pins} {
+  with_output_to_variable text {report_checks -path_delay max -scenes slow -to $pins -fields {fanout cap slew} -digits 4}
+  set stages {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\d+\s+[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/\S+\s+\((\S+)\)} \
+          $line -> delay name master]} {
+      lappend stages [list $delay $name $master]
+    }
+  }
+  foreach stage [lsort -real -decreasing -index 0 $stages] {
+    lassign $stage delay name master
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst $name]
+    }
+    if {$inst eq "NULL" || ![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> base drive]
+        || [regexp {^sg13g2_(s?df|dl|s?lgcp)} $master]} {
+      continue
+    }
+    foreach larger {2 4 8} {
+      set bigger [$::db findMaster ${base}_$larger]
+      if {$larger <= $drive || $bigger eq "NULL"} {
+        continue
+      }
+      set location [$inst getLocation]
+      replace_cell $name ${base}_$larger
+      $inst setLocation {*}$location
+      if {[cell_fits $inst]} {
+        puts [format "ECO1: %s upsized from %s to %s (stage delay %.3f ns)" $name $master ${base}_$larger $delay]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            touch $net
+            dict set ::resized_nets [$net getName] $net
+          }
+        }
+        return 1
+      }
+      replace_cell $name $master
+      $inst setLocation {*}$location
+    }
+  }
+  return 0
+}
+set upsized 0
+set resized_nets [dict create]
+global_route -start_incremental
+while {[path_slack -path_delay max -scenes slow -to $tower_pins] < $tower_slack_before && $upsized < 10} {
+  if {![upsize_on_path $tower_pins]} {
+    break
+  }
+  incr upsized
+}
+dict for {name net} $resized_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO1: $upsized cells resized on the tower adders' worst paths, [dict size $resized_nets] nets routed again"
+global_route -end_incremental
+if {$upsized > 0} {
+  route_patch eco1_resize_drc.rpt
+  read_scaled_parasitics eco1_resized
+  eco_slacks "after resizing"
 }
 
 # Repair antennas that the new routes break, and route again
@@ -516,7 +611,7 @@ for {set round 1} {$round <= $::env(ECO1_ANTENNA_ROUNDS)} {incr round} {
   detailed_placement
   release_placement $held
   global_route -end_incremental
-  detailed_route -output_drc [file join $::env(ECO1_WORK) eco1_antenna_drc_$round.rpt] -verbose 1
+  route_patch eco1_antenna_drc_$round.rpt
 }
 
 # Fill again and join the new cells to the supplies

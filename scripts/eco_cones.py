@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import random
 import re
 import sys
@@ -568,6 +569,8 @@ def main():
     parser.add_argument("--fanout-limit", type=int, default=8)
     parser.add_argument("--isolation-buffer", default="sg13g2_buf_1")
     parser.add_argument("--isolation-distance", type=float, default=40.0, help="microns")
+    parser.add_argument("--chain-avoid", default="",
+                        help="flops, as glob patterns, after which no new flop joins a chain")
     parser.add_argument("--width", type=int, default=1024, help="random patterns for each net")
     parser.add_argument("--diagram-limit", type=int, default=200000, help="decision diagram nodes")
     parser.add_argument("--reuse-limit", type=int, default=50000, help="diagram nodes to prove a reused net")
@@ -900,9 +903,10 @@ def main():
     log(f"{len(register_loads)} register outputs get patch loads over {arguments.isolation_distance} um away")
 
     # Take clock and reset from the nearest sibling whose nets have room
+    # Flops with a reset need room on two nets, so they choose first.
     fanout = collections.Counter({net: len(entries) for net, entries in routed.loads.items()})
     fanout.update(added_loads)
-    for flop in flops:
+    for flop in sorted(flops, key=lambda flop: "RESET_B" in flop["pins"]):
         clock_sign = signatures.of(new, new.pins[flop["name"]]["CLK"], new_memo)
         reset_net = new.pins[flop["name"]].get("RESET_B")
         reset_sign = signatures.of(new, reset_net, new_memo) if reset_net else None
@@ -932,6 +936,9 @@ def main():
             raise PlanError(f"no sibling with room on its clock and reset nets for {flop['name']}")
         distance, sibling, clock, reset = best
         flop["sibling"] = sibling
+        # The flop stands beside its sibling, so that its clock and reset wires stay short; its
+        # data wires may be long, as the new registers' paths have most of a cycle to spare.
+        positions[flop["name"]] = locations[sibling]
         flop["pins"]["CLK"] = ("net", clock)
         fanout[clock] += 1
         if not tied:
@@ -963,6 +970,8 @@ def main():
                 for place, name in enumerate(members[:-1]):
                     following = members[place + 1]
                     if name in taken or name not in locations:
+                        continue
+                    if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.chain_avoid.split()):
                         continue
                     enable = routed.pins[name]["SCE"]
                     if fanout[enable] >= arguments.fanout_limit:
