@@ -14,13 +14,19 @@ ECO1_LIBERTY  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 # Settings of the layout script
 # New flops join the clk_core chains 12 to 18, and the router gets three rounds of antenna repair.
 # The hold margin is 5 ps over the release's 0.05 ns, so that the transpose SRAMs' data inputs keep
-# at least the +0.052 ns of release 1.0 at the fast corner. Register outputs whose paths have under
-# 2 ns of setup slack get a buffer for the patch's loads.
+# at least the +0.052 ns of release 1.0 at the fast corner. The setup margin of 0.3 ns has repair
+# buffer the long data wires of new flops that stand beside their clock siblings, instead of
+# leaving those paths near 0. Register outputs whose paths have under 2 ns of setup slack get a
+# buffer for the patch's loads.
+# No new flop joins a chain behind a ring select or a calibration data register, whose outputs
+# start the tower adders' paths, so that the scan wire loads none of them.
+ECO1_CHAIN_AVOID := u_adder*.ring_select* u_cal*.data*
 export ECO1_PREFIX          := eco1_
 export ECO1_ANTENNA_ROUNDS  := 3
 export ECO1_REPAIR_ROUNDS   := 4
 export ECO1_ISOLATION_SLACK := 2.0
 export ECO1_HOLD_MARGIN     := 0.055
+export ECO1_SETUP_MARGIN    := 0.3
 export ECO1_ISOLATION_BUFFER := sg13g2_buf_1
 export ECO1_BASE_ODB        := $(abspath $(ECO1_BASE))/6_final.odb
 export ECO1_BASE_SDC        := $(abspath $(ECO1_BASE))/6_final.sdc
@@ -51,6 +57,7 @@ eco1-plan:
 	python3 scripts/eco_cones.py --old $(SYNTH_DIR)/tpp.v --new $(ECO1_SYNTH) \
 	  --routed $(ECO1_BASE)/6_final.v --routed-def $(ECO1_BASE)/6_final.def --chains $(ECO1_BASE)/scan_chains.txt \
 	  --liberty $(ECO1_LIBERTY) --prefix $(ECO1_PREFIX) --scan-map "$(ECO1_SCAN_MAP)" --scan-chains clk_core:12-18 --isolation-distance 0 \
+	  --chain-avoid "$(ECO1_CHAIN_AVOID)" \
 	  --plan $(ECO1_WORK)/plan.tcl --chains-out $(ECO1_WORK)/scan_chains.txt --summary $(ECO1_WORK)/summary.txt \
 	  2>&1 | tee $(ECO1_WORK)/plan.log
 
