@@ -203,18 +203,33 @@ FAST_LIBS       := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.
 CHECK_TIMER      = LAYOUT_DEF=$(CHECK_DEF) MODE_SDC=constraints/tpp_func.sdc \
                    timeout 1800 openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: checks check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-targets \
-        check-cells check-scan-chains check-scan-shift check-four-state check-cases
+.PHONY: checks check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-adder-slow \
+        check-adder-fast check-targets check-cells check-scan-chains check-scan-shift check-four-state \
+        check-cases
 
-checks: check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-targets \
-        check-cells check-scan-chains check-scan-shift check-four-state
+checks: check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-adder-slow \
+        check-adder-fast check-targets check-cells check-scan-chains check-scan-shift check-four-state
 
-check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast:
+# Cell timing of the adder report
+# It times with the platform's copy of the cell library, which the sign-off command reads too,
+# so that its figures compare with sign-off's; the kit's copy is a later revision.
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ADDER_LIBS   = $(if $(filter %-slow,$@),$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS)),\
+               $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %stdcell_fast_1p32V_m40C.lib,$(FAST_LIBS)))
+
+# Floors of the tower adder and transpose input report
+# They are the figures of release 1.0 on its sign-off parasitics: the worst setup slack into the
+# tower registers at slow and the worst hold slack at the transpose SRAMs' A_DIN pins at fast.
+PATH_FLOORS ?= setup 1.3424 hold 0.0520
+
+
+check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-adder-slow check-adder-fast:
 	@mkdir -p $(CHECK_DIR)
 	CORNER=$(lastword $(subst -, ,$@)) \
-	CORNER_LIBERTY="$(if $(filter %-slow,$@),$(SLOW_LIBS),$(FAST_LIBS))" \
-	LAYOUT_SPEF=$(if $(filter %-slow,$@),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST)) \
-	$(CHECK_TIMER) scripts/$(if $(filter check-gray-%,$@),gray,clock)_report.tcl 2>&1 | tee $(CHECK_DIR)/$@.log
+	CORNER_LIBERTY="$(if $(filter check-adder-%,$@),$(ADDER_LIBS),$(if $(filter %-slow,$@),$(SLOW_LIBS),$(FAST_LIBS)))" \
+	LAYOUT_SPEF=$(if $(filter %-slow,$@),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST)) PATH_FLOORS="$(PATH_FLOORS)" \
+	$(CHECK_TIMER) scripts/$(if $(filter check-gray-%,$@),gray,$(if $(filter check-clocks-%,$@),clock,adder))_report.tcl \
+	  2>&1 | tee $(CHECK_DIR)/$@.log
 
 check-targets:
 	@mkdir -p $(CHECK_DIR)
