@@ -14,3 +14,18 @@ tpp,setup_slack_ns,0.870629
 tpp,synth_cells,22469
 tpp,timed_endpoints,36222
 tpp,wire_length_um,2.50694e+06
+tpp_eco1,bench_cycles_per_event,3
+tpp_eco1,bench_latency_cycles,17.68
+tpp_eco1,cell_area_um2,741939
+tpp_eco1,core_area_um2,2.71091e+06
+tpp_eco1,die_area_um2,2.78493e+06
+tpp_eco1,excepted_endpoints,4890
+tpp_eco1,exceptions,22
+tpp_eco1,hold_slack_ns,0.059718
+tpp_eco1,max_delays_ns,9
+tpp_eco1,period_ns,8.3167
+tpp_eco1,power_mw,73.5365
+tpp_eco1,setup_slack_ns,0.415611
+tpp_eco1,synth_cells,22656
+tpp_eco1,timed_endpoints,36390
+tpp_eco1,wire_length_um,2.59524e+06
