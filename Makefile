@@ -286,7 +286,7 @@ ECO1_CHECKS     = CHECK_DIR=$(BUILD)/checks/eco1 CHECK_DEF=$(ECO1_RESULTS)/6_fin
                   CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_eco1/parasitics/slow_1p08V_125C.spef \
                   CHECK_SPEF_FAST=$(BUILD)/signoff/tpp_eco1/parasitics/fast_1p32V_m40C.spef \
                   CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v CHECK_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
-                  CHECK_SYNTH=$(ECO1_SYNTH)
+                  CHECK_SYNTH="$(SYNTH_DIR)/tpp.v $(ECO1_SYNTH)"
 
 signoff:
 	@failed=""; \

@@ -15,13 +15,14 @@ MASTER_KINDS = [
     ("antenna diode", re.compile(r"sg13g2_antennanp$")),
 ]
 NAME_KINDS = [
+    ("ECO 1 cell", re.compile(r"eco1_")),
     ("clock-tree cell", re.compile(r"(clkbuf_|clock_)")),
     ("port and scan buffer", re.compile(r"(input|output|port_buffer|scan_in_buffer|scan_out_buffer)\d*$")),
     ("hold cell", re.compile(r"hold\d+$")),
     ("repair buffer", re.compile(r"(rebuffer|fanout|load_slew|max_cap|split|wire)\d+$")),
     ("logic rebuilt by repair", re.compile(r"remap\d+$")),
 ]
-ORDER = ["synthesized logic", "flop", "clock gate", "SRAM", "tie cell", "clock-tree cell",
+ORDER = ["synthesized logic", "ECO 1 cell", "flop", "clock gate", "SRAM", "tie cell", "clock-tree cell",
          "port and scan buffer", "repair buffer", "hold cell", "logic rebuilt by repair", "antenna diode"]
 
 
@@ -104,7 +105,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--start-def", required=True)
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True,
+                        help="synthesized netlists whose cell names count as synthesized logic")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     arguments = parser.parse_args()
@@ -112,7 +114,9 @@ def main():
     # Read the views
     print(f"cell count: reading {arguments.layout}")
     components = read_components(arguments.layout)
-    synthesized = read_instances(arguments.netlist)
+    synthesized = set()
+    for netlist in arguments.netlist:
+        synthesized |= set(read_instances(netlist))
     sizes = read_sizes(arguments.lef)
     start = read_components(arguments.start_def)
     core_area = read_core_area(arguments.settings)
@@ -150,7 +154,7 @@ def main():
           f"{100.0 * area / core_area:.2f} % of the core")
     names = {name for name, master in components}
     replaced = sum(1 for name in synthesized if name not in names)
-    print(f"note: {len(synthesized)} cells in the synthesized netlist, {replaced} of them removed or replaced in layout")
+    print(f"note: {len(synthesized)} cells in the synthesized netlists, {replaced} of them removed or replaced in layout")
     start_ties = sum(1 for name, master in start if MASTER_KINDS[4][1].match(master))
     print(f"note: {len(start)} cells and {start_ties} tie cells entered placement")
     if placed + fill != len(components):
