@@ -235,8 +235,13 @@ says otherwise.
      - The ECO stage's repair rests on the flow's timing, which was never
        compared with sign-off's on an ECO build.
      - The ECO stage's worst setup and hold are compared with sign-off's on
-       the ECO build, and the difference is traced.
-     - ``runs/eco1.rst``, ``runs/release_1_1.rst``.
+       the ECO build, and the difference is traced. On the layout of 1.1 the
+       stage reads setup 0.102 ns worse and hold 2.7 ps better. Timed by one
+       timer on the same DEF with either extraction, the worst setup path
+       gives the stage's and sign-off's figures, so the setup difference
+       lies in the extraction (up to 9% more capacitance at the stage), on
+       the pessimistic side.
+     - ``runs/eco1.rst`` (Stage against sign-off), ``runs/release_1_1.rst``.
    * - F5
      - medium
      - The masking logic may lie on the path from the adders to the
@@ -244,4 +249,9 @@ says otherwise.
        block.
      - The mask acts behind the tower register, so its AND gate adds delay
        on that path. The ECO stage repairs hold with a margin of 0.055 ns.
-     - ``slack`` of ``tpp_eco1``; ``runs/eco1.rst``.
+       The project's adder report holds the worst hold at the transpose
+       ``A_DIN`` pins at fast to the 0.052 ns of 1.0, and the worst setup
+       into the tower registers at slow to the 1.3424 ns of 1.0, on both
+       layouts.
+     - ``slack`` of ``tpp_eco1``; ``make check-adder-slow check-adder-fast``
+       in ``make signoff`` on both layouts; ``runs/eco1.rst``.

@@ -6,9 +6,10 @@ to TopMetal1 and leaves TopMetal2 to the chip. Place it with its west edge
 toward the lane deserializers, its east edge toward the output serializers
 and its southwest corner at the core clock pin and the timing decoder. The
 die is 2111.04 by 1319.22 um, fixed since RTL freeze. Every figure in these
-notes comes from the views and the sign-off report of the Release 1.0 run,
-``make release`` on a clean clone of 115b9fc (``runs/release.rst``), as
-``make handoff-figures`` printed them.
+notes comes from the views and the sign-off report of the release 1.1 run,
+``make release`` on a clean clone of 76a4fb0 (``runs/release_1_1.rst``), as
+``make handoff-figures`` printed them. Release 1.1 is release 1.0 with ECO 1;
+what it changes for you is under Changes in 1.1.
 
 Views
 -----
@@ -18,7 +19,7 @@ after the sign-off command and the project's scripts, and puts it in
 ``build/handoff/``. ``make handoff`` alone does the same from the last
 routed database, and stops when the DEF or GDS is missing or older than the
 database. Each view is read back, and the step stops on the first fault. In
-the release run it took 35 s with 8 threads. Its logs are in
+the release 1.1 run it took 70 s with 8 threads. Its logs are in
 ``build/handoff/logs/``.
 
 .. list-table::
@@ -29,13 +30,15 @@ the release run it took 35 s with 8 threads. Its logs are in
      - Contents
    * - layout
      - ``tpp.gds``
-     - the routed block merged with the cell and SRAM layouts of the PDK, a
-       copy of the stream-out of the flow
+     - the routed block of ECO 1 merged with the cell and SRAM layouts of
+       the PDK, with metal fill on Metal1 to TopMetal1 and Activ fill, a copy
+       of the filled stream-out of the flow
    * - abstract
      - ``tpp.lef``
      - the outline (2111.04 by 1319.22 um), the 292 signal pins with their
        layers, VDD and VSS on TopMetal1 (46 shapes each), and obstructions
-       on Metal1 to TopMetal1 that cover every SRAM on Metal1 to Metal4
+       on Metal1 to TopMetal1 over the whole die, so that no chip wire or
+       fill enters the filled block
    * - timing models
      - ``tpp_slow.lib``, ``tpp_typ.lib``, ``tpp_fast.lib``
      - the functional mode at the slow (1.08 V, 125 C), typical (1.2 V,
@@ -78,9 +81,9 @@ late, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 1.339 / 1.489
-     - 0.848 / 0.941
-     - 0.579 / 0.642
+     - 1.343 / 1.496
+     - 0.850 / 0.949
+     - 0.581 / 0.646
    * - ``rx_clk0``
      - 0.729 / 0.860
      - 0.461 / 0.549
@@ -90,7 +93,7 @@ late, is:
      - 0.460 / 0.558
      - 0.317 / 0.379
    * - ``rx_clk2``
-     - 0.806 / 0.938
+     - 0.806 / 0.939
      - 0.518 / 0.605
      - 0.356 / 0.413
    * - ``rx_clk3``
@@ -98,8 +101,8 @@ late, is:
      - 0.501 / 0.601
      - 0.341 / 0.410
    * - ``hclk``
-     - 0.760 / 0.768
-     - 0.494 / 0.500
+     - 0.761 / 0.769
+     - 0.495 / 0.500
      - 0.342 / 0.348
 
 The shift models carry the same insertion as the functional models of their
@@ -201,7 +204,7 @@ joined to VDD inside the block.
 
 The block's static drop is limited to 3% of the supply, counted from its
 pins. Sign-off read 0.051% (0.61 mV) with the supplies ideal at the
-TopMetal1 pins, at a power of 73.2 mW (7.8 mW in the clocks, 31.6 mW in the
+TopMetal1 pins, at a power of 73.5 mW (7.8 mW in the clocks, 31.5 mW in the
 SRAMs, 0.011 mW leakage). The drop of the chip grid down to these pins adds to it, so plan
 the chip grid to keep the two together within the chip's own budget.
 
@@ -281,6 +284,50 @@ are on the bus. Bring the block into operation as follows.
 A table access while ``CTRL.HOLD`` is 0 gets an ERROR response. To change a
 table later, set ``CTRL.HOLD``, which stops the event flow, and repeat steps
 1 and 5. The register map is in the interface document.
+
+Changes in 1.1
+--------------
+
+Release 1.1 is release 1.0 with ECO 1, made on the routed database of 1.0.
+The outline, the pins and their order, the supply straps, the placement of
+every 1.0 cell and the clock trees are those of 1.0, so a chip floorplan made
+for 1.0 takes 1.1 unchanged. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x54505001
+     - 0x54505002
+   * - ``TOWER_MASK`` at 0x014
+     - reserved, ERROR response
+     - twelve tower mask bits, reset 0 (interface document, Register map)
+   * - cells
+     - 31,626 placed cells without fill
+     - 678 added and 361 removed by ECO 1, one resized in place, none moved
+   * - GDS
+     - routed block with fill cells
+     - the same, with metal fill on Metal1 to TopMetal1 and Activ fill, none
+       on TopMetal2 (on the 1.0 GDS the metals reach 37% to 47% and Activ
+       36%, ``runs/density.rst``)
+   * - abstract
+     - obstructions over the SRAMs and the routed areas
+     - obstructions on Metal1 to TopMetal1 over the whole die, since the
+       fill covers the channels that 1.0 left open
+   * - timing models, netlist, parasitics
+     - of the 1.0 database
+     - of the ECO 1 database, from the same steps
+
+The block has no TopMetal2, and the kit's global TopMetal2 density rule
+(TM2.c, 25% at least) is left to the chip: your TopMetal2 grid and fill over
+the block must meet it. Every other density rule of the kit passes in the
+block's GDS. The views of 1.1 are built by ``make handoff`` from
+``build/pnr/results/ihp-sg13g2/tpp/eco1``. ``make handoff
+HANDOFF_ROUTED=build/pnr/results/ihp-sg13g2/tpp/base`` still gives those of
+1.0, with the filled GDS and the new abstract.
 
 Status
 ------

@@ -3,8 +3,10 @@ ECO 1 on the routed database of release 1.0
 
 ECO 1 adds the 12-bit ``TOWER_MASK`` register to ``u_regs``, changes the ID
 constant and the register read path, and in each tower adder adds the flops
-``event_mask[1]``, ``event_mask[2]`` and ``tower_masked`` with an AND behind
-the tower register, so that the tower words into the transpose SRAMs change.
+``mask_select[0..2]`` (a copy of the ring decode), ``event_mask[1]``,
+``event_mask[2]`` and ``tower_masked`` with an AND behind the tower register,
+so that the tower words into the transpose SRAMs change. The first two runs
+below had no ``mask_select``; the third added it.
 The stage patches the routed 1.0 database with the logic of the resynthesized
 netlist, moves no 1.0 cell, and writes the flow variant ``eco1``.
 
@@ -91,7 +93,7 @@ inputs swapped, for example). Random patterns alone then missed the real
 change of ``ack_rdata`` and ``ack_error``, since an address decode is hit too
 rarely. Decision diagrams settled both, with a bound of 200,000 nodes.
 
-The first complete database (18:28) failed sign-off's ``equiv`` on 25
+The first complete database failed sign-off's ``equiv`` on 25
 registers (``ack_rdata[0..11]``, ``ack_error``, ``tower_mask[*]``). The
 router's repairs of 1.0 keep gate names but move inverters, so that two gates
 (``_15109_`` on ``core_addr[10]``, for example) drive the complement of their
@@ -372,17 +374,148 @@ extracts with the layout tool's own extractor, and sign-off with OpenRCX
 (543,978 pieces of metal at the stage, 208,489 RC segments at sign-off). The
 stage is the pessimistic side.
 
+Third run
+---------
+
+The third run gives the adders their slack of 1.0 back and is the layout of
+release 1.1. Its tries, in order, each from a clean ECO stage on the same 1.0
+database:
+
+1. The RTL patch gives the mask logic its own copy of the ring decode,
+   ``mask_select``, so that no patch wire loads ``ring_select``. That makes
+   36 new registers. The plan first stopped with "no sibling with room on its
+   clock and reset nets" for ``u_regs.tower_mask[6]``: the twelve added flops
+   had taken the clock leaves with room. Flops with a reset, which need room
+   on two nets, now choose first.
+2. The adder path still read 1.115 ns at the stage (1.0: 1.221). The net
+   ``u_adder3.ring_select[2]`` had grown from 40 to 74.5 um of wire: the plan
+   had stitched ``tower_mask[9]`` into the scan chain behind that flop. New
+   flops no longer join a chain behind a ring select or a calibration data
+   register (``ECO1_CHAIN_AVOID`` in the layout's make include).
+3. The path then read 1.181 ns. The nets on it now had their 1.0 pins and
+   wires, and the remaining 40 ps came from the launch clock (12.5 ps later)
+   and from the neighbours of the long select net ``_11879_`` (421 um, 79.6
+   to 82.0 fF), whose coupling to patch wires rises. A new step upsizes, in
+   place, the 1.0 gate with the largest delay on the adders' worst path
+   where the larger cell fits in the free sites beside it, until the path
+   has its 1.0 slack. One inverter, ``_22203_`` (``inv_1`` to ``inv_2``, 0.62
+   ns on 29 fF), took the stage figure to 1.423 ns. ``_22202_``, the slowest
+   gate, has no room to grow without a move.
+4. Holding every unchanged net ``dont_touch`` during each detailed route was
+   tried against the rewired neighbours. It changed nothing (242 nets with
+   unchanged pins rewired, against 236 in the second run) and was taken out.
+5. Sign-off of that layout (``build/signoff/dev3``: ``frozen``, ``equiv``,
+   ``slack``, ``clocks``, ``electrical``, ``goals``) failed ``clocks``: the
+   clock slew at the typical corner reached 164.25 ps against 150 at
+   ``u_adder2.mask_select[2]``, 11 pins over. Each flop had stood at the
+   centre of its logic, with a clock wire of up to 580 um to the leaf of its
+   sibling. Each new flop now stands beside its sibling, and its data wires
+   are the long ones.
+6. ``clocks`` then passed (``build/signoff/dev4``), but setup fell to +0.099
+   ns, from ``u_bridge.core_addr[3]`` to ``u_regs.tower_mask[9]``, whose last
+   gate, an ``inv_1``, drove 92 fF of wire to the flop beside its sibling.
+   The stage had stopped repair at its setup margin of 0. ECO 1's repair now
+   aims at 0.3 ns of setup.
+
+The last try (``build/signoff/dev5``) passed ``frozen``, ``equiv``,
+``slack``, ``clocks``, ``electrical`` and ``parasitics``, and ``goals`` failed
+only on ``nets_rerouted``. The release run rebuilt the same layout
+(``runs/release_1_1.rst``).
+
+.. list-table:: Third run, ns
+   :header-rows: 1
+
+   * - Figure
+     - 1.0, stage
+     - 1.0, sign-off
+     - ECO 1, stage
+     - ECO 1, sign-off
+   * - worst setup, slow
+     - +0.880
+     - +0.880
+     - +0.313
+     - +0.416
+   * - worst hold, fast
+     - +0.052
+     - +0.052
+     - +0.057
+     - +0.0597
+   * - tower adder setup (worst path into ``tower[*]``), slow
+     - +1.221
+     - +1.3424
+     - +1.423
+     - +1.4469
+   * - transpose ``A_DIN`` hold, fast
+     - +0.052
+     - +0.0523
+     - +0.057
+     - +0.0678
+
+The stage's figures of 1.0 are its reading of the database before the patch.
+
+The sign-off basis of the last two rows is ``make check-adder-slow
+check-adder-fast`` (``scripts/adder_report.tcl``) on the sign-off
+parasitics of each level, timed with the cell library that sign-off reads.
+On release 1.0 it gives 1.3424 and 0.0523 ns, the figures of sign-off's own
+reports. The report holds both to the 1.0 figures, and with a floor of 2.0
+ns it fails as it should. The tower adders' worst path now runs from
+``u_adder1.ring_select[2]`` and has 0.105 ns more slack than in 1.0.
+
+.. list-table:: Change counts, third run
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Sign-off
+   * - cells added
+     - 1,240
+     - 678
+   * - cells removed
+     - 1,080
+     - 361
+   * - cells resized
+     - 30
+     - 1
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 1,820
+     - 1,921
+
+Of the 1,921 rerouted nets, 361 were deleted with the swept cells, 678 are
+new, 662 have changed pins and 220 kept their pins and were rewired by the
+detailed router (comparison of the two ``6_final.def`` by name, pins and
+wiring, which gives sign-off's count exactly).
+
+Stage against sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+On this layout the stage reads setup 0.102 ns worse than sign-off and hold
+2.7 ps better (0.057 against 0.0597 ns). The worst setup path is the same in
+both, ``u_bridge.core_addr[3]`` to ``u_regs.tower_mask[7]``. Timed by one
+timer (OpenSTA) on the same DEF, once with the stage's scaled extraction and
+once with sign-off's, it gives 0.3134 and 0.4156 ns: the whole difference
+lies in the extraction. The stage's capacitances on the path are 0 to 9%
+higher (82.5 against 77.5 fF on the net of ``eco1_524``). The stage's own
+figure, 0.313 ns, equals the first. As in the second run, the stage is the
+pessimistic side, and its hold, which the repair aims at, reads within 3 ps.
+
 Open items
 ----------
 
-- Rerouted nets (1,899) still exceed the goal of 1,820. The remaining
-  avoidable part is the 236 neighbours that the detailed router moves.
-  Holding them needs the route in a separate session with the held nets
-  made special, which was not tried.
-- The tower adders' worst path lost 0.128 ns at the stage and 0.133 ns at
-  sign-off. A clone of ``ring_select`` for the mask logic was not tried.
-- ``frozen``'s ``except`` list must be written again from this layout.
+- Rerouted nets (1,921) exceed the goal of 1,820, twice the estimate of
+  910. The estimate counted the nets whose pins change and left out the
+  nets that the swept cells delete and the nets of the new cells, which
+  sign-off counts too. 220 neighbours with unchanged pins are rewired by the
+  detailed router, and holding them ``dont_touch`` did not stop it. Routing
+  the patch in a separate session with the held nets made special wires was
+  not tried. The item stands in ``signoff/pending``.
 - The 278 endpoints left as they are rest on random patterns and on
   sign-off's equivalence check, which passed. The plan proves none of them.
-- Sign-off's electrical, antenna, DRC and LVS checks were not run on the
-  variant. The stage's own antenna check and the router's DRC report are empty.
+- The stage reads setup about 0.1 ns worse than sign-off on the new paths,
+  because its extraction gives up to 9% more capacitance. Its repair is
+  therefore pessimistic there.
+- The new flops stand beside clock siblings up to 580 um from their logic,
+  where the clock leaves near the adders had no room. Their data paths have
+  most of a cycle to spare, and the worst of them is the 0.416 ns path above.

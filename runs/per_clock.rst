@@ -401,10 +401,364 @@ Not covered
   the constraints.
 - Pulse width, slew, capacitance and fanout are not part of these tables.
 
-ECO 1 (``tpp_eco1``)
---------------------
+Release 1.1
+-----------
 
-This section is for the same tables from the sign-off run of the level
-``tpp_eco1``, printed by the same command on that run's folder. No such run
-had been read when this record was written, so no figure of ECO 1 stands
-here yet.
+The release 1.1 build of commit 76a4fb0 (``runs/release_1_1.rst``) signed off
+both levels side by side. Its folders are ``/var/cache/tpp-rel12/signoff/tpp``
+and ``/var/cache/tpp-rel12/signoff/tpp_eco1``, and the tables are printed by::
+
+    python3 scripts/clock_slacks.py --rst /var/cache/tpp-rel12/signoff/tpp
+    python3 scripts/clock_slacks.py --rst /var/cache/tpp-rel12/signoff/tpp_eco1
+
+The script's checks against each run's summary passed on both. For ``tpp``,
+the 1.0 database rebuilt unchanged, its output is identical line for line to
+the tables of Release 1.0 above (compared with ``diff``), so they are not
+repeated.
+
+ECO 1 (``tpp_eco1``)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Own path group of each clock, ``func``
+   :header-rows: 1
+
+   * - Capture clock
+     - Check
+     - slow_1p08V_125C (ns)
+     - Endpoint
+     - fast_1p32V_m40C (ns)
+     - Endpoint
+   * - ``clk_core``
+     - setup
+     - +0.416
+     - ``u_regs.tower_mask[7]$_DFFE_PP0P_/D``
+     - +3.473
+     - ``out0_data[5]`` (output setup)
+   * - ``clk_core``
+     - hold
+     - +0.282
+     - ``u_transpose.u_bank0.u_sram/A_DIN[59]``
+     - +0.060
+     - ``u_cal3.u_ram.u_sram/A_DIN[20]``
+   * - ``rx_clk0``
+     - setup
+     - +1.629
+     - ``u_buf0.g_entry[29].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.118
+     - ``u_rx0.data_word[15]$_DFF_PP0_/D``
+   * - ``rx_clk0``
+     - hold
+     - +0.302
+     - ``u_rx0.data_word[2]$_DFF_PP0_/D``
+     - +0.099
+     - ``u_rx0.data_word[1]$_DFF_PP0_/SCD``
+   * - ``rx_clk1``
+     - setup
+     - +1.216
+     - ``u_buf1.g_entry[26].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.122
+     - ``u_rx1.data_word[7]$_DFF_PP0_/D``
+   * - ``rx_clk1``
+     - hold
+     - +0.318
+     - ``u_rx1.data_word[2]$_DFF_PP0_/D``
+     - +0.125
+     - ``u_buf1.g_entry[30].word[4]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - setup
+     - +1.785
+     - ``u_buf2.g_entry[27].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.153
+     - ``u_rx2.data_word[14]$_DFF_PP0_/D``
+   * - ``rx_clk2``
+     - hold
+     - +0.229
+     - ``u_rx2.data_word[13]$_DFF_PP0_/D``
+     - +0.108
+     - ``u_buf2.g_entry[29].word[23]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - setup
+     - +1.880
+     - ``u_buf3.g_entry[12].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.159
+     - ``u_rx3.data_word[8]$_DFF_PP0_/D``
+   * - ``rx_clk3``
+     - hold
+     - +0.237
+     - ``u_rx3.data_word[11]$_DFF_PP0_/D``
+     - +0.112
+     - ``u_rx3.data_word[11]$_DFF_PP0_/SCD``
+   * - ``hclk``
+     - setup
+     - +8.520
+     - ``u_ahb.bridge_addr[12]$_DFFE_PN0P_/D``
+     - +10.310
+     - ``u_ahb.bridge_addr[12]$_DFFE_PN0P_/D``
+   * - ``hclk``
+     - hold
+     - +0.371
+     - ``u_bridge.held_wdata[26]$_DFFE_PP_/D``
+     - +0.114
+     - ``u_bridge.held_wdata[26]$_DFFE_PP_/D``
+
+.. list-table:: Own path group of each clock, ``shift``
+   :header-rows: 1
+
+   * - Capture clock
+     - Check
+     - slow_1p08V_125C (ns)
+     - Endpoint
+     - fast_1p32V_m40C (ns)
+     - Endpoint
+   * - ``clk_core``
+     - setup
+     - +28.883
+     - ``u_adder1.tower[0]$_DFF_P_/SCD``
+     - +30.109
+     - ``u_adder1.tower[0]$_DFF_P_/SCD``
+   * - ``clk_core``
+     - hold
+     - +0.282
+     - ``u_transpose.u_bank0.u_sram/A_DIN[59]``
+     - +0.060
+     - ``u_cal3.u_ram.u_sram/A_DIN[20]``
+   * - ``rx_clk0``
+     - setup
+     - +29.930
+     - ``u_buf0.g_entry[7].word[5]$_DFF_P_/SCD``
+     - +30.484
+     - ``u_buf0.g_entry[7].word[5]$_DFF_P_/SCD``
+   * - ``rx_clk0``
+     - hold
+     - +0.329
+     - ``u_buf0.g_entry[13].word[11]$_DFF_P_/SCD``
+     - +0.099
+     - ``u_rx0.data_word[1]$_DFF_PP0_/SCD``
+   * - ``rx_clk1``
+     - setup
+     - +29.314
+     - ``u_buf1.g_entry[25].word[18]$_DFF_P_/SCD``
+     - +30.280
+     - ``u_buf1.g_entry[25].word[18]$_DFF_P_/SCD``
+   * - ``rx_clk1``
+     - hold
+     - +0.379
+     - ``u_buf1.g_entry[30].word[4]$_DFF_P_/SCD``
+     - +0.125
+     - ``u_buf1.g_entry[30].word[4]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - setup
+     - +29.470
+     - ``u_buf2.g_entry[26].word[25]$_DFF_P_/SCD``
+     - +30.319
+     - ``u_buf2.g_entry[26].word[25]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - hold
+     - +0.348
+     - ``u_buf2.g_entry[3].word[33]$_DFF_P_/SCD``
+     - +0.108
+     - ``u_buf2.g_entry[29].word[23]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - setup
+     - +29.305
+     - ``u_buf3.g_entry[31].word[31]$_DFF_P_/SCD``
+     - +30.268
+     - ``u_buf3.g_entry[31].word[31]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - hold
+     - +0.368
+     - ``u_buf3.g_entry[10].word[17]$_DFF_P_/SCD``
+     - +0.112
+     - ``u_rx3.data_word[11]$_DFF_PP0_/SCD``
+   * - ``hclk``
+     - setup
+     - +27.920
+     - ``u_ahb.bridge_addr[12]$_DFFE_PN0P_/D``
+     - +29.710
+     - ``u_ahb.bridge_addr[12]$_DFFE_PN0P_/D``
+   * - ``hclk``
+     - hold
+     - +0.371
+     - ``u_bridge.held_wdata[26]$_DFFE_PP_/D``
+     - +0.114
+     - ``u_bridge.held_wdata[26]$_DFFE_PP_/D``
+
+.. list-table:: Crossings bounded by a maximum delay, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +1.601
+     - +2.687
+     - +0.974
+     - +2.687
+     - ``u_reader1.frame_good$_DFFE_PP0P_/D`` from ``u_buf1.g_entry[13].word[32]$_DFF_P_/Q`` (setup)
+     - ``u_reader1.frame_good$_DFFE_PP0P_/RESET_B`` from ``rst_core_n`` (recovery)
+   * - ``rx_clk0``
+     - +2.091
+     - +2.654
+     - +2.091
+     - +2.654
+     - ``u_buf0.u_read_sync.stage1[5]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[5]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf0.u_read_sync.stage1[5]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[5]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk1``
+     - +2.224
+     - +2.696
+     - +2.224
+     - +2.696
+     - ``u_buf1.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf1.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk2``
+     - +2.228
+     - +2.697
+     - +2.228
+     - +2.697
+     - ``u_buf2.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf2.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk3``
+     - +2.172
+     - +2.677
+     - +1.818
+     - +2.677
+     - ``u_buf3.u_read_sync.stage1[0]$_DFF_PP0_/D`` from ``u_reader3.rd_gray[0]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf3.u_read_sync.stage2[0]$_DFF_PP0_/RESET_B`` from ``rst_core_n`` (recovery)
+   * - ``hclk``
+     - +3.705
+     - +5.099
+     - +0.795
+     - +3.862
+     - ``u_ahb.ahb_hrdata[16]$_DFF_PN0_/D`` from ``u_bridge.ack_error$_DFFE_PP0P_/Q`` (setup)
+     - ``u_bridge.held_wdata[4]$_DFFE_PP_/D`` from ``rst_core_n`` (setup)
+
+.. list-table:: Recovery outside the crossings, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +3.397
+     - +6.214
+     - none
+     - none
+     - ``u_reader1.frame_good$_DFFE_PP0P_/RESET_B`` from ``u_rst_rdr1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk0``
+     - +3.391
+     - +4.985
+     - none
+     - none
+     - ``u_rx0.data_word[4]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk1``
+     - +4.160
+     - +5.310
+     - none
+     - none
+     - ``u_buf1.write_count[2]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk2``
+     - +3.479
+     - +5.061
+     - none
+     - none
+     - ``u_rx2.data_word[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk3``
+     - +3.343
+     - +4.992
+     - none
+     - none
+     - ``u_buf3.u_read_sync.stage2[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``hclk``
+     - +6.116
+     - +9.328
+     - +25.516
+     - +28.728
+     - ``u_ahb.ahb_hrdata[24]$_DFF_PN0_/RESET_B`` from ``hresetn``
+     - ``u_ahb.ahb_hrdata[24]$_DFF_PN0_/RESET_B`` from ``hresetn``
+
+.. list-table:: Removal, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +0.851
+     - +0.302
+     - none
+     - none
+     - ``u_reader1.read_count[5]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rdr1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk0``
+     - +0.689
+     - +0.244
+     - none
+     - none
+     - ``u_buf0.u_read_sync.stage1[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk1``
+     - +0.901
+     - +0.323
+     - none
+     - none
+     - ``u_rx1.last_position[1]$_DFF_PP0_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk2``
+     - +0.675
+     - +0.239
+     - none
+     - none
+     - ``u_buf2.read_count[4]$_DFF_PP0_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk3``
+     - +0.908
+     - +0.326
+     - none
+     - none
+     - ``u_buf3.u_read_sync.stage1[1]$_DFF_PP0_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``hclk``
+     - +1.418
+     - +0.505
+     - +1.418
+     - +0.505
+     - ``u_ahb.bridge_addr[7]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
+     - ``u_ahb.bridge_addr[7]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
+
+
+What ECO 1 changes
+~~~~~~~~~~~~~~~~~~
+
+Only ``clk_core`` changes. Its worst setup at the slow corner is now +0.416 ns,
+from ``u_bridge.core_addr[3]`` to the new ``u_regs.tower_mask[7]``: the host
+write path into the mask register, whose flops stand beside their clock
+siblings (``runs/eco1.rst``). The calibration read path of 1.0 keeps its
++0.880 ns. The worst hold at the fast corner is +0.060 ns, from
+``u_bridge.core_wdata[20]`` into ``A_DIN[20]`` of calibration table 3, a path
+that ECO 1 does not touch but whose clock arrival shifts with the new loads
+on the leaves; the transpose inputs, +0.052 ns in 1.0, now have +0.0678 ns
+(``make check-adder-fast``). The lane clocks keep their 1.0 figures, except
+the reset recovery of ``rx_clk3`` in ``shift`` (1 ps). ``hclk`` and the
+crossings and reset checks move by 0.045 ns at most, but for one: in
+``shift`` the 6.0 ns bound from ``rst_core_n`` to ``u_bridge.held_wdata[4]``
+has +0.795 ns, 0.076 ns less than in 1.0, and is the setup slack that
+sign-off gives for ``shift`` at the slow corner. The new ``tower_mask``
+flops hang on reset nets of the core reset, which may explain it; the path
+was not traced.

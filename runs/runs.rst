@@ -189,10 +189,71 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.0% / 54.5%
      - 737,394 (sign-off and ``make check-cells``)
      - 115b9fc
+   * - ``eco1-run1``, ECO 1 on the 1.0 database, sign-off subset
+     - ECO stage, routed
+     - +0.27 / not separated
+     - 0
+     - +0.057 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - not read
+     - not read
+     - 16b48a2
+   * - ``eco1-run2``, 1.0 cells held, 1.0 buffer chains kept, sign-off subset
+     - ECO stage, routed
+     - +0.34 / not separated
+     - 0
+     - +0.058 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - not read
+     - not read
+     - 8b0832f
+   * - ``eco1-run3-dev3``, ring decode copied, one gate upsized, sign-off subset, ``clocks`` failed
+     - ECO stage, routed
+     - +0.46 / not separated
+     - 0
+     - +0.054 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - not read
+     - not read
+     - work tree of bb1b3b9 and 53eea45, flops at their logic
+   * - ``eco1-run3-dev4``, new flops beside their clock siblings, sign-off subset
+     - ECO stage, routed
+     - +0.10 / not separated
+     - 0
+     - +0.060 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - not read
+     - not read
+     - work tree of 53eea45, repair margin 0
+   * - ``eco1-run3-dev5``, ECO repair aims at 0.3 ns of setup, sign-off subset
+     - ECO stage, routed
+     - +0.42 / not separated
+     - 0
+     - +0.060 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - not read
+     - not read
+     - 5fe96ab
+   * - ``release-1.1``, clean clone, ``make release``, both levels SIGNOFF OPEN, release bars fail on the open items
+     - routed, GDS, filled, every check, hand-off
+     - +0.42 / not separated
+     - 0
+     - +0.060 (``clk_core``, func fast)
+     - not read
+     - 0 router violations; KLayout: TM2.c only (main, extra and density rules)
+     - 53.0% / 54.6%
+     - 741,939 (sign-off)
+     - 76a4fb0
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
 rows, and ``first_pass.rst``, ``second_pass.rst`` and ``signoff_pass.rst``
-the whole sign-off runs, ``eco.rst`` the ECO stage and ``release.rst`` the
-release build. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
+the whole sign-off runs, ``eco.rst`` the ECO stage, ``release.rst`` the
+release build of 1.0, ``eco1.rst`` the runs of ECO 1 and ``release_1_1.rst``
+the release build of 1.1. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.

@@ -280,5 +280,13 @@ the mask logic. The draw at ``--seed 2`` on ``tpp_eco1`` caught 27 of 30 and
 event phase in another slot cycle, and bit 0 of ``u_buf0.wr_count`` stuck at
 1 in the occupancy of ``u_reader0``. The last one is not of a listed kind
 and has no test yet. It raises the occupancy that the reader computes by one
-at even write counts, and no run shows the difference. Gate-level runs of
-the new tests were not made.
+at even write counts, and no run shows the difference.
+
+The runs above were made before the RTL patch gave the mask logic its copy of
+the ring decode (``mask_select``). The sign-off runs of the release 1.1 build
+(``runs/release_1_1.rst``) read the patched bench on the final patch:
+``tpp_eco1`` covered 608 of 608 lines and 259 of 259 branches, caught 28 of
+30 mutants and 18 of 20 in control logic with the same four survivors, and
+passed ``gatesim`` with all 12 runs, the mask tests among them, on the
+synthesized and the final netlist from four start states (24 of 24 items).
+``tpp`` gave the figures of the table above.
