@@ -62,9 +62,12 @@ them. The chain check (``tests/scan/trace_chains.py`` on the variant's
 ``6_final.v``) passed all 20 chains and all 7,907 scan flops. The flops of the
 adders have no reset in the RTL and get a tie-high cell each on ``RESET_B``.
 Each flop takes the clock leaf and reset net of the nearest sibling whose nets
-have fewer than 8 loads.
+have fewer than 8 loads. This paragraph and the plan below describe the
+second run; in the third run the 36 new flops stand beside their siblings,
+and the chain check passed all 20 chains and all 7,919 scan flops
+(``runs/release_1_1.rst``).
 
-Patch plan of the last run:
+Patch plan of the second run:
 
 .. list-table::
    :header-rows: 1
