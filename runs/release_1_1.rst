@@ -254,3 +254,9 @@ Open
 - ``goals`` ``nets_rerouted`` of ``tpp_eco1``: 1,921 against 1,820
   (``runs/eco1.rst``).
 - Neither level is signed off, and the release bars fail on these items.
+- The Gray-bus and clock reports time with the kit's cell library, revision
+  0.1.4, while sign-off reads the platform's copy, revision 0.1.3. The adder
+  report reads the platform's copy and matches sign-off's figures; the others
+  were not compared with sign-off path by path.
+- In ``shift`` the bound from ``rst_core_n`` to ``u_bridge.held_wdata[4]``
+  lost 0.076 ns in ECO 1 (+0.871 to +0.795 ns); the cause was not traced.
