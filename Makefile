@@ -181,6 +181,20 @@ $(ECO1_FILLED): $(STAMPS)/eco1_fill.sha256
 	$(PYTHON_EXE) flow/metal_fill.py $(ECO1_RESULTS)/6_final.gds $(@D)/6_filled.partial.gds $(MACROS)
 	mv $(@D)/6_filled.partial.gds $@
 
+# Slack cost of the fill on each level's worst paths
+# Sign-off extracts the database, which holds no fill. The target has no prerequisites, so that it
+# can read a finished build: make BUILD=... FILL_TIMING_DIR=... fill-timing
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing
+FILL_TIMING      = $(PYTHON_EXE) scripts/fill_timing.py --threads $(THREADS)
+
+.PHONY: fill-timing
+fill-timing:
+	@mkdir -p $(FILL_TIMING_DIR)
+	$(FILL_TIMING) --level tpp --def $(PLACE_DIR)/6_final.def --gds $(FILLED_GDS) \
+	  --signoff $(BUILD)/signoff/tpp --out $(FILL_TIMING_DIR)/tpp 2>&1 | tee $(FILL_TIMING_DIR)/tpp.log
+	$(FILL_TIMING) --level tpp_eco1 --def $(ECO1_RESULTS)/6_final.def --gds $(ECO1_FILLED) \
+	  --signoff $(BUILD)/signoff/tpp_eco1 --out $(FILL_TIMING_DIR)/tpp_eco1 2>&1 | tee $(FILL_TIMING_DIR)/tpp_eco1.log
+
 # Project sign-off scripts
 # The reports read the final layout with the parasitics that the sign-off run extracted for each
 # corner, and the simulations read its netlist. Each variable can be set on the command line,
