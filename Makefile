@@ -212,8 +212,6 @@ CHECK_SETTINGS  ?= flow/config.mk
 CHECK_SYNTH     ?= $(SYNTH_DIR)/tpp.v
 CELL_LEFS       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                    $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
-FAST_LIBS       := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 CHECK_TIMER      = LAYOUT_DEF=$(CHECK_DEF) MODE_SDC=constraints/tpp_func.sdc \
                    timeout 1800 openroad -exit -no_init -threads $(THREADS)
 
@@ -224,12 +222,16 @@ CHECK_TIMER      = LAYOUT_DEF=$(CHECK_DEF) MODE_SDC=constraints/tpp_func.sdc \
 checks: check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-adder-slow \
         check-adder-fast check-targets check-cells check-scan-chains check-scan-shift check-four-state
 
-# Cell timing of the adder report
-# It times with the platform's copy of the cell library, which the sign-off command reads too,
-# so that its figures compare with sign-off's; the kit's copy is a later revision.
-PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-ADDER_LIBS   = $(if $(filter %-slow,$@),$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS)),\
-               $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %stdcell_fast_1p32V_m40C.lib,$(FAST_LIBS)))
+# Liberty of each corner, as sign-off times with it
+# The standard cells come from the platform's copy of the library (revision 0.1.3), which the
+# layout flow and the sign-off timing read. The kit's copy is a later revision, so a report that
+# read it would differ from sign-off. Sign-off reads the platform's 64x64 SRAM view through a copy
+# that corrects its max_capacitance, and that copy equals the kit's view byte for byte.
+CHECK_CELL_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECK_SRAM_LIB  := $(KIT_REF)/sg13g2_sram/lib
+check_liberty    = $(CHECK_CELL_LIB)/sg13g2_stdcell_$(1).lib $(foreach macro,$(MACROS),$(CHECK_SRAM_LIB)/$(macro)_$(2).lib)
+CHECK_LIBS_SLOW := $(call check_liberty,slow_1p08V_125C,slow_1p08V_125C)
+CHECK_LIBS_FAST := $(call check_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
 
 # Floors of the tower adder and transpose input report
 # They are the figures of release 1.0 on its sign-off parasitics: the worst setup slack into the
@@ -240,7 +242,7 @@ PATH_FLOORS ?= setup 1.3424 hold 0.0520
 check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-adder-slow check-adder-fast:
 	@mkdir -p $(CHECK_DIR)
 	CORNER=$(lastword $(subst -, ,$@)) \
-	CORNER_LIBERTY="$(if $(filter check-adder-%,$@),$(ADDER_LIBS),$(if $(filter %-slow,$@),$(SLOW_LIBS),$(FAST_LIBS)))" \
+	CORNER_LIBERTY="$(if $(filter %-slow,$@),$(CHECK_LIBS_SLOW),$(CHECK_LIBS_FAST))" \
 	LAYOUT_SPEF=$(if $(filter %-slow,$@),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST)) PATH_FLOORS="$(PATH_FLOORS)" \
 	$(CHECK_TIMER) scripts/$(if $(filter check-gray-%,$@),gray,$(if $(filter check-clocks-%,$@),clock,adder))_report.tcl \
 	  2>&1 | tee $(CHECK_DIR)/$@.log

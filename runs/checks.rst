@@ -228,6 +228,263 @@ Outline targets
      - none of 11
      - none
 
+Cell library of the timing reports
+----------------------------------
+
+The Gray, clock and adder reports read the Liberty files that the sign-off
+timing reads at the same corner. Sign-off names them in the timing script of
+each mode and corner (``signoff/tpp/timing/func/slow_1p08V_125C/sta.tcl`` and
+so on), and it reads the same files at both levels:
+
+.. list-table:: Liberty of the sign-off timing and of the reports
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells, flow platform's copy
+     - SRAMs, kit
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C.lib``
+     - ``RM_IHPSG13_1P_*_slow_1p08V_125C.lib``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - ``RM_IHPSG13_1P_*_fast_1p32V_m55C.lib``
+   * - typical, sign-off only
+     - ``sg13g2_stdcell_typ_1p20V_25C.lib``
+     - ``RM_IHPSG13_1P_*_typ_1p20V_25C.lib``
+
+The platform's cell library is revision 0.1.3, and the kit's own copy in
+``libs.ref/sg13g2_stdcell/lib`` is revision 0.1.4. For the 64 x 64 SRAM,
+sign-off reads a copy of the platform's view with one ``max_capacitance``
+corrected, and that copy equals the kit's view byte for byte.
+
+Before this change the Gray and clock reports read the kit's revision 0.1.4,
+and only the adder report read the platform's. The Makefile now gives one list
+for each corner (``CHECK_LIBS_SLOW`` and ``CHECK_LIBS_FAST``), which every
+``check-gray-*``, ``check-clocks-*`` and ``check-adder-*`` target passes, and
+``ADDER_LIBS`` and ``FAST_LIBS`` are gone. The report scripts did not change.
+The hand-off views already read the files of the table above.
+
+Both layouts of the release build in ``/var/cache/tpp-rel12`` were timed again
+with the sign-off parasitics of their level. The logs are in
+``/var/cache/tpp-check-libs/checks`` (1.0) and ``/var/cache/tpp-check-libs/checks/eco1``
+(ECO 1). The figures with the kit's library are those of the release build's
+own logs in ``/var/cache/tpp-rel12/checks`` and ``checks/eco1``. The previous
+Makefile, run again on the 1.0 layout into ``/var/cache/tpp-check-libs/kit``,
+reproduced those logs to the last digit, so the differences come from the
+library alone. It was not run again on the ECO 1 layout. Every report still
+passes. Every delay, insertion and skew fell, by at most 0.047 ns (read data
+of lane 2 at slow), so each margin grew.
+
+.. list-table:: Gray pointer buses, worst bit / spread (ns), limits 3.0 / 1.0, the same on both layouts
+   :header-rows: 1
+
+   * - Bus
+     - Slow, kit
+     - Slow, sign-off
+     - Fast, kit
+     - Fast, sign-off
+   * - write pointer 0
+     - 0.437 / 0.096
+     - 0.432 / 0.087
+     - 0.178 / 0.038
+     - 0.175 / 0.032
+   * - read pointer 0
+     - 0.520 / 0.181
+     - 0.515 / 0.169
+     - 0.204 / 0.065
+     - 0.202 / 0.059
+   * - write pointer 1
+     - 0.431 / 0.106
+     - 0.428 / 0.098
+     - 0.176 / 0.041
+     - 0.173 / 0.035
+   * - read pointer 1
+     - 0.413 / 0.086
+     - 0.409 / 0.077
+     - 0.169 / 0.034
+     - 0.166 / 0.029
+   * - write pointer 2
+     - 0.404 / 0.081
+     - 0.399 / 0.071
+     - 0.167 / 0.032
+     - 0.164 / 0.027
+   * - read pointer 2
+     - 0.409 / 0.091
+     - 0.405 / 0.081
+     - 0.168 / 0.036
+     - 0.165 / 0.030
+   * - write pointer 3
+     - 0.429 / 0.085
+     - 0.425 / 0.074
+     - 0.175 / 0.033
+     - 0.172 / 0.027
+   * - read pointer 3
+     - 0.457 / 0.132
+     - 0.453 / 0.123
+     - 0.185 / 0.050
+     - 0.183 / 0.044
+
+.. list-table:: Buffer read data, worst of each lane, kit / sign-off library (ns), limit 6.0
+   :header-rows: 1
+
+   * - Lane
+     - 1.0, slow
+     - ECO 1, slow
+     - 1.0, fast
+     - ECO 1, fast
+   * - 0
+     - 3.746 / 3.725
+     - 3.723 / 3.701
+     - 1.329 / 1.318
+     - 1.321 / 1.310
+   * - 1
+     - 4.070 / 4.039
+     - 4.075 / 4.044
+     - 1.408 / 1.391
+     - 1.410 / 1.393
+   * - 2
+     - 3.585 / 3.538
+     - 3.641 / 3.595
+     - 1.259 / 1.236
+     - 1.276 / 1.253
+   * - 3
+     - 3.987 / 3.958
+     - 3.987 / 3.958
+     - 1.418 / 1.404
+     - 1.418 / 1.404
+
+.. list-table:: Clock insertion / skew at the slow corner (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Limits
+     - 1.0, kit
+     - 1.0, sign-off
+     - ECO 1, kit
+     - ECO 1, sign-off
+   * - ``clk_core``
+     - 3.0 / 0.6
+     - 1.578 / 0.156
+     - 1.564 / 0.154
+     - 1.586 / 0.160
+     - 1.573 / 0.159
+   * - ``rx_clk0``
+     - 1.2 / 0.5
+     - 0.968 / 0.140
+     - 0.951 / 0.135
+     - 0.968 / 0.140
+     - 0.951 / 0.135
+   * - ``rx_clk1``
+     - 1.2 / 0.5
+     - 0.976 / 0.151
+     - 0.959 / 0.145
+     - 0.976 / 0.151
+     - 0.959 / 0.145
+   * - ``rx_clk2``
+     - 1.2 / 0.5
+     - 1.047 / 0.139
+     - 1.029 / 0.134
+     - 1.048 / 0.140
+     - 1.030 / 0.135
+   * - ``rx_clk3``
+     - 1.2 / 0.5
+     - 1.033 / 0.145
+     - 1.014 / 0.142
+     - 1.033 / 0.145
+     - 1.014 / 0.142
+   * - ``hclk``
+     - none
+     - 0.868 / 0.009
+     - 0.858 / 0.008
+     - 0.869 / 0.008
+     - 0.858 / 0.008
+
+.. list-table:: Clock insertion / skew at the fast corner, where no limit binds (ns)
+   :header-rows: 1
+
+   * - Clock
+     - 1.0, kit
+     - 1.0, sign-off
+     - ECO 1, kit
+     - ECO 1, sign-off
+   * - ``clk_core``
+     - 0.696 / 0.066
+     - 0.687 / 0.065
+     - 0.701 / 0.070
+     - 0.692 / 0.069
+   * - ``rx_clk0``
+     - 0.421 / 0.063
+     - 0.410 / 0.058
+     - 0.421 / 0.063
+     - 0.410 / 0.058
+   * - ``rx_clk1``
+     - 0.426 / 0.067
+     - 0.415 / 0.063
+     - 0.426 / 0.067
+     - 0.415 / 0.063
+   * - ``rx_clk2``
+     - 0.462 / 0.060
+     - 0.450 / 0.057
+     - 0.462 / 0.061
+     - 0.450 / 0.058
+   * - ``rx_clk3``
+     - 0.461 / 0.074
+     - 0.448 / 0.071
+     - 0.461 / 0.074
+     - 0.448 / 0.071
+   * - ``hclk``
+     - 0.390 / 0.007
+     - 0.383 / 0.006
+     - 0.390 / 0.007
+     - 0.383 / 0.006
+
+The clock report prints no slew. The Gray report prints the clock slew at each
+pointer source flop, at most 0.083 ns with the kit's library and 0.081 ns with
+the sign-off one at the slow corner (0.036 and 0.035 ns at fast), on both
+layouts. Sign-off holds the slew at every clock pin at the typical corner,
+with the platform's library: 66.3 ps at 1.0 and 68.1 ps at ECO 1, in
+``/var/cache/tpp-rel12/signoff/tpp`` and ``signoff/tpp_eco1``.
+
+The adder report already read the platform's library, so its figures did not
+move:
+
+.. list-table:: Tower adder and transpose inputs (ns), before and after on each layout
+   :header-rows: 1
+
+   * - Figure
+     - Floor
+     - 1.0
+     - ECO 1
+   * - worst setup slack into the tower registers, slow
+     - 1.3424
+     - 1.3424
+     - 1.4469
+   * - ring select to tower setup slack, slow
+     - none
+     - 1.3424
+     - 1.4469
+   * - worst hold slack at the transpose ``A_DIN`` pins, fast
+     - 0.0520
+     - 0.0523
+     - 0.0678
+
+The bad-input cases of the section below ran with the new lists on the 1.0
+layout of the release build (``/var/cache/tpp-check-libs/cases_run/cases``), and
+all ten failed as they must. The timing cases printed::
+
+    FAIL: write pointer 0 bit 3 delay 4.162 ns, limit 3.0 ns
+    FAIL: clk_core insertion 22.531 ns, limit 3.0 ns
+    FAIL: the report cannot run: loaded drivers without parasitics in .../missing_net.spef: 1, first u_buf0.write_gray\[0\]$_DFFE_PP0P_/Q
+
+With ``CHECK_CELL_LIB`` pointed at a folder without the library, the Gray
+report stopped with ``FAIL: the report cannot run:
+.../sg13g2_stdcell_slow_1p08V_125C.lib is missing``.
+
+Synthesis still maps with the kit's revision 0.1.4, and the ECO 1 cone script
+reads pin directions and functions from it. Neither result is timed in this
+record. The tables in the sections above, from the 43dae44 layout, were not
+run again, and the library that they were made with is not recorded.
+
 Bad inputs
 ----------
 
