@@ -210,6 +210,8 @@ CHECK_CHAINS    ?= $(PLACE_DIR)/scan_chains.txt
 CHECK_START_DEF ?= $(PLACE_DIR)/3_2_place_start.def
 CHECK_SETTINGS  ?= flow/config.mk
 CHECK_SYNTH     ?= $(SYNTH_DIR)/tpp.v
+CHECK_GDS       ?= $(FILLED_GDS)
+CHECK_LEF       ?= $(BUILD)/handoff/tpp.lef
 CELL_LEFS       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                    $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 CHECK_TIMER      = LAYOUT_DEF=$(CHECK_DEF) MODE_SDC=constraints/tpp_func.sdc \
@@ -217,10 +219,11 @@ CHECK_TIMER      = LAYOUT_DEF=$(CHECK_DEF) MODE_SDC=constraints/tpp_func.sdc \
 
 .PHONY: checks check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-adder-slow \
         check-adder-fast check-targets check-cells check-scan-chains check-scan-shift check-four-state \
-        check-cases
+        check-cases check-topmetal2 check-topmetal2-abstract
 
 checks: check-gray-slow check-gray-fast check-clocks-slow check-clocks-fast check-adder-slow \
-        check-adder-fast check-targets check-cells check-scan-chains check-scan-shift check-four-state
+        check-adder-fast check-targets check-cells check-scan-chains check-scan-shift check-four-state \
+        check-topmetal2
 
 # Liberty of each corner, as sign-off times with it
 # The standard cells come from the platform's copy of the library (revision 0.1.3), which the
@@ -267,6 +270,11 @@ check-scan-shift:
 check-four-state:
 	$(call four_state,$(CHECK_NETLIST),$(CHECK_DIR))
 
+check-topmetal2 check-topmetal2-abstract:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/topmetal2_check.py $(if $(filter %-abstract,$@),--lef $(CHECK_LEF),--gds $(CHECK_GDS) \
+	  --macros $(MACROS)) --layer-map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map 2>&1 | tee $(CHECK_DIR)/$@.log
+
 check-cases:
 	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_CHAINS=$(CHECK_CHAINS) \
 	PLACED_DEF=$(PLACED_DEF) bash tests/cases/run_cases.sh $(CHECK_DIR)/cases
@@ -302,7 +310,7 @@ ECO1_CHECKS     = CHECK_DIR=$(BUILD)/checks/eco1 CHECK_DEF=$(ECO1_RESULTS)/6_fin
                   CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_eco1/parasitics/slow_1p08V_125C.spef \
                   CHECK_SPEF_FAST=$(BUILD)/signoff/tpp_eco1/parasitics/fast_1p32V_m40C.spef \
                   CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v CHECK_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
-                  CHECK_SYNTH="$(SYNTH_DIR)/tpp.v $(ECO1_SYNTH)"
+                  CHECK_SYNTH="$(SYNTH_DIR)/tpp.v $(ECO1_SYNTH)" CHECK_GDS=$(ECO1_FILLED)
 
 signoff:
 	@failed=""; \
@@ -336,6 +344,7 @@ signoff:
 	run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS); \
 	run_part scripts-eco1 $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(ECO1_CHECKS); \
 	run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS); \
+	run_part abstract-topmetal2 $(MAKE) --no-print-directory check-topmetal2-abstract; \
 	run_part figures $(MAKE) --no-print-directory handoff-figures; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"

@@ -321,10 +321,14 @@ for 1.0 takes 1.1 unchanged. What changes for you:
      - of the 1.0 database
      - of the ECO 1 database, from the same steps
 
-The block has no TopMetal2, and the kit's global TopMetal2 density rule
-(TM2.c, 25% at least) is left to the chip: your TopMetal2 grid and fill over
-the block must meet it. Every other density rule of the kit passes in the
-block's GDS. The views of 1.1 are built by ``make handoff`` from
+The block brings 0% of TopMetal2. Its GDS holds no shape on that layer, and
+its abstract neither pins nor obstructs TopMetal2 anywhere over the outline of
+2111.04 by 1319.22 um, so your straps and fill can cover the whole block
+(``make check-topmetal2`` and ``make check-topmetal2-abstract``,
+``runs/checks.rst``). Your TopMetal2 grid and fill over the block's outline
+must meet the kit's global TopMetal2 density rules, TM2.c (25% at least) and
+TM2.d (70% at most), in the chip's density run. Every other density rule of
+the kit passes in the block's GDS. The views of 1.1 are built by ``make handoff`` from
 ``build/pnr/results/ihp-sg13g2/tpp/eco1``. ``make handoff
 HANDOFF_ROUTED=build/pnr/results/ihp-sg13g2/tpp/base`` still gives those of
 1.0, with the filled GDS and the new abstract.

@@ -527,3 +527,84 @@ Bad inputs
      - loaded drivers without parasitics: 1
 
 A missing input file or variable also stops every script with a FAIL line.
+
+TopMetal2 left to the chip
+--------------------------
+
+TopMetal2 belongs to the chip grid (Specification, Power grid), so the block
+draws none and the kit's TM2.c rule, a global TopMetal2 density of 25% at
+least, fails at both levels. ``scripts/topmetal2_check.py`` stands in for that
+rule on the block's side. It takes the GDS layer numbers of TopMetal2 from the
+kit's layer map and fails on any shape, of any datatype of that layer, in the
+top cell or any cell below it, the SRAMs included. On the abstract it fails on
+any PORT or OBS shape on TopMetal2 in the block's MACRO, and it prints the
+outline, which is the area that the chip's TopMetal2 grid and fill must
+cover. A missing file, a layer name that is not in the kit's layer map, a
+missing top cell, MACRO or SIZE, a LEF line that it cannot parse, a VIA in a
+port or obstruction, and a cell that the GDS names without drawing stop it
+with a FAIL line.
+
+``make checks`` runs ``check-topmetal2`` on the filled GDS of the level
+(``CHECK_GDS``, which ``ECO1_CHECKS`` points at the ECO's), and ``make
+signoff`` runs ``check-topmetal2-abstract`` on ``build/handoff/tpp.lef``
+after the hand-off views are built. Both were run on the release build of
+the current design in ``/var/cache/tpp-rel12``, with the logs in
+``/var/cache/tpp-topmetal2``. Each took less than 5 s.
+
+.. list-table:: TopMetal2 on the release build
+   :header-rows: 1
+
+   * - Input
+     - What was read
+     - Shapes on TopMetal2
+   * - 1.0 filled GDS (``tpp/base/6_filled.gds``)
+     - ``tpp`` and the 279 cells below it, 44 layers, 8 and 2 SRAM instances
+     - none, layer 134 is not in the file
+   * - ECO 1 filled GDS (``tpp/eco1/6_filled.gds``)
+     - the same
+     - none, layer 134 is not in the file
+   * - abstract (``handoff/tpp.lef``)
+     - MACRO ``tpp``, 2111.04 x 1319.22 um (2.7849 mm2) at origin 0 0, ports
+       on Metal2, Metal3, Metal5 and TopMetal1, obstructions on Metal1 to
+       TopMetal1
+     - none in a port or obstruction
+
+The abstract's run ended with::
+
+    PASS: MACRO tpp has no OBS and no PIN PORT shape on TopMetal2, so TopMetal2 is free over its 2111.04 x 1319.22 um
+    RESULT: PASS, no TopMetal2 in 1 LEF
+
+Each check was seen to fail on a copy of its input with one TopMetal2 shape
+added. A KLayout script of a few lines, kept outside the project, added a
+10 x 10 um rectangle on 134/0 to the top cell of a copy of the 1.0 filled GDS,
+and ``sed`` added a TopMetal2 obstruction to a copy of the abstract::
+
+    $PYTHON_EXE add_tm2.py .../tpp/base/6_filled.gds bad_top.gds tpp 134/0 1000 600 1010 610
+    make BUILD=/var/cache/tpp-rel12 check-topmetal2 CHECK_DIR=bad CHECK_GDS=bad_top.gds
+
+    sed '/^  OBS$/a\    LAYER TopMetal2 ;\n     RECT  500 400 510 410 ;' tpp.lef > bad_obs.lef
+    make BUILD=/var/cache/tpp-rel12 check-topmetal2-abstract CHECK_DIR=bad CHECK_LEF=bad_obs.lef
+
+Both exited non-zero and printed::
+
+    TopMetal2 is GDS layer 134, in this file on: 134/0
+      134/0 in cell tpp: (1000,600;1010,610)
+    FAIL: /var/cache/tpp-topmetal2/bad_top.gds: 1 shape on TopMetal2 in tpp and below
+    RESULT: FAIL, TopMetal2 in 1 of 1 files
+
+    OBS shapes on: Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+      TopMetal2 in OBS, line 4959: RECT 500 400 510 410
+    FAIL: /var/cache/tpp-topmetal2/bad_obs.lef: MACRO tpp has 1 shape on TopMetal2
+    RESULT: FAIL, TopMetal2 in 1 of 1 files
+
+The script also failed, as it must, on a 134/22 rectangle in the cell of the
+64 x 64 SRAM (two shapes, one in each instance), a TopMetal2 polygon in the
+port of ``VDD``, a misspelt ``RECT``, a layer ``TopMetal3``, a MACRO and a top
+cell that are not there, and a missing file.
+
+The check does not measure density, and it does not show that the chip meets
+TM2.c or TM2.d, the maximum of 70%. It leaves out TopVia2 (layer 133), which
+neither filled GDS holds. It reads no technology LEF, so it refuses a VIA in
+the abstract rather than resolving its layers. The hand-off GDS is a copy of
+the ECO's filled GDS, which the hand-off compares byte for byte, and was not
+read again. TM2.c stays open at both levels in the pending list.
