@@ -351,8 +351,13 @@ signoff:
 
 # Release bars of release 1.1
 # The release run of tpp_eco1 goes side by side with the sign-off of both levels, on the same build.
+# The release bars compare the run's figures with the committed runs/signoff.csv, so a run that
+# records new rows at the same time fails them. Record first, commit the rows, then release.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp tpp_eco1 release" LEVEL_THREADS=5
+	@if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
+	  echo "release: --record rewrites runs/signoff.csv while the release bars read it; run make signoff SIGNOFF_FLAGS=--record, commit runs/signoff.csv, then make release"; \
+	  exit 2; fi
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp tpp_eco1 release" LEVEL_THREADS=5 SIGNOFF_FLAGS=
 
 # Views for chip integration
 # They come from the routed database of ECO 1 as it stands, which is the block of release 1.1;
