@@ -14,10 +14,9 @@ ECO1_LIBERTY  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 # Settings of the layout script
 # New flops join the clk_core chains 12 to 18, and the router gets three rounds of antenna repair.
 # The hold margin is 5 ps over the release's 0.05 ns, so that the transpose SRAMs' data inputs keep
-# at least the +0.052 ns of release 1.0 at the fast corner. The setup margin of 0.45 ns has repair
-# buffer the long data wires of new flops that stand beside their clock siblings; with the routed
-# nets held, the stage reads these paths within a few ps of sign-off, and 0.45 ns keeps the 0.416 ns
-# of the first 1.1 layout. Register outputs whose paths have under 2 ns of setup slack get a
+# at least the +0.052 ns of release 1.0 at the fast corner. The setup margin of 0.3 ns has repair
+# buffer the long data wires of new flops that stand beside their clock siblings, instead of
+# leaving those paths near 0. Register outputs whose paths have under 2 ns of setup slack get a
 # buffer for the patch's loads.
 # No new flop joins a chain behind a ring select or a calibration data register, whose outputs
 # start the tower adders' paths, so that the scan wire loads none of them.
@@ -27,7 +26,7 @@ export ECO1_ANTENNA_ROUNDS  := 3
 export ECO1_REPAIR_ROUNDS   := 4
 export ECO1_ISOLATION_SLACK := 2.0
 export ECO1_HOLD_MARGIN     := 0.055
-export ECO1_SETUP_MARGIN    := 0.45
+export ECO1_SETUP_MARGIN    := 0.3
 export ECO1_ISOLATION_BUFFER := sg13g2_buf_1
 export ECO1_BASE_ODB        := $(abspath $(ECO1_BASE))/6_final.odb
 export ECO1_BASE_SDC        := $(abspath $(ECO1_BASE))/6_final.sdc
