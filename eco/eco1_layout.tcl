@@ -94,230 +94,11 @@ foreach net [$block getNets] {
   dict set start_wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
 }
 
-# Route in detail with the routed nets held
-# The router moves the wires of routed neighbours to clear the new ones, even under dont_touch or
-# FIXED wiring, and sign-off counts each moved neighbour as a rerouted net. While it routes, every
-# net that has its wiring is therefore made special, with its shapes copied into special wires,
-# and its own wire is detached. Afterwards the copies go and each net takes its wire back
-# unchanged. Where violations remain, the held nets that they name or touch are freed and the
-# route is run again, and a last try holds nothing.
-# Only a net whose pins, cells and cell locations are those of its last route is held, since
-# the router must complete the others. Nets with a non-default rule, the clock tree's, stay free:
-# held as special wires they lose their wider spacing, and new wires beside them add to the
-# clock insertion.
-proc pin_signature {net} {
-  set items {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend items [$bterm getName]
-  }
-  return [lsort $items]
-}
-proc record_routed_pins {} {
-  set ::routed_pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set ::routed_pins [$net getName] [pin_signature $net]
-    }
-  }
-}
-proc routed_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"
-        && [dict exists $::routed_pins $name] && [dict get $::routed_pins $name] eq [pin_signature $net]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-# Boxes around the pins of the nets that the router must complete, in bins of 5 um
-proc open_pin_bins {held_names margin} {
-  set bins [dict create]
-  set bin [expr {5 * $::dbu}]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $held_names [$net getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set x1 [expr {[$box xMin] - $margin}]
-      set y1 [expr {[$box yMin] - $margin}]
-      set x2 [expr {[$box xMax] + $margin}]
-      set y2 [expr {[$box yMax] + $margin}]
-      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-          dict lappend bins $bx,$by [list $x1 $y1 $x2 $y2]
-        }
-      }
-    }
-  }
-  return $bins
-}
-proc near_open_pin {bins x1 y1 x2 y2} {
-  set bin [expr {5 * $::dbu}]
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      if {![dict exists $bins $bx,$by]} {
-        continue
-      }
-      foreach box [dict get $bins $bx,$by] {
-        lassign $box px1 py1 px2 py2
-        if {$x1 <= $px2 && $x2 >= $px1 && $y1 <= $py2 && $y2 >= $py1} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Hold the given nets, but for those named in free and those with wire on Metal1 or Metal2
-# within the margin of a pin that the router must reach, which would shut the pin in.
-proc hold_routed_nets {nets free margin} {
-  set names [dict create]
-  foreach net $nets {
-    if {![dict exists $free [$net getName]]} {
-      dict set names [$net getName] 1
-    }
-  }
-  set bins [open_pin_bins $names [expr {round($margin * $::dbu)}]]
-  set held {}
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $free [$net getName]]} {
-      continue
-    }
-    set boxes {}
-    set blocking 0
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-        lappend boxes [list via $via {*}[$shape getViaXY]]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-        lappend boxes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-      if {$layer in {Metal1 Metal2}
-          && [near_open_pin $bins [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set blocking 1
-        break
-      }
-    }
-    if {$blocking} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net FIXED]
-    foreach item $boxes {
-      if {[lindex $item 0] eq "via"} {
-        lassign $item kind via x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        lassign $item kind layer x1 y1 x2 y2
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-      }
-    }
-    $wire detach
-    $net setSpecial
-    lappend held $net $wire
-  }
-  return $held
-}
-proc release_routed_nets {held} {
-  foreach {net wire} $held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    $wire attach $net
-  }
-}
-
-# Name the held nets that a violation report names or touches
-proc nets_at_violations {report held} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round(1.0 * $dbu)}]
-  set boxes {}
-  set names [dict create]
-  set input [open $report]
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set names $name 1
-        }
-      }
-    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
-        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
-    }
-  }
-  close $input
-  if {$boxes eq {}} {
-    utl::error FLW 923 "$report has no violation box that can be read"
-  }
-  set free [dict create]
-  foreach {net wire} $held {
-    set name [$net getName]
-    if {[dict exists $names $name]} {
-      dict set free $name 1
-      continue
-    }
-    set box [$wire getBBox]
-    foreach area $boxes {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
-        dict set free $name 1
-        break
-      }
-    }
-  }
-  return $free
-}
-
+# Route in detail and keep the router's violation report
 proc route_patch {report} {
-  set path [file join $::env(ECO1_WORK) $report]
-  set routed [routed_nets]
-  set free [dict create]
-  foreach {attempt margin} {held 0.0 held 0.5 freed 1.0 freed 3.0 open 0} {
-    if {$attempt eq "open"} {
-      set held {}
-    } else {
-      set held [hold_routed_nets $routed $free $margin]
-    }
-    file delete $path
-    set failed [catch {detailed_route -output_drc $path -verbose 1} message]
-    set violations [expr {$failed || ([file exists $path] && [file size $path] > 0)}]
-    release_routed_nets $held
-    if {$failed} {
-      puts "ECO1: route $report stopped: $message"
-    } elseif {$violations && $attempt ne "open"} {
-      set free [dict merge $free [nets_at_violations $path $held]]
-    }
-    puts "ECO1: route $report, [expr {[llength $held] / 2}] of [llength $routed] routed nets held\
-      ($attempt, pin margin $margin um), [expr {$violations ? "violations left" : "clean"}]"
-    if {!$violations} {
-      break
-    }
-  }
-  record_routed_pins
+  detailed_route -output_drc [file join $::env(ECO1_WORK) $report] -verbose 1
 }
 
-record_routed_pins
-set start_pins $routed_pins
 read_scaled_parasitics eco1_before
 eco_slacks "before the patch"
 set tower_pins [get_pins -quiet {u_adder*.tower[*]$*/D}]
@@ -630,35 +411,13 @@ foreach name $eco_dead {
 }
 puts "ECO1: [llength $kept] of the plan's dead cells stay in kept buffer chains or with live loads"
 
-# Place the movable cells with every other cell held where it is
-# New gates then keep off the Metal2 wires of the nets of 1.0 that stay routed, since a pin under
-# such a wire can be reached only by moving it. New flops stay where the first pass put them,
-# beside the clock sibling whose leaf they share.
-proc hold_placement {keep_off_wires} {
-  set block [ord::get_db_block]
+# Place the new cells with every other cell held where it is
+proc hold_placement {} {
   set held {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::movable([$inst getName])]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
-    }
-  }
-  set ::wire_blockages {}
-  if {!$keep_off_wires} {
-    return $held
-  }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net [routed_nets] {
-    set name [$net getName]
-    if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [dict get $::routed_pins $name]} {
-      continue
-    }
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal2"} {
-        lappend ::wire_blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
     }
   }
   return $held
@@ -667,35 +426,6 @@ proc release_placement {held} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  foreach blockage $::wire_blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  set ::wire_blockages {}
-}
-proc place_movable {} {
-  set all [array get ::movable]
-  set flops {}
-  set others {}
-  foreach name [array names ::movable] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-      lappend flops $name
-    } else {
-      lappend others $name
-    }
-  }
-  foreach {names keep_off_wires} [list [concat $flops $others] 0 $others 1] {
-    array unset ::movable
-    foreach name $names {
-      set ::movable($name) 1
-    }
-    set held [hold_placement $keep_off_wires]
-    detailed_placement
-    release_placement $held
-  }
-  array unset ::movable
-  array set ::movable $all
-  puts "ECO1: [llength $flops] flops placed, [llength $others] other cells placed off the wires of 1.0"
 }
 array set movable {}
 foreach inst $new_cells {
@@ -706,7 +436,9 @@ foreach inst [$block getInsts] {
     set movable([$inst getName]) 1
   }
 }
-place_movable
+set held [hold_placement]
+detailed_placement
+release_placement $held
 
 # Route the nets whose pins changed
 proc destroy_wires {} {
@@ -759,7 +491,9 @@ for {set round 1} {$round <= $::env(ECO1_REPAIR_ROUNDS)} {incr round} {
       set movable([$inst getName]) 1
     }
   }
-  place_movable
+  set held [hold_placement]
+  detailed_placement
+  release_placement $held
   global_route -end_incremental
   route_patch eco1_repair_drc_$round.rpt
   read_scaled_parasitics eco1_repair_$round
@@ -873,7 +607,9 @@ for {set round 1} {$round <= $::env(ECO1_ANTENNA_ROUNDS)} {incr round} {
       set movable([$inst getName]) 1
     }
   }
-  place_movable
+  set held [hold_placement]
+  detailed_placement
+  release_placement $held
   global_route -end_incremental
   route_patch eco1_antenna_drc_$round.rpt
 }
