@@ -255,3 +255,74 @@ says otherwise.
        layouts.
      - ``slack`` of ``tpp_eco1``; ``make check-adder-slow check-adder-fast``
        in ``make signoff`` on both layouts; ``runs/eco1.rst``.
+
+Rows G1 to G4 are the findings of the review of release 1.1. The runs named
+in them are in ``runs/release_1_1.rst`` unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - medium
+     - The Gray-bus and clock reports timed with the kit's cell library
+       (revision 0.1.4), while sign-off times with the flow platform's copy
+       (revision 0.1.3). The Gray report is an exit criterion and the clock
+       report holds the insertion and skew limits, so both could pass or
+       fail on figures that sign-off does not see.
+     - Every own timing report takes one list of Liberty files a corner,
+       ``CHECK_LIBS_SLOW`` and ``CHECK_LIBS_FAST`` in the Makefile, which
+       are the files of sign-off's timing scripts. On the release build of
+       76a4fb0 every delay, insertion and skew fell by at most 0.047 ns,
+       and every report still passes. The hand-off views already read these
+       files.
+     - ``make checks`` on both layouts; old and new figures side by side in
+       ``runs/checks.rst`` (Cell library of the timing reports).
+   * - G2
+     - low
+     - In ``shift``, the bound from ``rst_core_n`` to
+       ``u_bridge.held_wdata[4]`` lost 0.076 ns in ECO 1 (+0.871 to +0.795
+       ns), and the cause was not known.
+     - Traced: every net of the path kept its pins and, but for one jog,
+       its wiring. Three long patch wires run on the Metal4 tracks beside
+       the test-mode reset mux output ``_01504_`` (``a22oi_1``, 358 um),
+       adding 6.2 fF of coupling and 67 ps there. Two are read-path wires
+       to ``ack_rdata[1]`` and ``ack_rdata[3]`` that the ECO needs, the
+       third is the data wire of a mask flop that stands beside its clock
+       sibling. The choice of reset net for the new flops cost nothing.
+       The bound is a 6.0 ns maximum delay with ``-ignore_clock_latency``
+       and keeps about 0.8 ns, so the layout was left as it is.
+     - ``runs/eco1.rst`` (Shift-mode reset bound), by timing the path on
+       sign-off's parasitics of both levels with each coupling removed in
+       turn.
+   * - G3
+     - medium
+     - Sign-off extracts the database without the metal fill, which lies
+       0.5 um from the wires on Metal1 to Metal5. Its effect on the worst
+       paths was not bounded.
+     - ``make fill-timing`` repeats sign-off's extraction and timing with
+       OpenROAD, once as it is and once with the fill tiles of the filled
+       GDS added as grounded metal, the pessimistic case. It fails when the
+       own timing does not match sign-off within 1 ps, when no tile is
+       near the paths, when the capacitance does not rise or when a slack
+       goes negative. With every tile grounded, no path goes negative.
+       The least setup margin left is 0.100 ns at ``tpp_eco1`` (func) and
+       0.632 ns at ``tpp``. Grounded fill raises every hold slack that was
+       timed.
+     - ``runs/fill_timing.rst``.
+   * - G4
+     - low
+     - ``make release`` ran the release bars beside the first ``--record``
+       run, so ``record`` failed until the rows were committed, and a
+       verdict needed two runs.
+     - ``make release`` no longer records: it refuses ``--record`` and
+       checks against the committed ``runs/signoff.csv``. After a change
+       that moves the figures, ``make signoff SIGNOFF_FLAGS=--record``
+       comes first and its rows are committed, as the README says.
+     - The release run of ``runs/release_1_1.rst``, one command on a clean
+       clone.

@@ -504,6 +504,198 @@ higher (82.5 against 77.5 fF on the net of ``eco1_524``). The stage's own
 figure, 0.313 ns, equals the first. As in the second run, the stage is the
 pessimistic side, and its hold, which the repair aims at, reads within 3 ps.
 
+Fourth run: held routes
+-----------------------
+
+The fourth run tried a third way against the rerouted nets, after the reuse
+of 1.0's buffer chains (second run) and ``dont_touch`` on unchanged nets
+(third run). Each detailed route of the stage made every net that kept its
+routed pins a special net, with its shapes copied into special wires and
+its own wire detached, and gave each net its wire back unchanged after the
+route. The router then cannot move those nets. Where violations remained,
+the held nets that the report named or touched were freed and the route was
+run again. The script of this run is commit f6fa62b with the settings of
+6d2540c, and 02b771f took it back. Each try ran the whole stage on the same
+1.0 database (about 5 minutes), and the nets were counted by comparing the
+two ``6_final.def`` by name, pins and wiring, which gives sign-off's count.
+
+.. list-table:: Tries with held routes, stage
+   :header-rows: 1
+
+   * - Try
+     - Rerouted nets (same pins, rewired)
+     - Setup, slow
+     - Hold, fast
+     - Adder setup
+   * - third run, release 1.1
+     - 1,921 (220)
+     - 0.313
+     - 0.057
+     - 1.423
+   * - every routed net held
+     - router stopped: 238 pins with no access point
+     -
+     -
+     -
+   * - nets with Metal1 or Metal2 wire within 1 um of a pin to reach left free
+     - 1,916 (219)
+     - 0.330
+     - 0.058
+     - 1.362
+   * - only nets over such a pin left free
+     - 1,885 (190)
+     - 0.350
+     - 0.062
+     - 1.382
+   * - new cells placed off the Metal2 wires of held 1.0 nets
+     - 1,701 (8)
+     - 0.297
+     - 0.059
+     - 1.388
+   * - new flops placed as before, then the gates off those wires
+     - 1,718 (24)
+     - 0.350
+     - 0.062
+     - 1.404
+   * - the same with a repair setup margin of 0.45 ns
+     - 1,719 (24)
+     - 0.449
+     - 0.058
+     - 1.396
+   * - the same with clock nets left free
+     - 1,941 (249)
+     - 0.465
+     - 0.055
+     - 1.437
+
+The router rewires a neighbour mainly to reach a pin of a new cell that the
+placer had put under a Metal2 wire of 1.0. Holding such a wire shuts the pin
+in, so the cells had to keep off those wires. Placed that way, the new flops
+were pushed up to 196 um from their clock siblings (21 cells over 12 rows),
+so the flops keep the place beside their sibling and only the gates move off
+the wires.
+
+Sign-off (``frozen``, ``equiv``, ``slack``, ``clocks``, ``electrical``,
+``parasitics``, ``goals``) was run on the last three tries that met the goal:
+
+.. list-table:: Held routes, sign-off against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Gates and flops off the wires (``a5``)
+     - Flops beside siblings (``a7``)
+     - Setup margin 0.45 ns (``a8``)
+   * - nets rerouted (goal 1,820)
+     - 1,921
+     - 1,701
+     - 1,718
+     - 1,719
+   * - setup, slow
+     - +0.4156
+     - +0.2659
+     - +0.3527
+     - +0.4140
+   * - hold, fast
+     - +0.0597
+     - +0.0548
+     - +0.0539
+     - +0.0538
+   * - tower adder setup, project report
+     - 1.4469
+     - not run
+     - 1.4281
+     - not run
+   * - transpose ``A_DIN`` hold, project report
+     - 0.0678
+     - not run
+     - 0.0632
+     - not run
+   * - ``electrical``
+     - pass
+     - 3 slew limits over
+     - pass
+     - 3 slew limits over
+   * - ``frozen``, ``clocks``
+     - pass
+     - pass
+     - pass
+     - pass
+
+The folders are ``build/signoff/a5``, ``a7`` and ``a8`` of the working
+build. The slew faults are at ``hold18961/A`` and ``hold18659/A``, two hold
+buffers of 1.0 that the patch gate ``eco1_398`` (``nor2b_1``) drives, with
+2.53 to 2.58 ns against 2.507 ns. The hold loss is on a path of 1.0 cells,
+``u_reader1.frame_hi[23]`` to ``u_cal2`` ``A_ADDR[8]``, which the stage's
+repair may not touch. Its capture clock arrives about 7 ps later, because
+the tap net ``clock_tap_northwest_clock`` rose from 149.6 to 162.1 fF at fast:
+with the clock nets held, the long patch wires took the free tracks beside
+the tap wire, and it has 14.4 fF of coupling to ``eco1_isolation17_net`` and
+9.0 fF to ``u_cal6.data[6]``. Freeing the clock nets let the router move
+249 of them (last row of the stage table). Keeping new wires 0.5 um from
+the held clock wires on Metal4 and Metal5 failed both ways it was tried. As
+obstructions, 38,339 violations were left. As wider copies of the clock
+shapes, the route's iterations reached 0, but its final check reported
+11,602 violations, presumably where the wider copies meet other held wires
+(not traced), and the next try freed 26,000 nets. Both tries were stopped.
+
+The held routes met the goal, but no try kept setup, hold and the adder
+report at release 1.1's figures, and two broke slew limits. By the rule set
+for this attempt the layout of release 1.1 stays, and ``nets_rerouted``
+stays open in ``signoff/pending`` as a goal missed by three different
+attempts. Its best figure is 1,718 (held routes, not taken), and the
+released layout has 1,921. What limits it is the pin access of new cells
+under 1.0's Metal2 wires, which costs about 200 neighbours, and, once those
+wires are held, the coupling of the long patch wires to the held clock taps.
+
+Shift-mode reset bound
+----------------------
+
+In ``shift`` the bound from ``rst_core_n`` to ``u_bridge.held_wdata[4]``
+(``set_max_delay 6.0 -ignore_clock_latency`` in ``constraints/tpp_shift.sdc``,
+timed at slow) fell from +0.871 ns in 1.0 to +0.795 ns in the ECO layout of
+the release run of 76a4fb0. The path was timed again with OpenROAD on
+sign-off's layout and slow parasitics of each level, which gave 0.870629 and
+0.795465 ns, sign-off's figures to 1 fs. All 33 nets of the path keep their
+pins at both levels, 32 keep their wiring and one has a jog worth 0.6 ps. No
+cell of the path changed, and the required time is the same.
+
+.. list-table:: Where the 75 ps went, slow
+   :header-rows: 1
+
+   * - Stage
+     - Load change (fF)
+     - Delay change (ps)
+     - Cause
+   * - ``_15910_`` (``a22oi_1``), net ``_01504_``, 358 um
+     - +6.19
+     - +58.4
+     - coupling to ``eco1_net258`` (2.72 fF), ``eco1_net212`` (2.19 fF)
+       and ``eco1_net482`` (1.95 fF) on the Metal4 tracks beside it
+   * - the four gates after it
+     - 0
+     - +8.9
+     - the slower input slew from ``_01504_``
+   * - ``net14586``, ``net13466`` and others
+     - +3.7, +2.8
+     - +6.6
+     - coupling to the rerouted ``u_bridge.core_wdata[10]`` and ``[11]``
+   * - rest
+     - small
+     - +1.3
+     - neighbours rerouted after swept cells
+
+Timing the ECO layout with the coupling of ``_01504_`` to the three nets
+removed gives 0.8701 ns, 74.6 of the 75.2 ps. ``eco1_net258`` and
+``eco1_net212`` carry the new read mux to ``ack_rdata[3]`` and
+``ack_rdata[1]`` about 300 um down from the calibration data selects, which
+the ECO needs. ``eco1_net482`` is the 392 um data wire of
+``u_adder2.event_mask[1]``, which stands beside its clock sibling
+``u_bridge.core_addr[10]``. The new flops' reset nets are not on the path,
+and the net that the 12 ``tower_mask`` flops joined changed by 0.07 fF. The
+ECO needed two of the three wires, and the bound keeps about 0.8 ns of its
+6.0 ns, so the loss was recorded and not repaired.
+
 Open items
 ----------
 
@@ -511,9 +703,10 @@ Open items
   910. The estimate counted the nets whose pins change and left out the
   nets that the swept cells delete and the nets of the new cells, which
   sign-off counts too. 220 neighbours with unchanged pins are rewired by the
-  detailed router, and holding them ``dont_touch`` did not stop it. Routing
-  the patch in a separate session with the held nets made special wires was
-  not tried. The item stands in ``signoff/pending``.
+  detailed router. Three attempts were made: reuse of 1.0's buffer chains,
+  ``dont_touch`` on unchanged nets, and held routes (fourth run), which
+  reached 1,718 but lost hold and slew at sign-off and were not taken. The
+  item stands in ``signoff/pending``.
 - The 278 endpoints left as they are rest on random patterns and on
   sign-off's equivalence check, which passed. The plan proves none of them.
 - The stage reads setup about 0.1 ns worse than sign-off on the new paths,
