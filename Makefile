@@ -98,6 +98,13 @@ eco1-frozen-list: eco1-layout
 eco1-frozen-check: eco1-layout
 	$(FROZEN_EXCEPT) --check
 
+# Rerouted nets of ECO 1, counted as sign-off's goal counts them, with the nets that kept their pins
+# and were rewired listed in the layout's work folder
+.PHONY: eco1-net-changes
+eco1-net-changes: eco1-layout
+	python3 scripts/net_changes.py $(PLACE_DIR)/6_final.def $(ECO1_RESULTS)/6_final.def \
+	  --list $(ECO1_WORK)/rewired_nets.txt
+
 # Checks of ECO 1 ahead of its layout
 SIGNOFF_ECO1 := signoff run -j $(THREADS) signoff/tpp_eco1.toml
 
