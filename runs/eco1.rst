@@ -514,10 +514,15 @@ routed pins a special net, with its shapes copied into special wires and
 its own wire detached, and gave each net its wire back unchanged after the
 route. The router then cannot move those nets. Where violations remained,
 the held nets that the report named or touched were freed and the route was
-run again. The script of this run is commit f6fa62b with the settings of
-6d2540c, and 02b771f took it back. Each try ran the whole stage on the same
-1.0 database (about 5 minutes), and the nets were counted by comparing the
-two ``6_final.def`` by name, pins and wiring, which gives sign-off's count.
+run again. The script of try ``a8`` below is commit f6fa62b with the settings
+of 6d2540c, the other tries differ from it as the tables say, and 02b771f
+took it back. Each try ran the whole stage on the same
+1.0 database (about 5 minutes), and the nets were counted by ``make
+eco1-net-changes`` (``scripts/net_changes.py``), which compares the two
+``6_final.def`` by name, pins and wiring and gives sign-off's count: 1,921
+on the release layout (361 deleted, 678 new, 662 with changed pins, 220
+rewired with the same pins). It stops on a DEF whose NETS section is cut
+short.
 
 .. list-table:: Tries with held routes, stage
    :header-rows: 1
@@ -557,12 +562,13 @@ two ``6_final.def`` by name, pins and wiring, which gives sign-off's count.
      - 0.350
      - 0.062
      - 1.404
-   * - the same with a repair setup margin of 0.45 ns
+   * - the same with a repair setup margin of 0.45 ns, the clock trunks
+       (with a non-default rule) left free
      - 1,719 (24)
      - 0.449
      - 0.058
      - 1.396
-   * - the same with clock nets left free
+   * - the same with every clock net left free
      - 1,941 (249)
      - 0.465
      - 0.055
