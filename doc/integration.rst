@@ -7,7 +7,7 @@ toward the lane deserializers, its east edge toward the output serializers
 and its southwest corner at the core clock pin and the timing decoder. The
 die is 2111.04 by 1319.22 um, fixed since RTL freeze. Every figure in these
 notes comes from the views and the sign-off report of the release 1.1 run,
-``make release`` on a clean clone of 76a4fb0 (``runs/release_1_1.rst``), as
+``make release`` on a clean clone of 02b771f (``runs/release_1_1.rst``), as
 ``make handoff-figures`` printed them. Release 1.1 is release 1.0 with ECO 1;
 what it changes for you is under Changes in 1.1.
 
@@ -169,13 +169,13 @@ at 40 ns.
      - southwest corner
      - 8.3167
      - 3.0
-     - 1.578
+     - 1.573
      - 0.6
    * - ``rx_clk0`` to ``rx_clk3``
      - west edge, middle of the lane
      - 6.23753
      - 1.2
-     - 0.968 to 1.047
+     - 0.951 to 1.030
      - 0.5
    * - ``hclk``
      - north edge, middle of the AHB pins
@@ -186,7 +186,7 @@ at 40 ns.
 
 The limits hold at the slow corner. The built figures are the latest
 register or SRAM clock pin in the project's clock report of the release
-run, and the timing models carry the insertion of the built trees. The lane inputs are timed against
+run, timed with sign-off's cell library, and the timing models carry the insertion of the built trees. The lane inputs are timed against
 ``rx_clkN`` at the pin, so you must deliver them 0.3 ns to 2.8 ns after the
 lane clock at the west pins. Every other port budget counts from the mean
 clock arrival at the registers, which the timing models include.

@@ -411,6 +411,10 @@ and ``/var/cache/tpp-rel12/signoff/tpp_eco1``, and the tables are printed by::
     python3 scripts/clock_slacks.py --rst /var/cache/tpp-rel12/signoff/tpp
     python3 scripts/clock_slacks.py --rst /var/cache/tpp-rel12/signoff/tpp_eco1
 
+The release run of 02b771f (``/var/cache/tpp-rel13/signoff``) rebuilt both
+layouts byte for byte, and the script prints the same tables for it, line for
+line but for the folder name.
+
 The script's checks against each run's summary passed on both. For ``tpp``,
 the 1.0 database rebuilt unchanged, its output is identical line for line to
 the tables of Release 1.0 above (compared with ``diff``), so they are not

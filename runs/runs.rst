@@ -249,6 +249,36 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.0% / 54.6%
      - 741,939 (sign-off)
      - 76a4fb0
+   * - ``eco1-run4-a7``, held routes, gates off 1.0's Metal2 wires, flops beside siblings, sign-off subset, 1,718 nets rerouted, not taken
+     - ECO stage, routed
+     - +0.35 / not separated
+     - 0
+     - +0.054 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - not read
+     - not read
+     - f6fa62b, trunks held, repair margin 0.3
+   * - ``eco1-run4-a8``, as a7 with a repair setup margin of 0.45 ns and the clock trunks free, sign-off subset, 1,719 nets rerouted, three slew limits over, not taken
+     - ECO stage, routed
+     - +0.41 / not separated
+     - 0
+     - +0.054 (``clk_core``, func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - not read
+     - not read
+     - f6fa62b, 6d2540c
+   * - ``release-1.1-b``, clean clone, ``make release`` in one command, both levels SIGNOFF OPEN, release bars fail on the two open items only
+     - routed, GDS, filled, every check, hand-off
+     - +0.42 / not separated
+     - 0
+     - +0.060 (``clk_core``, func fast)
+     - not read
+     - 0 router violations; KLayout: TM2.c only (main and density rules, extra rules in the level runs)
+     - 53.0% / 54.6%
+     - 741,939 (sign-off)
+     - 02b771f
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
