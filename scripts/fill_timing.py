@@ -30,6 +30,10 @@ parser.add_argument("--all-tiles", action="store_true", help="add every tile, no
 args = parser.parse_args()
 started = time.time()
 
+# Make paths absolute, since the timing sessions run in the output folder
+for name in ("layout_def", "gds", "signoff", "root", "out"):
+    setattr(args, name, os.path.abspath(getattr(args, name)))
+
 
 def progress(message):
     print("fill-timing %s: %s (%.0f s)" % (args.level, message, time.time() - started), flush=True)
