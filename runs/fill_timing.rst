@@ -53,7 +53,7 @@ timing without fill matched sign-off within 1 ps.
 release build of 02b771f, whose layouts equal those above byte for byte
 (``/var/cache/tpp-rel13/fill_timing``, with the script of 5ad48b4, which
 makes its paths absolute so that the target runs in a build folder given by
-a relative path). It took 10.5 minutes and printed the same near-fill
+a relative path). It took 10.3 minutes and printed the same near-fill
 figures: setup 0.640 ns at ``tpp`` and 0.108 ns at ``tpp_eco1``, hold
 0.088 and 0.087 ns.
 
