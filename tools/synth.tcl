@@ -15,14 +15,22 @@ file mkdir $option(out)
 set_thread_count $option(threads)
 
 # Read the slow corner, macros last
+# Releases 1.0 and 1.1 read the kit's copy of the cells. With cells=platform the cells come from
+# the layout flow's copy, which sign-off times with.
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells $kit/sg13g2_stdcell/lib
+set cell_views $kit/sg13g2_stdcell/lef
+if {[info exists option(cells)] && $option(cells) eq "platform"} {
+  set cells $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  set cell_views $env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+}
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $cells/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $cell_views/sg13g2_tech.lef
+read_lef $cell_views/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

@@ -1,15 +1,18 @@
 # Tool commands of synthesis, equivalence and simulation
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+CELL_LIBS    = $(if $(filter platform,$(SYNTH_CELLS)),$(FLOW_HOME)/platforms/ihp-sg13g2/lib,$(KIT_REF)/sg13g2_stdcell/lib)
+SLOW_LIBS    = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 TOOL_INPUTS := tools/tools.mk tools/synth.tcl tools/eqcheck/tpp.yaml tools/eqcheck/remove_output.py \
                tools/placed_netlist.tcl
 
 # Synthesis
 # $(1) is the output folder. EB_DEPTH, when set, overrides the RTL's elastic-buffer depth.
+# SYNTH_CELLS=platform reads the layout flow's copy of the cells.
 define synthesize
-gatesyn tools/synth.tcl out=$(1) threads=$(THREADS) $(if $(EB_DEPTH),depth=$(EB_DEPTH)) $(RTL_FILES) 2>&1 | tee $(1).log
+gatesyn tools/synth.tcl out=$(1) threads=$(THREADS) $(if $(EB_DEPTH),depth=$(EB_DEPTH)) $(if $(SYNTH_CELLS),cells=$(SYNTH_CELLS)) \
+  $(RTL_FILES) 2>&1 | tee $(1).log
 endef
 
 # Verilog of the placed database
