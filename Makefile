@@ -188,6 +188,104 @@ $(ECO1_FILLED): $(STAMPS)/eco1_fill.sha256
 	$(PYTHON_EXE) flow/metal_fill.py $(ECO1_RESULTS)/6_final.gds $(@D)/6_filled.partial.gds $(MACROS)
 	mv $(@D)/6_filled.partial.gds $@
 
+# Release 1.2 on a layout of its own
+# The level tpp_lp takes each unit that differs from 1.0 from rtl_lp/, as a whole file with ECO 1
+# folded in, and every other unit from rtl/. Its bench is that of ECO 1, from the patched copy.
+# Synthesis reads the cells that the layout flow and sign-off read.
+LP_DIR          := $(BUILD)/lp
+LP_UNITS        := $(wildcard rtl_lp/*.sv)
+LP_DESIGN       := $(LP_DIR)/design.json
+LP_RTL_FILES    := $(foreach file,$(RTL_FILES),$(or $(filter rtl_lp/$(notdir $(file)),$(LP_UNITS)),$(file)))
+LP_SYNTH        := $(LP_DIR)/synth/tpp.v
+LP_RESULTS      := $(BUILD)/pnr/results/ihp-sg13g2/tpp/lp
+LP_PLACED       := $(BUILD)/placed/tpp_lp.v
+LP_LAYOUT       := $(LAYOUT) PNR_VARIANT=lp PNR_NETLIST=$(LP_SYNTH)
+LP_LAYOUT_LATE  := $(LAYOUT_LATE) PNR_VARIANT=lp PNR_NETLIST=$(LP_SYNTH)
+LP_FILLED       := $(LP_RESULTS)/6_filled.gds
+SIGNOFF_LP      := signoff run -j $(THREADS) signoff/tpp_lp.toml
+
+.PHONY: lp-source lp-synth lp-place lp-route lp-layout lp-fill bench-lp early-lp equivalence-lp \
+        equivalence-lp-release
+
+$(eval $(call content_stamp,lp_source,design.json $(LP_UNITS) scripts/level_design.py,,$(ECO1_DESIGN)))
+
+lp-source: $(LP_DESIGN)
+
+$(LP_DESIGN): $(STAMPS)/lp_source.sha256
+	@echo "release 1.2: $(words $(LP_UNITS)) units from rtl_lp, the bench from $(ECO1_SRC)"
+	@mkdir -p $(@D)
+	python3 scripts/level_design.py design.json --units rtl_lp --bench $(ECO1_SRC) > $@.partial
+	mv $@.partial $@
+
+$(eval $(call content_stamp,lp_synth,$(LP_RTL_FILES) $(SDC_FILES) $(TOOL_INPUTS),EB_DEPTH=$(EB_DEPTH) SYNTH_CELLS=platform))
+
+lp-synth: $(LP_SYNTH)
+
+$(LP_SYNTH): private RTL_FILES := $(LP_RTL_FILES)
+$(LP_SYNTH): private SYNTH_CELLS := platform
+$(LP_SYNTH): $(STAMPS)/lp_synth.sha256
+	@echo "synthesis: the RTL of release 1.2 into $(@D)"
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D))
+
+# Equivalence of release 1.2's netlist with its RTL, and with the patched RTL of release 1.1
+equivalence-lp: private RTL_FILES := $(LP_RTL_FILES)
+equivalence-lp: private SYNTH_DIR := $(LP_DIR)/synth
+equivalence-lp: private SYNTH_CELLS := platform
+equivalence-lp: $(LP_SYNTH)
+	@echo "equivalence: $(LP_SYNTH) against the RTL of release 1.2"
+	$(call check_equivalence,$(abspath $(LP_SYNTH)),$(EQUIVALENCE_DIR)/lp_synth)
+
+equivalence-lp-release: private RTL_FILES := $(ECO1_RTL_FILES)
+equivalence-lp-release: private SYNTH_DIR := $(LP_DIR)/synth
+equivalence-lp-release: private SYNTH_CELLS := platform
+equivalence-lp-release: $(LP_SYNTH) $(ECO1_DESIGN)
+	@echo "equivalence: $(LP_SYNTH) against the patched RTL of release 1.1"
+	$(call check_equivalence,$(abspath $(LP_SYNTH)),$(EQUIVALENCE_DIR)/lp_release)
+
+# Layout of release 1.2
+# The same floorplan, pin and macro scripts as release 1.0 give it the outline, pins, pin order
+# and SRAM places of 1.0.
+$(eval $(call content_stamp,lp_place,$(LP_SYNTH) $(SDC_FILES) $(PLACE_INPUTS),,$(LP_SYNTH)))
+
+lp-place: $(LP_PLACED)
+
+$(LP_PLACED): $(STAMPS)/lp_place.sha256
+	@echo "placement: $(LP_SYNTH) through the layout flow"
+	$(LP_LAYOUT) place
+	@test -s $(LP_RESULTS)/3_place.def || { echo "placement: no placed DEF at $(LP_RESULTS)/3_place.def"; exit 1; }
+	@mkdir -p $(@D)
+	$(call write_placed_netlist,$(LP_RESULTS)/3_place.odb,$@)
+
+$(eval $(call content_stamp,lp_route,$(LP_RESULTS)/3_place.def $(ROUTE_INPUTS),,$(LP_PLACED)))
+
+lp-route: $(LP_RESULTS)/5_route.odb
+
+$(LP_RESULTS)/5_route.odb: $(STAMPS)/lp_route.sha256
+	@echo "routing: release 1.2 through clock trees, repair and routing"
+	rm -f $(LP_RESULTS)/4_* $(LP_RESULTS)/5_* $(LP_RESULTS)/6_*
+	$(LP_LAYOUT_LATE) route
+
+lp-layout: $(LP_RESULTS)/6_final.gds
+
+$(LP_RESULTS)/6_final.gds: $(LP_RESULTS)/5_route.odb
+	$(LP_LAYOUT_LATE) gds
+
+$(eval $(call content_stamp,lp_fill,$(LP_RESULTS)/6_final.gds flow/metal_fill.py,MACROS=$(MACROS),lp-layout))
+
+lp-fill: $(LP_FILLED)
+
+$(LP_FILLED): $(STAMPS)/lp_fill.sha256
+	$(PYTHON_EXE) flow/metal_fill.py $(LP_RESULTS)/6_final.gds $(@D)/6_filled.partial.gds $(MACROS)
+	mv $(@D)/6_filled.partial.gds $@
+
+# Checks of release 1.2 ahead of its layout
+bench-lp: $(LP_DESIGN)
+	$(SIGNOFF_LP) --only lock,design,bench --out $(BUILD)/signoff/bench_lp
+
+early-lp: $(LP_SYNTH) $(LP_DESIGN)
+	$(SIGNOFF_LP) --early $(LP_SYNTH) --out $(BUILD)/early/lp
+
 # Slack cost of the fill on each level's worst paths
 # Sign-off extracts the database, which holds no fill. The target has no prerequisites, so that it
 # can read a finished build: make BUILD=... FILL_TIMING_DIR=... fill-timing
@@ -304,20 +402,27 @@ early-synth: $(SYNTH_DIR)/tpp.v
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/early/placed
 
-# Sign-off of both levels
-# One run builds the 1.0 layout and ECO 1 on it, signs off both levels side by side, runs the
-# project's own scripts on both layouts with the parasitics that each sign-off run extracted,
-# and builds and reads back the hand-off views of release 1.1 from the ECO's database. Each
-# part after the layout runs also when another has failed, and the last line names the parts
-# that failed. SIGNOFF_FLAGS can add --record.
+# Sign-off of every level
+# One run builds the 1.0 layout, ECO 1 on it and the layout of release 1.2, signs off the levels
+# side by side, runs the project's own scripts on each layout with the parasitics that its
+# sign-off run extracted, and builds and reads back the hand-off views of release 1.1 from the
+# ECO's database. Each part after the layouts runs also when another has failed, and the last
+# line names the parts that failed. SIGNOFF_RUNS can name fewer levels, and SIGNOFF_FLAGS can
+# add --record.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_RUNS   ?= tpp tpp_eco1
-LEVEL_THREADS  ?= 7
+SIGNOFF_RUNS   ?= tpp tpp_eco1 tpp_lp
+LEVEL_THREADS  ?= 5
 ECO1_CHECKS     = CHECK_DIR=$(BUILD)/checks/eco1 CHECK_DEF=$(ECO1_RESULTS)/6_final.def \
                   CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_eco1/parasitics/slow_1p08V_125C.spef \
                   CHECK_SPEF_FAST=$(BUILD)/signoff/tpp_eco1/parasitics/fast_1p32V_m40C.spef \
                   CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v CHECK_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
                   CHECK_SYNTH="$(SYNTH_DIR)/tpp.v $(ECO1_SYNTH)" CHECK_GDS=$(ECO1_FILLED)
+LP_CHECKS       = CHECK_DIR=$(BUILD)/checks/lp CHECK_DEF=$(LP_RESULTS)/6_final.def \
+                  CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_lp/parasitics/slow_1p08V_125C.spef \
+                  CHECK_SPEF_FAST=$(BUILD)/signoff/tpp_lp/parasitics/fast_1p32V_m40C.spef \
+                  CHECK_NETLIST=$(LP_RESULTS)/6_final.v CHECK_CHAINS=$(LP_RESULTS)/scan_chains.txt \
+                  CHECK_START_DEF=$(LP_RESULTS)/3_2_place_start.def CHECK_SYNTH=$(LP_SYNTH) CHECK_GDS=$(LP_FILLED)
+signoff_level   = $(filter $(1),$(SIGNOFF_RUNS))
 
 signoff:
 	@failed=""; \
@@ -328,8 +433,10 @@ signoff:
 	  else echo "signoff: $$name FAILED in $$(( $$(date +%s) - start )) s"; failed="$$failed $$name"; fi; \
 	}; \
 	run_part layout $(MAKE) --no-print-directory gds THREADS=$(THREADS); \
-	run_part eco1-layout $(MAKE) --no-print-directory eco1-frozen-check THREADS=$(THREADS); \
-	run_part fill $(MAKE) --no-print-directory -j 2 fill eco1-fill; \
+	$(if $(call signoff_level,tpp_eco1 release),run_part eco1-layout $(MAKE) --no-print-directory eco1-frozen-check THREADS=$(THREADS);) \
+	$(if $(call signoff_level,tpp_lp),run_part lp-layout $(MAKE) --no-print-directory lp-layout THREADS=$(THREADS);) \
+	run_part fill $(MAKE) --no-print-directory -j 3 fill $(if $(call signoff_level,tpp_eco1 release),eco1-fill) \
+	  $(if $(call signoff_level,tpp_lp),lp-fill); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed, so nothing else ran"; exit 1; fi; \
 	start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \
@@ -348,11 +455,12 @@ signoff:
 	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(BUILD)/signoff/$$run.log | sed "s/^/$$run: /"; \
 	  echo "signoff: sign-off run $$run $$status in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS); \
-	run_part scripts-eco1 $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(ECO1_CHECKS); \
-	run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS); \
-	run_part abstract-topmetal2 $(MAKE) --no-print-directory check-topmetal2-abstract; \
-	run_part figures $(MAKE) --no-print-directory handoff-figures; \
+	$(if $(call signoff_level,tpp),run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS);) \
+	$(if $(call signoff_level,tpp_eco1),run_part scripts-eco1 $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(ECO1_CHECKS);) \
+	$(if $(call signoff_level,tpp_lp),run_part scripts-lp $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(LP_CHECKS);) \
+	$(if $(call signoff_level,tpp_eco1),run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS);) \
+	$(if $(call signoff_level,tpp_eco1),run_part abstract-topmetal2 $(MAKE) --no-print-directory check-topmetal2-abstract;) \
+	$(if $(call signoff_level,tpp_eco1),run_part figures $(MAKE) --no-print-directory handoff-figures;) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -390,7 +498,7 @@ sim:
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
 CI_STEPS := bench synth equivalence-synth early-synth place floorplan-check equivalence early \
-            bench-eco1 equivalence-eco1 early-eco1
+            bench-eco1 equivalence-eco1 early-eco1 bench-lp
 
 ci:
 	@passed=0; failed=0; failures=""; \
