@@ -300,6 +300,14 @@ fill-timing:
 	$(FILL_TIMING) --level tpp_eco1 --def $(ECO1_RESULTS)/6_final.def --gds $(ECO1_FILLED) \
 	  --signoff $(BUILD)/signoff/tpp_eco1 --out $(FILL_TIMING_DIR)/tpp_eco1 2>&1 | tee $(FILL_TIMING_DIR)/tpp_eco1.log
 
+# Fill timing of tpp with no tile in its second extraction, which must fail at the capacitance check
+FILL_FAULT_DIR ?= $(BUILD)/fill_timing_fault
+
+.PHONY: fill-timing-fault
+fill-timing-fault:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/faults/fill_timing_no_tiles.sh $(FILL_FAULT_DIR) --threads $(THREADS) \
+	  --level tpp --def $(PLACE_DIR)/6_final.def --gds $(FILLED_GDS) --signoff $(BUILD)/signoff/tpp
+
 # Project sign-off scripts
 # The reports read the final layout with the parasitics that the sign-off run extracted for each
 # corner, and the simulations read its netlist. Each variable can be set on the command line,

@@ -525,6 +525,14 @@ Bad inputs
    * - SPEF without the net of one Gray bit
      - Gray report
      - loaded drivers without parasitics: 1
+   * - fill timing with an empty tile list in its second extraction
+     - fill timing
+     - the fill does not raise the path nets' capacitance
+
+The last row is not a case of ``run_cases.sh``. ``make fill-timing-fault``
+plants ``tests/faults/fill_timing_no_tiles.patch`` in a copy of the fill
+timing script, and the copy was run on tpp of the release build in
+``/var/cache/tpp-rel13`` (see Timing with metal fill, Method).
 
 A missing input file or variable also stops every script with a FAIL line.
 

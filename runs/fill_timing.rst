@@ -49,6 +49,24 @@ missing GDS or sign-off folder, which stopped at once. Each level takes about
 5 minutes. In both levels the 80 endpoints of the own
 timing without fill matched sign-off within 1 ps.
 
+The check that the capacitance rises was seen to fail with a fault planted
+after the tiles are chosen. ``tests/faults/fill_timing_no_tiles.patch``
+changes a copy of the script so that the second extraction gets an empty tile
+list, and ``tests/faults/fill_timing_no_tiles.sh`` applies it, runs the copy
+and passes only when the copy stops at that check. You run it on tpp of a
+finished build with ``make fill-timing-fault``. On the release build in
+``/var/cache/tpp-rel13`` it wrote ``/var/cache/tpp-h-p4``::
+
+    make BUILD=/var/cache/tpp-rel13 THREADS=2 FILL_FAULT_DIR=/var/cache/tpp-h-p4 fill-timing-fault
+
+The steps before the fill extraction ran as in the good run, with every slack
+within 1 ps of sign-off, 260 path nets and 39,122 tiles chosen. The two
+extractions then differed only in their date line, and the copy exited with
+status 1 after 212 s::
+
+    fill-timing tpp: path nets: 0 rise, 0 fall, 260 unchanged; total 5.4737 to 5.4737 pF (nominal) (211 s)
+    FAIL: fill-timing tpp: the fill does not raise the path nets' capacitance
+
 ``make fill-timing THREADS=2`` was run again in the clean clone of the
 release build of 02b771f, whose layouts equal those above byte for byte
 (``/var/cache/tpp-rel13/fill_timing``, with the script of 5ad48b4, which
@@ -271,8 +289,8 @@ Not checked
   against the specification's budgets were not repeated with fill.
 - The clock figures that sign-off judges (skew, latency and slew) were not
   measured with fill, only through the slack of the timed paths.
-- The check that the capacitance rises was not seen to fail. The bad input
-  for it (the moved tiles taken with a 6 mm reach) was stopped after 6
-  minutes, before its fill extraction.
+- The check that the capacitance rises was seen to fail only with the
+  planted fault above. The bad input of moved tiles taken with a 6 mm reach
+  was stopped after 6 minutes, before its fill extraction.
 - Via landing pads and the Metal1 shapes inside cells do not count in the
   3 um selection, which uses the routed wires alone.
