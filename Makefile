@@ -299,6 +299,8 @@ fill-timing:
 	  --signoff $(BUILD)/signoff/tpp --out $(FILL_TIMING_DIR)/tpp 2>&1 | tee $(FILL_TIMING_DIR)/tpp.log
 	$(FILL_TIMING) --level tpp_eco1 --def $(ECO1_RESULTS)/6_final.def --gds $(ECO1_FILLED) \
 	  --signoff $(BUILD)/signoff/tpp_eco1 --out $(FILL_TIMING_DIR)/tpp_eco1 2>&1 | tee $(FILL_TIMING_DIR)/tpp_eco1.log
+	$(FILL_TIMING) --level tpp_lp --def $(LP_RESULTS)/6_final.def --gds $(LP_FILLED) \
+	  --signoff $(BUILD)/signoff/tpp_lp --out $(FILL_TIMING_DIR)/tpp_lp 2>&1 | tee $(FILL_TIMING_DIR)/tpp_lp.log
 
 # Fill timing of tpp with no tile in its second extraction, which must fail at the capacitance check
 FILL_FAULT_DIR ?= $(BUILD)/fill_timing_fault
