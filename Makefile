@@ -302,6 +302,24 @@ fill-timing:
 	$(FILL_TIMING) --level tpp_lp --def $(LP_RESULTS)/6_final.def --gds $(LP_FILLED) \
 	  --signoff $(BUILD)/signoff/tpp_lp --out $(FILL_TIMING_DIR)/tpp_lp 2>&1 | tee $(FILL_TIMING_DIR)/tpp_lp.log
 
+# Power of release 1.2 by group, unit, clock domain, register class, net and SRAM
+# Both read a finished sign-off run of tpp_lp: the report writes the tables that
+# runs/power_tables.rst holds, and the estimate gives the saving of each activity change in
+# runs/power_measures.txt.
+POWER_RUN ?= $(BUILD)/signoff/tpp_lp
+POWER_DIR ?= $(BUILD)/power
+
+.PHONY: power-report power-estimate
+power-report:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_report.py --signoff $(POWER_RUN) --netlist $(LP_RESULTS)/6_final.v \
+	  --rst $(POWER_DIR)/power_tables.rst --out $(POWER_DIR)/tsv 2>&1 | tee $(POWER_DIR)/report.log
+
+power-estimate:
+	@mkdir -p $(POWER_DIR)
+	POWER_RUN=$(POWER_RUN) MEASURES=runs/power_measures.txt timeout 1800 openroad -no_splash -no_init -threads 1 -exit \
+	  scripts/power_estimate.tcl 2>&1 | grep -v 'STA-1212' | tee $(POWER_DIR)/estimate.log
+
 # Fill timing of tpp with no tile in its second extraction, which must fail at the capacitance check
 FILL_FAULT_DIR ?= $(BUILD)/fill_timing_fault
 
