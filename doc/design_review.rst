@@ -326,3 +326,74 @@ in them are in ``runs/release_1_1.rst`` unless the row says otherwise.
        comes first and its rows are committed, as the README says.
      - The release run of ``runs/release_1_1.rst``, one command on a clean
        clone.
+
+Rows P1 to P4 are the findings of the review of the power plan of release
+1.2, made on the plan, the specification and the records of 1.1. The runs
+named in them are in ``runs/power.rst`` unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - Power taken over the whole workload run weighs about a quarter of
+       table load with ``CTRL.HOLD`` set and a fifth before the release.
+       The calibration SRAMs are read whenever HOLD is 0, so gating their
+       reads to running slots would save about 7.8 mW of a 73.5 mW
+       whole-run figure, enough for a 10% goal, and nothing in service,
+       where every BX carries an event.
+     - Power is judged in the traffic alone: the locked window of 95,000 to
+       190,000 ns of the workload run. The goal is set from a baseline
+       layout of the 1.1 RTL measured in that window, and the plan counts
+       only savings seen there. In the window every SRAM access is one that
+       the function needs.
+     - Baseline sign-off of ``tpp_lp``: 89.019 mW in the window, against
+       73.248 mW over the whole run (73.537 mW for 1.1); the SRAM access
+       table of the specification's Power section.
+   * - P2
+     - high
+     - A clock gate near the root drives a long wire: the lane 3 entry gate
+       away from its flops took ``rx_clk3`` to 1.157 ns of its 1.2 ns limit
+       (``runs/clock_tree.rst``). A gate clocked about 1.2 ns ahead of its
+       flops on a host-written register such as ``TOWER_MASK`` (+0.416 ns
+       in 1.1) fails its gating check by about 0.6 ns.
+     - The plan's bounds: each gate at the centre of its flops with its
+       driver carrying the wire, the trees held to the 150 ps clock-pin
+       slew and fanout 8 besides insertion and skew, each gating check
+       timed with the gate's early clock, a register whose enable path
+       cannot carry it left ungated (``TOWER_MASK`` is not counted), no
+       gate on a synchronizer or Gray pointer, and the test enable on
+       ``scan_en``.
+     - Power plan in the specification; the clock report and sign-off
+       timing of each power layout, with the gating checks listed by gate
+       class (not yet run: no layout has a new gate).
+   * - P3
+     - medium
+     - Downsizing after routing on the router's timing, with no margin,
+       takes paths below what the metal fill costs (0.31 ns in 1.1, 0.23 ns
+       in 1.0, ``runs/fill_timing.rst``), so sign-off passes while the fill
+       bound fails at the end of the release.
+     - Recovery keeps the setup that the fill costs on each path (up to
+       0.46 ns on the baseline's read-data bounds, 0.011 ns on its worst
+       path) and the tower adder and transpose ``A_DIN`` floors, and
+       ``make fill-timing`` runs on each recovered layout before its whole
+       sign-off.
+     - ``make fill-timing`` on the baseline: least setup with fill
+       0.971 ns; on every later power layout.
+   * - P4
+     - low
+     - The fill timing script's "capacitance does not rise" failure was
+       never seen: tiles moved to an unused layer stop the script earlier,
+       at "no fill on layer" or "no tile within 3 um".
+     - A fault planted after the tiles are chosen gives the second
+       extraction an empty tile list (``tests/faults/fill_timing_no_tiles.patch``,
+       ``make fill-timing-fault``).
+     - Seen on tpp of the release build: ``FAIL: fill-timing tpp: the fill
+       does not raise the path nets' capacitance``, exit 1
+       (``runs/fill_timing.rst``, ``runs/checks.rst``).

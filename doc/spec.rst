@@ -1047,38 +1047,13 @@ not.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The drop may not exceed 3% of the supply on either rail. The power estimate
-uses the typical corner (1.2 V, 25 C), at which the drop is checked, and the
-energies of the PDK's Liberty files.
+The drop may not exceed 3% of the supply on either rail. It is checked at the
+typical corner (1.2 V, 25 C) with the power of the workload's traffic, which
+the Power section gives: 89.0 mW, or 74 mA, for the baseline layout of
+release 1.2. The path estimates below were made before the first layout, at a
+first estimate of 64 mW (54 mA), and scale with the current.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Basis
-     - Power (mW)
-   * - calibration SRAMs
-     - eight reads a cycle at 36.0 pJ each
-     - 34.6
-   * - transpose SRAMs
-     - one write (50.5 pJ) and one read (39.1 pJ) a cycle
-     - 10.8
-   * - flops
-     - 1,500 core flops and 600 ungated lane flops at about 30 fJ a clock
-       cycle, the gated storage
-     - 8.7
-   * - clock wiring
-     - about 8 pF in the core tree and 6 pF in the lane trees
-     - 2.8
-   * - logic
-     - 14,400 other cells, 10 fF a net at an activity of 0.15, internal
-       power as much again
-     - 7.5
-   * - Total (estimate)
-     -
-     - 64, or 54 mA
-
-The largest drops of the grid above, at that power, are these.
+The largest drops of the grid above, at 64 mW, are these.
 
 .. list-table::
    :header-rows: 1
@@ -1111,6 +1086,350 @@ strap, gave a worst drop of 4.6 mV (0.39%) on VDD and 2.4 mV (0.20%) on VSS,
 also an estimate. The 3% counts from the block's pins. In the chip the drop
 of the chip grid down to those pins adds to the block's own, so the chip's
 limit is shared between the two levels.
+
+Sign-off computes the drop with the supplies ideal at the TopMetal1 pins. At
+the 89.0 mW of the traffic it reads 0.70 mV (0.058%) on the baseline layout of
+release 1.2.
+
+Power
+-----
+
+The chip carries 288 tower builders, and in service every BX carries an
+event, so the block's power is judged in traffic. Sign-off computes it at the
+typical corner from the workload run of the testbench on the final netlist,
+with the extracted parasitics and without glitches. The figure counts from
+95,000 to 190,000 ns of that run (core cycles 11,423 to 22,845), a window that
+lies inside the traffic for every lane draw: the release falls by core cycle
+11,213 and the 4,000 events run to cycle 23,093 at the earliest. The run as a
+whole also holds the table load with ``CTRL.HOLD`` set (about a quarter) and
+the time before the release (about a fifth), in which the calibration SRAMs
+are read but no event is built, so its mean says little about service.
+
+The figures below are those of the baseline layout of release 1.2, which is
+the RTL of release 1.1 on a new layout with no power measure
+(``runs/power.rst``). ``make power-report`` writes them from the sign-off
+run, and ``runs/power_tables.rst`` holds every table in full.
+
+.. list-table:: Baseline power in the traffic window
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - clock network (clock buffers and clock gates)
+     - 7.836
+   * - flops (of which clock pins 10.746)
+     - 28.377
+   * - combinational logic
+     - 8.184
+   * - SRAMs
+     - 44.622
+   * - leakage, in the rows above
+     - 0.011
+   * - total
+     - 89.019
+
+Over the whole workload run the same layout draws 73.248 mW, against
+73.537 mW for release 1.1, so the new layout draws what 1.1 draws.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+A cell belongs to the unit in whose hierarchy it is named. The flat netlist
+leaves most logic and repair cells unnamed, and such a cell takes the unit
+that most of its loads have, traced through the logic to registers, SRAMs or
+ports. The elastic buffer's read mux is charged to the buffer, whose storage
+feeds it.
+
+.. list-table:: Power by unit in the traffic window
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - SRAMs (mW)
+     - Total (mW)
+     - Share
+   * - calibration (8)
+     - 280
+     - 34.757
+     - 38.020
+     - 42.7%
+   * - elastic buffers with their write data and read mux (4)
+     - 5,828
+     -
+     - 18.750
+     - 21.1%
+   * - transpose
+     - 23
+     - 9.865
+     - 10.577
+     - 11.9%
+   * - clock trees (6)
+     -
+     -
+     - 7.420
+     - 8.3%
+   * - lane readers (4) and deskew
+     - 657
+     -
+     - 4.308
+     - 4.8%
+   * - output streams (4)
+     - 344
+     -
+     - 2.762
+     - 3.1%
+   * - tower adders (4)
+     - 104
+     -
+     - 2.570
+     - 2.9%
+   * - lane receivers (4)
+     - 192
+     -
+     - 2.274
+     - 2.6%
+   * - host (AHB slave, bridge, registers)
+     - 489
+     -
+     - 2.239
+     - 2.5%
+   * - ports and core reset synchronizer
+     - 2
+     -
+     - 0.099
+     - 0.1%
+
+The core domain takes 66.180 mW, 44.622 of it in the SRAMs, 11.557 in its
+1,878 flops, 5.252 in logic and 4.749 in its clock tree. Each lane domain
+takes 5.58 to 5.65 mW, of which its 1,484 flops take about 4.16 mW and its
+clock tree 0.61 to 0.66 mW. ``hclk`` takes 0.389 mW.
+
+The largest single part is the storage of the elastic buffers: 5,600 flops
+with 13.870 mW, although their clocks are gated and an entry is written in
+only one lane cycle in 80. Their power is internal power at the data inputs.
+Each lane's 35-bit write bus reaches all 40 entries, and its low word changes
+in every lane cycle (about 0.49 transitions a bit a cycle), its high word in
+every other one. Each transition charges the input stage of 40 flops. The
+rest of each buffer is its write data and control (2.436 mW in all),
+pointers, synchronizers and flags (1.383 mW), the read mux (0.645 mW) and the
+40 entry clock gates (0.416 mW).
+
+Registers that are clocked in every cycle but hold their value unless loaded
+are these (the load rate is the share of cycles in which they load, from the
+net that carries the load condition).
+
+.. list-table:: Registers that load less often than they are clocked
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Mean load rate
+     - Power (mW)
+     - Clock pins (mW)
+   * - lane readers: frame registers, arrival, read select, pointers
+     - 528
+     - 0.409
+     - 2.834
+     - 2.375
+   * - output streams: holding registers
+     - 264
+     - 0.246
+     - 1.353
+     - 1.106
+   * - host: offsets, thresholds, mask, bridge registers
+     - 207
+     - 0.003
+     - 0.873
+     - 0.856
+   * - lane receivers: first word, BX reference, parity
+     - 108
+     - 0.389
+     - 0.826
+     - 0.579
+   * - elastic buffers: Gray write pointers, flags
+     - 32
+     - 0.441
+     - 0.196
+     - 0.170
+   * - adders, transpose, deskew
+     - 30
+     - 0.16
+     - 0.164
+     - 0.145
+   * - total
+     - 1,169
+     - 0.293
+     - 6.246
+     - 5.230
+
+Apart from these, the 224 flops of the error counters count only on an
+error, which the traffic has none of, and they take 1.162 mW. The Gray
+pointer registers and the read select of each reader are in the table but
+are not candidates for gating: the first must not be gated, and the second
+loads in two cycles of three.
+
+No data net stands out. The 25 nets with the most switching power are clock
+nets, the four lane roots first (30.8 to 39.2 uW each), and clock nets carry
+3.541 of the 10.940 mW of switching power. The data net with the most is
+``u_transpose.read_first`` at 9.4 uW, and the next are repair buffers on the
+adders' ring selects and the readers' frame registers at 6 to 9 uW each.
+
+Every SRAM access in the traffic is one that the function needs.
+
+.. list-table:: SRAM accesses per core cycle in the traffic window
+   :header-rows: 1
+
+   * - SRAM
+     - Reads
+     - Writes
+     - Needed
+     - Power (mW)
+   * - each calibration SRAM (8)
+     - 1.000
+     - 0.000
+     - 1 read a cycle (3 reads an event)
+     - 4.345
+   * - each transpose bank (2)
+     - 0.500
+     - 0.500
+     - 1 write and 1 read a cycle over both banks
+     - 4.932
+
+A calibration read costs 36 pJ and a transpose write 50.5 pJ and read 39.1 pJ
+(the SRAMs' typical Liberty). The power tool takes each bank's enable pins as
+independent, so it counts the transpose banks about 0.45 mW each below what
+their access counts give.
+
+Power plan for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 must draw at least 10% less than the baseline in the traffic
+window, 80.1 mW or less, with the function, registers, pins and outline of
+1.1. The estimates below come from the baseline's own activity:
+``make power-estimate`` repeats sign-off's power computation on its inputs
+(``scripts/power_estimate.tcl``), changes the toggle rate of the pins that a
+measure affects by the factor in ``runs/power_measures.txt``, and gives the
+difference. It leaves out the cells that a measure adds and the wire and
+buffers that it removes, which the cost column counts. Rows marked as
+reasoned have no activity model and state their basis.
+
+.. list-table:: Power measures
+   :header-rows: 1
+   :widths: 12 30 10 36 12
+
+   * - Unit
+     - Measure
+     - Estimate (mW)
+     - Cost and risk
+     - Measured (mW)
+   * - elastic buffers
+     - Data gating of the write bus: each lane's bus reaches the 40 entries
+       as five copies, one for each group of eight entries, and a copy is
+       ANDed with its group's select, decoded from the write pointer, so
+       that only the group that is written sees the data (write-bus toggles
+       at the storage times 0.2).
+     - 10.58
+     - About 700 AND cells and 20 for the decode, against part of the
+       write bus's buffer trees. One gate more on the lane write path, whose
+       worst setup is +2.096 ns (data) and +1.749 ns (entry gate). Low risk:
+       the entry that is written lies in the selected group in its write
+       cycle, since both come from the same write pointer register.
+     -
+   * - lane readers
+     - Clock gates on the frame registers (pair 0 with its start bit, pair 1
+       with its status), enabled by the existing load conditions, in one
+       cycle of three (0.708 mW), and on the arrival registers (0.266 mW).
+     - 0.97
+     - 12 gates, and the hold muxes go. The load conditions start at
+       ``in_read``, whose paths into these registers have +1.37 ns today,
+       less the gate's early clock.
+     -
+   * - output streams
+     - Clock gate on each holding register, enabled by its stream's load, in
+       one cycle of four.
+     - 0.83
+     - 4 gates. The data comes from the transpose SRAMs (+1.153 ns); the
+       enable comes from a register.
+     -
+   * - lane receivers
+     - Clock gate on the first-word register, in every other lane cycle.
+     - 0.17
+     - 4 gates in the lane domains, each at the centre of its flops beside
+       the entry gates.
+     -
+   * - host
+     - Clock gates on the error counters (1.147 mW), the deskew offsets and
+       fine-grain settings (0.313 mW) and the core side of the bridge
+       (0.238 mW), enabled by the count pulses and the register write
+       strobes.
+     - 1.70
+     - About 20 gates. The write strobes' paths have +2.15 to +2.34 ns today.
+       Each gate's check is timed with its early clock, and a register whose
+       enable path cannot carry it stays ungated; ``TOWER_MASK`` is not
+       counted.
+     -
+   * - transpose
+     - Data gating of the write word at each bank's ``A_DIN``: zero outside
+       the bank's own write cycles (``A_DIN`` toggles times 0.5, from the
+       bank pattern 0, 1, 1, 1, 0, 0).
+     - 0.48
+     - 128 AND cells. Adds delay on the ``A_DIN`` path, which helps its hold
+       floor of 0.052 ns. Low risk: a bank reads its data only when it
+       writes.
+     -
+   * - calibration
+     - Skip the read when the raw energy equals the previous read's, since
+       the word holds all three rings: one read in 32 in the workload, whose
+       primitives come from 32 loaded addresses (reasoned: 1/32 of
+       8 x 4.33 mW).
+     - 1.07
+     - A 9-bit register and comparator for each SRAM, cleared by a table
+       access. Medium risk: it needs the SRAM's output to hold the last
+       read word while the memory is disabled, which the kit's model and
+       view must show, and it puts a compare on the enable path.
+     -
+   * - clock trees
+     - A tree built for power: smaller trunk and lane-root drivers where the
+       insertion allows, and the leaves of the gated registers moved behind
+       their gates (reasoned: a tenth of the trees' 7.42 mW).
+     - 0.7
+     - No cells added. High uncertainty. The trees keep the 150 ps clock-pin
+       slew, the fanout of 8, and the insertion and skew limits.
+     -
+   * - every unit
+     - Downsizing after routing where the slack allows (reasoned: a quarter
+       of the logic's internal power of 2.015 mW).
+     - 0.5
+     - No cells added. It keeps the bounds below.
+     -
+   * - total
+     -
+     - 17.0
+     - Expected 72.0 mW, 19% under the baseline
+     -
+
+The write-bus gating alone reaches the goal, and the rest adds about
+6.4 mW. The measures act on different pins, so their estimates add. Every
+measure is also held to these bounds:
+
+- Each clock gate stands at the centre of the flops that it drives, and its
+  driver carries the wire to it, as the lane entry gates do. A gate away from
+  its flops once took ``rx_clk3`` to 1.157 ns of its 1.2 ns insertion limit
+  (``runs/clock_tree.rst``).
+- The trees keep sign-off's 150 ps clock-pin slew and fanout of 8 as well as
+  their insertion and skew limits.
+- Each gating check is timed with the gate's early clock, and a register
+  whose enable path cannot carry that clock stays ungated. ``TOWER_MASK`` in
+  the ECO layout of 1.1 ends the worst setup path at +0.416 ns, which a gate
+  1.2 ns early would fail by about 0.6 ns.
+- No gate goes on a synchronizer stage or a Gray pointer register, and each
+  gate's test enable is ``scan_en``.
+- Downsizing keeps the setup that the metal fill costs, the tower adder
+  floor of 1.3424 ns and the transpose ``A_DIN`` hold floor of 0.052 ns. On
+  the baseline the fill costs up to 0.46 ns (the read-data paths into the
+  readers' frame registers, in ``shift``) and 0.011 ns on the worst
+  ``func`` path (``runs/power.rst``). The fill timing bound runs on each
+  recovered layout before its whole sign-off.
 
 Timing budget and exceptions
 ----------------------------

@@ -279,11 +279,22 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.0% / 54.6%
      - 741,939 (sign-off)
      - 02b771f
+   * - ``lp-base``, release 1.2 baseline: the 1.1 RTL on a new layout with no power measure, whole sign-off, drc fails on TM2.c alone; 89.019 mW in the traffic window
+     - routed, GDS, filled, every check
+     - +0.98 / +1.75
+     - 0
+     - +0.052 (``clk_core``, func fast)
+     - 44 (global route, 42 edges)
+     - 0 router violations; KLayout: TM2.c only
+     - 53.1% / 54.4%
+     - 736,521 (sign-off)
+     - 4a3e338
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
 rows, and ``first_pass.rst``, ``second_pass.rst`` and ``signoff_pass.rst``
 the whole sign-off runs, ``eco.rst`` the ECO stage, ``release.rst`` the
-release build of 1.0, ``eco1.rst`` the runs of ECO 1 and ``release_1_1.rst``
-the release build of 1.1. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
+release build of 1.0, ``eco1.rst`` the runs of ECO 1, ``release_1_1.rst``
+the release build of 1.1 and ``power.rst`` the baseline and power plan of
+release 1.2. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.

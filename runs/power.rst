@@ -1,0 +1,291 @@
+Power of release 1.2
+====================
+
+Release 1.2 is the function of release 1.1 at lower power, as the level
+``tpp_lp``, in the outline and with the pins of release 1.0. Its power is
+judged in the traffic window of the workload run, 95,000 to 190,000 ns. This
+record gives the baseline, a new layout of the release 1.1 RTL with no power
+measure, and the plan that follows from it. The specification's Power
+section gives the figures in full.
+
+Level and RTL
+-------------
+
+The units that differ from 1.0 (``tower_adder``, ``tpp_regs`` and ``tpp``)
+stand in ``rtl_lp/`` as whole files with ECO 1 folded in, and every other
+unit comes from ``rtl/``. They equal the files that ``eco/eco1_rtl.patch``
+gives byte for byte. The bench is that of ECO 1, from the patched copy. The
+netlist of this RTL was proved equal to the patched RTL of release 1.1::
+
+    make equivalence-lp-release THREADS=3
+    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ...
+
+Synthesis reads the layout flow's copy of the cells (``SYNTH_CELLS=platform``),
+which sign-off times with: 22,684 cells against 22,666 for the netlist of
+ECO 1 on the kit's copy. The netlists of 1.0 and 1.1 were synthesized again
+after that change and equal the earlier ones byte for byte.
+
+Baseline layout
+---------------
+
+``make lp-fill THREADS=8`` ran the flow of release 1.0 unchanged on this
+netlist, as the variant ``lp``, in 10.9 minutes, 8.4 of them in the metal
+fill. The floorplan, pin and macro scripts give it the outline, pins, pin
+order and SRAM places of 1.0, which sign-off's ``frozen`` check confirms
+against the routed 1.0 DEF. Global routing ended with 44 tracks of overflow
+on 42 edges, detailed routing with no violation and no antenna left. The
+timing ECO of the flow read, on the sign-off basis:
+
+.. code-block:: text
+
+    ECO: before repair, worst setup slack 0.983 ns, worst hold slack -0.019 ns on the sign-off basis
+    ECO: after repair, worst setup slack 0.983 ns, worst hold slack 0.054 ns on the sign-off basis
+
+Sign-off
+--------
+
+The first whole run was made with the files of 4a3e338 on this layout::
+
+    make signoff SIGNOFF_RUNS=tpp_lp LEVEL_THREADS=10 SIGNOFF_FLAGS=--record THREADS=4
+
+It took 91 minutes. Thirty checks passed and ``drc`` failed on TM2.c alone,
+the density rule that holds the block to the chip's TopMetal2 minimum, as at
+both earlier levels. The run wrote the rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    PASS  frozen       4 of 4 items passed, 314 s
+    PASS  slack        42 of 42 items passed, 293 s
+    PASS  power        8 of 8 items passed, 839 s
+            note: activity is counted from 95000 to 190000 ns of the run's 195667
+    FAIL  drc          3 of 4 items passed, 4924 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1055.52, 659.61) in tpp
+    figures: ... power_mw=89.019 period_ns=8.3167 setup_slack_ns=0.98236 hold_slack_ns=0.052204 ...
+    SIGNOFF FAIL tpp_lp (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, record
+
+The rule was then listed in ``signoff/pending`` with its tool reason, and a
+second whole run of the same layout checked the verdict and the recorded
+figures (see Second run below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tpp_lp`` baseline
+     - ``tpp_eco1`` (release 1.1)
+   * - setup, ``func``, slow
+     - +0.982 ns (``u_cal5.data[29]`` from its SRAM)
+     - +0.416 ns
+   * - setup, ``shift``, slow
+     - +1.867 ns
+     - +0.795 ns
+   * - hold, fast
+     - +0.052 ns (``u_cal7`` ``A_DIN``)
+     - +0.060 ns
+   * - tower adder setup, slow (``make check-adder-slow``)
+     - 1.3636 ns, floor 1.3424
+     - 1.4469 ns
+   * - transpose ``A_DIN`` hold, fast (``make check-adder-fast``)
+     - 0.0555 ns, floor 0.052
+     - 0.0678 ns
+   * - core tree insertion and skew, slow
+     - 1.512 ns and 0.112 ns
+     - 1.573 ns and 0.159 ns
+   * - lane trees, insertion at most, skew at most
+     - 1.016 ns, 0.135 ns
+     - 1.030 ns, 0.145 ns
+   * - Gray bit to first synchronizer, slow; spread
+     - 0.667 ns; 0.331 ns
+     - 0.515 ns; 0.169 ns
+   * - elastic-buffer read data, slow
+     - 3.571 ns
+     - 4.044 ns
+   * - placed cells; standard-cell area
+     - 31,363; 736,521 um2 (54.42% with SRAMs)
+     - 31,933; 741,939 um2
+   * - wire length
+     - 2,389,989 um
+     - 2,595,244 um
+   * - static IR drop at 1.2 V
+     - 0.70 mV (0.058%)
+     - 0.61 mV (0.051%)
+   * - bench, coverage, mutants
+     - 20 of 20; 100% lines and branches; 28 of 30, 18 of 20
+     - the same
+   * - power in the traffic window
+     - 89.019 mW
+     - not measured
+   * - power over the whole workload run
+     - 73.248 mW
+     - 73.537 mW
+
+The project's own scripts ran on the layout in the same command (``make
+checks`` with the layout's files, in ``build/checks/lp``) and passed: the Gray
+and clock reports at both corners, the adder and transpose report, the
+outline and layer targets, the cell count, the 20 scan chains traced and
+shifted, the four-state run (10 of 10) and the TopMetal2 check of the
+filled GDS.
+
+Power in the window and over the whole run
+------------------------------------------
+
+The power check counts the activity from 95,000 to 190,000 ns, which the
+locked limits set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Traffic window
+     - Whole run, ``tpp_lp``
+     - Whole run, ``tpp_eco1``
+   * - ``power_mw``
+     - 89.019
+     - 73.248
+     - 73.537
+   * - ``clock_power_mw``
+     - 7.836
+     - 7.759
+     - 7.850
+   * - ``sequential_power_mw``
+     - 28.377
+     - 27.369
+     - 27.499
+   * - ``combinational_power_mw``
+     - 8.184
+     - 6.629
+     - 6.683
+   * - ``macro_power_mw``
+     - 44.622
+     - 31.491
+     - 31.504
+   * - ``leakage_power_mw``
+     - 0.011
+     - 0.011
+     - 0.011
+
+The whole-run figure of ``tpp_lp`` comes from ``signoff/tpp_lp_whole_run.toml``,
+which reads the same design, layout and modes with the limits of
+``tpp_eco1``, which set no window::
+
+    signoff run -j 3 signoff/tpp_lp_whole_run.toml --only power --out build/signoff/tpp_lp_whole_run
+
+It took 6 minutes and gave ``SIGNOFF PARTIAL`` with ``power`` passed. The
+``tpp_eco1`` column is release 1.1's release run (``runs/release_1_1.rst``).
+The new layout draws 0.4% less over the whole run, with 8% less wire, so it
+draws what 1.1 draws. In the window the SRAMs draw 13 mW more than in the
+whole run's mean, since every calibration SRAM is read and both transpose
+banks work in every cycle.
+
+Where the power goes
+--------------------
+
+``make power-report`` (``scripts/power_report.py``) reads the sign-off run's
+``power/instances.tsv``, its activity and the final netlist, and writes
+``runs/power_tables.rst``. The groups that it traces from the netlist equal
+sign-off's own to the microwatt. It read the Liberty files that sign-off's
+power step read. The flops' clock-pin power is not in the power table, so
+the script computes it again from the clock pin's tables at one clock slew,
+fitted on the 578 flops whose other pins hardly toggle, within 0.8%. It
+failed as it must on a copy of the run whose ``instances.tsv`` was cut
+inside a row (``cannot parse row 'FILLER_30_2546 ...'``) and at a row boundary
+(``instance _15131_ of the netlist is missing from instances.tsv``), in
+``/var/cache/tpp-lp-scratch/bad``. Before it read sign-off's Liberty list it
+had also failed on a ``power_mw`` raised by 0.5 mW and on a truncated
+activity file, on the run of release 1.1; those two were not repeated.
+
+The figures that decide the plan:
+
+- The calibration and transpose SRAMs take 44.6 mW, and every access is one
+  that the function needs: each calibration SRAM reads once a cycle, and the
+  two banks write once and read once a cycle between them.
+- The elastic buffers' storage takes 13.870 mW with its clocks gated. The
+  power is at the flops' data inputs, which the write bus toggles in every
+  lane cycle at all 40 entries.
+- 1,169 flops are clocked in every cycle and load in 29% of cycles on
+  average, with 5.230 mW in their clock pins; the 224 flops of the error
+  counters take another 1.162 mW and count nothing in traffic.
+- The clock trees take 7.420 mW, and their nets carry a third of the
+  switching power. No data net takes more than 9.4 uW.
+
+Plan and estimates
+------------------
+
+``make power-estimate`` (``scripts/power_estimate.tcl``) loads the sign-off
+run's own power inputs in OpenSTA, checks that it gives sign-off's total
+(89.019 mW) within 0.01 mW, then scales the toggle rate of the pins that each
+row of ``runs/power_measures.txt`` names and reports the change, one row at a
+time. It stopped as it must on a row whose pattern matches no pin. On the
+baseline it gave, in 90 s:
+
+.. code-block:: text
+
+    power-estimate: base 89.019 mW, sign-off 89.019 mW
+    ESTIMATE buffer_write_bus pins 5600 factor 0.200 saves 10.582 mW (89.019 to 78.438)
+    ESTIMATE reader_frame_hi pins 128 factor 0.334 saves 0.338 mW (89.019 to 88.681)
+    ESTIMATE reader_entry_start pins 4 factor 0.334 saves 0.014 mW (89.019 to 89.005)
+    ESTIMATE reader_frame_lo pins 120 factor 0.334 saves 0.315 mW (89.019 to 88.705)
+    ESTIMATE reader_tail_status pins 12 factor 0.334 saves 0.041 mW (89.019 to 88.978)
+    ESTIMATE stream_holding pins 264 factor 0.250 saves 0.832 mW (89.019 to 88.187)
+    ESTIMATE receiver_first_word pins 64 factor 0.500 saves 0.169 mW (89.019 to 88.850)
+    ESTIMATE reader_arrival pins 52 factor 0.010 saves 0.266 mW (89.019 to 88.753)
+    ESTIMATE host_offset pins 48 factor 0.010 saves 0.246 mW (89.019 to 88.773)
+    ESTIMATE host_fine_grain pins 13 factor 0.010 saves 0.067 mW (89.019 to 88.952)
+    ESTIMATE bridge_core_side pins 49 factor 0.050 saves 0.238 mW (89.019 to 88.782)
+    ESTIMATE error_counters pins 224 factor 0.010 saves 1.147 mW (89.019 to 87.872)
+    ESTIMATE transpose_write_data pins 128 factor 0.500 saves 0.475 mW (89.019 to 88.544)
+
+The factors follow from the schedule. A group of 8 of the 40 entries sees
+the write bus in a fifth of the lane cycles. The frame registers load in
+one slot cycle of three, a stream's holding register in one cycle of four,
+the first word in every other lane cycle, and the host registers and
+arrival registers about never in traffic (0.01 is taken). A transpose bank
+is written in runs of three cycles out of six, so its gated ``A_DIN``
+changes within a run, once into it and once out of it: half the toggles of
+a bus that changes in every cycle.
+
+The plan table in the specification sums the rows to 17.0 mW, 72.0 mW
+expected against a goal of 80.1 mW (10% under the baseline). The
+write-bus gating alone reaches the goal. Three rows have no activity model
+and are reasoned: the repeated calibration read (1.07 mW), the clock trees
+(0.7 mW) and the downsizing (0.5 mW).
+
+Metal fill on the baseline
+--------------------------
+
+``make fill-timing`` ran on the baseline with the other two levels, in
+``/var/cache/tpp-lp-scratch/fill_timing``, with the same near-path method as
+before (``runs/fill_timing.rst``). The own timing without fill matched
+sign-off within 1 ps at every endpoint, and 301 of the 302 path nets rose in
+capacitance, 7.330 to 9.069 pF in all.
+
+.. code-block:: text
+
+    fill-timing tpp_lp: setup: worst change -0.4558 ns, least slack with fill 0.9712 ns at u_cal5.data[29]$_DFF_P_/D (func)
+    fill-timing tpp_lp: hold: worst change 0.0106 ns, least slack with fill 0.0661 ns at u_cal4.u_ram.u_sram/A_ADDR[8] (func)
+
+The worst path (``func``, from the calibration SRAM) loses 0.011 ns. The
+largest loss, 0.456 ns, is on the read-data bound into
+``u_reader2.frame_good`` in ``shift``, which keeps 1.635 ns, and the next are
+the read-data paths into the frame registers of lane 3 (0.31 to 0.34 ns). The
+downsizing of the plan keeps these margins on each path.
+
+Second run
+----------
+
+.. include-second-run
+
+Not checked
+-----------
+
+- The estimates leave out the cells that each measure adds, the buffers
+  and wire that it removes, and glitches, which the power check also leaves
+  out. The transpose banks' power is counted about 0.45 mW each below their
+  access counts, because the power tool takes their enable pins as
+  independent.
+- The repeated-read row rests on the workload's draw of primitives from 32
+  loaded addresses. Whether the kit's SRAM holds its output while disabled
+  was not looked up.
+- The clock-tree and downsizing rows are reasoned shares, not measured ones.
+- The power of the typical corner only was measured, as sign-off measures
+  it.
