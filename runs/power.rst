@@ -273,7 +273,21 @@ downsizing of the plan keeps these margins on each path.
 Second run
 ----------
 
-.. include-second-run
+With the TM2.c row listed, a second whole run read the same layout into its
+own folder, with the files of c029ee9::
+
+    signoff run -j 8 signoff/tpp_lp.toml --out build/signoff/tpp_lp_b
+
+.. code-block:: text
+
+    OPEN  drc          3 of 4 items passed, 6595 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN tpp_lp (not signed off): 31 passed; open: drc; not applicable: rebuilt, levels
+
+Every figure equals the first run's, ``record`` passed against the rows that
+the first run wrote, and the verdict is ``SIGNOFF OPEN`` on the listed tool
+row alone.
 
 Not checked
 -----------
