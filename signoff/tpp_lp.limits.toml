@@ -84,3 +84,10 @@ max = 2785000
 workload = "test=workload"
 from_ns = 95000
 to_ns = 190000
+
+# Release 1.2 draws at least 12% less in that window than its baseline, the 1.1 RTL on the new layout
+# with no power measure (89.019 mW): the planned measures that have an activity model estimate
+# 14.7 mW, and the bound leaves 3.7 mW of that for the cells that they add and for estimate error
+[[goal]]
+figure = "power_mw"
+max = 78.0
