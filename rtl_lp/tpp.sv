@@ -261,6 +261,7 @@ module tpp #(
   lane_rx u_rx0 (
     .clk        (rx_clk0),
     .rst_n      (lane_rst0_n),
+    .scan_en    (scan_en),
     .lane_data  (lane0_data),
     .lane_comma (lane0_comma),
     .wr_valid   (write_valid0),
@@ -289,6 +290,7 @@ module tpp #(
     .clk           (clk_core),
     .rst_n         (reader_rst0_n),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .wr_count      (write_count0),
     .rd_gray       (read_gray0),
     .rd_select     (read_select0),
@@ -314,6 +316,7 @@ module tpp #(
   lane_rx u_rx1 (
     .clk        (rx_clk1),
     .rst_n      (lane_rst1_n),
+    .scan_en    (scan_en),
     .lane_data  (lane1_data),
     .lane_comma (lane1_comma),
     .wr_valid   (write_valid1),
@@ -342,6 +345,7 @@ module tpp #(
     .clk           (clk_core),
     .rst_n         (reader_rst1_n),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .wr_count      (write_count1),
     .rd_gray       (read_gray1),
     .rd_select     (read_select1),
@@ -367,6 +371,7 @@ module tpp #(
   lane_rx u_rx2 (
     .clk        (rx_clk2),
     .rst_n      (lane_rst2_n),
+    .scan_en    (scan_en),
     .lane_data  (lane2_data),
     .lane_comma (lane2_comma),
     .wr_valid   (write_valid2),
@@ -395,6 +400,7 @@ module tpp #(
     .clk           (clk_core),
     .rst_n         (reader_rst2_n),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .wr_count      (write_count2),
     .rd_gray       (read_gray2),
     .rd_select     (read_select2),
@@ -420,6 +426,7 @@ module tpp #(
   lane_rx u_rx3 (
     .clk        (rx_clk3),
     .rst_n      (lane_rst3_n),
+    .scan_en    (scan_en),
     .lane_data  (lane3_data),
     .lane_comma (lane3_comma),
     .wr_valid   (write_valid3),
@@ -448,6 +455,7 @@ module tpp #(
     .clk           (clk_core),
     .rst_n         (reader_rst3_n),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .wr_count      (write_count3),
     .rd_gray       (read_gray3),
     .rd_select     (read_select3),
@@ -518,6 +526,7 @@ module tpp #(
   // Calibrate every lane half
   calib_lut u_cal0 (
     .clk          (clk_core),
+    .rst_n        (core_rst_n),
     .slot_cycle   (slot_cycle),
     .raw_ring0    (raw0_ring0),
     .raw_ring1    (raw0_ring1),
@@ -532,6 +541,7 @@ module tpp #(
 
   calib_lut u_cal1 (
     .clk          (clk_core),
+    .rst_n        (core_rst_n),
     .slot_cycle   (slot_cycle),
     .raw_ring0    (raw1_ring0),
     .raw_ring1    (raw1_ring1),
@@ -546,6 +556,7 @@ module tpp #(
 
   calib_lut u_cal2 (
     .clk          (clk_core),
+    .rst_n        (core_rst_n),
     .slot_cycle   (slot_cycle),
     .raw_ring0    (raw2_ring0),
     .raw_ring1    (raw2_ring1),
@@ -560,6 +571,7 @@ module tpp #(
 
   calib_lut u_cal3 (
     .clk          (clk_core),
+    .rst_n        (core_rst_n),
     .slot_cycle   (slot_cycle),
     .raw_ring0    (raw3_ring0),
     .raw_ring1    (raw3_ring1),
@@ -574,6 +586,7 @@ module tpp #(
 
   calib_lut u_cal4 (
     .clk          (clk_core),
+    .rst_n        (core_rst_n),
     .slot_cycle   (slot_cycle),
     .raw_ring0    (raw4_ring0),
     .raw_ring1    (raw4_ring1),
@@ -588,6 +601,7 @@ module tpp #(
 
   calib_lut u_cal5 (
     .clk          (clk_core),
+    .rst_n        (core_rst_n),
     .slot_cycle   (slot_cycle),
     .raw_ring0    (raw5_ring0),
     .raw_ring1    (raw5_ring1),
@@ -602,6 +616,7 @@ module tpp #(
 
   calib_lut u_cal6 (
     .clk          (clk_core),
+    .rst_n        (core_rst_n),
     .slot_cycle   (slot_cycle),
     .raw_ring0    (raw6_ring0),
     .raw_ring1    (raw6_ring1),
@@ -616,6 +631,7 @@ module tpp #(
 
   calib_lut u_cal7 (
     .clk          (clk_core),
+    .rst_n        (core_rst_n),
     .slot_cycle   (slot_cycle),
     .raw_ring0    (raw7_ring0),
     .raw_ring1    (raw7_ring1),
@@ -702,6 +718,7 @@ module tpp #(
   stream_out u_stream0 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .resync     (resync),
     .load       (read_load[0]),
     .load_valid (read_valid),
@@ -715,6 +732,7 @@ module tpp #(
   stream_out u_stream1 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .resync     (resync),
     .load       (read_load[1]),
     .load_valid (read_valid),
@@ -728,6 +746,7 @@ module tpp #(
   stream_out u_stream2 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .resync     (resync),
     .load       (read_load[2]),
     .load_valid (read_valid),
@@ -741,6 +760,7 @@ module tpp #(
   stream_out u_stream3 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .resync     (resync),
     .load       (read_load[3]),
     .load_valid (read_valid),
@@ -785,6 +805,7 @@ module tpp #(
     .rdata        (bridge_rdata),
     .clk_core     (clk_core),
     .rst_core_n   (core_rst_n),
+    .scan_en      (scan_en),
     .hold         (hold),
     .reg_enable   (reg_enable),
     .reg_write    (reg_write),
@@ -802,6 +823,7 @@ module tpp #(
   tpp_regs u_regs (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .reg_enable    (reg_enable),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

@@ -3,6 +3,7 @@
 module tpp_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_enable,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -62,6 +63,11 @@ module tpp_regs (
   logic [15:0] align_count [4];
   logic [11:0] offset [4];
   logic [11:0] arrival [4];
+  logic        fine_grain_write;
+  logic        fine_grain_clock;
+  logic        bxz_clear;
+  logic        misplaced_clock;
+  logic        missing_clock;
 
   // Decode the word address
   always_comb begin
@@ -126,17 +132,12 @@ module tpp_regs (
 
   // Write the configuration
   // Any OFFSET write and any change of HOLD restart the block. The pulse is registered, so it
-  // comes in the first cycle that shows the new value.
+  // comes in the first cycle that shows the new value. TOWER_MASK is not clock-gated: its enable
+  // path could not carry a clock gate's early clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b1;
-      fg_threshold <= 10'h3FF;
-      fg_code_limit <= 3'd0;
       tower_mask <= 12'd0;
-      offset[0] <= 12'd0;
-      offset[1] <= 12'd0;
-      offset[2] <= 12'd0;
-      offset[3] <= 12'd0;
       cfg_resync <= 1'b0;
     end else begin
       cfg_resync <= write_strobe & ((select == SEL_OFFSET) | ((select == SEL_CTRL) & (reg_wdata[0] != hold)));
@@ -144,13 +145,6 @@ module tpp_regs (
         case (select)
           SEL_CTRL: begin
             hold <= reg_wdata[0];
-          end
-          SEL_FINE_GRAIN: begin
-            fg_threshold <= reg_wdata[9:0];
-            fg_code_limit <= reg_wdata[18:16];
-          end
-          SEL_OFFSET: begin
-            offset[lane] <= reg_wdata[11:0];
           end
           SEL_TOWER_MASK: begin
             tower_mask <= reg_wdata[11:0];
@@ -162,8 +156,54 @@ module tpp_regs (
     end
   end
 
+  // The fine-grain settings and each offset are clocked only by their writes
+  // Every clock gate here is also open during reset. A simulation that starts with the reset
+  // already low runs an asynchronous reset only at a clock edge, and the registers behind a gate
+  // must see one, as the free-running registers do.
+  assign fine_grain_write = write_strobe & (select == SEL_FINE_GRAIN);
+
+  clock_gate u_fine_grain_gate (
+    .clk         (clk),
+    .enable      (fine_grain_write | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (fine_grain_clock)
+  );
+
+  always_ff @(posedge fine_grain_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fg_threshold <= 10'h3FF;
+      fg_code_limit <= 3'd0;
+    end else begin
+      fg_threshold <= reg_wdata[9:0];
+      fg_code_limit <= reg_wdata[18:16];
+    end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_offset
+    logic offset_write;
+    logic offset_clock;
+
+    assign offset_write = write_strobe & (select == SEL_OFFSET) & (lane == index);
+
+    clock_gate u_offset_gate (
+      .clk         (clk),
+      .enable      (offset_write | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (offset_clock)
+    );
+
+    always_ff @(posedge offset_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        offset[index] <= 12'd0;
+      end else begin
+        offset[index] <= reg_wdata[11:0];
+      end
+    end
+  end
+
   // Count errors up to 0xFFFF
-  // A write that clears a counter wins over an increment in the same cycle.
+  // A write that clears a counter wins over an increment in the same cycle. Each counter is
+  // clocked only in the cycles of its error pulse or of a write to it, and during reset.
   function automatic logic [15:0] count_step(input logic [15:0] count, input logic event_pulse, input logic clear);
     if (clear) begin
       count_step = 16'd0;
@@ -174,29 +214,92 @@ module tpp_regs (
     end
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign bxz_clear = write_strobe & (select == SEL_BXZ_ERRORS);
+
+  clock_gate u_misplaced_gate (
+    .clk         (clk),
+    .enable      (bxz_misplaced | bxz_clear | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (misplaced_clock)
+  );
+
+  clock_gate u_missing_gate (
+    .clk         (clk),
+    .enable      (bxz_missing | bxz_clear | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (missing_clock)
+  );
+
+  always_ff @(posedge misplaced_clock or negedge rst_n) begin
     if (!rst_n) begin
       misplaced_count <= 16'd0;
+    end else begin
+      misplaced_count <= count_step(misplaced_count, bxz_misplaced, bxz_clear);
+    end
+  end
+
+  always_ff @(posedge missing_clock or negedge rst_n) begin
+    if (!rst_n) begin
       missing_count <= 16'd0;
     end else begin
-      misplaced_count <= count_step(misplaced_count, bxz_misplaced, write_strobe && select == SEL_BXZ_ERRORS);
-      missing_count <= count_step(missing_count, bxz_missing, write_strobe && select == SEL_BXZ_ERRORS);
+      missing_count <= count_step(missing_count, bxz_missing, bxz_clear);
     end
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_lane
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic parity_clear;
+    logic bxnum_clear;
+    logic align_clear;
+    logic parity_clock;
+    logic bxnum_clock;
+    logic align_clock;
+
+    assign parity_clear = write_strobe & (select == SEL_PARITY_ERRORS) & (lane == index);
+    assign bxnum_clear = write_strobe & (select == SEL_BXNUM_ERRORS) & (lane == index);
+    assign align_clear = write_strobe & (select == SEL_ALIGN_ERRORS) & (lane == index);
+
+    clock_gate u_parity_gate (
+      .clk         (clk),
+      .enable      (parity_error[index] | parity_clear | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (parity_clock)
+    );
+
+    clock_gate u_bxnum_gate (
+      .clk         (clk),
+      .enable      (bxnum_error[index] | bxnum_clear | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (bxnum_clock)
+    );
+
+    clock_gate u_align_gate (
+      .clk         (clk),
+      .enable      (align_error[index] | align_clear | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (align_clock)
+    );
+
+    always_ff @(posedge parity_clock or negedge rst_n) begin
       if (!rst_n) begin
         parity_count[index] <= 16'd0;
+      end else begin
+        parity_count[index] <= count_step(parity_count[index], parity_error[index], parity_clear);
+      end
+    end
+
+    always_ff @(posedge bxnum_clock or negedge rst_n) begin
+      if (!rst_n) begin
         bxnum_count[index] <= 16'd0;
+      end else begin
+        bxnum_count[index] <= count_step(bxnum_count[index], bxnum_error[index], bxnum_clear);
+      end
+    end
+
+    always_ff @(posedge align_clock or negedge rst_n) begin
+      if (!rst_n) begin
         align_count[index] <= 16'd0;
       end else begin
-        parity_count[index] <= count_step(parity_count[index], parity_error[index],
-                                          write_strobe && select == SEL_PARITY_ERRORS && lane == index);
-        bxnum_count[index] <= count_step(bxnum_count[index], bxnum_error[index],
-                                         write_strobe && select == SEL_BXNUM_ERRORS && lane == index);
-        align_count[index] <= count_step(align_count[index], align_error[index],
-                                         write_strobe && select == SEL_ALIGN_ERRORS && lane == index);
+        align_count[index] <= count_step(align_count[index], align_error[index], align_clear);
       end
     end
   end
