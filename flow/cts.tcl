@@ -117,8 +117,17 @@ set tree_nets {}
 set trunk_nets {}
 
 # Core clock sinks and their centre
+# The clock gates of the core are set apart: they hang on the branches of the H-tree below.
 set core_net [$block findNet clk_core]
-set core_sinks [clock_loads $core_net]
+set core_sinks {}
+set core_gates {}
+foreach iterm [clock_loads $core_net] {
+  if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    lappend core_gates $iterm
+  } else {
+    lappend core_sinks $iterm
+  }
+}
 lassign [pin_centre $core_sinks] centre_x centre_y
 lassign [free_place $centre_x $centre_y] hub_x hub_y
 
@@ -192,6 +201,37 @@ foreach iterm $core_sinks {
   set side [expr {$x < $hub_x ? "west" : "east"}]
   set level [expr {$y < $hub_y ? "south" : "north"}]
   move_loads [list $iterm] $tap($side$level)
+}
+
+# Place each core clock gate at the centre of the flops that it clocks
+foreach iterm $core_gates {
+  set gate [$iterm getInst]
+  set master [$gate getMaster]
+  lassign [free_place {*}[pin_centre [clock_loads [[$gate findITerm GCLK] getNet]]]] x y
+  $gate setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+}
+
+# Drive the core clock gates from the branches, eight gates a driver
+# A gate with the tree below it then takes about as long as a tap with its tree, so the gated
+# flops stay close to the rest of the core.
+set group 0
+set gates $core_gates
+while {[llength $gates] > 0} {
+  set by_reach [lsort -real -decreasing -index 0 [lmap iterm $gates {
+    list [distance [pin_place $iterm] [list $hub_x $hub_y]] $iterm
+  }]]
+  set seed [pin_place [lindex $by_reach 0 1]]
+  set by_distance [lsort -real -index 0 [lmap iterm $gates { list [distance [pin_place $iterm] $seed] $iterm }]]
+  set members [lmap entry [lrange $by_distance 0 7] { lindex $entry 1 }]
+  set gates [lmap entry [lrange $by_distance 8 end] { lindex $entry 1 }]
+  lassign [pin_centre $members] group_x group_y
+  set side [expr {$group_x < $hub_x ? "west" : "east"}]
+  set gate_net [clock_buffer clock_core_gates$group $::env(CLOCK_DRIVER_CELL) $group_x $group_y $branch($side)]
+  move_loads $members $gate_net
+  foreach iterm $members {
+    lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+  incr group
 }
 
 # Give the trunk and the H-tree the upper layers at double width and spacing
