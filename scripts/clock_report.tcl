@@ -111,6 +111,66 @@ dict for {clock limit} $limits {
   lappend summary [format "%-9s %6d %10.3f %8.3f  %s" $clock [llength $all] $insertion $skew $limit_text]
 }
 
+# Time the gating checks by gate class
+# Each check is timed at the gate's own clock pin, which lies ahead of its flops, so it sees the
+# gate's early clock. A gate that no class names, or whose check is not timed, fails the report.
+set gate_classes {
+  "elastic-buffer entries" {u_buf*.g_entry*.u_gate.*}
+  "receiver first words"   {u_rx*.u_first_gate.*}
+  "reader frame pairs"     {u_reader*.u_pair?_gate.*}
+  "reader arrivals"        {u_reader*.u_arrival_gate.*}
+  "stream holding words"   {u_stream*.u_holding_gate.*}
+  "error counters"         {u_regs.*u_parity_gate.* u_regs.*u_bxnum_gate.* u_regs.*u_align_gate.* u_regs.u_misplaced_gate.* u_regs.u_missing_gate.*}
+  "offsets and fine grain" {u_regs.*u_offset_gate.* u_regs.u_fine_grain_gate.*}
+  "bridge core registers"  {u_bridge.u_capture_gate.* u_bridge.u_result_gate.*}
+}
+proc check_slack {pin which} {
+  set value [get_property $pin slack_$which]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    cannot_run "the gating check at [get_full_name $pin] is not timed ($which slack $value)"
+  }
+  return $value
+}
+set gating [dict create]
+foreach gate [get_cells -quiet -filter "ref_name =~ $clock_gate_cells" *] {
+  set name [get_full_name $gate]
+  set found ""
+  foreach {class patterns} $gate_classes {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set found $class
+        break
+      }
+    }
+    if {$found ne ""} {
+      break
+    }
+  }
+  if {$found eq ""} {
+    cannot_run "the clock gate $name belongs to no gate class"
+  }
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  dict lappend gating $found [list $name [check_slack $pin max] [check_slack $pin min] [arrival $clock_pin max_rise]]
+}
+puts ""
+puts "Gating checks at the clock gates' enable pins, $corner corner (ns)"
+puts [format "  %-24s %5s %12s %11s %14s  %s" class gates "worst setup" "worst hold" "gate clock" "worst setup gate"]
+dict for {class patterns} $gate_classes {
+  if {![dict exists $gating $class]} {
+    puts [format "  %-24s %5d %12s %11s %14s" $class 0 - - -]
+    continue
+  }
+  set rows [dict get $gating $class]
+  set worst [lindex [lsort -real -index 1 $rows] 0]
+  set worst_hold [lindex [lsort -real -index 2 $rows] 0 2]
+  set clocks [lmap row $rows { lindex $row 3 }]
+  puts [format "  %-24s %5d %12.3f %11.3f %6.3f-%-7.3f  %s" $class [llength $rows] [lindex $worst 1] $worst_hold \
+    [tcl::mathfunc::min {*}$clocks] [tcl::mathfunc::max {*}$clocks] [lindex $worst 0]]
+  verdict [expr {[lindex $worst 1] >= 0 && $worst_hold >= 0}] \
+    [format "gating checks of the %s: worst setup %.3f ns, worst hold %.3f ns" $class [lindex $worst 1] $worst_hold]
+}
+
 # Summarize
 puts ""
 puts "Summary, $corner corner, parasitics $parasitics (ns)"
