@@ -313,7 +313,7 @@ POWER_DIR ?= $(BUILD)/power
 power-report:
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/power_report.py --signoff $(POWER_RUN) --netlist $(LP_RESULTS)/6_final.v \
-	  --rst $(POWER_DIR)/power_tables.rst --out $(POWER_DIR)/tsv 2>&1 | tee $(POWER_DIR)/report.log
+	  --limits signoff/tpp_lp.limits.toml --rst $(POWER_DIR)/power_tables.rst --out $(POWER_DIR)/tsv 2>&1 | tee $(POWER_DIR)/report.log
 
 power-estimate:
 	@mkdir -p $(POWER_DIR)

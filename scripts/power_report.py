@@ -3,11 +3,13 @@
 
 import argparse
 import collections
+import fnmatch
 import json
 import os
 import re
 import sys
 import time
+import tomllib
 
 
 # Unit of a named instance, from the first part of its name
@@ -61,12 +63,12 @@ def fail(message):
     sys.exit(1)
 
 
-def open_input(path):
+def open_input(path, mode="r"):
     if not os.path.isfile(path):
         fail(f"missing input {path}")
     if os.path.getsize(path) == 0:
         fail(f"empty input {path}")
-    return open(path)
+    return open(path, mode)
 
 
 def unit_of_name(name):
@@ -492,9 +494,28 @@ def read_report(path):
             fail(f"{path}: figure {key} is missing")
     periods = {key[len("period_"):-len("_ns")]: value for key, value in figures.items()
                if re.match(r"period_\w+_ns$", key) and key != "period_ns"}
-    if not periods:
-        fail(f"{path}: no clock periods among the figures")
     return figures, periods
+
+
+def read_limit_periods(path, ports):
+    # Take the func periods of the limits for a run that reports none, such as a power run alone
+    with open_input(path, "rb") as stream:
+        try:
+            clocks = tomllib.load(stream)["timing"]["clock"]
+        except (tomllib.TOMLDecodeError, KeyError) as error:
+            fail(f"{path}: cannot read the clocks ({error})")
+    periods = {}
+    for clock in clocks:
+        if "func" not in clock.get("modes", []) or "period_ns" not in clock:
+            continue
+        matches = [port for port in ports if fnmatch.fnmatchcase(port, clock["name"])]
+        if not matches:
+            fail(f"{path}: clock {clock['name']} matches no port of the netlist")
+        for port in matches:
+            periods[port] = float(clock["period_ns"])
+    if not periods:
+        fail(f"{path}: no func clock periods")
+    return periods
 
 
 def majority(votes):
@@ -549,17 +570,23 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the level")
     parser.add_argument("--rst", required=True, help="reStructuredText tables to write")
     parser.add_argument("--out", required=True, help="folder for the TSV files")
+    parser.add_argument("--limits", help="limits file whose func clock periods serve a run that reports none")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     # Read the run
     figures, periods = read_report(os.path.join(args.signoff, "report.json"))
-    log(f"report: {figures['power_mw']:.3f} mW over {figures['workload_ns']:.0f} ns, clocks {', '.join(periods)}")
+    log(f"report: {figures['power_mw']:.3f} mW over {figures['workload_ns']:.0f} ns, clocks {', '.join(periods) or 'none'}")
     power_rows = read_instances(os.path.join(args.signoff, "power", "instances.tsv"))
     log(f"instances.tsv: {len(power_rows)} instances")
     activity = read_activity(os.path.join(args.signoff, "activity", "activity.tcl"))
     log(f"activity.tcl: {len(activity)} pins and ports")
     netlist, ports = read_netlist(args.netlist)
+    if not periods:
+        if not args.limits:
+            fail("report.json has no clock periods among its figures, and no --limits is given")
+        periods = read_limit_periods(args.limits, ports)
+        log(f"clock periods from {args.limits}: {', '.join(f'{clock} {period}' for clock, period in periods.items())}")
     log(f"netlist: {len(netlist)} instances, {len(ports)} port bits")
 
     # Read the libraries that sign-off computed the power with
