@@ -256,7 +256,7 @@ foreach lane {0 1 2 3} {
     }
   }
   lassign [port_place rx_clk$lane] pin_x pin_y
-  set root [clock_buffer clock_lane${lane}_root $trunk_cell $pin_x $pin_y $lane_net]
+  set root [clock_buffer clock_lane${lane}_root $::env(CLOCK_LANE_ROOT_CELL) $pin_x $pin_y $lane_net]
 
   # Place each entry clock gate at the centre of its storage flops
   # Placement leaves the gates beside their enable logic, up to 550 um from the flops that they
@@ -278,7 +278,7 @@ foreach lane {0 1 2 3} {
     set by_distance [lsort -real -index 0 [lmap iterm $gates { list [distance [pin_place $iterm] $seed] $iterm }]]
     set members [lmap entry [lrange $by_distance 0 7] { lindex $entry 1 }]
     set gates [lmap entry [lrange $by_distance 8 end] { lindex $entry 1 }]
-    set gate_net [clock_buffer clock_lane${lane}_gates$group $::env(CLOCK_DRIVER_CELL) {*}[pin_centre $members] $root]
+    set gate_net [clock_buffer clock_lane${lane}_gates$group $::env(CLOCK_GATE_DRIVER_CELL) {*}[pin_centre $members] $root]
     move_loads $members $gate_net
     foreach iterm $members {
       lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]

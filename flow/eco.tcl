@@ -58,8 +58,9 @@ proc worst_slacks {label} {
 read_scaled_parasitics before
 lassign [worst_slacks "before repair"] setup_slack hold_slack
 
-# Leave a clean database as it is
-if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
+# Leave a clean database as it is, unless power is to be recovered
+set recover [expr {$::env(ECO_RECOVER_POWER) > 0}]
+if {!$recover && $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
   puts "ECO: nothing to repair"
   return
 }
@@ -70,6 +71,14 @@ if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_M
 # database changes as little as possible.
 remove_fillers
 global_route -start_incremental
+
+# Downsize the cells of paths with slack to spare
+# The setup margin of the recovery keeps every path above the tower adder floor and the setup
+# that the metal fill costs, so only paths with far more slack than those give up any.
+if {$recover} {
+  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_RECOVER_SETUP_MARGIN) -verbose
+  worst_slacks "after power recovery"
+}
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -hold_beyond 0 -hold_missed_only -verbose
 detailed_placement

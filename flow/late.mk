@@ -7,6 +7,8 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_TRUNK_CELL       = sg13g2_buf_16
 export CLOCK_DRIVER_CELL      = sg13g2_buf_8
+export CLOCK_LANE_ROOT_CELL   = sg13g2_buf_16
+export CLOCK_GATE_DRIVER_CELL = sg13g2_buf_8
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export CLOCK_TREE_CELLS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_TRUNK_SPACING    = 800
@@ -18,6 +20,15 @@ export CLOCK_TAP_DELAY_CELL   = sg13g2_buf_4
 export CLOCK_TAP_STEP         = 0.08
 export CLOCK_TAP_ROUNDS       = 6
 export CLOCK_SINK_SLEW        = 0.2
+
+# Release 1.2 builds its trees for power
+# The tool's trees take no 16x buffer, and each lane root drives its gate drivers and lag
+# chain with an 8x buffer and each group of eight entry gates with a 4x one.
+ifeq ($(FLOW_VARIANT),lp)
+export CLOCK_TREE_CELLS       = sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_LANE_ROOT_CELL   = sg13g2_buf_8
+export CLOCK_GATE_DRIVER_CELL = sg13g2_buf_4
+endif
 
 # Repair behind the tree
 # The flow unsets SDC_FILE before this stage, so the constraints come under a name of their own.
@@ -50,3 +61,12 @@ export ECO_RC_SCALE          = slow 1.12 fast 0.88
 export ECO_SETUP_MARGIN      = 0.0
 export ECO_HOLD_MARGIN       = 0.05
 export ECO_FILL_CELLS        = $(FILL_CELLS)
+export ECO_RECOVER_POWER     = 0
+
+# Release 1.2 also downsizes on the routed database
+# Its recovery leaves every path with at least 1.4 ns of setup slack on the sign-off basis, above
+# the tower adder floor of 1.3424 ns and the 0.46 ns that the metal fill costs at most.
+ifeq ($(FLOW_VARIANT),lp)
+export ECO_RECOVER_POWER        = 100
+export ECO_RECOVER_SETUP_MARGIN = 1.4
+endif
