@@ -286,6 +286,9 @@ bench-lp: $(LP_DESIGN)
 early-lp: $(LP_SYNTH) $(LP_DESIGN)
 	$(SIGNOFF_LP) --early $(LP_SYNTH) --out $(BUILD)/early/lp
 
+# Clock and data gating test of release 1.2
+include tools/gating.mk
+
 # Slack cost of the fill on each level's worst paths
 # Sign-off extracts the database, which holds no fill. The target has no prerequisites, so that it
 # can read a finished build: make BUILD=... FILL_TIMING_DIR=... fill-timing
@@ -526,7 +529,7 @@ sim:
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
 CI_STEPS := bench synth equivalence-synth early-synth place floorplan-check equivalence early \
-            bench-eco1 equivalence-eco1 early-eco1 bench-lp
+            bench-eco1 equivalence-eco1 early-eco1 bench-lp gating-test gating-fault
 
 ci:
 	@passed=0; failed=0; failures=""; \
