@@ -305,6 +305,17 @@ fill-timing:
 	$(FILL_TIMING) --level tpp_lp --def $(LP_RESULTS)/6_final.def --gds $(LP_FILLED) \
 	  --signoff $(BUILD)/signoff/tpp_lp --out $(FILL_TIMING_DIR)/tpp_lp 2>&1 | tee $(FILL_TIMING_DIR)/tpp_lp.log
 
+# Fill timing of release 1.2 ahead of its whole sign-off
+# A sign-off run of the parasitics and slack alone gives the extraction and timing that the bound
+# repeats with the fill.
+.PHONY: fill-timing-lp
+fill-timing-lp:
+	@mkdir -p $(FILL_TIMING_DIR)
+	$(SIGNOFF_LP) --only parasitics,slack --out $(BUILD)/signoff/timing_lp > $(BUILD)/signoff/timing_lp.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/signoff/timing_lp.log; exit 1; }
+	$(FILL_TIMING) --level tpp_lp --def $(LP_RESULTS)/6_final.def --gds $(LP_FILLED) \
+	  --signoff $(BUILD)/signoff/timing_lp --out $(FILL_TIMING_DIR)/tpp_lp 2>&1 | tee $(FILL_TIMING_DIR)/tpp_lp.log
+
 # Power of release 1.2 by group, unit, clock domain, register class, net and SRAM
 # Both read a finished sign-off run of tpp_lp: the report writes the tables that
 # runs/power_tables.rst holds, and the estimate gives the saving of each activity change in
@@ -464,16 +475,18 @@ signoff:
 	  else echo "signoff: $$name FAILED in $$(( $$(date +%s) - start )) s"; failed="$$failed $$name"; fi; \
 	}; \
 	run_part layout $(MAKE) --no-print-directory gds THREADS=$(THREADS); \
-	$(if $(call signoff_level,tpp_eco1 release),run_part eco1-layout $(MAKE) --no-print-directory eco1-frozen-check THREADS=$(THREADS);) \
-	$(if $(call signoff_level,tpp_lp),run_part lp-layout $(MAKE) --no-print-directory lp-layout THREADS=$(THREADS);) \
-	run_part fill $(MAKE) --no-print-directory -j 3 fill $(if $(call signoff_level,tpp_eco1 release),eco1-fill) \
-	  $(if $(call signoff_level,tpp_lp),lp-fill); \
+	$(if $(call signoff_level,tpp_eco1),run_part eco1-layout $(MAKE) --no-print-directory eco1-frozen-check THREADS=$(THREADS);) \
+	$(if $(call signoff_level,tpp_lp release),run_part lp-layout $(MAKE) --no-print-directory lp-layout THREADS=$(THREADS);) \
+	$(if $(call signoff_level,release),run_part release-layouts sha256sum --check $(RELEASE_LAYOUTS);) \
+	run_part fill $(MAKE) --no-print-directory -j 3 fill $(if $(call signoff_level,tpp_eco1),eco1-fill) \
+	  $(if $(call signoff_level,tpp_lp release),lp-fill); \
+	$(if $(call signoff_level,tpp_lp release),run_part fill-timing-lp $(MAKE) --no-print-directory fill-timing-lp THREADS=$(THREADS);) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed, so nothing else ran"; exit 1; fi; \
 	start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \
 	for run in $(SIGNOFF_RUNS); do \
 	  case $$run in \
-	    release) arguments="signoff/tpp_eco1.toml --release";; \
+	    release) arguments="signoff/tpp_lp.toml --release";; \
 	    *) arguments="signoff/$$run.toml $(SIGNOFF_FLAGS)";; \
 	  esac; \
 	  echo "signoff: sign-off run $$run: signoff run $$arguments into $(BUILD)/signoff/$$run, log $(BUILD)/signoff/$$run.log"; \
@@ -489,26 +502,30 @@ signoff:
 	$(if $(call signoff_level,tpp),run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS);) \
 	$(if $(call signoff_level,tpp_eco1),run_part scripts-eco1 $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(ECO1_CHECKS);) \
 	$(if $(call signoff_level,tpp_lp),run_part scripts-lp $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(LP_CHECKS);) \
-	$(if $(call signoff_level,tpp_eco1),run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS);) \
-	$(if $(call signoff_level,tpp_eco1),run_part abstract-topmetal2 $(MAKE) --no-print-directory check-topmetal2-abstract;) \
-	$(if $(call signoff_level,tpp_eco1),run_part figures $(MAKE) --no-print-directory handoff-figures;) \
+	$(if $(call signoff_level,tpp_lp),run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS);) \
+	$(if $(call signoff_level,tpp_lp),run_part abstract-topmetal2 $(MAKE) --no-print-directory check-topmetal2-abstract;) \
+	$(if $(call signoff_level,tpp_lp),run_part figures $(MAKE) --no-print-directory handoff-figures;) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# Release bars of release 1.1
-# The release run of tpp_eco1 goes side by side with the sign-off of both levels, on the same build.
-# The release bars compare the run's figures with the committed runs/signoff.csv, so a run that
-# records new rows at the same time fails them. Record first, commit the rows, then release.
+# Release bars of release 1.2
+# The release run of tpp_lp goes side by side with the sign-off of the three levels, on the same
+# build, after the 1.0 and 1.1 layouts are found equal to their release builds. The release bars
+# compare the run's figures with the committed runs/signoff.csv, so a run that records new rows at
+# the same time fails them. Record first, commit the rows, then release.
+RELEASE_LAYOUTS := runs/release_layouts.sha256
+
 release:
 	@if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
 	  echo "release: --record rewrites runs/signoff.csv while the release bars read it; run make signoff SIGNOFF_FLAGS=--record, commit runs/signoff.csv, then make release"; \
 	  exit 2; fi
-	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp tpp_eco1 release" LEVEL_THREADS=5 SIGNOFF_FLAGS=
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp tpp_eco1 tpp_lp release" LEVEL_THREADS=4 SIGNOFF_FLAGS=
 
 # Views for chip integration
-# They come from the routed database of ECO 1 as it stands, which is the block of release 1.1;
-# make signoff builds them after the layout. HANDOFF_ROUTED=$(PLACE_DIR) gives the 1.0 views.
-HANDOFF_ROUTED ?= $(ECO1_RESULTS)
+# They come from the routed database of release 1.2 as it stands; make signoff builds them after
+# the layout. HANDOFF_ROUTED=$(ECO1_RESULTS) gives the 1.1 views, and $(PLACE_DIR) the 1.0 ones.
+HANDOFF_ROUTED ?= $(LP_RESULTS)
+HANDOFF_RUN    ?= $(BUILD)/signoff/tpp_lp
 
 handoff:
 	$(MAKE) --no-print-directory -f tools/handoff.mk HANDOFF_DIR=$(BUILD)/handoff HANDOFF_THREADS=$(THREADS) \
@@ -516,7 +533,7 @@ handoff:
 
 # Figures of the views and of the sign-off run, for the integration notes
 handoff-figures:
-	python3 scripts/handoff_figures.py --handoff $(BUILD)/handoff --report $(BUILD)/signoff/tpp_eco1/report.json \
+	python3 scripts/handoff_figures.py --handoff $(BUILD)/handoff --report $(HANDOFF_RUN)/report.json \
 	  2>&1 | tee $(BUILD)/handoff/figures.txt
 
 # Testbench
