@@ -290,3 +290,192 @@ the ring decode (``mask_select``). The sign-off runs of the release 1.1 build
 passed ``gatesim`` with all 12 runs, the mask tests among them, on the
 synthesized and the final netlist from four start states (24 of 24 items).
 ``tpp`` gave the figures of the table above.
+
+Release 1.2
+-----------
+
+Release 1.2 (level ``tpp_lp``) takes the units of ``rtl_lp/`` in place of
+those of ``rtl/`` and adds the power measures: clock gates on the registers
+with a load enable, the group select of the elastic buffers' write bus,
+``A_DIN`` gating of the transpose banks and the skip of a repeated
+calibration read. Its bench is the locked bench with the ECO 1 patch, as for
+``tpp_eco1``. The function checks were run on the RTL of 9f05b21, with
+``build/lp/design.json`` from ``make lp-source``, by signoff 1.6d
+(Verilator 5.046)::
+
+    signoff run -j 3 signoff/tpp_lp.toml --only lock,design,bench,coverage,mutants --out /var/cache/tpp-h-mut/cov_mut
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        20 of 20 items passed, 330 s
+    PASS  coverage     3 of 3 items passed, 330 s
+    PASS  mutants      2 of 2 items passed, 887 s
+    figures: bench_cycles_per_event=3 bench_latency_cycles=17.68
+    SIGNOFF PARTIAL tpp_lp (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+The column of release 1.1 is from the sign-off runs of its release build,
+and its simulation time from ``build/signoff/h_bench_eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (``tpp_eco1``)
+     - 1.2 (``tpp_lp``)
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+   * - cycles per event, latency
+     - 3.0, 17.68 cycles
+     - 3.0, 17.68 cycles
+   * - simulation time of all runs
+     - 32.4 s
+     - 39.6 s
+   * - lines
+     - 608 of 608
+     - 636 of 638 (99.7%)
+   * - branches
+     - 259 of 259
+     - 272 of 274 (99.3%)
+   * - mutants, all modules (bar 85%)
+     - 28 of 30
+     - 27 of 30
+   * - mutants, control logic (bar 70%)
+     - 18 of 20
+     - 16 of 20
+
+The simulation time leaves 0.4 s to the 40 s that the sign-off command asks
+for. ``test=reset_lane`` takes 21.0 s of it. It was measured with three runs
+at a time on a machine with a load of about four, and no run was repeated
+alone.
+
+The two branches that no run reaches are hold arms that the new clock gates
+leave without a clock edge:
+
+- ``rtl_lp/tpp_regs.sv:210``, the last arm of ``count_step`` (lines 212 and
+  213). Each error counter is now clocked only by its error pulse, its clear
+  and its reset, so the arm that keeps the count runs only when a pulse meets
+  a count of 0xFFFF. No run saturates a counter. In 1.1 the arm ran in every
+  cycle without a pulse.
+- ``rtl_lp/reg_bridge.sv:246``, the implied last arm of ``ack_rdata``. Its
+  gate opens only in ``CORE_ACCESS``, ``CORE_TABLE_DATA`` and reset, so with
+  ``scan_en`` at 0 the register never keeps its value on an edge. Only the
+  ``shift`` mode reaches the arm, and the RTL bench does not run it.
+
+Of the 30 mutants over all modules, 25 failed a run and 2 hung it (1 and 13,
+in ``test=reset_host``), and of the 20 in control logic 16 failed a run.
+Three more were replaced by the next draw: 15 (``A_REN`` of ``u_cal5`` held
+high during writes) was set aside by the rule for RAM pins, and 23 (a bit
+of the full compare of ``u_buf1``) and 98 (``u_stream3.holding_first``
+never reset) were proved equivalent. These seven survived, on the default
+draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Why it survives
+   * - 8 (all)
+     - ``rtl/sync_cell.sv:15``, ``u_buf1.u_write_sync.stage2`` never reset
+     - The reader's reset synchronizer holds ``rd_rst_n`` low for at least
+       two core edges after any reset pulse, and ``stage1`` is held at 0
+       meanwhile, so ``stage2`` is 0 at every release. It differs only while
+       the reader is in reset, or in ``test_mode`` with a reset pulse shorter
+       than one core cycle, which the bench never applies.
+   * - 22 (all)
+     - ``rtl_lp/lane_buffer.sv:94``, ``u_buf3.read_count[3]`` stuck at 1
+     - At read counts with bit 3 low the writer stops 40 entries ahead of the
+       reader instead of 32. The buffer fills only while ``CTRL.HOLD`` keeps a
+       reader in its hold, and the write that clears ``HOLD`` resynchronizes
+       the readers, which discard the contents in seek, so the overwritten
+       entries are never read. The reader's assertion that its occupancy is
+       at most 32 would fire, but the mutant runs read the RTL without
+       assertions.
+   * - 90 (control)
+     - ``rtl_lp/tpp_regs.sv:211``, bit 14 of the ``misplaced_count``
+       increment stuck at 0
+     - It shows only after 16,384 misplaced ``bx_zero`` pulses. The runs
+       make a few.
+   * - 102 (control)
+     - ``rtl_lp/lane_rx.sv:30``, ``u_rx3.data_comma`` never reset
+     - The flop samples the pin during reset as well. It differs only when a
+       comma is at the pin on the release edge. The mutant then frames that
+       frame with word 0 at zero, because ``data_word`` is still reset, so
+       the frame has no BX-zero marker, and the reader, which the same reset
+       sends to seek, discards it. Errors are counted only while reading, so
+       the BX-number check of the next frame against 0 is discarded too.
+   * - 12 (all)
+     - ``rtl_lp/calib_lut.sv:59``, ``table_enable[4]`` stuck at 1 in the hold
+       arm of ``u_cal4.ram_enable``
+     - ``u_cal4`` reads its memory at the bridge's table address in every
+       cycle while ``HOLD`` is set. Writes keep their own enable. A change of
+       ``HOLD`` resynchronizes the readers and none is released while it is
+       set, so no compared event uses these reads, and the first cycle after
+       ``HOLD`` reads again because ``last_valid`` is 0. Power only.
+   * - 103 (control)
+     - ``rtl_lp/calib_lut.sv:56``, ``ring_addr == last_addr`` stuck at 0 in
+       ``u_cal4.repeat_read``
+     - The skip is off, and the memory is read in every cycle outside
+       ``HOLD`` as in 1.1. A repeated address reads the same word, since
+       tables are written only while ``HOLD`` is set, which clears
+       ``last_valid``. The proof cuts the memory out, so it cannot show
+       this. Power only.
+   * - 107 (control)
+     - ``rtl_lp/calib_lut.sv:52``, ``hold`` stuck at 1 in ``~hold`` of
+       ``u_cal0.last_valid``
+     - ``last_valid`` never sets, so ``u_cal0`` never skips. This is 103 on
+       another memory. Power only.
+
+Three survivors are power-only mutants, each a calibration memory's enable
+held at 1 where the design leaves it low: 103 and 107 outside ``HOLD``, 12
+while it is set. No clock-gate mutant survived. A gated register of 1.2
+loads on its gate enable alone, so an enable held at 1 reloads it in every
+cycle and changes its function. The bench caught every mutant drawn in a
+gate enable: 11 and 31 inverted, 96 and 106 stuck at 0, and 94, the holding
+gate of ``u_stream0`` held open. No mutant was drawn in the buffers' group
+select or in the ``A_DIN`` gating.
+
+The four survivors of 1.1 survive again as the same mutants (8, 22, 90 and
+102), whose lines did not change. Their reasons are those under Surviving
+mutants above, with one correction: the lost reset of ``data_comma`` does
+show, for one lane cycle after the release, and no output is changed only
+because the seeking reader discards that frame. The three new survivors are
+all in the skip and the memory enable of ``calib_lut``. Compared with 1.1,
+one more mutant survives over all modules and two more in control logic,
+and both figures stay above their bars of 26 and 14.
+
+None of these survivors can be caught by the locked bench. These own tests,
+outside ``tb/``, would catch them. None of them was written.
+
+- Mutant 90 and the uncovered arm of ``count_step``: a bench of ``tpp`` as
+  ``[[extra_bench]]``, with the links idle, that holds ``bx_zero`` high so
+  that every cycle counts a misplaced ``bx_zero``, stops after 16,384 and
+  reads 0x4000 from ``BXZ_ERRORS``, then goes on past 65,535 and reads
+  0xFFFF, and clears it with a write. It needs about 0.55 ms of simulated
+  time.
+- Mutant 22: a unit bench of ``lane_buffer`` that parks the read pointer at
+  each of the 64 counts in turn, writes until the writer stops, and checks
+  that exactly 32 entries were taken and that the unread entries kept their
+  words. From the ports of ``tpp`` only the RTL assertion sees the overfill.
+- Mutant 102: a unit bench of ``lane_rx`` that releases the reset with a
+  comma at the pin on the release edge and expects no write for that frame
+  and a normal frame at the next comma.
+- Mutant 8: a unit bench of ``sync_cell`` with both stages at 1 and a reset
+  pulse between two edges, which expects ``q`` at 0 at once. In the
+  functional mode the mutant changes nothing.
+- Mutants 12, 103 and 107: the gating test (``tests/gating``) counts the
+  enabled cycles of each calibration memory in the power window of
+  ``test=workload`` and expects 31 in 32 within 0.01, so 103 and 107, at 1.0
+  on ``u_cal4`` and ``u_cal0``, are expected to fail it. Its window holds no
+  table access, so it cannot see 12. That needs a count of each memory's
+  enabled cycles while ``HOLD`` is set, equal to the accesses to its own
+  table, during a load that also writes the other seven tables.
+
+Not run for this record: ``gatesim``, ``equiv``, the planted fault and every
+layout check of the level, the gating test, the four-state simulator and
+any mutant draw other than the default seed. The reasons given above for
+each survivor come from reading the RTL and the mutant check's notes, and
+none was confirmed by a simulation of its own.
