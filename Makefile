@@ -279,6 +279,15 @@ $(LP_FILLED): $(STAMPS)/lp_fill.sha256
 	$(PYTHON_EXE) flow/metal_fill.py $(LP_RESULTS)/6_final.gds $(@D)/6_filled.partial.gds $(MACROS)
 	mv $(@D)/6_filled.partial.gds $@
 
+# Pictures of release 1.2
+# The gating picture reads the final placement, where every clock gate stands at its flops.
+.PHONY: lp-pictures
+lp-pictures: lp-layout
+	$(PYTHON_EXE) scripts/gating_picture.py --def $(LP_RESULTS)/6_final.def --out runs/tpp_lp_gating.png \
+	  --title "tpp_lp, final placement from 6_final.def, drawn by scripts/gating_picture.py"
+	ROUTED_DEF=$(LP_RESULTS)/6_final.def PICTURE=runs/tpp_lp_layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -exit -no_init -threads 2 flow/route_picture.tcl
+
 # Checks of release 1.2 ahead of its layout
 bench-lp: $(LP_DESIGN)
 	$(SIGNOFF_LP) --only lock,design,bench --out $(BUILD)/signoff/bench_lp
