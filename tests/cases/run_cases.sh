@@ -40,6 +40,13 @@ expect_failure scan_shift_broken check-scan-shift CHECK_NETLIST="$out/scan_broke
 expect_failure four_state_unknown check-four-state CHECK_NETLIST="$out/xcheck_unknown.v"
 expect_failure gray_far check-gray-slow CHECK_DEF="$out/gray_far.def" CHECK_SPEF_SLOW=estimate
 expect_failure clocks_without_tree check-clocks-slow CHECK_DEF="$PLACED_DEF" CHECK_SPEF_SLOW=estimate
+sed 's/u_buf0\.g_entry\\\[0\\\]\.u_gate\.u_cell/u_buf0.spare_gate.u_cell/g' "$CHECK_DEF" > "$out/gate_unclassed.def"
+if grep -q 'u_buf0\.spare_gate\.u_cell' "$out/gate_unclassed.def"; then
+  expect_failure clocks_gate_unclassed check-clocks-slow CHECK_DEF="$out/gate_unclassed.def" CHECK_SPEF_SLOW=estimate
+else
+  echo "FAIL: no entry clock gate u_buf0.g_entry[0].u_gate.u_cell in $CHECK_DEF, so the unclassed-gate case cannot run"
+  failed=$((failed + 1))
+fi
 sed '0,/^    - _/s/^    - _/    - mystery_/' "$CHECK_DEF" > "$out/cells_unknown.def"
 expect_failure cells_unknown check-cells CHECK_DEF="$out/cells_unknown.def"
 expect_failure targets_top_metal2 check-targets CHECK_SETTINGS="$out/settings_top_metal2.mk"
