@@ -113,6 +113,6 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
 [[fault]]
-patch = "tests/faults/guard_one_cycle.patch"
+patch = "tests/faults/guard_one_cycle_lp.patch"
 build = "make lp-source"
 fails = "bench"
