@@ -370,9 +370,13 @@ named in them are in ``runs/power.rst`` unless the row says otherwise.
        cannot carry it left ungated (``TOWER_MASK`` is not counted), no
        gate on a synchronizer or Gray pointer, and the test enable on
        ``scan_en``.
-     - Power plan in the specification; the clock report and sign-off
-       timing of each power layout, with the gating checks listed by gate
-       class (not yet run: no layout has a new gate).
+     - Layout of 749c65b: every gate within 15 um of the centre of its
+       flops (``scripts/gating_picture.py``); the clock report's gating
+       checks by class all pass, the least setup 1.486 ns at the entry gates
+       and 1.541 ns at the readers' arrival gates (slow), the least hold
+       0.334 ns (fast); core tree 1.939 ns and 0.474 ns, lane trees at most
+       1.164 ns and 0.311 ns (slow); sign-off's ``clocks`` and
+       ``electrical`` pass (``runs/power.rst``, Release 1.2 layout).
    * - P3
      - medium
      - Downsizing after routing on the router's timing, with no margin,
@@ -385,7 +389,11 @@ named in them are in ``runs/power.rst`` unless the row says otherwise.
        ``make fill-timing`` runs on each recovered layout before its whole
        sign-off.
      - ``make fill-timing`` on the baseline: least setup with fill
-       0.971 ns; on every later power layout.
+       0.971 ns. The first recovered layout met setup but read the
+       transpose ``A_DIN`` hold at 0.0470 ns, under its floor, and its hold
+       margin was raised (749c65b). On the layout of 749c65b, before its
+       whole sign-off: see ``runs/power.rst``, Metal fill on release 1.2;
+       tower adder 1.5199 ns, ``A_DIN`` hold 0.0585 ns.
    * - P4
      - low
      - The fill timing script's "capacitance does not rise" failure was
@@ -397,3 +405,59 @@ named in them are in ``runs/power.rst`` unless the row says otherwise.
      - Seen on tpp of the release build: ``FAIL: fill-timing tpp: the fill
        does not raise the path nets' capacitance``, exit 1
        (``runs/fill_timing.rst``, ``runs/checks.rst``).
+   * - P5
+     - medium
+     - A group select decoded from the write pointer glitches at each
+       pointer step, and each glitch toggles up to 35 data inputs in each
+       of five groups. Sign-off's power counts no glitch, so the saving
+       would be overstated on silicon.
+     - The select is a register of its own (``group_flip``, bit 0 held
+       inverted), loaded with the group of the next write when the pointer
+       steps, and ANDed straight into each group's copy of the bus. No
+       logic lies between the register and the AND gates.
+     - The RTL assertion ``group_select == group_of(write_count)`` in every
+       lane cycle (locked bench, 20 of 20). The gating test samples the
+       storage inputs once a cycle and reads 0.224 of the ungated
+       transitions against the plan's 0.2 (``runs/gating.rst``).
+   * - P6
+     - medium
+     - The repeated-read skip returns the last word only if the SRAM's
+       output holds while the macro is disabled. A macro that precharged or
+       cleared its output would feed wrong energies to the adders.
+     - The kit's behavioural model of the single-port SRAM changes its
+       output register only on an enabled read or write-through, the
+       datasheet of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (Operation Tables,
+       Timing Diagrams) gives ``A_MEN`` low as no operation with ``A_DOUT``
+       unchanged and no high-impedance state, and its Liberty times
+       ``A_DOUT`` from ``A_CLK`` alone. The reference clears in every cycle
+       with ``CTRL.HOLD`` set or a table access.
+     - Locked bench on the RTL (20 of 20) and sign-off's gate-level runs on
+       the synthesized and final netlists with the kit's model; the gating
+       test reads 0.9696 reads a cycle against 31 in 32. Not checked: the
+       macro's behaviour beyond its datasheet and model.
+   * - P7
+     - medium
+     - A measure whose enable is held at 1 changes power alone, so neither
+       the locked bench nor sign-off's mutants can kill it: three of
+       sign-off's survivors (12, 103, 107) are of this kind, all in the
+       calibration skip.
+     - An own gating test beside the locked bench counts gated clock
+       edges, storage and ``A_DIN`` transitions and SRAM enables over the
+       power window and holds each ratio to the plan's rate.
+     - ``make gating-test`` passes (227 ratios), ``make gating-fault``
+       fails on the held streams' gate, and ``make gating-mutants`` kills
+       18 of 18 power mutants (``runs/gating.rst``). Sign-off's mutant 12,
+       a read enabled while ``CTRL.HOLD`` is set, stays a listed survivor,
+       since the window holds no table access (``runs/verification.rst``).
+   * - P8
+     - high
+     - A register whose clock is gated off during reset never runs its
+       asynchronous reset in a simulator that starts with the reset already
+       low, so it starts from zero in the bench and from a random value in
+       sign-off's gate-level runs. The locked bench's ``tables`` run read
+       ``FINE_GRAIN`` as 0 after reset instead of 0x3FF.
+     - Every clock gate whose registers have a reset is also enabled while
+       that reset is low, as the free-running registers are. It costs
+       nothing in traffic.
+     - Locked bench 20 of 20 after the change; gate-level runs in the whole
+       sign-off of release 1.2 (``runs/power.rst``).

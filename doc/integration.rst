@@ -333,6 +333,55 @@ the kit passes in the block's GDS. The views of 1.1 are built by ``make handoff`
 HANDOFF_ROUTED=build/pnr/results/ihp-sg13g2/tpp/base`` still gives those of
 1.0, with the filled GDS and the new abstract.
 
+Changes in 1.2
+--------------
+
+Release 1.2 is the function of 1.1 at lower power: the same registers,
+``ID`` (0x54505002), throughput and latency, with clock gates and data
+gating inside the block. It is a new layout in the outline of 1.0, with the
+pins, pin order, supply straps and SRAM places of 1.0, so a chip floorplan
+made for 1.0 or 1.1 takes it unchanged at the block's edge. The cells and
+clock trees inside are new. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - power in traffic (workload run, 95,000 to 190,000 ns, typical)
+     - 89.0 mW for the same RTL on the layout of 1.2 (not measured on the
+       1.1 layout)
+     - 71.5 mW, 59.6 mA at 1.2 V
+   * - power over the whole workload run
+     - 73.5 mW
+     - 54.7 mW
+   * - static IR drop inside the block, at the power in traffic
+     - 0.61 mV at 73.5 mW
+     - 0.90 mV (0.075%)
+   * - placed cells without fill
+     - 31,933
+     - 31,517
+   * - clock insertion in the timing models, early and late, slow corner
+     - ``clk_core`` 1.343 and 1.496 ns, lanes 0.726 to 0.939 ns, ``hclk``
+       0.761 and 0.769 ns
+     - ``clk_core`` 1.417 and 1.863 ns, lanes 0.749 to 1.084 ns, ``hclk``
+       0.906 and 0.939 ns
+   * - clock insertion in the timing models, fast corner
+     - ``clk_core`` 0.581 and 0.646 ns, lanes 0.317 to 0.413 ns
+     - ``clk_core`` 0.605 and 0.774 ns, lanes 0.312 to 0.457 ns
+
+The views keep their form: the GDS with metal and Activ fill and no
+TopMetal2, the abstract with the same 292 signal pins and two supply pins
+and the same straps, five timing models (three functional, two shift) with
+the same pins, the routed netlist, three SPEF, two SDC and the pin list, all
+from the ``tpp_lp`` database. The port budgets that count from the mean
+clock arrival follow the models' larger insertion, so your top-level timing
+must be run again with the 1.2 models. ``make handoff`` builds the views of
+1.2 from ``build/pnr/results/ihp-sg13g2/tpp/lp``; ``make handoff
+HANDOFF_ROUTED=build/pnr/results/ihp-sg13g2/tpp/eco1`` still gives those of
+1.1.
+
 Status
 ------
 

@@ -1049,9 +1049,10 @@ Static IR drop
 
 The drop may not exceed 3% of the supply on either rail. It is checked at the
 typical corner (1.2 V, 25 C) with the power of the workload's traffic, which
-the Power section gives: 89.0 mW, or 74 mA, for the baseline layout of
-release 1.2. The path estimates below were made before the first layout, at a
-first estimate of 64 mW (54 mA), and scale with the current.
+the Power section gives: 71.5 mW, or 59.6 mA, for release 1.2, and 89.0 mW
+(74 mA) for its baseline. The path estimates below were made before the
+first layout, at a first estimate of 64 mW (54 mA), and scale with the
+current.
 
 The largest drops of the grid above, at 64 mW, are these.
 
@@ -1088,8 +1089,8 @@ of the chip grid down to those pins adds to the block's own, so the chip's
 limit is shared between the two levels.
 
 Sign-off computes the drop with the supplies ideal at the TopMetal1 pins. At
-the 89.0 mW of the traffic it reads 0.70 mV (0.058%) on the baseline layout of
-release 1.2.
+the 71.5 mW of the traffic it reads 0.90 mV (0.075%) on release 1.2, and
+0.70 mV (0.058%) at the 89.0 mW of its baseline.
 
 Power
 -----
@@ -1105,36 +1106,53 @@ whole also holds the table load with ``CTRL.HOLD`` set (about a quarter) and
 the time before the release (about a fifth), in which the calibration SRAMs
 are read but no event is built, so its mean says little about service.
 
-The figures below are those of the baseline layout of release 1.2, which is
-the RTL of release 1.1 on a new layout with no power measure
-(``runs/power.rst``). ``make power-report`` writes them from the sign-off
-run, and ``runs/power_tables.rst`` holds every table in full.
+Release 1.2 draws 71.498 mW in the window, against a goal of at most
+78.0 mW. That is 17.5 mW, or 19.7%, under its baseline, which is the RTL of
+release 1.1 on a new layout with no power measure. ``make power-report``
+writes the figures from the sign-off run (``runs/power.rst``), and
+``runs/power_tables.rst`` and ``runs/power_tables_1_2.rst`` hold every
+table of the baseline and of release 1.2 in full. At 1.2 V the block takes
+59.6 mA in traffic.
 
-.. list-table:: Baseline power in the traffic window
+.. list-table:: Power in the traffic window
    :header-rows: 1
 
    * - Group
-     - Power (mW)
-   * - clock network (clock buffers and clock gates)
-     - 7.836
-   * - flops (of which clock pins 10.746)
-     - 28.377
+     - Baseline (mW)
+     - Release 1.2 (mW)
+   * - clock buffers and inverters
+     - 7.420
+     - 5.443
+   * - clock gates
+     - 0.416
+     - 0.566
+   * - flops (of which clock pins)
+     - 28.377 (10.746)
+     - 15.787 (7.362)
    * - combinational logic
      - 8.184
+     - 6.534
    * - SRAMs
      - 44.622
+     - 43.168
    * - leakage, in the rows above
+     - 0.011
      - 0.011
    * - total
      - 89.019
+     - 71.498
 
-Over the whole workload run the same layout draws 73.248 mW, against
-73.537 mW for release 1.1, so the new layout draws what 1.1 draws.
+Over the whole workload run release 1.2 draws 54.653 mW, against 73.537 mW
+for release 1.1 and 73.248 mW for the baseline. It falls further there than
+in the window, because the calibration SRAMs skip nearly every read while
+no frame is read.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-A cell belongs to the unit in whose hierarchy it is named. The flat netlist
+The measures of release 1.2 were planned from the baseline, and this
+subsection gives the baseline's figures, with those of release 1.2 beside
+them where they differ. A cell belongs to the unit in whose hierarchy it is named. The flat netlist
 leaves most logic and repair cells unnamed, and such a cell takes the unit
 that most of its loads have, traced through the logic to registers, SRAMs or
 ports. The elastic buffer's read mux is charged to the buffer, whose storage
@@ -1148,61 +1166,74 @@ feeds it.
      - SRAMs (mW)
      - Total (mW)
      - Share
+     - Release 1.2 (mW)
    * - calibration (8)
      - 280
      - 34.757
      - 38.020
      - 42.7%
+     - 37.318
    * - elastic buffers with their write data and read mux (4)
      - 5,828
      -
      - 18.750
      - 21.1%
+     - 7.237
    * - transpose
      - 23
      - 9.865
      - 10.577
      - 11.9%
+     - 10.058
    * - clock trees (6)
      -
      -
      - 7.420
      - 8.3%
+     - 5.443
    * - lane readers (4) and deskew
      - 657
      -
      - 4.308
      - 4.8%
+     - 3.728
    * - output streams (4)
      - 344
      -
      - 2.762
      - 3.1%
+     - 2.038
    * - tower adders (4)
      - 104
      -
      - 2.570
      - 2.9%
+     - 2.566
    * - lane receivers (4)
      - 192
      -
      - 2.274
      - 2.6%
+     - 2.551
    * - host (AHB slave, bridge, registers)
      - 489
      -
      - 2.239
      - 2.5%
+     - 0.455
    * - ports and core reset synchronizer
      - 2
      -
      - 0.099
      - 0.1%
+     - 0.102
 
-The core domain takes 66.180 mW, 44.622 of it in the SRAMs, 11.557 in its
-1,878 flops, 5.252 in logic and 4.749 in its clock tree. Each lane domain
-takes 5.58 to 5.65 mW, of which its 1,484 flops take about 4.16 mW and its
-clock tree 0.61 to 0.66 mW. ``hclk`` takes 0.389 mW.
+In the baseline the core domain takes 66.180 mW, 44.622 of it in the SRAMs,
+11.557 in its 1,878 flops, 5.252 in logic and 4.749 in its clock tree. Each
+lane domain takes 5.58 to 5.65 mW, of which its 1,484 flops take about
+4.16 mW and its clock tree 0.61 to 0.66 mW. ``hclk`` takes 0.389 mW. In
+release 1.2 the core domain takes 60.483 mW, 939 of its 1,958 flops behind
+clock gates, and each lane domain 2.63 to 2.72 mW.
 
 The largest single part is the storage of the elastic buffers: 5,600 flops
 with 13.870 mW, although their clocks are gated and an entry is written in
@@ -1300,136 +1331,134 @@ A calibration read costs 36 pJ and a transpose write 50.5 pJ and read 39.1 pJ
 independent, so it counts the transpose banks about 0.45 mW each below what
 their access counts give.
 
-Power plan for release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Power measures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 must draw at least 10% less than the baseline in the traffic
-window, 80.1 mW or less, with the function, registers, pins and outline of
-1.1. The estimates below come from the baseline's own activity:
-``make power-estimate`` repeats sign-off's power computation on its inputs
+Release 1.2 must draw 78.0 mW or less in the traffic window, at least 12%
+under the baseline, with the function, registers, pins and outline of 1.1.
+The estimates below come from the baseline's own activity: ``make
+power-estimate`` repeats sign-off's power computation on its inputs
 (``scripts/power_estimate.tcl``), changes the toggle rate of the pins that a
 measure affects by the factor in ``runs/power_measures.txt``, and gives the
-difference. It leaves out the cells that a measure adds and the wire and
-buffers that it removes, which the cost column counts. Rows marked as
-reasoned have no activity model and state their basis.
+difference. Rows marked as reasoned have no activity model and count for
+nothing in the goal, which leaves 3.7 mW of the 14.7 mW modeled for the cells
+that the measures add and for estimate error.
+
+The measured figures come from sign-off's power on routed layouts in three
+steps (``runs/power.rst``): the write-bus gating alone (step 1, 89.019 to
+77.836 mW), then with the clock gates, the ``A_DIN`` gating and the
+repeated-read skip (step 2, to 73.011 mW), then with the trees built for
+power and the recovery (step 3, to 71.498 mW). The rows of step 2 were
+measured together and split by unit, and so were those of step 3.
 
 .. list-table:: Power measures
    :header-rows: 1
-   :widths: 12 30 10 36 12
+   :widths: 12 32 9 35 12
 
    * - Unit
      - Measure
      - Estimate (mW)
-     - Cost and risk
+     - Cost and result
      - Measured (mW)
    * - elastic buffers
      - Data gating of the write bus: each lane's bus reaches the 40 entries
        as five copies, one for each group of eight entries, and a copy is
-       ANDed with its group's select, decoded from the write pointer, so
-       that only the group that is written sees the data (write-bus toggles
-       at the storage times 0.2).
+       ANDed with its group's select, a one-hot register loaded with the
+       group of the next write, so that only the group that is written sees
+       the data.
      - 10.58
-     - About 700 AND cells and 20 for the decode, against part of the
-       write bus's buffer trees. One gate more on the lane write path, whose
-       worst setup is +2.096 ns (data) and +1.749 ns (entry gate). Low risk:
-       the entry that is written lies in the selected group in its write
-       cycle, since both come from the same write pointer register.
-     -
+     - 436 cells and 2.5% more wire. The storage inputs see 0.224 of the
+       ungated transitions, against 0.2 planned, since each group change
+       also moves the bus's set bits.
+     - 11.18 (step 1)
    * - lane readers
      - Clock gates on the frame registers (pair 0 with its start bit, pair 1
-       with its status), enabled by the existing load conditions, in one
-       cycle of three (0.708 mW), and on the arrival registers (0.266 mW).
+       with its status) and on the arrival registers, enabled by the load
+       conditions, in one cycle of three and about never in traffic.
      - 0.97
-     - 12 gates, and the hold muxes go. The load conditions start at
-       ``in_read``, whose paths into these registers have +1.37 ns today,
-       less the gate's early clock.
-     -
+     - 12 gates, and the hold muxes go. The least gating setup is 1.541 ns
+       (arrival, slow).
+     - 0.60 (step 2, together)
    * - output streams
      - Clock gate on each holding register, enabled by its stream's load, in
        one cycle of four.
      - 0.83
-     - 4 gates. The data comes from the transpose SRAMs (+1.153 ns); the
-       enable comes from a register.
-     -
+     - 4 gates, least gating setup 5.026 ns.
+     - 0.77 (step 2, together)
    * - lane receivers
      - Clock gate on the first-word register, in every other lane cycle.
      - 0.17
-     - 4 gates in the lane domains, each at the centre of its flops beside
-       the entry gates.
-     -
+     - 4 gates. A gate and its tree clock in every lane cycle for 16 flops
+       that loaded in every other one, so the measure costs power.
+     - -0.20 (step 2, together)
    * - host
-     - Clock gates on the error counters (1.147 mW), the deskew offsets and
-       fine-grain settings (0.313 mW) and the core side of the bridge
-       (0.238 mW), enabled by the count pulses and the register write
-       strobes.
+     - Clock gates on the error counters, the deskew offsets and fine-grain
+       settings and the core side of the bridge, enabled by the count pulses
+       and the register write strobes. ``TOWER_MASK`` stays ungated.
      - 1.70
-     - About 20 gates. The write strobes' paths have +2.15 to +2.34 ns today.
-       Each gate's check is timed with its early clock, and a register whose
-       enable path cannot carry it stays ungated; ``TOWER_MASK`` is not
-       counted.
-     -
+     - 21 gates, least gating setup 2.559 ns (counters).
+     - 1.77 (step 2, together)
    * - transpose
      - Data gating of the write word at each bank's ``A_DIN``: zero outside
-       the bank's own write cycles (``A_DIN`` toggles times 0.5, from the
-       bank pattern 0, 1, 1, 1, 0, 0).
+       the bank's own write cycles.
      - 0.48
-     - 128 AND cells. Adds delay on the ``A_DIN`` path, which helps its hold
-       floor of 0.052 ns. Low risk: a bank reads its data only when it
-       writes.
-     -
+     - 128 AND cells. The gated inputs see 0.589 of the ungated toggles,
+       against 0.5 planned.
+     - 0.51 (step 2, together)
    * - calibration
-     - Skip the read when the raw energy equals the previous read's, since
-       the word holds all three rings: one read in 32 in the workload, whose
-       primitives come from 32 loaded addresses (reasoned: 1/32 of
-       8 x 4.33 mW).
+     - Skip the read when the address equals the last read's, since the word
+       holds all three rings and the SRAM keeps its output while disabled
+       (reasoned: 1/32 of 8 x 4.33 mW).
      - 1.07
-     - A 9-bit register and comparator for each SRAM, cleared by a table
-       access. Medium risk: it needs the SRAM's output to hold the last
-       read word while the memory is disabled, which the kit's model and
-       view must show, and it puts a compare on the enable path.
-     -
+     - A 9-bit register, a valid bit and a comparator for each SRAM, cleared
+       with ``CTRL.HOLD`` set or a table access. 3.0% of the reads are
+       skipped.
+     - 0.63 (step 2, together)
    * - clock trees
-     - A tree built for power: smaller trunk and lane-root drivers where the
-       insertion allows, and the leaves of the gated registers moved behind
-       their gates (reasoned: a tenth of the trees' 7.42 mW).
+     - A tree built for power: no 16x buffer in the tool's trees, 8x lane
+       roots and 4x drivers for the entry gates (reasoned: a tenth of the
+       trees' 7.42 mW).
      - 0.7
-     - No cells added. High uncertainty. The trees keep the 150 ps clock-pin
-       slew, the fanout of 8, and the insertion and skew limits.
-     -
+     - The trees slow down within their limits: core 1.939 ns and 0.474 ns,
+       lanes at most 1.164 ns and 0.311 ns (limits 3.0 and 0.6, 1.2 and
+       0.5).
+     - 0.36 (step 2) and 1.52 (step 3, together)
    * - every unit
-     - Downsizing after routing where the slack allows (reasoned: a quarter
-       of the logic's internal power of 2.015 mW).
+     - Downsizing on the routed database where the setup slack stays above
+       1.4 ns (reasoned: a quarter of the logic's internal power of
+       2.015 mW).
      - 0.5
-     - No cells added. It keeps the bounds below.
-     -
+     - 897 cells resized, 710 of them down, and 16 buffers added. The
+       combinational logic drew 0.07 mW more, so the recovery saved
+       nothing that the groups show.
+     - 0 (step 3, together)
    * - total
      -
      - 17.0
      - Expected 72.0 mW, 19% under the baseline
-     -
+     - 17.52, 71.498 mW
 
-The write-bus gating alone reaches the goal, and the rest adds about
-6.4 mW. The measures act on different pins, so their estimates add. Every
-measure is also held to these bounds:
+The measures met their bounds:
 
-- Each clock gate stands at the centre of the flops that it drives, and its
-  driver carries the wire to it, as the lane entry gates do. A gate away from
-  its flops once took ``rx_clk3`` to 1.157 ns of its 1.2 ns insertion limit
-  (``runs/clock_tree.rst``).
+- Each clock gate stands at the centre of the flops that it drives, within
+  15 um, and is driven from the tree by a buffer of its own group of eight:
+  the core gates from a branch of the H-tree, the lane gates from the lane
+  root.
 - The trees keep sign-off's 150 ps clock-pin slew and fanout of 8 as well as
-  their insertion and skew limits.
-- Each gating check is timed with the gate's early clock, and a register
-  whose enable path cannot carry that clock stays ungated. ``TOWER_MASK`` in
-  the ECO layout of 1.1 ends the worst setup path at +0.416 ns, which a gate
-  1.2 ns early would fail by about 0.6 ns.
-- No gate goes on a synchronizer stage or a Gray pointer register, and each
-  gate's test enable is ``scan_en``.
-- Downsizing keeps the setup that the metal fill costs, the tower adder
-  floor of 1.3424 ns and the transpose ``A_DIN`` hold floor of 0.052 ns. On
-  the baseline the fill costs up to 0.46 ns (the read-data paths into the
-  readers' frame registers, in ``shift``) and 0.011 ns on the worst
-  ``func`` path (``runs/power.rst``). The fill timing bound runs on each
-  recovered layout before its whole sign-off.
+  their insertion and skew limits (sign-off's ``clocks`` and
+  ``electrical``, and the clock report).
+- Each gating check is timed with the gate's own early clock. The clock
+  report lists them by gate class, and the least setup slack of any class
+  is 1.486 ns (entry gates).
+- No gate is on a synchronizer stage or a Gray pointer register, and each
+  gate's test enable is ``scan_en``. Each gate whose registers have a reset
+  is also open while that reset is low, so that the registers behind it see
+  a clock edge in reset, as free-running ones do.
+- The recovery's setup margin of 1.4 ns keeps the tower adder floor
+  (1.5199 ns against 1.3424) and the transpose ``A_DIN`` hold floor
+  (0.0585 ns against 0.052) and the setup that the metal fill costs: with the
+  fill the least setup slack is 0.775 ns, on the path into
+  ``u_ahb.ahb_hrdata[7]`` in ``shift``, and 0.953 ns in ``func``.
 
 Timing budget and exceptions
 ----------------------------

@@ -5,8 +5,9 @@ Release 1.2 is the function of release 1.1 at lower power, as the level
 ``tpp_lp``, in the outline and with the pins of release 1.0. Its power is
 judged in the traffic window of the workload run, 95,000 to 190,000 ns. This
 record gives the baseline, a new layout of the release 1.1 RTL with no power
-measure, and the plan that follows from it. The specification's Power
-section gives the figures in full.
+measure, the plan that follows from it, and the measures of release 1.2
+with their measured savings. The specification's Power section gives the
+figures in full.
 
 Level and RTL
 -------------
@@ -245,10 +246,12 @@ changes within a run, once into it and once out of it: half the toggles of
 a bus that changes in every cycle.
 
 The plan table in the specification sums the rows to 17.0 mW, 72.0 mW
-expected against a goal of 80.1 mW (10% under the baseline). The
-write-bus gating alone reaches the goal. Three rows have no activity model
-and are reasoned: the repeated calibration read (1.07 mW), the clock trees
-(0.7 mW) and the downsizing (0.5 mW).
+expected. The limits of ``tpp_lp`` set the goal at 78.0 mW at most, 12%
+under the baseline: the rows with an activity model give 14.7 mW, and the
+bound leaves 3.7 mW of them for the cells that the measures add and for
+estimate error. Three rows have no activity model and are reasoned, and
+count for nothing in the bound: the repeated calibration read (1.07 mW),
+the clock trees (0.7 mW) and the downsizing (0.5 mW).
 
 Metal fill on the baseline
 --------------------------
@@ -289,6 +292,326 @@ Every figure equals the first run's, ``record`` passed against the rows that
 the first run wrote, and the verdict is ``SIGNOFF OPEN`` on the listed tool
 row alone.
 
+Release 1.2 measures
+--------------------
+
+The measures stand in ``rtl_lp/`` as whole files, one unit a file:
+``lane_buffer`` (write-bus gating, d936580), and ``lane_rx``,
+``lane_reader``, ``stream_out``, ``transpose``, ``calib_lut``,
+``reg_bridge``, ``tpp_regs`` and ``tpp`` (the rest, 9f05b21). ``rtl/`` and
+``eco/eco1_rtl.patch`` are unchanged, and the 1.0 and 1.1 layouts rebuilt
+from HEAD equal their release builds byte for byte
+(``runs/release_layouts.sha256``).
+
+- The write bus of each elastic buffer reaches the 40 entries as five
+  copies, each ANDed with one bit of a registered one-hot group select. The
+  select is loaded with the group of the next write when the write pointer
+  steps, so no decode lies between it and the AND gates.
+- 41 clock gates of the kit's cell, with ``scan_en`` as test enable: the
+  readers' frame pairs and arrival registers (12), the streams' holding
+  words (4), the receivers' first words (4), the 14 error counters, the four
+  offsets and the fine-grain settings (5), and the bridge's access and
+  result registers (2). ``TOWER_MASK``, the synchronizers and the Gray
+  pointer registers stay on the free clock. Each gate whose registers have a
+  reset is also open while that reset is low (review row P8).
+- Each transpose bank's ``A_DIN`` is the write word ANDed with the bank's
+  write strobe.
+- Each calibration lookup skips its SRAM read when the address equals the
+  last read's. The kit's SRAM keeps its output while disabled (review row
+  P6), and the reference clears with ``CTRL.HOLD`` set or a table access.
+
+The flow builds the trees of ``tpp_lp`` for power and recovers power on
+its routed database (``flow/late.mk``, variant ``lp``): the tool's trees take
+no 16x buffer, each lane root is an 8x buffer and each driver of eight entry
+gates a 4x one, and the ECO downsizes where the setup slack stays above
+1.4 ns on the sign-off basis. Each core clock gate is placed at the centre of
+its flops and driven, eight to a driver, from a branch of the core H-tree
+(``flow/cts.tcl``).
+
+Steps
+~~~~~
+
+Each step was laid out to GDS by ``make lp-layout`` and measured by
+``signoff run -j 4 signoff/tpp_lp.toml --only power`` into its own folder.
+The slack figures come from ``--only parasitics,slack`` runs of the same
+layouts. The cells, area and wire are the flow's, standard cells without
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Files
+     - Power (mW)
+     - Saving (mW)
+     - Setup (ns)
+     - Hold (ns)
+     - Cells
+     - Area (um2)
+     - Wire (um)
+   * - baseline, the 1.1 RTL
+     - 4a3e338
+     - 89.019
+     -
+     - 0.982
+     - 0.052
+     - 31,363
+     - 736,521
+     - 2,389,989
+   * - 1: write-bus gating alone
+     - d936580
+     - 77.836
+     - 11.183
+     - 0.929
+     - 0.048
+     - 31,799
+     - 743,120
+     - 2,448,911
+   * - 2: with the clock gates, ``A_DIN`` gating and the repeated-read skip
+     - b8e4155
+     - 73.011
+     - 4.825
+     - 0.968
+     - 0.028
+     - 30,971
+     - 747,852
+     - 2,522,049
+   * - 3: with the trees for power and the recovery
+     - 749c65b
+     - 71.498
+     - 1.513
+     - 0.959
+     - 0.048
+     - 31,517
+     - 740,497
+     - 2,538,703
+
+Step 3 was laid out twice. Its first layout (b96d37f, 71.495 mW) failed the
+transpose ``A_DIN`` hold floor (0.0470 against 0.0520 ns in ``make
+check-adder-fast``) after an ECO hold margin of 0.05 ns, and the margin of
+``tpp_lp`` was raised to 0.065 ns (749c65b). The power runs are in
+``build/signoff/power_step1`` (of the worktree at d936580),
+``build/signoff/power_step2`` and ``power_step3``, and the final figure is
+that of the whole sign-off of 749c65b.
+
+The write-bus gating cost 436 cells, mostly the 700 AND gates less part of
+the write bus's buffer trees, and 2.5% more wire. The clock gates took out
+the hold muxes of 6,603 flops' worth of registers, so step 2 has 828 fewer
+cells, but 73,000 um more wire for the 41 gated trees and the gates'
+drivers. The recovery resized 897 cells, 710 of them down, and added 16
+buffers, and its hold repair added 25 buffers. Setup stayed between 0.93 and
+0.97 ns in every step, on the calibration SRAMs' read data.
+
+The saving of step 2 is split by unit with ``make power-report`` on the runs
+of steps 1 and 2, since its measures were laid out together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Step 1 (mW)
+     - Step 2 (mW)
+     - Change (mW)
+   * - lane readers (frame pairs, arrival)
+     - 4.186
+     - 3.587
+     - -0.599
+   * - output streams (holding words)
+     - 2.803
+     - 2.030
+     - -0.773
+   * - lane receivers (first words)
+     - 2.278
+     - 2.478
+     - +0.200
+   * - host (counters, offsets, fine grain, bridge)
+     - 2.224
+     - 0.459
+     - -1.765
+   * - transpose (``A_DIN``)
+     - 10.572
+     - 10.065
+     - -0.507
+   * - calibration (repeated reads)
+     - 38.004
+     - 37.379
+     - -0.625
+   * - elastic buffers
+     - 7.623
+     - 7.235
+     - -0.388
+   * - clock trees
+     - 7.327
+     - 6.963
+     - -0.364
+   * - deskew, tower adders, reset synchronizer, ports
+     - 2.820
+     - 2.816
+     - -0.004
+
+The receivers' first-word gates cost more than they save: a gate and the
+tree behind it clock in every lane cycle, while the 16 flops that they
+relieve loaded in every other cycle. The buffers and trees gained from the
+core tree's new structure and the lanes' smaller first-word trees.
+
+By group, in the window (``make power-report`` on each run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Baseline
+     - Step 1
+     - Step 2
+     - Release 1.2
+   * - clock buffers and inverters
+     - 7.420
+     - 7.327
+     - 6.963
+     - 5.443
+   * - clock gates
+     - 0.416
+     - 0.417
+     - 0.568
+     - 0.566
+   * - flops
+     - 28.377
+     - 18.241
+     - 15.849
+     - 15.787
+   * - flops' clock pins, part of the row above
+     - 10.746
+     - 10.852
+     - 7.402
+     - 7.362
+   * - combinational logic
+     - 8.184
+     - 7.221
+     - 6.464
+     - 6.534
+   * - SRAMs
+     - 44.622
+     - 44.631
+     - 43.168
+     - 43.168
+   * - total
+     - 89.019
+     - 77.836
+     - 73.011
+     - 71.498
+
+The SRAM row of step 2 falls by 1.46 mW: 0.63 in the skipped calibration
+reads (3.04% of the reads, against 1 in 32 planned) and the rest at the
+transpose banks' ``A_DIN``. The recovery in step 3 saved little: it sized 187
+cells up to meet its own 1.4 ns margin, and the 16x buffers that the trees
+gave up account for the trees' 1.52 mW.
+
+Release 1.2 layout
+~~~~~~~~~~~~~~~~~~
+
+The project's scripts ran on the layout of 749c65b with the parasitics of
+its sign-off (``build/signoff/timing_lp``, a run of the parasitics and
+slack alone, which the whole run then repeated) and passed:
+
+.. code-block:: text
+
+    PASS: clk_core insertion 1.939 ns, limit 3.0 ns
+    PASS: clk_core skew 0.474 ns, limit 0.6 ns
+    PASS: rx_clk1 insertion 1.164 ns, limit 1.2 ns
+    PASS: rx_clk0 skew 0.311 ns, limit 0.5 ns
+    PASS: gating checks of the elastic-buffer entries: worst setup 1.486 ns, worst hold 1.027 ns
+    PASS: gating checks of the receiver first words: worst setup 3.717 ns, worst hold 1.085 ns
+    PASS: gating checks of the reader frame pairs: worst setup 3.030 ns, worst hold 1.093 ns
+    PASS: gating checks of the reader arrivals: worst setup 1.541 ns, worst hold 1.436 ns
+    PASS: gating checks of the stream holding words: worst setup 5.026 ns, worst hold 1.234 ns
+    PASS: gating checks of the error counters: worst setup 2.559 ns, worst hold 0.944 ns
+    PASS: gating checks of the offsets and fine grain: worst setup 2.895 ns, worst hold 1.887 ns
+    PASS: gating checks of the bridge core registers: worst setup 5.756 ns, worst hold 1.246 ns
+    PASS: tower adder setup slack 1.5199 ns (floor 1.3424)
+    PASS: transpose A_DIN hold slack 0.0585 ns (floor 0.0520)
+    scan: 20 passed, 0 failed
+    xcheck: 10 passed, 0 failed
+    RESULT: PASS, no TopMetal2 in 1 GDS
+
+The gating checks above are at the slow corner; at the fast corner the
+least hold is 0.334 ns (error counters). Every gate stands within 15 um of
+the centre of its flops. The trees are slower and wider than the
+baseline's (core 1.512 and 0.112 ns, lanes at most 1.016 and 0.135 ns): the
+gated branches hang from the H-tree's branches and arrive within the core's
+skew limit of 0.6 ns, and the lane roots and gate drivers are smaller. The
+lane trees keep 36 ps under their insertion limit.
+
+``runs/tpp_lp_gating.png`` shows the placement with the gates and the gated
+flops by class, and ``runs/tpp_lp_layout.png`` the routed block, both from
+the database of 749c65b (``make lp-pictures``).
+
+Metal fill on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill timing bound ran on the layout of 749c65b before its whole
+sign-off, on the timing of ``build/signoff/timing_lp`` (the steps of ``make
+fill-timing-lp``):
+
+.. code-block:: text
+
+    fill-timing tpp_lp: every endpoint's slack is sign-off's within 0.001 ns
+    fill-timing tpp_lp: path nets: 287 rise, 0 fall, 1 unchanged; total 6.7697 to 8.2007 pF (nominal)
+    fill-timing tpp_lp: setup: worst change -0.7774 ns, least slack with fill 0.7745 ns at u_ahb.ahb_hrdata[7]$_DFF_PN0_/D (shift)
+    fill-timing tpp_lp: hold: worst change 0.0048 ns, least slack with fill 0.0662 ns at u_cal7.u_ram.u_sram/A_DIN[20] (shift)
+    fill-timing tpp_lp: func/slow_1p08V_125C: design's worst max slack 0.9594 ns (setup u_cal4.data[26]$_DFF_P_/D), with fill 0.9525 ns
+
+The worst ``func`` path loses 7 ps. The largest loss, 0.777 ns, is on the
+path into ``u_ahb.ahb_hrdata[7]`` in ``shift``, which keeps 0.775 ns; the
+recovery's margin of 1.4 ns left it untouched (1.552 ns before the fill).
+Every slack stays positive with the fill.
+
+Whole run
+~~~~~~~~~
+
+Over the whole workload run, ``signoff/tpp_lp_whole_run.toml`` (``--only
+power``, into ``build/signoff/tpp_lp_whole_run``) gives 54.653 mW against
+73.537 mW for release 1.1 and 73.248 mW for the baseline: clock 5.918,
+sequential 14.387, combinational 5.158, SRAMs 29.190 and leakage 0.011 mW.
+The whole run falls further than the window, by 26%, because the
+calibration SRAMs skip nearly every read while no frame is read: their raw
+energies then stay at the same addresses.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of the layout of 749c65b recorded its figures in
+``runs/signoff.csv``::
+
+    signoff run -j 10 signoff/tpp_lp.toml --record --out build/signoff/tpp_lp
+
+It took 93 minutes. 29 checks passed, ``drc`` stayed open on the listed TM2.c
+row alone, and ``faults`` failed:
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 1569 s
+    PASS  mutants      2 of 2 items passed, 1733 s
+    OPEN  drc          3 of 4 items passed, 5360 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1055.52, 659.61) in tpp [open: tool: ...]
+    PASS  goals        5 of 5 items passed, 0 s
+    FAIL  faults       0 of 1 items passed, 259 s
+            fail guard_one_cycle: no item of bench went from pass to fail
+    figures: ... power_mw=71.498 period_ns=8.3167 setup_slack_ns=0.95939 hold_slack_ns=0.048243 ...
+    SIGNOFF FAIL tpp_lp (not signed off): 29 passed; failed: faults; open: drc
+
+The planted fault of the level patched ``rtl/reg_bridge.sv``, which
+``tpp_lp`` no longer reads since its bridge stands in ``rtl_lp/``. The level
+now plants the same fault in its own unit
+(``tests/faults/guard_one_cycle_lp.patch``), and ``--only faults`` then
+passed (``build/signoff/faults_lp``, 254 s). The figures do not depend on the
+fault, so the recorded rows stand. The release run of
+``runs/release_1_2.rst`` signs off the level whole against them.
+
+The gate-level runs from random starts and from all ones passed (24 of 24)
+with the clock gates open in reset (review row P8). Static IR drop is
+0.90 mV (0.075%) at the 71.5 mW of the window. The whole run's power
+tables are in ``runs/power_tables_1_2.rst`` (``make power-report``).
+
 Not checked
 -----------
 
@@ -297,9 +620,10 @@ Not checked
   out. The transpose banks' power is counted about 0.45 mW each below their
   access counts, because the power tool takes their enable pins as
   independent.
-- The repeated-read row rests on the workload's draw of primitives from 32
-  loaded addresses. Whether the kit's SRAM holds its output while disabled
-  was not looked up.
-- The clock-tree and downsizing rows are reasoned shares, not measured ones.
+- The repeated-read skip rests on the kit's SRAM model and datasheet
+  (review row P6); no other view of the macro was read.
+- The trees and the recovery were measured together in step 3, and the
+  split between them is read from the groups, not measured apart.
+- The receivers' first-word gates were kept although they cost 0.2 mW.
 - The power of the typical corner only was measured, as sign-off measures
   it.

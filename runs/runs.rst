@@ -289,12 +289,52 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.1% / 54.4%
      - 736,521 (sign-off)
      - 4a3e338
+   * - ``lp-step1``, release 1.2 with the write-bus gating alone, ``--only power`` 77.836 mW
+     - routed, GDS
+     - +0.93 / not separated (sign-off basis)
+     - 0
+     - +0.048 (sign-off basis)
+     - 3 (global route)
+     - 0 router violations, KLayout not run
+     - not read / 54.7%
+     - 743,120 (flow)
+     - d936580
+   * - ``lp-step2``, with the 41 clock gates, ``A_DIN`` gating and the repeated-read skip, 73.011 mW
+     - routed, GDS
+     - +0.97 / not separated (sign-off basis)
+     - 0
+     - +0.028 (sign-off basis)
+     - 8 (global route)
+     - 0 router violations, KLayout not run
+     - not read / 54.8%
+     - 747,852 (flow)
+     - b8e4155
+   * - ``lp-step3a``, with the trees for power and the recovery, 71.495 mW; transpose ``A_DIN`` hold 0.0470 ns under its floor, not taken
+     - routed, GDS, filled, sign-off subset
+     - +0.96 / not separated
+     - 0
+     - +0.045 (``u_cal7`` ``A_DIN``, func fast)
+     - 9 (global route)
+     - 0 router violations, KLayout not run
+     - not read / 54.6%
+     - 740,388 (flow)
+     - b96d37f
+   * - ``lp-final``, as step 3a with an ECO hold margin of 0.065 ns, 71.498 mW, whole sign-off with ``--record``
+     - routed, GDS, filled, every check
+     - +0.96 / not separated
+     - 0
+     - +0.048 (``u_cal3`` ``A_DIN``, func fast)
+     - 9 (global route)
+     - 0 router violations; KLayout: see ``power.rst``
+     - 53.25% / 54.57%
+     - 740,497 (flow)
+     - 749c65b
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
 rows, and ``first_pass.rst``, ``second_pass.rst`` and ``signoff_pass.rst``
 the whole sign-off runs, ``eco.rst`` the ECO stage, ``release.rst`` the
 release build of 1.0, ``eco1.rst`` the runs of ECO 1, ``release_1_1.rst``
-the release build of 1.1 and ``power.rst`` the baseline and power plan of
-release 1.2. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
+the release build of 1.1, ``power.rst`` the baseline, the power plan and the
+measured steps of release 1.2, and ``release_1_2.rst`` its release build. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.
