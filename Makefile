@@ -319,7 +319,7 @@ fill-timing:
 # repeats with the fill.
 .PHONY: fill-timing-lp
 fill-timing-lp:
-	@mkdir -p $(FILL_TIMING_DIR)
+	@mkdir -p $(FILL_TIMING_DIR) $(BUILD)/signoff
 	$(SIGNOFF_LP) --only parasitics,slack --out $(BUILD)/signoff/timing_lp > $(BUILD)/signoff/timing_lp.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/signoff/timing_lp.log; exit 1; }
 	$(FILL_TIMING) --level tpp_lp --def $(LP_RESULTS)/6_final.def --gds $(LP_FILLED) \
