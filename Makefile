@@ -318,7 +318,7 @@ fill-timing:
 # A sign-off run of the parasitics and slack alone gives the extraction and timing that the bound
 # repeats with the fill.
 .PHONY: fill-timing-lp
-fill-timing-lp:
+fill-timing-lp: $(LP_DESIGN)
 	@mkdir -p $(FILL_TIMING_DIR) $(BUILD)/signoff
 	$(SIGNOFF_LP) --only parasitics,slack --out $(BUILD)/signoff/timing_lp > $(BUILD)/signoff/timing_lp.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/signoff/timing_lp.log; exit 1; }
@@ -485,7 +485,7 @@ signoff:
 	}; \
 	run_part layout $(MAKE) --no-print-directory gds THREADS=$(THREADS); \
 	$(if $(call signoff_level,tpp_eco1),run_part eco1-layout $(MAKE) --no-print-directory eco1-frozen-check THREADS=$(THREADS);) \
-	$(if $(call signoff_level,tpp_lp release),run_part lp-layout $(MAKE) --no-print-directory lp-layout THREADS=$(THREADS);) \
+	$(if $(call signoff_level,tpp_lp release),run_part lp-layout $(MAKE) --no-print-directory lp-source lp-layout THREADS=$(THREADS);) \
 	$(if $(call signoff_level,release),run_part release-layouts sha256sum --check $(RELEASE_LAYOUTS);) \
 	run_part fill $(MAKE) --no-print-directory -j 3 fill $(if $(call signoff_level,tpp_eco1),eco1-fill) \
 	  $(if $(call signoff_level,tpp_lp release),lp-fill); \
