@@ -102,6 +102,7 @@ module lane_reader #(
   logic                    pair0_clock;
   logic                    pair1_load;
   logic                    pair1_clock;
+  logic                    status_clock;
   logic                    arrival_clear;
   logic                    arrival_load;
   logic                    arrival_clock;
@@ -173,7 +174,7 @@ module lane_reader #(
   // Each pair of the frame register is clocked only in the cycles that load it, and during
   // reset.
   assign pair0_load = seek_fetch | (read_head & present_one) | ~rst_n;
-  assign pair1_load = (read_tail & present_one) | ~rst_n | ~core_rst_n;
+  assign pair1_load = read_tail & present_one;
 
   clock_gate u_pair0_gate (
     .clk         (clk),
@@ -182,9 +183,11 @@ module lane_reader #(
     .gclk        (pair0_clock)
   );
 
+  // Pair 1 opens in the core reset alone and its status in the lane reset, since a lane reset
+  // must leave pair 1 as it is.
   clock_gate u_pair1_gate (
     .clk         (clk),
-    .enable      (pair1_load),
+    .enable      (pair1_load | ~core_rst_n),
     .test_enable (scan_en),
     .gclk        (pair1_clock)
   );
@@ -210,7 +213,14 @@ module lane_reader #(
     end
   end
 
-  always_ff @(posedge pair1_clock or negedge rst_n) begin
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (pair1_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge rst_n) begin
     if (!rst_n) begin
       tail_status <= '0;
     end else begin
