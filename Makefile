@@ -298,6 +298,9 @@ early-lp: $(LP_SYNTH) $(LP_DESIGN)
 # Clock and data gating test of release 1.2
 include tools/gating.mk
 
+# Equivalence of release 1.2 with the patched RTL of release 1.1
+include tools/eq12.mk
+
 # Slack cost of the fill on each level's worst paths
 # Sign-off extracts the database, which holds no fill. The target has no prerequisites, so that it
 # can read a finished build: make BUILD=... FILL_TIMING_DIR=... fill-timing
