@@ -157,12 +157,9 @@ The locked bench passes on 1.2, and its lane reset sweep did not show it. The
 RTL was changed in 158bb3a: pair 1's gate now opens in the core reset alone,
 and the status bits, which clear with the lane reset, have a gate of their
 own (``u_status_gate``). The unit job with both resets free then passed, and
-the same job run on the RTL of 9f05b21 again found the difference:
-
-.. code-block:: text
-
-    equivalence-lp-1-1-lane_reader on 9f05b21: Found difference for PO: frame_lo[12] (index 0), NOT-EQUIVALENT (exit 1)
-    equivalence-lp-1-1-lane_reader on 158bb3a: No difference was found. EQUIVALENT (exit 0)
+the same job run on the RTL of 9f05b21 again found the difference at
+``frame_lo[12]`` and ended as not equivalent (exit 1). Both result lines are
+kept in ``tools/eqcheck/release_1_2.txt``.
 
 The whole-design job was not run again on the changed RTL.
 
