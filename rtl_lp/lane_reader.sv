@@ -102,7 +102,6 @@ module lane_reader #(
   logic                    pair0_clock;
   logic                    pair1_load;
   logic                    pair1_clock;
-  logic                    status_clock;
   logic                    arrival_clear;
   logic                    arrival_load;
   logic                    arrival_clock;
@@ -183,8 +182,8 @@ module lane_reader #(
     .gclk        (pair0_clock)
   );
 
-  // Pair 1 opens in the core reset alone and its status in the lane reset, since a lane reset
-  // must leave pair 1 as it is.
+  // Pair 1 opens in the core reset alone, since a lane reset must leave it as it is. Its three
+  // status bits clear with the lane reset and stay on the free clock.
   clock_gate u_pair1_gate (
     .clk         (clk),
     .enable      (pair1_load | ~core_rst_n),
@@ -213,17 +212,10 @@ module lane_reader #(
     end
   end
 
-  clock_gate u_status_gate (
-    .clk         (clk),
-    .enable      (pair1_load | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (status_clock)
-  );
-
-  always_ff @(posedge status_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_status <= '0;
-    end else begin
+    end else if (pair1_load) begin
       tail_status <= rd_entry[34:32];
     end
   end

@@ -117,7 +117,7 @@ dict for {clock limit} $limits {
 set gate_classes {
   "elastic-buffer entries" {u_buf*.g_entry*.u_gate.*}
   "receiver first words"   {u_rx*.u_first_gate.*}
-  "reader frame pairs"     {u_reader*.u_pair?_gate.* u_reader*.u_status_gate.*}
+  "reader frame pairs"     {u_reader*.u_pair?_gate.*}
   "reader arrivals"        {u_reader*.u_arrival_gate.*}
   "stream holding words"   {u_stream*.u_holding_gate.*}
   "error counters"         {u_regs.*u_parity_gate.* u_regs.*u_bxnum_gate.* u_regs.*u_align_gate.* u_regs.u_misplaced_gate.* u_regs.u_missing_gate.*}

@@ -17,7 +17,7 @@ SRAM_MASTER = re.compile(r"RM_IHPSG13_")
 # Register groups by the gate that clocks them
 GROUPS = [
     ("entry", "Flops behind entry gates", re.compile(r"u_buf\d+\.g_entry\[\d+\]\.u_gate\."), 0x56B4E9),
-    ("reader", "Reader frame and arrival", re.compile(r"u_reader\d+\.u_(pair0|pair1|status|arrival)_gate\."), 0xE69F00),
+    ("reader", "Reader frame and arrival", re.compile(r"u_reader\d+\.u_(pair0|pair1|arrival)_gate\."), 0xE69F00),
     ("stream", "Stream holding", re.compile(r"u_stream\d+\.u_holding_gate\."), 0xD55E00),
     ("receiver", "Receiver first word", re.compile(r"u_rx\d+\.u_first_gate\."), 0x009E73),
     ("host", "Host registers and counters", re.compile(r"u_regs\."), 0xCC79A7),

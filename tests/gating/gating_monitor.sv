@@ -171,10 +171,6 @@ module gating_monitor;
   gate_count #("reader_pair1", "u_reader1.pair1_clock") u_reader1_pair1 (window, `DUT.u_reader1.u_pair1_gate.clk, `DUT.u_reader1.pair1_clock, `DUT.u_reader1.rst_n & `DUT.u_reader1.core_rst_n);
   gate_count #("reader_pair1", "u_reader2.pair1_clock") u_reader2_pair1 (window, `DUT.u_reader2.u_pair1_gate.clk, `DUT.u_reader2.pair1_clock, `DUT.u_reader2.rst_n & `DUT.u_reader2.core_rst_n);
   gate_count #("reader_pair1", "u_reader3.pair1_clock") u_reader3_pair1 (window, `DUT.u_reader3.u_pair1_gate.clk, `DUT.u_reader3.pair1_clock, `DUT.u_reader3.rst_n & `DUT.u_reader3.core_rst_n);
-  gate_count #("reader_status", "u_reader0.status_clock") u_reader0_status (window, `DUT.u_reader0.u_status_gate.clk, `DUT.u_reader0.status_clock, `DUT.u_reader0.rst_n);
-  gate_count #("reader_status", "u_reader1.status_clock") u_reader1_status (window, `DUT.u_reader1.u_status_gate.clk, `DUT.u_reader1.status_clock, `DUT.u_reader1.rst_n);
-  gate_count #("reader_status", "u_reader2.status_clock") u_reader2_status (window, `DUT.u_reader2.u_status_gate.clk, `DUT.u_reader2.status_clock, `DUT.u_reader2.rst_n);
-  gate_count #("reader_status", "u_reader3.status_clock") u_reader3_status (window, `DUT.u_reader3.u_status_gate.clk, `DUT.u_reader3.status_clock, `DUT.u_reader3.rst_n);
 
   gate_count #("reader_arrival", "u_reader0.arrival_clock") u_reader0_arrival (window, `DUT.u_reader0.u_arrival_gate.clk, `DUT.u_reader0.arrival_clock, `DUT.u_reader0.rst_n);
   gate_count #("reader_arrival", "u_reader1.arrival_clock") u_reader1_arrival (window, `DUT.u_reader1.u_arrival_gate.clk, `DUT.u_reader1.arrival_clock, `DUT.u_reader1.rst_n);

@@ -13,7 +13,6 @@ from pathlib import Path
 GATE_CLASSES = {
     "reader_pair0": ("reader_frame_hi", "schedule", 4),
     "reader_pair1": ("reader_frame_lo", "schedule", 4),
-    "reader_status": ("reader_tail_status", "schedule", 4),
     "reader_arrival": ("reader_arrival", "ceiling", 4),
     "stream_holding": ("stream_holding", "schedule", 4),
     "receiver_first_word": ("receiver_first_word", "schedule", 4),
