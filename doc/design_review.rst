@@ -371,12 +371,14 @@ named in them are in ``runs/power.rst`` unless the row says otherwise.
        gate on a synchronizer or Gray pointer, and the test enable on
        ``scan_en``.
      - Layout of 749c65b: every gate within 15 um of the centre of its
-       flops (``scripts/gating_picture.py``); the clock report's gating
-       checks by class all pass, the least setup 1.486 ns at the entry gates
-       and 1.541 ns at the readers' arrival gates (slow), the least hold
-       0.334 ns (fast); core tree 1.939 ns and 0.474 ns, lane trees at most
-       1.164 ns and 0.311 ns (slow); sign-off's ``clocks`` and
-       ``electrical`` pass (``runs/power.rst``, Release 1.2 layout).
+       flops (``scripts/gating_picture.py``). Final layout of 4571ca0: the
+       clock report's gating checks by class all pass, the least setup
+       1.835 ns at the entry gates (slow), the least hold 0.384 ns (fast);
+       core tree 1.932 ns and 0.421 ns, lane trees at most 1.141 ns and
+       0.334 ns (slow); sign-off's ``clocks`` and ``electrical`` pass
+       (``runs/power.rst``, Release 1.2 layout). A gate of three status
+       flops on the layout of 158bb3a took the core skew to 0.711 ns and
+       was taken out.
    * - P3
      - medium
      - Downsizing after routing on the router's timing, with no margin,
@@ -391,9 +393,10 @@ named in them are in ``runs/power.rst`` unless the row says otherwise.
      - ``make fill-timing`` on the baseline: least setup with fill
        0.971 ns. The first recovered layout met setup but read the
        transpose ``A_DIN`` hold at 0.0470 ns, under its floor, and its hold
-       margin was raised (749c65b). On the layout of 749c65b, before its
-       whole sign-off: see ``runs/power.rst``, Metal fill on release 1.2;
-       tower adder 1.5199 ns, ``A_DIN`` hold 0.0585 ns.
+       margin was raised (749c65b). On the final layout of 4571ca0, before
+       its whole sign-off: least setup with fill 0.943 ns, tower adder
+       1.5253 ns, ``A_DIN`` hold 0.0575 ns (``runs/power.rst``, Metal fill on
+       release 1.2).
    * - P4
      - low
      - The fill timing script's "capacitance does not rise" failure was
@@ -459,5 +462,9 @@ named in them are in ``runs/power.rst`` unless the row says otherwise.
      - Every clock gate whose registers have a reset is also enabled while
        that reset is low, as the free-running registers are. It costs
        nothing in traffic.
-     - Locked bench 20 of 20 after the change; gate-level runs in the whole
-       sign-off of release 1.2 (``runs/power.rst``).
+     - Locked bench 20 of 20 after the change; gate-level runs 24 of 24 in
+       the whole sign-off of release 1.2 (``runs/power.rst``). Opening a
+       gate in a reset that its registers do not have is wrong: pair 1 of
+       the readers, cleared by the core reset alone, loaded in a lane reset,
+       which the equivalence check against 1.1 found; its gate now opens in
+       the core reset alone (``runs/equivalence_1_2.rst``).

@@ -352,24 +352,24 @@ clock trees inside are new. What changes for you:
    * - power in traffic (workload run, 95,000 to 190,000 ns, typical)
      - 89.0 mW for the same RTL on the layout of 1.2 (not measured on the
        1.1 layout)
-     - 71.5 mW, 59.6 mA at 1.2 V
+     - 72.2 mW, 60.2 mA at 1.2 V
    * - power over the whole workload run
      - 73.5 mW
-     - 54.7 mW
+     - 55.4 mW
    * - static IR drop inside the block, at the power in traffic
      - 0.61 mV at 73.5 mW
-     - 0.90 mV (0.075%)
+     - 0.69 mV (0.057%)
    * - placed cells without fill
      - 31,933
-     - 31,517
+     - 30,362
    * - clock insertion in the timing models, early and late, slow corner
      - ``clk_core`` 1.343 and 1.496 ns, lanes 0.726 to 0.939 ns, ``hclk``
        0.761 and 0.769 ns
-     - ``clk_core`` 1.417 and 1.863 ns, lanes 0.749 to 1.084 ns, ``hclk``
-       0.906 and 0.939 ns
+     - ``clk_core`` 1.465 and 1.867 ns, lanes 0.739 to 1.058 ns, ``hclk``
+       0.661 and 0.676 ns
    * - clock insertion in the timing models, fast corner
      - ``clk_core`` 0.581 and 0.646 ns, lanes 0.317 to 0.413 ns
-     - ``clk_core`` 0.605 and 0.774 ns, lanes 0.312 to 0.457 ns
+     - ``clk_core`` 0.621 and 0.773 ns, lanes 0.302 to 0.448 ns
 
 The views keep their form: the GDS with metal and Activ fill and no
 TopMetal2, the abstract with the same 292 signal pins and two supply pins

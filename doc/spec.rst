@@ -1049,7 +1049,7 @@ Static IR drop
 
 The drop may not exceed 3% of the supply on either rail. It is checked at the
 typical corner (1.2 V, 25 C) with the power of the workload's traffic, which
-the Power section gives: 71.5 mW, or 59.6 mA, for release 1.2, and 89.0 mW
+the Power section gives: 72.2 mW, or 60.2 mA, for release 1.2, and 89.0 mW
 (74 mA) for its baseline. The path estimates below were made before the
 first layout, at a first estimate of 64 mW (54 mA), and scale with the
 current.
@@ -1089,7 +1089,7 @@ of the chip grid down to those pins adds to the block's own, so the chip's
 limit is shared between the two levels.
 
 Sign-off computes the drop with the supplies ideal at the TopMetal1 pins. At
-the 71.5 mW of the traffic it reads 0.90 mV (0.075%) on release 1.2, and
+the 72.2 mW of the traffic it reads 0.69 mV (0.057%) on release 1.2, and
 0.70 mV (0.058%) at the 89.0 mW of its baseline.
 
 Power
@@ -1106,13 +1106,13 @@ whole also holds the table load with ``CTRL.HOLD`` set (about a quarter) and
 the time before the release (about a fifth), in which the calibration SRAMs
 are read but no event is built, so its mean says little about service.
 
-Release 1.2 draws 71.498 mW in the window, against a goal of at most
-78.0 mW. That is 17.5 mW, or 19.7%, under its baseline, which is the RTL of
+Release 1.2 draws 72.244 mW in the window, against a goal of at most
+78.0 mW. That is 16.8 mW, or 18.8%, under its baseline, which is the RTL of
 release 1.1 on a new layout with no power measure. ``make power-report``
 writes the figures from the sign-off run (``runs/power.rst``), and
 ``runs/power_tables.rst`` and ``runs/power_tables_1_2.rst`` hold every
 table of the baseline and of release 1.2 in full. At 1.2 V the block takes
-59.6 mA in traffic.
+60.2 mA in traffic.
 
 .. list-table:: Power in the traffic window
    :header-rows: 1
@@ -1122,27 +1122,27 @@ table of the baseline and of release 1.2 in full. At 1.2 V the block takes
      - Release 1.2 (mW)
    * - clock buffers and inverters
      - 7.420
-     - 5.443
+     - 6.256
    * - clock gates
      - 0.416
-     - 0.566
+     - 0.564
    * - flops (of which clock pins)
      - 28.377 (10.746)
-     - 15.787 (7.362)
+     - 15.882 (7.446)
    * - combinational logic
      - 8.184
-     - 6.534
+     - 6.381
    * - SRAMs
      - 44.622
-     - 43.168
+     - 43.161
    * - leakage, in the rows above
      - 0.011
      - 0.011
    * - total
      - 89.019
-     - 71.498
+     - 72.244
 
-Over the whole workload run release 1.2 draws 54.653 mW, against 73.537 mW
+Over the whole workload run release 1.2 draws 55.438 mW, against 73.537 mW
 for release 1.1 and 73.248 mW for the baseline. It falls further there than
 in the window, because the calibration SRAMs skip nearly every read while
 no frame is read.
@@ -1172,68 +1172,68 @@ feeds it.
      - 34.757
      - 38.020
      - 42.7%
-     - 37.318
+     - 37.369
    * - elastic buffers with their write data and read mux (4)
      - 5,828
      -
      - 18.750
      - 21.1%
-     - 7.237
+     - 7.231
    * - transpose
      - 23
      - 9.865
      - 10.577
      - 11.9%
-     - 10.058
+     - 10.055
    * - clock trees (6)
      -
      -
      - 7.420
      - 8.3%
-     - 5.443
+     - 6.256
    * - lane readers (4) and deskew
      - 657
      -
      - 4.308
      - 4.8%
-     - 3.728
+     - 3.736
    * - output streams (4)
      - 344
      -
      - 2.762
      - 3.1%
-     - 2.038
+     - 1.989
    * - tower adders (4)
      - 104
      -
      - 2.570
      - 2.9%
-     - 2.566
+     - 2.584
    * - lane receivers (4)
      - 192
      -
      - 2.274
      - 2.6%
-     - 2.551
+     - 2.461
    * - host (AHB slave, bridge, registers)
      - 489
      -
      - 2.239
      - 2.5%
-     - 0.455
+     - 0.463
    * - ports and core reset synchronizer
      - 2
      -
      - 0.099
      - 0.1%
-     - 0.102
+     - 0.101
 
 In the baseline the core domain takes 66.180 mW, 44.622 of it in the SRAMs,
 11.557 in its 1,878 flops, 5.252 in logic and 4.749 in its clock tree. Each
 lane domain takes 5.58 to 5.65 mW, of which its 1,484 flops take about
 4.16 mW and its clock tree 0.61 to 0.66 mW. ``hclk`` takes 0.389 mW. In
-release 1.2 the core domain takes 60.483 mW, 939 of its 1,958 flops behind
-clock gates, and each lane domain 2.63 to 2.72 mW.
+release 1.2 the core domain takes 61.066 mW, 927 of its 1,958 flops behind
+clock gates, and each lane domain 2.70 to 2.71 mW.
 
 The largest single part is the storage of the elastic buffers: 5,600 flops
 with 13.870 mW, although their clocks are gated and an entry is written in
@@ -1348,7 +1348,7 @@ The measured figures come from sign-off's power on routed layouts in three
 steps (``runs/power.rst``): the write-bus gating alone (step 1, 89.019 to
 77.836 mW), then with the clock gates, the ``A_DIN`` gating and the
 repeated-read skip (step 2, to 73.011 mW), then with the trees built for
-power and the recovery (step 3, to 71.498 mW). The rows of step 2 were
+power and the recovery (step 3, to 72.244 mW on the final RTL). The rows of step 2 were
 measured together and split by unit, and so were those of step 3.
 
 .. list-table:: Power measures
@@ -1419,24 +1419,24 @@ measured together and split by unit, and so were those of step 3.
        roots and 4x drivers for the entry gates (reasoned: a tenth of the
        trees' 7.42 mW).
      - 0.7
-     - The trees slow down within their limits: core 1.939 ns and 0.474 ns,
-       lanes at most 1.164 ns and 0.311 ns (limits 3.0 and 0.6, 1.2 and
+     - The trees slow down within their limits: core 1.932 ns and 0.421 ns,
+       lanes at most 1.141 ns and 0.334 ns (limits 3.0 and 0.6, 1.2 and
        0.5).
-     - 0.36 (step 2) and 1.52 (step 3, together)
+     - 0.36 (step 2) and 0.71 (step 3, together)
    * - every unit
      - Downsizing on the routed database where the setup slack stays above
        1.4 ns (reasoned: a quarter of the logic's internal power of
        2.015 mW).
      - 0.5
-     - 897 cells resized, 710 of them down, and 16 buffers added. The
-       combinational logic drew 0.07 mW more, so the recovery saved
-       nothing that the groups show.
-     - 0 (step 3, together)
+     - 749 cells resized, 538 of them down, and 10 buffers added. The
+       combinational logic drew 0.08 mW less than in step 2, which is all
+       that the groups show of it.
+     - 0.08 (step 3, together)
    * - total
      -
      - 17.0
      - Expected 72.0 mW, 19% under the baseline
-     - 17.52, 71.498 mW
+     - 16.78, 72.244 mW
 
 The measures met their bounds:
 
@@ -1449,16 +1449,16 @@ The measures met their bounds:
   ``electrical``, and the clock report).
 - Each gating check is timed with the gate's own early clock. The clock
   report lists them by gate class, and the least setup slack of any class
-  is 1.486 ns (entry gates).
+  is 1.835 ns (entry gates).
 - No gate is on a synchronizer stage or a Gray pointer register, and each
   gate's test enable is ``scan_en``. Each gate whose registers have a reset
   is also open while that reset is low, so that the registers behind it see
   a clock edge in reset, as free-running ones do.
 - The recovery's setup margin of 1.4 ns keeps the tower adder floor
-  (1.5199 ns against 1.3424) and the transpose ``A_DIN`` hold floor
-  (0.0585 ns against 0.052) and the setup that the metal fill costs: with the
-  fill the least setup slack is 0.775 ns, on the path into
-  ``u_ahb.ahb_hrdata[7]`` in ``shift``, and 0.953 ns in ``func``.
+  (1.5253 ns against 1.3424) and the transpose ``A_DIN`` hold floor
+  (0.0575 ns against 0.052) and the setup that the metal fill costs: with the
+  fill the least setup slack is 0.943 ns, in ``func``, on the read data of
+  ``u_cal3``.
 
 Timing budget and exceptions
 ----------------------------

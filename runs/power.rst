@@ -376,7 +376,7 @@ fill.
      - 30,971
      - 747,852
      - 2,522,049
-   * - 3: with the trees for power and the recovery
+   * - 3: with the trees for power and the recovery, first RTL
      - 749c65b
      - 71.498
      - 1.513
@@ -385,21 +385,39 @@ fill.
      - 31,517
      - 740,497
      - 2,538,703
+   * - 3: the same with the readers' pair 1 corrected, final
+     - 4571ca0
+     - 72.244
+     - 0.767
+     - 0.944
+     - 0.056
+     - 30,362
+     - 732,940
+     - 2,460,592
 
 Step 3 was laid out twice. Its first layout (b96d37f, 71.495 mW) failed the
 transpose ``A_DIN`` hold floor (0.0470 against 0.0520 ns in ``make
 check-adder-fast``) after an ECO hold margin of 0.05 ns, and the margin of
 ``tpp_lp`` was raised to 0.065 ns (749c65b). The power runs are in
 ``build/signoff/power_step1`` (of the worktree at d936580),
-``build/signoff/power_step2`` and ``power_step3``, and the final figure is
-that of the whole sign-off of 749c65b.
+``build/signoff/power_step2`` and ``power_step3``.
+
+The equivalence check against 1.1 then found that the readers' pair 1 gate
+opened in a lane reset alone (``runs/equivalence_1_2.rst``). 158bb3a gave
+the status bits a gate of their own, whose three flops became the core's
+earliest sinks and took the core skew to 0.711 ns, over its limit of
+0.6 ns, and 4571ca0 put them back on the free clock. The layout of 4571ca0
+is the final one, and its figure is that of its whole sign-off. With the
+same settings its trees came out 0.81 mW above those of 749c65b, and its
+cells and wire below them, so step 3 saved 0.77 mW on the final RTL.
 
 The write-bus gating cost 436 cells, mostly the 700 AND gates less part of
 the write bus's buffer trees, and 2.5% more wire. The clock gates took out
 the hold muxes of 6,603 flops' worth of registers, so step 2 has 828 fewer
 cells, but 73,000 um more wire for the 41 gated trees and the gates'
 drivers. The recovery resized 897 cells, 710 of them down, and added 16
-buffers, and its hold repair added 25 buffers. Setup stayed between 0.93 and
+buffers on 749c65b (749, 538 down, and 10 on 4571ca0), and the hold repair
+added 25 buffers there. Setup stayed between 0.93 and
 0.97 ns in every step, on the calibration SRAMs' read data.
 
 The saving of step 2 is split by unit with ``make power-report`` on the runs
@@ -468,111 +486,112 @@ By group, in the window (``make power-report`` on each run):
      - 7.420
      - 7.327
      - 6.963
-     - 5.443
+     - 6.256
    * - clock gates
      - 0.416
      - 0.417
      - 0.568
-     - 0.566
+     - 0.564
    * - flops
      - 28.377
      - 18.241
      - 15.849
-     - 15.787
+     - 15.882
    * - flops' clock pins, part of the row above
      - 10.746
      - 10.852
      - 7.402
-     - 7.362
+     - 7.446
    * - combinational logic
      - 8.184
      - 7.221
      - 6.464
-     - 6.534
+     - 6.381
    * - SRAMs
      - 44.622
      - 44.631
      - 43.168
-     - 43.168
+     - 43.161
    * - total
      - 89.019
      - 77.836
      - 73.011
-     - 71.498
+     - 72.244
 
 The SRAM row of step 2 falls by 1.46 mW: 0.63 in the skipped calibration
 reads (3.04% of the reads, against 1 in 32 planned) and the rest at the
-transpose banks' ``A_DIN``. The recovery in step 3 saved little: it sized 187
-cells up to meet its own 1.4 ns margin, and the 16x buffers that the trees
-gave up account for the trees' 1.52 mW.
+transpose banks' ``A_DIN``. The recovery in step 3 saved little: it sized
+187 cells up to meet its own 1.4 ns margin on 749c65b, and 211 of 749 on
+4571ca0.
+The trees account for the rest of the step: 1.52 mW on 749c65b and 0.71 mW
+on 4571ca0, whose trees differ with the same settings.
 
 Release 1.2 layout
 ~~~~~~~~~~~~~~~~~~
 
-The project's scripts ran on the layout of 749c65b with the parasitics of
+The project's scripts ran on the layout of 4571ca0 with the parasitics of
 its sign-off (``build/signoff/timing_lp``, a run of the parasitics and
 slack alone, which the whole run then repeated) and passed:
 
 .. code-block:: text
 
-    PASS: clk_core insertion 1.939 ns, limit 3.0 ns
-    PASS: clk_core skew 0.474 ns, limit 0.6 ns
-    PASS: rx_clk1 insertion 1.164 ns, limit 1.2 ns
-    PASS: rx_clk0 skew 0.311 ns, limit 0.5 ns
-    PASS: gating checks of the elastic-buffer entries: worst setup 1.486 ns, worst hold 1.027 ns
-    PASS: gating checks of the receiver first words: worst setup 3.717 ns, worst hold 1.085 ns
-    PASS: gating checks of the reader frame pairs: worst setup 3.030 ns, worst hold 1.093 ns
-    PASS: gating checks of the reader arrivals: worst setup 1.541 ns, worst hold 1.436 ns
-    PASS: gating checks of the stream holding words: worst setup 5.026 ns, worst hold 1.234 ns
-    PASS: gating checks of the error counters: worst setup 2.559 ns, worst hold 0.944 ns
-    PASS: gating checks of the offsets and fine grain: worst setup 2.895 ns, worst hold 1.887 ns
-    PASS: gating checks of the bridge core registers: worst setup 5.756 ns, worst hold 1.246 ns
-    PASS: tower adder setup slack 1.5199 ns (floor 1.3424)
-    PASS: transpose A_DIN hold slack 0.0585 ns (floor 0.0520)
+    PASS: clk_core insertion 1.932 ns, limit 3.0 ns
+    PASS: clk_core skew 0.421 ns, limit 0.6 ns
+    PASS: rx_clk0 insertion 1.141 ns, limit 1.2 ns
+    PASS: rx_clk0 skew 0.334 ns, limit 0.5 ns
+    PASS: gating checks of the elastic-buffer entries: worst setup 1.835 ns, worst hold 1.091 ns
+    PASS: gating checks of the receiver first words: worst setup 3.760 ns, worst hold 1.121 ns
+    PASS: gating checks of the reader frame pairs: worst setup 2.840 ns, worst hold 1.151 ns
+    PASS: gating checks of the reader arrivals: worst setup 2.600 ns, worst hold 1.475 ns
+    PASS: gating checks of the stream holding words: worst setup 4.840 ns, worst hold 1.776 ns
+    PASS: gating checks of the error counters: worst setup 2.276 ns, worst hold 1.021 ns
+    PASS: gating checks of the offsets and fine grain: worst setup 2.385 ns, worst hold 1.897 ns
+    PASS: gating checks of the bridge core registers: worst setup 3.811 ns, worst hold 1.215 ns
+    PASS: tower adder setup slack 1.5253 ns (floor 1.3424)
+    PASS: transpose A_DIN hold slack 0.0575 ns (floor 0.0520)
     scan: 20 passed, 0 failed
     xcheck: 10 passed, 0 failed
     RESULT: PASS, no TopMetal2 in 1 GDS
 
 The gating checks above are at the slow corner; at the fast corner the
-least hold is 0.334 ns (error counters). Every gate stands within 15 um of
-the centre of its flops. The trees are slower and wider than the
-baseline's (core 1.512 and 0.112 ns, lanes at most 1.016 and 0.135 ns): the
-gated branches hang from the H-tree's branches and arrive within the core's
-skew limit of 0.6 ns, and the lane roots and gate drivers are smaller. The
-lane trees keep 36 ps under their insertion limit.
+least hold is 0.384 ns (entry gates). The trees are slower and wider than
+the baseline's (core 1.512 and 0.112 ns, lanes at most 1.016 and 0.135 ns):
+the gated branches hang from the H-tree's branches and arrive within the
+core's skew limit of 0.6 ns, and the lane roots and gate drivers are
+smaller. The lane trees keep 59 ps under their insertion limit. The layout
+of 749c65b read much the same (core 1.939 and 0.474 ns, least gating setup
+1.486 ns, tower adder 1.5199 ns, ``A_DIN`` hold 0.0585 ns).
 
 ``runs/tpp_lp_gating.png`` shows the placement with the gates and the gated
 flops by class, and ``runs/tpp_lp_layout.png`` the routed block, both from
-the database of 749c65b (``make lp-pictures``).
+the database of 4571ca0 (``make lp-pictures``). Every gate stands within
+15 um of the centre of its flops on 749c65b, where this was measured.
 
 Metal fill on release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fill timing bound ran on the layout of 749c65b before its whole
+The fill timing bound ran on each layout of step 3 before its whole
 sign-off, on the timing of ``build/signoff/timing_lp`` (the steps of ``make
-fill-timing-lp``):
+fill-timing-lp``). On 4571ca0:
 
 .. code-block:: text
 
-    fill-timing tpp_lp: every endpoint's slack is sign-off's within 0.001 ns
-    fill-timing tpp_lp: path nets: 287 rise, 0 fall, 1 unchanged; total 6.7697 to 8.2007 pF (nominal)
-    fill-timing tpp_lp: setup: worst change -0.7774 ns, least slack with fill 0.7745 ns at u_ahb.ahb_hrdata[7]$_DFF_PN0_/D (shift)
-    fill-timing tpp_lp: hold: worst change 0.0048 ns, least slack with fill 0.0662 ns at u_cal7.u_ram.u_sram/A_DIN[20] (shift)
-    fill-timing tpp_lp: func/slow_1p08V_125C: design's worst max slack 0.9594 ns (setup u_cal4.data[26]$_DFF_P_/D), with fill 0.9525 ns
+    fill-timing tpp_lp: setup: worst change -0.4500 ns, least slack with fill 0.9428 ns at u_cal3.data[23]$_DFF_P_/D (func)
+    fill-timing tpp_lp: hold: worst change 0.0216 ns, least slack with fill 0.0817 ns at u_cal7.u_ram.u_sram/A_DIN[15] (func)
 
-The worst ``func`` path loses 7 ps. The largest loss, 0.777 ns, is on the
-path into ``u_ahb.ahb_hrdata[7]`` in ``shift``, which keeps 0.775 ns; the
-recovery's margin of 1.4 ns left it untouched (1.552 ns before the fill).
-Every slack stays positive with the fill.
+On 749c65b the largest loss, 0.777 ns, was on the path into
+``u_ahb.ahb_hrdata[7]`` in ``shift``, which kept 0.775 ns, and the worst
+``func`` path lost 7 ps. Every slack stays positive with the fill on both.
 
 Whole run
 ~~~~~~~~~
 
 Over the whole workload run, ``signoff/tpp_lp_whole_run.toml`` (``--only
-power``, into ``build/signoff/tpp_lp_whole_run``) gives 54.653 mW against
-73.537 mW for release 1.1 and 73.248 mW for the baseline: clock 5.918,
-sequential 14.387, combinational 5.158, SRAMs 29.190 and leakage 0.011 mW.
-The whole run falls further than the window, by 26%, because the
+power``, into ``build/signoff/tpp_lp_whole_run``) gives 55.438 mW on the
+layout of 4571ca0 against 73.537 mW for release 1.1 and 73.248 mW for the
+baseline: clock 6.746, sequential 14.484, combinational 5.022, SRAMs 29.186
+and leakage 0.011 mW (54.653 mW on 749c65b). The whole run falls further
+than the window, by 25%, because the
 calibration SRAMs skip nearly every read while no frame is read: their raw
 energies then stay at the same addresses.
 
