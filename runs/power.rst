@@ -413,7 +413,7 @@ cells and wire below them, so step 3 saved 0.77 mW on the final RTL.
 
 The write-bus gating cost 436 cells, mostly the 700 AND gates less part of
 the write bus's buffer trees, and 2.5% more wire. The clock gates took out
-the hold muxes of 6,603 flops' worth of registers, so step 2 has 828 fewer
+the hold muxes of about 1,000 flops, so step 2 has 828 fewer
 cells, but 73,000 um more wire for the 41 gated trees and the gates'
 drivers. The recovery resized 897 cells, 710 of them down, and added 16
 buffers on 749c65b (749, 538 down, and 10 on 4571ca0), and the hold repair

@@ -319,7 +319,7 @@ rounded to 1,000 um2, since the area itself was not read.
      - not read / 54.6%
      - 740,388 (flow)
      - b96d37f
-   * - ``lp-final``, as step 3a with an ECO hold margin of 0.065 ns, 71.498 mW, whole sign-off with ``--record``
+   * - ``lp-step3b``, as step 3a with an ECO hold margin of 0.065 ns, 71.498 mW, whole sign-off with ``--record``, release bars fail on TM2.c alone; withdrawn for the readers' pair 1 under a lane reset
      - routed, GDS, filled, every check
      - +0.96 / not separated
      - 0
@@ -329,6 +329,26 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.25% / 54.57%
      - 740,497 (flow)
      - 749c65b
+   * - ``lp-fix1``, the readers' pair 1 corrected with a status gate of its own; core skew 0.711 ns over its limit, not taken
+     - routed, GDS, filled, sign-off subset
+     - +0.97 / not separated
+     - 0
+     - +0.056 (func fast)
+     - not read
+     - 0 router violations, KLayout not run
+     - not read
+     - not read
+     - 158bb3a
+   * - ``lp-final``, the status bits on the free clock, 72.244 mW, whole sign-off with ``--record``
+     - routed, GDS, filled, every check
+     - +0.94 / not separated
+     - 0
+     - +0.056 (func fast)
+     - 6 (global route)
+     - 0 router violations; KLayout: see ``power.rst``
+     - 53.24% / 54.29%
+     - 732,940 (flow)
+     - 4571ca0
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
