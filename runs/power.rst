@@ -626,9 +626,27 @@ passed (``build/signoff/faults_lp``, 254 s). The figures do not depend on the
 fault, so the recorded rows stand. The release run of
 ``runs/release_1_2.rst`` signs off the level whole against them.
 
+The corrected RTL of 4571ca0 was laid out and signed off whole the same way
+(``signoff run -j 12 signoff/tpp_lp.toml --record``, 101 minutes), and its
+run wrote the rows of ``runs/signoff.csv`` in place of those above:
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 1298 s
+    PASS  mutants      2 of 2 items passed, 1426 s
+    OPEN  drc          3 of 4 items passed, 5642 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1055.52, 659.61) in tpp [open: tool: ...]
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 272 s
+    figures: ... cell_area_um2=7.3294e+05 wire_length_um=2.4617e+06 power_mw=72.244 period_ns=8.3167 setup_slack_ns=0.94407 ...
+    SIGNOFF OPEN tpp_lp (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, record
+
+Every check passed but ``drc``, which is open on the listed TM2.c row alone.
+
 The gate-level runs from random starts and from all ones passed (24 of 24)
 with the clock gates open in reset (review row P8). Static IR drop is
-0.90 mV (0.075%) at the 71.5 mW of the window. The whole run's power
+0.90 mV (0.075%) at the 71.5 mW of the window on 749c65b, and 0.69 mV
+(0.057%) at 72.2 mW on 4571ca0. The whole run's power
 tables are in ``runs/power_tables_1_2.rst`` (``make power-report``).
 
 Not checked

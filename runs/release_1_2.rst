@@ -83,8 +83,11 @@ Release of the corrected RTL
 ----------------------------
 
 The RTL was corrected in 158bb3a and, after its layout read a core skew of
-0.711 ns over the limit, in the commit after it (``runs/power.rst``). The
-corrected layout was signed off whole with ``--record`` (``runs/power.rst``,
-Sign-off of release 1.2). The release run of the corrected RTL, ``make
-release THREADS=8`` on a clean clone, takes about 2.5 hours and has not been
-made. Release 1.2 is therefore not released.
+0.711 ns over the limit, in 4571ca0 (``runs/power.rst``). The layout of
+4571ca0 was signed off whole with ``--record``: ``SIGNOFF OPEN`` with 30
+checks passed and ``drc`` open on the listed TM2.c row alone, 72.244 mW in the
+window (``runs/power.rst``, Sign-off of release 1.2). Its own scripts, fill
+timing and hand-off views, run on that layout outside ``make release``, all
+passed. The release run of the corrected RTL, ``make release THREADS=8`` on a
+clean clone, takes about 2.5 hours and has not been made. Release 1.2 is
+therefore not released.
