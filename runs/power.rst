@@ -646,8 +646,10 @@ Every check passed but ``drc``, which is open on the listed TM2.c row alone.
 The gate-level runs from random starts and from all ones passed (24 of 24)
 with the clock gates open in reset (review row P8). Static IR drop is
 0.90 mV (0.075%) at the 71.5 mW of the window on 749c65b, and 0.69 mV
-(0.057%) at 72.2 mW on 4571ca0. The whole run's power
-tables are in ``runs/power_tables_1_2.rst`` (``make power-report``).
+(0.057%) at 72.2 mW on 4571ca0. The power tables of the traffic window,
+from that whole sign-off of 4571ca0, are in ``runs/power_tables_1_2.rst``
+(``make power-report``; the tables of 749c65b are in the history of that
+file).
 
 Not checked
 -----------
