@@ -462,10 +462,12 @@ early: place
 # sign-off run extracted, and builds and reads back the hand-off views of release 1.1 from the
 # ECO's database. Each part after the layouts runs also when another has failed, and the last
 # line names the parts that failed. SIGNOFF_RUNS can name fewer levels, and SIGNOFF_FLAGS can
-# add --record.
+# add --record. At most SIGNOFF_AT_ONCE sign-off runs go side by side (scripts/signoff_levels.sh):
+# in their DRC each holds 10 to 12 GB, and four of them overran the build machine's 47 GB.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RUNS   ?= tpp tpp_eco1 tpp_lp
 LEVEL_THREADS  ?= 5
+SIGNOFF_AT_ONCE ?= 3
 ECO1_CHECKS     = CHECK_DIR=$(BUILD)/checks/eco1 CHECK_DEF=$(ECO1_RESULTS)/6_final.def \
                   CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_eco1/parasitics/slow_1p08V_125C.spef \
                   CHECK_SPEF_FAST=$(BUILD)/signoff/tpp_eco1/parasitics/fast_1p32V_m40C.spef \
@@ -494,23 +496,8 @@ signoff:
 	  $(if $(call signoff_level,tpp_lp release),lp-fill); \
 	$(if $(call signoff_level,tpp_lp release),run_part fill-timing-lp $(MAKE) --no-print-directory fill-timing-lp THREADS=$(THREADS);) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed, so nothing else ran"; exit 1; fi; \
-	start=$$(date +%s); \
-	mkdir -p $(BUILD)/signoff; \
-	for run in $(SIGNOFF_RUNS); do \
-	  case $$run in \
-	    release) arguments="signoff/tpp_lp.toml --release";; \
-	    *) arguments="signoff/$$run.toml $(SIGNOFF_FLAGS)";; \
-	  esac; \
-	  echo "signoff: sign-off run $$run: signoff run $$arguments into $(BUILD)/signoff/$$run, log $(BUILD)/signoff/$$run.log"; \
-	  signoff run -j $(LEVEL_THREADS) $$arguments --out $(BUILD)/signoff/$$run > $(BUILD)/signoff/$$run.log 2>&1 & \
-	  eval "pid_$$run=$$!"; \
-	done; \
-	for run in $(SIGNOFF_RUNS); do \
-	  pid=$$(eval echo \$$pid_$$run); \
-	  if wait $$pid; then status=passed; else status=FAILED; failed="$$failed sign-off-$$run"; fi; \
-	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|note)|^SIGNOFF' $(BUILD)/signoff/$$run.log | sed "s/^/$$run: /"; \
-	  echo "signoff: sign-off run $$run $$status in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	if ! bash scripts/signoff_levels.sh $(BUILD) $(LEVEL_THREADS) $(SIGNOFF_AT_ONCE) "$(SIGNOFF_FLAGS)" $(SIGNOFF_RUNS); then \
+	  failed="$$failed sign-off-runs"; fi; \
 	$(if $(call signoff_level,tpp),run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS);) \
 	$(if $(call signoff_level,tpp_eco1),run_part scripts-eco1 $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(ECO1_CHECKS);) \
 	$(if $(call signoff_level,tpp_lp),run_part scripts-lp $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(LP_CHECKS);) \
@@ -521,8 +508,8 @@ signoff:
 	echo "signoff: every part passed"
 
 # Release bars of release 1.2
-# The release run of tpp_lp goes side by side with the sign-off of the three levels, on the same
-# build, after the 1.0 and 1.1 layouts are found equal to their release builds. The release bars
+# The release run of tpp_lp follows the sign-off of the three levels, on the same build, three
+# runs at a time, after the 1.0 and 1.1 layouts are found equal to their release builds. The release bars
 # compare the run's figures with the committed runs/signoff.csv, so a run that records new rows at
 # the same time fails them. Record first, commit the rows, then release.
 RELEASE_LAYOUTS := runs/release_layouts.sha256
@@ -531,7 +518,7 @@ release:
 	@if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
 	  echo "release: --record rewrites runs/signoff.csv while the release bars read it; run make signoff SIGNOFF_FLAGS=--record, commit runs/signoff.csv, then make release"; \
 	  exit 2; fi
-	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp tpp_eco1 tpp_lp release" LEVEL_THREADS=4 SIGNOFF_FLAGS=
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp tpp_eco1 tpp_lp release" LEVEL_THREADS=5 SIGNOFF_AT_ONCE=3 SIGNOFF_FLAGS=
 
 # Views for chip integration
 # They come from the routed database of release 1.2 as it stands; make signoff builds them after
