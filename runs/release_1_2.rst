@@ -86,8 +86,120 @@ The RTL was corrected in 158bb3a and, after its layout read a core skew of
 0.711 ns over the limit, in 4571ca0 (``runs/power.rst``). The layout of
 4571ca0 was signed off whole with ``--record``: ``SIGNOFF OPEN`` with 30
 checks passed and ``drc`` open on the listed TM2.c row alone, 72.244 mW in the
-window (``runs/power.rst``, Sign-off of release 1.2). Its own scripts, fill
-timing and hand-off views, run on that layout outside ``make release``, all
-passed. The release run of the corrected RTL, ``make release THREADS=8`` on a
-clean clone, takes about 2.5 hours and has not been made. Release 1.2 is
-therefore not released.
+window (``runs/power.rst``, Sign-off of release 1.2), and its rows are those
+of ``runs/signoff.csv``.
+
+The release build is that of f62c5d4, whose RTL, constraints and flow equal
+those of 4571ca0 (only records changed between them). ``make release
+THREADS=8`` ran in a clean clone with ``build/`` linked to an empty folder
+(``/var/cache/tpp-rel15``), and ran for 10,944 s. Its layout and fill
+parts:
+
+.. code-block:: text
+
+    signoff: layout passed in 193 s
+    signoff: eco1-layout passed in 286 s
+    signoff: lp-layout passed in 228 s
+    build/pnr/results/ihp-sg13g2/tpp/base/6_final.def: OK
+    build/pnr/results/ihp-sg13g2/tpp/base/6_final.v: OK
+    build/pnr/results/ihp-sg13g2/tpp/eco1/6_final.def: OK
+    build/pnr/results/ihp-sg13g2/tpp/eco1/6_final.v: OK
+    signoff: fill passed in 535 s
+    fill-timing tpp_lp: setup: worst change -0.4500 ns, least slack with fill 0.9428 ns at u_cal3.data[23]$_DFF_P_/D (func)
+    signoff: fill-timing-lp passed in 335 s
+
+The 1.0 and 1.1 layouts equal their release builds byte for byte. The
+``tpp_lp`` DEF and netlist equal those of the recorded whole sign-off of
+4571ca0 (SHA-256 ``b209ce6d...`` and ``6ee8a43d...``), and the fill timing
+bound gives the same least setup with fill, 0.9428 ns.
+
+The four sign-off runs then went side by side at four threads each. The
+release bars of ``tpp_lp`` took 75 minutes:
+
+.. code-block:: text
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  power        8 of 8 items passed, 2871 s
+    FAIL  drc          3 of 4 items passed, 2783 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1055.52, 659.61) in tpp [open: tool: ...]
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  ir           2 of 2 items passed, 3125 s
+    PASS  gatesim      24 of 24 items passed, 3717 s
+    PASS  mutants      2 of 2 items passed, 4204 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 311 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=72.244 period_ns=8.3167 setup_slack_ns=0.94407 hold_slack_ns=0.055753 ...
+    SIGNOFF FAIL tpp_lp (not signed off): 31 passed; failed: drc; not applicable: rebuilt, levels
+
+At ``--release`` the open TM2.c row fails, and it is the only failure:
+every goal passed, ``power_mw`` at 72.244 mW against 78.0 mW, and
+``record`` passed against the committed rows, which therefore stand. The
+level runs of ``tpp`` and ``tpp_lp``, with the kit's extra rules:
+
+.. code-block:: text
+
+    tpp: OPEN  drc          3 of 4 items passed, 7496 s
+    tpp:         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
+    tpp: SIGNOFF OPEN tpp (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, levels
+    tpp_lp: OPEN  drc          3 of 4 items passed, 7846 s
+    tpp_lp:         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
+    tpp_lp: SIGNOFF OPEN tpp_lp (not signed off): 31 passed; open: drc; not applicable: rebuilt, levels
+
+The whole run of ``tpp_lp`` passed ``record`` (17 of 17) as well, with the
+same figures: 72.244 mW, setup +0.944 ns, hold +0.056 ns, 732,940 um2 of
+cells and 2.4617e6 um of wire.
+
+The run of ``tpp_eco1`` did not end. 31 minutes after the four runs started,
+with all four in their DRC and LVS, the machine's 47 GB were used up: the four
+sign-off processes held about 6.5 GB each, and eleven KLayout processes
+15 GB together. The kernel's out-of-memory killer ended the ``tpp_eco1`` sign-off
+process, after it had passed 19 checks (through ``routing``), and the
+command went on without it:
+
+.. code-block:: text
+
+    signoff: sign-off run tpp_eco1 FAILED in 7728 s
+    signoff: scripts passed in 326 s
+    signoff: scripts-eco1 passed in 390 s
+    signoff: scripts-lp passed in 365 s
+    signoff: hand-off passed in 88 s
+    signoff: abstract-topmetal2 passed in 1 s
+    signoff: figures passed in 2 s
+    signoff: failed: sign-off-tpp_eco1 sign-off-release
+
+The project's own scripts passed on all three layouts; those of ``tpp_eco1``
+read the parasitics that its run had extracted before it was ended. The
+hand-off views of ``tpp_lp`` were built and read back, one corner a session
+(the fast model's ``clk_core`` insertion 0.621 and 0.773 ns, the slow one's
+1.465 and 1.867 ns), and its abstract has no TopMetal2.
+
+The sign-off of ``tpp_eco1`` was then made alone in the same clone and
+build, by the same Makefile (``make signoff SIGNOFF_RUNS=tpp_eco1
+LEVEL_THREADS=10 THREADS=8``), which found its layout and fill current and
+ran the sign-off and the level's own scripts again:
+
+.. code-block:: text
+
+    PASS  record       17 of 17 items passed, 0 s
+    OPEN  drc          3 of 4 items passed, 5627 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
+    OPEN  goals        8 of 9 items passed, 0 s
+            fail nets_rerouted: 1921 (at most 1820) [open: ...]
+    figures: ... power_mw=73.537 setup_slack_ns=0.41561 hold_slack_ns=0.059718 ...
+    SIGNOFF OPEN tpp_eco1 (not signed off): 30 passed; open: drc, goals; not applicable: rebuilt, levels
+
+The second command took 6,267 s; its own scripts of ``tpp_eco1`` passed
+again (322 s) on the parasitics of this run, and its last line was
+``signoff: every part passed``. ``tpp_eco1`` reads as in the release build
+of 1.1: ``SIGNOFF OPEN`` with 30 checks passed, open on the listed TM2.c
+and ``nets_rerouted`` rows, 73.537 mW, and ``record`` passed.
+
+So every level was signed off and the release bars were run on one build of
+f62c5d4, but in two commands, not in the one that the release asks for.
+3667100 then limits the sign-off runs to three side by side
+(``SIGNOFF_AT_ONCE``, five threads each in ``make release``); that schedule
+was exercised only with a stand-in command outside the repository, and no
+release build has run it yet. Release 1.2 stays unreleased until ``make
+release`` passes in one command with it.

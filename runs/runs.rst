@@ -349,6 +349,16 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.24% / 54.29%
      - 732,940 (flow)
      - 4571ca0
+   * - ``release-1.2``, clean clone, ``make release``: the layouts of 1.0 and 1.1 equal their release builds and that of ``tpp_lp`` equals ``lp-final``; ``tpp`` and ``tpp_lp`` SIGNOFF OPEN on TM2.c, release bars of ``tpp_lp`` fail on TM2.c alone with ``record`` passed; the ``tpp_eco1`` run ended by the out-of-memory killer and made again alone on the same build, SIGNOFF OPEN with 30 passed, open on TM2.c and nets_rerouted as in 1.1
+     - routed, GDS, filled, every check, hand-off
+     - +0.94 / not separated
+     - 0
+     - +0.056 (func fast)
+     - not read
+     - 0 router violations; KLayout: TM2.c only (main and density rules, extra rules in the level runs)
+     - 53.24% / 54.29% (the layout of ``lp-final``)
+     - 732,940 (sign-off)
+     - f62c5d4
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
