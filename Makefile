@@ -301,6 +301,20 @@ include tools/gating.mk
 # Equivalence of release 1.2 with the patched RTL of release 1.1
 include tools/eq12.mk
 
+# Tests of the surviving mutants of sign-off's mutant check
+# survivor-tests runs each bench on every level, where it must pass. survivor-mutants runs each
+# patch of tests/survivors/mutants on a copy of its level, where the bench must fail, and fails on
+# a mutant that survives or a run that did not finish.
+include tools/survivors.mk
+
+.PHONY: survivor-tests survivor-mutants
+
+survivor-tests: $(SURVIVOR_TEST_RUNS)
+	@$(SURVIVOR_VERDICT) table --kind design --target $@ --out $(SURVIVOR_DIR)/tests/summary.txt $(SURVIVOR_TEST_RESULTS)
+
+survivor-mutants: $(SURVIVOR_MUTANT_RUNS)
+	@$(SURVIVOR_VERDICT) table --kind mutant --target $@ --out $(SURVIVOR_DIR)/mutants/summary.txt $(SURVIVOR_MUTANT_RESULTS)
+
 # Slack cost of the fill on each level's worst paths
 # Sign-off extracts the database, which holds no fill. The target has no prerequisites, so that it
 # can read a finished build: make BUILD=... FILL_TIMING_DIR=... fill-timing
@@ -545,7 +559,8 @@ sim:
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
 CI_STEPS := bench synth equivalence-synth early-synth place floorplan-check equivalence early \
-            bench-eco1 equivalence-eco1 early-eco1 bench-lp gating-test gating-fault
+            bench-eco1 equivalence-eco1 early-eco1 bench-lp gating-test gating-fault \
+            survivor-tests survivor-mutants
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -450,8 +450,11 @@ named in them are in ``runs/power.rst`` unless the row says otherwise.
      - ``make gating-test`` passes (227 ratios), ``make gating-fault``
        fails on the held streams' gate, and ``make gating-mutants`` kills
        18 of 18 power mutants (``runs/gating.rst``). Sign-off's mutant 12,
-       a read enabled while ``CTRL.HOLD`` is set, stays a listed survivor,
-       since the window holds no table access (``runs/verification.rst``).
+       a read enabled while ``CTRL.HOLD`` is set, passes the gating test,
+       since its window holds no table access. The calibration monitor of
+       ``make survivor-mutants`` checks each memory's enable in every cycle
+       from reset and kills 12, 103 and 107 on patched copies
+       (``runs/survivors.rst``). Sign-off's own tables still list them.
    * - P8
      - high
      - A register whose clock is gated off during reset never runs its

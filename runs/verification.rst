@@ -105,6 +105,19 @@ short test reaches it. The design was not changed for any of them.
   clock-gate or enable changes where the entry is written again before it
   is read.
 
+The survivors of the default draw on all three levels, the three power
+mutants of the calibration skip (12, set aside, among them) and the
+occupancy mutant of the draw at ``--seed 2`` now each have an own test
+outside ``tb/``: unit benches of ``sync_cell``, ``lane_buffer``,
+``lane_rx``, ``tpp_regs`` and ``lane_reader`` on the sources of each level,
+and a monitor of the calibration memories beside the workload run of
+``tpp_lp``. ``make survivor-tests`` passes 16 of 16 runs on the design, and
+``make survivor-mutants`` kills 18 of 18 mutant runs, each mutant written as
+a patch (``runs/survivors.rst``). Sign-off's mutant check runs only the
+testbench of ``tpp``, so its tables still count them as survivors. The
+remaining survivors of the ``--seed 2`` draw listed under Results have no
+own test.
+
 Not tested
 ----------
 
@@ -278,8 +291,9 @@ the mask logic. The draw at ``--seed 2`` on ``tpp_eco1`` caught 27 of 30 and
 ``u_rst_rdr1.stage1``, an inverted clock into one entry clock gate of
 ``u_buf0``, the write enable of one entry stuck at 1 in ``u_buf1``, the
 event phase in another slot cycle, and bit 0 of ``u_buf0.wr_count`` stuck at
-1 in the occupancy of ``u_reader0``. The last one is not of a listed kind
-and has no test yet. It raises the occupancy that the reader computes by one
+1 in the occupancy of ``u_reader0``. The last one is not of a listed kind,
+and the unit bench of ``lane_reader`` in ``tests/survivors`` now kills it on
+a patched copy (``runs/survivors.rst``). It raises the occupancy that the reader computes by one
 at even write counts, and no run shows the difference.
 
 The runs above were made before the RTL patch gave the mask logic its copy of
@@ -447,8 +461,10 @@ all in the skip and the memory enable of ``calib_lut``. Compared with 1.1,
 one more mutant survives over all modules and two more in control logic,
 and both figures stay above their bars of 26 and 14.
 
-None of these survivors can be caught by the locked bench. These own tests,
-outside ``tb/``, would catch them. None of them was written.
+None of these survivors can be caught by the locked bench. The own tests
+below, outside ``tb/``, were written afterwards and kill each of them on a
+patched copy (``make survivor-mutants``, ``runs/survivors.rst``); the
+descriptions are those made before the tests.
 
 - Mutant 90 and the uncovered arm of ``count_step``: a bench of ``tpp`` as
   ``[[extra_bench]]``, with the links idle, that holds ``bx_zero`` high so
@@ -472,7 +488,11 @@ outside ``tb/``, would catch them. None of them was written.
   on ``u_cal4`` and ``u_cal0``, are expected to fail it. Its window holds no
   table access, so it cannot see 12. That needs a count of each memory's
   enabled cycles while ``HOLD`` is set, equal to the accesses to its own
-  table, during a load that also writes the other seven tables.
+  table, during a load that also writes the other seven tables. Both were
+  run later on patches of the three mutants: the gating test fails 103 and
+  107 on the band of ``calibration_reads`` and passes 12, and the
+  calibration monitor of ``tests/survivors`` fails all three
+  (``runs/survivors.rst``).
 
 Not run for this record: ``gatesim``, ``equiv``, the planted fault and every
 layout check of the level, the gating test, the four-state simulator and
