@@ -359,6 +359,16 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.24% / 54.29% (the layout of ``lp-final``)
      - 732,940 (sign-off)
      - f62c5d4
+   * - ``release-1.2-b``, clean clone, ``make release`` in one command, three sign-offs at a time: the layouts of 1.0 and 1.1 equal their release builds and that of ``tpp_lp`` equals ``lp-final``; all three levels SIGNOFF OPEN on their listed rows with ``record`` passed, release bars of ``tpp_lp`` fail on TM2.c alone
+     - routed, GDS, filled, every check, hand-off
+     - +0.94 / not separated
+     - 0
+     - +0.056 (func fast)
+     - not read
+     - 0 router violations; KLayout: TM2.c only (main and density rules, extra rules in the level runs)
+     - 53.24% / 54.29% (the layout of ``lp-final``)
+     - 732,940 (sign-off)
+     - a39a4b1
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
