@@ -7,7 +7,7 @@ SURVIVOR_DIR      ?= $(BUILD)/survivors
 SURVIVOR_TIMEOUT  ?= 600
 SURVIVOR_VERDICT  := python3 tests/survivors/verdict.py
 SURVIVOR_PERIOD   := $(call design_item,["clocks"][0]["period_ns"])
-SURVIVOR_UNITS    := sync_cell lane_buffer lane_rx tpp_regs lane_reader
+SURVIVOR_UNITS    := sync_cell lane_buffer lane_rx tpp_regs lane_reader reset_sync deskew
 SURVIVOR_LEVELS   := tpp tpp_eco1 tpp_lp
 
 # Sources of each level, relative to its root, and the folders that a mutant copy takes
@@ -49,7 +49,19 @@ SURVIVOR_MUTANTS := \
   calib_hold_enable:tpp_lp:calib \
   reader_occupancy_bit0:tpp:lane_reader \
   reader_occupancy_bit0:tpp_eco1:lane_reader \
-  reader_occupancy_bit0_lp:tpp_lp:lane_reader
+  reader_occupancy_bit0_lp:tpp_lp:lane_reader \
+  reset_stage1_no_reset:tpp:reset_sync \
+  reset_stage1_no_reset:tpp_eco1:reset_sync \
+  reset_stage1_no_reset:tpp_lp:reset_sync \
+  entry_clock_inverted:tpp:lane_buffer \
+  entry_clock_inverted:tpp_eco1:lane_buffer \
+  entry_clock_inverted_lp:tpp_lp:lane_buffer \
+  entry_write_stuck:tpp:lane_buffer \
+  entry_write_stuck:tpp_eco1:lane_buffer \
+  entry_write_stuck_lp:tpp_lp:lane_buffer \
+  deskew_phase_slot_inverted:tpp:deskew \
+  deskew_phase_slot_inverted:tpp_eco1:deskew \
+  deskew_phase_slot_inverted:tpp_lp:deskew
 
 # One run and its verdict
 # $(1) is the work folder, $(2) the bench, $(3) the source files, $(4) design or mutant, $(5) the
