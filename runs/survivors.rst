@@ -4,15 +4,15 @@ Tests of the surviving mutants
 The mutant check of sign-off left mutants that the testbench cannot catch
 from the ports of ``tpp`` (Verification of the RTL, Surviving mutants and
 Release 1.2). Each of them now has a test of its own in
-``tests/survivors/``: five unit benches and a monitor of the calibration
+``tests/survivors/``: seven unit benches and a monitor of the calibration
 memories that runs beside the testbench. Every mutant is written as a patch
 in ``tests/survivors/mutants/``, and its test was seen to fail on the
 patched copy of each level that it applies to. The RTL was not changed.
 
 The mutants come from the mutant tables (``mutants.csv``, default draw) of
 the three level runs in the release build of f62c5d4
-(``runs/release_1_2.rst``), and the last one from the draw at ``--seed 2``
-on ``tpp_eco1`` (Verification of the RTL, Results).
+(``runs/release_1_2.rst``), and the occupancy mutant and the four of the
+last section from the draw at ``--seed 2`` on ``tpp_eco1``.
 
 Running the tests
 -----------------
@@ -31,14 +31,15 @@ per run. ``SEED`` sets the seed of the unit benches.
    * - ``make survivor-tests``
      - each unit bench on the units of ``tpp`` (``rtl/``), ``tpp_eco1`` (the
        ECO 1 copy) and ``tpp_lp`` (``rtl_lp/`` over ``rtl/``), and the
-       calibration monitor on ``tpp_lp``, 16 runs that must pass
-     - 17 s
+       calibration monitor on ``tpp_lp``, 22 runs that must pass
+     - 15 s
    * - ``make survivor-mutants``
-     - each patch on its own copy of its level's sources, 18 runs whose bench
+     - each patch on its own copy of its level's sources, 30 runs whose bench
        must fail
-     - 30 s
+     - 21 s
 
-Times are wall-clock on the shared build machine, with a load of about 4.
+Times are wall-clock with ``make -j2`` on the shared build machine, with a
+load of about 4 to 6.
 A unit bench reads the whole source list of its level with the bench as
 its only top. Mutant runs drop the assertions, as the mutant check does,
 so a kill comes from the bench's own checks and not from an RTL assertion.
@@ -107,9 +108,13 @@ Survivors and their tests
        count one alignment error two edges after the occupancy reaches 39.
        Eight more holds with ``HOLD`` set must never count.
 
+The other four survivors of the ``--seed 2`` draw are listed under
+Survivors of the draw at seed 2.
+
 The expected behaviour is that of the specification (Lane receiver,
-Elastic buffer, Lane reader and deskew, Power measures of release 1.2) and
-of the interface (Register map, where counters saturate at 0xFFFF).
+Elastic buffer, BX timing, Lane reader and deskew, Event numbering and the
+running flag, Resets, Power measures of release 1.2) and of the interface
+(Register map, where counters saturate at 0xFFFF).
 
 A patch on a unit that ``tpp`` instantiates several times changes every
 instance, and the unit bench has one. The three calibration patches add a
@@ -127,18 +132,96 @@ memory that saw no table access or no due skip, as not measured. The
 workload run loads 32 words into each of the eight tables while ``HOLD`` is
 set, then runs 4,000 events.
 
+Survivors of the draw at seed 2
+-------------------------------
+
+The draw at ``--seed 2`` on ``tpp_eco1`` was made again with signoff 1.6d
+in the release build of a39a4b1, in 876 s::
+
+    signoff run -j 4 signoff/tpp_eco1.toml --only lock,design,bench,coverage,mutants --seed 2 --out ...
+
+It passed ``mutants`` with five survivors, 1, 3, 27, 101 and 109, and set
+aside 13 and 91 by its rule. 27 is the occupancy mutant above. The draw
+left four more survivors outside the mask logic. The units are shared, so
+each patch is run on all three levels. The release 1.2 buffer has the same
+enable line in ``rtl_lp/lane_buffer.sv``, so its two patches have an
+``_lp`` copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor (sign-off's number)
+     - Patch
+     - Test
+   * - ``reset_sync.sv:14``, ``u_rst_rdr1.stage1`` never reset (1)
+     - ``reset_stage1_no_reset``, every instance
+     - ``reset_sync_tb`` pulses the reset across one to four edges, between
+       two edges, again one edge after a release and at random, and twice
+       in test mode. The output must fall with the pin, stay low until the
+       second edge after the release and be high from then on. In test mode
+       it must follow the pin.
+   * - ``clock_gate.sv:10``, the clock inverted at pin ``CLK`` of
+       ``u_buf0.g_entry[32].u_gate.u_cell`` (3)
+     - ``entry_clock_inverted`` and ``_lp``, entry 32 of every buffer
+     - ``lane_buffer_tb``, new phase: every entry is written on both laps of
+       the pointer with its word on the read multiplexer. The entry must
+       hold its old word half a cycle after the write is offered and just
+       before the next rising lane edge, and the new word after it.
+   * - ``lane_buffer.sv:113``, ``write`` stuck at 1 in the enable of
+       ``u_buf1.g_entry[35].u_gate`` (101)
+     - ``entry_write_stuck`` and ``_lp``, entry 35 of every buffer
+     - ``lane_buffer_tb`` as it was. When the buffer is full with the read
+       pointer at entry 35, the idle write bus is written into the oldest
+       unread word, and the park check reads it.
+   * - ``deskew.sv:89``, the compare ``slot_cycle == 2'd1`` inverted in the
+       logic of ``u_deskew.event_phase`` (109)
+     - ``deskew_phase_slot_inverted``, the one instance
+     - ``deskew_tb`` compares every output of the deskew after every edge
+       with a model of BX timing: invalid timing, a first ``bx_zero``, 40
+       cycles at each ``OFFSET0``, two orbits in step with ``OFFSET0``
+       rewritten at random, a misplaced ``bx_zero`` in each slot cycle, a
+       missing one, 3,000 cycles of random inputs and a core reset. ``event_phase`` must load ``(n - OFFSET0) mod 4`` at the edge
+       that ends slot cycle 1 of BX count ``n``, with ``event_valid``, and
+       hold otherwise.
+
+Two of the four change nothing but timing at the unit's own ports. The
+lost reset on ``stage1`` releases the reset one edge early, because the
+flop takes 1 at every edge in reset. At ``tpp`` this would move the
+release of a reader's reset by one core cycle (reasoned, not run). The inverted clock writes entry 32 at the falling
+lane edge inside the cycle of its write, with the same word, half a cycle
+before the rising edge at which the specification writes a pair (Elastic
+buffer). The reader reads an entry only after the synchronized write count
+shows it, so at ``tpp`` the change cannot be seen. The phase mutant loads
+``event_phase`` in slot cycles 0 and 2. With ``OFFSET0`` unchanged the
+value of slot cycle 2 equals that of slot cycle 1, so the phase is one
+cycle early at the deskew's ports, which the testbench of ``tpp`` did not
+see.
+
+The clock gate patch adds a parameter ``INVERT_CLOCK`` to ``clock_gate``
+that only entry 32 of ``lane_buffer`` sets, so the other clock gates of the
+design keep their clock. The entry patches use the generate index.
+Neither can confine the change to one buffer instance, since the unit bench
+instantiates the buffer itself. The phase patch moves ``event_phase`` into
+its own process with the inverted compare and leaves ``event_valid``
+unchanged.
+
+The write-enable mutant is killed by the checks that ``lane_buffer_tb``
+already had. The bench of ffac768, run by hand on the patched copy of
+``tpp``, failed with the same first finding (``5310 passed, 4 failed``).
+Its row was added so that ``make survivor-mutants`` keeps it.
+
 Runs on the design
 ------------------
 
-``make survivor-tests`` on a39a4b1 with the files of this record added, in
-``build/survivors``:
+``make -j2 survivor-tests`` on ffac768 with the files of this record added,
+in ``build/survivors``:
 
 .. code-block:: text
 
     bench        level     verdict    seconds  closing line
     sync_cell    tpp       passed         0.0  PASS sync_cell_tb
     sync_cell    tpp_eco1  passed         0.0  PASS sync_cell_tb
-    sync_cell    tpp_lp    passed         0.1  PASS sync_cell_tb
+    sync_cell    tpp_lp    passed         0.0  PASS sync_cell_tb
     lane_buffer  tpp       passed         0.2  PASS lane_buffer_tb
     lane_buffer  tpp_eco1  passed         0.2  PASS lane_buffer_tb
     lane_buffer  tpp_lp    passed         0.2  PASS lane_buffer_tb
@@ -146,14 +229,20 @@ Runs on the design
     lane_rx      tpp_eco1  passed         0.1  PASS lane_rx_tb
     lane_rx      tpp_lp    passed         0.1  PASS lane_rx_tb
     tpp_regs     tpp       passed         0.2  PASS tpp_regs_tb
-    tpp_regs     tpp_eco1  passed         0.1  PASS tpp_regs_tb
-    tpp_regs     tpp_lp    passed         2.0  PASS tpp_regs_tb
-    lane_reader  tpp       passed         0.1  PASS lane_reader_tb
+    tpp_regs     tpp_eco1  passed         0.2  PASS tpp_regs_tb
+    tpp_regs     tpp_lp    passed         3.6  PASS tpp_regs_tb
+    lane_reader  tpp       passed         0.2  PASS lane_reader_tb
     lane_reader  tpp_eco1  passed         0.1  PASS lane_reader_tb
-    lane_reader  tpp_lp    passed         0.4  PASS lane_reader_tb
-    calib        tpp_lp    passed         7.0  BENCH PASS; PASS calib_monitor
-    survivor-tests: 16 runs in 10.9 s of simulation, table in build/survivors/tests/summary.txt
-    survivor-tests: 16 passed, 0 failed
+    lane_reader  tpp_lp    passed         0.2  PASS lane_reader_tb
+    reset_sync   tpp       passed         0.0  PASS reset_sync_tb
+    reset_sync   tpp_eco1  passed         0.0  PASS reset_sync_tb
+    reset_sync   tpp_lp    passed         0.0  PASS reset_sync_tb
+    deskew       tpp       passed         0.1  PASS deskew_tb
+    deskew       tpp_eco1  passed         0.1  PASS deskew_tb
+    deskew       tpp_lp    passed         0.1  PASS deskew_tb
+    calib        tpp_lp    passed         6.8  BENCH PASS; PASS calib_monitor
+    survivor-tests: 22 runs in 12.5 s of simulation, table in build/survivors/tests/summary.txt
+    survivor-tests: 22 passed, 0 failed
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +254,9 @@ Runs on the design
      - 435
      - 51 reset pulses
    * - ``lane_buffer_tb``
-     - 5,314
-     - 1,731 writes offered, 1,207 taken
+     - 5,636
+     - 1,811 writes offered, 1,287 taken, 80 of them timed at the read
+       multiplexer
    * - ``lane_rx_tb``
      - 1,866
      - 48 resets, 846 writes compared, 32 with a parity error and 24 with a
@@ -177,6 +267,13 @@ Runs on the design
    * - ``lane_reader_tb``
      - 13,464
      - 88 holds, 80 overflows
+   * - ``reset_sync_tb``
+     - 856
+     - 59 resets, two of them in test mode
+   * - ``deskew_tb``
+     - 418,068
+     - 46,448 cycles, 45,747 with an event tagged, 15,483 phase loads, 65
+       misplaced and one missing ``bx_zero``
    * - ``calib_monitor``
      - 8 memories
      - per memory 5,823 cycles with ``HOLD`` set, 32 table accesses, 17,683
@@ -185,32 +282,44 @@ Runs on the design
 Runs on the mutants
 -------------------
 
-``make survivor-mutants`` in the same folder:
+``make -j2 survivor-mutants`` in the same folder:
 
 .. code-block:: text
 
-    mutant                     level     verdict    seconds  closing line
-    sync_stage2_no_reset       tpp       killed         0.0  FAIL sync_cell_tb
-    sync_stage2_no_reset       tpp_eco1  killed         0.0  FAIL sync_cell_tb
-    sync_stage2_no_reset       tpp_lp    killed         0.0  FAIL sync_cell_tb
-    buffer_read_count_bit3     tpp       killed         0.2  FAIL lane_buffer_tb
-    buffer_read_count_bit3     tpp_eco1  killed         0.2  FAIL lane_buffer_tb
-    buffer_read_count_bit3_lp  tpp_lp    killed         0.1  FAIL lane_buffer_tb
-    regs_misplaced_bit14       tpp       killed         0.6  FAIL tpp_regs_tb
-    regs_misplaced_bit14_eco1  tpp_eco1  killed         0.7  FAIL tpp_regs_tb
-    regs_misplaced_bit14_lp    tpp_lp    killed         4.1  FAIL tpp_regs_tb
-    rx_comma_no_reset          tpp       killed         0.1  FAIL lane_rx_tb
-    rx_comma_no_reset          tpp_eco1  killed         0.1  FAIL lane_rx_tb
-    rx_comma_no_reset_lp       tpp_lp    killed         0.1  FAIL lane_rx_tb
-    calib_repeat_match_off     tpp_lp    killed         5.6  BENCH PASS; FAIL calib_monitor
-    calib_last_valid_hold      tpp_lp    killed         6.1  BENCH PASS; FAIL calib_monitor
-    calib_hold_enable          tpp_lp    killed         3.9  BENCH PASS; FAIL calib_monitor
-    reader_occupancy_bit0      tpp       killed         0.1  FAIL lane_reader_tb
-    reader_occupancy_bit0      tpp_eco1  killed         0.1  FAIL lane_reader_tb
-    reader_occupancy_bit0_lp   tpp_lp    killed         0.3  FAIL lane_reader_tb
-    survivor-mutants: 18 runs in 22.3 s of simulation, table in build/survivors/mutants/summary.txt
-    survivor-mutants: 18 killed, 0 survived, 0 not run
-    survivor-mutants: 18 passed, 0 failed
+    mutant                      level     verdict    seconds  closing line
+    sync_stage2_no_reset        tpp       killed         0.1  FAIL sync_cell_tb
+    sync_stage2_no_reset        tpp_eco1  killed         0.0  FAIL sync_cell_tb
+    sync_stage2_no_reset        tpp_lp    killed         0.0  FAIL sync_cell_tb
+    buffer_read_count_bit3      tpp       killed         0.3  FAIL lane_buffer_tb
+    buffer_read_count_bit3      tpp_eco1  killed         0.2  FAIL lane_buffer_tb
+    buffer_read_count_bit3_lp   tpp_lp    killed         0.3  FAIL lane_buffer_tb
+    regs_misplaced_bit14        tpp       killed         0.7  FAIL tpp_regs_tb
+    regs_misplaced_bit14_eco1   tpp_eco1  killed         0.5  FAIL tpp_regs_tb
+    regs_misplaced_bit14_lp     tpp_lp    killed         5.1  FAIL tpp_regs_tb
+    rx_comma_no_reset           tpp       killed         0.1  FAIL lane_rx_tb
+    rx_comma_no_reset           tpp_eco1  killed         0.1  FAIL lane_rx_tb
+    rx_comma_no_reset_lp        tpp_lp    killed         0.1  FAIL lane_rx_tb
+    calib_repeat_match_off      tpp_lp    killed         5.9  BENCH PASS; FAIL calib_monitor
+    calib_last_valid_hold       tpp_lp    killed         6.3  BENCH PASS; FAIL calib_monitor
+    calib_hold_enable           tpp_lp    killed         5.0  BENCH PASS; FAIL calib_monitor
+    reader_occupancy_bit0       tpp       killed         0.2  FAIL lane_reader_tb
+    reader_occupancy_bit0       tpp_eco1  killed         0.2  FAIL lane_reader_tb
+    reader_occupancy_bit0_lp    tpp_lp    killed         0.4  FAIL lane_reader_tb
+    reset_stage1_no_reset       tpp       killed         0.0  FAIL reset_sync_tb
+    reset_stage1_no_reset       tpp_eco1  killed         0.1  FAIL reset_sync_tb
+    reset_stage1_no_reset       tpp_lp    killed         0.0  FAIL reset_sync_tb
+    entry_clock_inverted        tpp       killed         0.2  FAIL lane_buffer_tb
+    entry_clock_inverted        tpp_eco1  killed         0.2  FAIL lane_buffer_tb
+    entry_clock_inverted_lp     tpp_lp    killed         0.2  FAIL lane_buffer_tb
+    entry_write_stuck           tpp       killed         0.2  FAIL lane_buffer_tb
+    entry_write_stuck           tpp_eco1  killed         0.2  FAIL lane_buffer_tb
+    entry_write_stuck_lp        tpp_lp    killed         0.2  FAIL lane_buffer_tb
+    deskew_phase_slot_inverted  tpp       killed         0.2  FAIL deskew_tb
+    deskew_phase_slot_inverted  tpp_eco1  killed         0.2  FAIL deskew_tb
+    deskew_phase_slot_inverted  tpp_lp    killed         0.2  FAIL deskew_tb
+    survivor-mutants: 30 runs in 27.4 s of simulation, table in build/survivors/mutants/summary.txt
+    survivor-mutants: 30 killed, 0 survived, 0 not run
+    survivor-mutants: 30 passed, 0 failed
 
 The first finding of each kind, as the logs give it (the same on every
 level):
@@ -225,6 +334,10 @@ level):
     calib_last_valid_hold   48828.687 ns: u_cal0 read address 0 again, as in the cycle before
     calib_hold_enable       350.642 ns: u_cal4 enabled with HOLD set and no access to its table
     reader_occupancy_bit0   1297.296 ns: park at 0, occupancy 38: in_hold 0 and align_error 1, expected 1 and 0
+    reset_stage1_no_reset   37.472 ns: rst_out_n is 1 at edge 1 after the release, expected 0
+    entry_clock_inverted    38020.910 ns: entry 32 holds 42150eced half a cycle before its write, expected 3a6337b42
+    entry_write_stuck       5958.814 ns: parked at 35: entry 35 holds 000000000, expected 7eac039d1
+    deskew_phase_slot_inverted  54.554 ns, slot 1 of BX 1: event_phase is 1, expected 0
 
 The three calibration mutants left the testbench passing, so they change
 power alone. On its memory the monitor counted:
@@ -263,7 +376,8 @@ The other seven memories passed in every mutant run. In the run of
 was enabled at an unknown table address, before the first table access.
 
 The unit benches and the mutant runs were repeated with ``SEED=2`` and
-``SEED=3``: 16 passed and 18 killed each time. ``sync_cell_tb`` and
+``SEED=3`` (``SURVIVOR_DIR=build/survivors_seed2`` and ``_seed3``): 22 passed
+and 30 killed each time. ``sync_cell_tb`` and
 ``sync_stage2_no_reset`` were also run with seeds 4 and 5, with the same
 verdicts. The calibration run does not depend on ``SEED``, since the
 testbench draws its own seed from the test name.
@@ -310,8 +424,8 @@ Not done
 
 - Sign-off still counts these mutants as survivors. Its mutant check runs
   the testbench and the extra benches of the top ``tpp``, and these benches
-  have other tops or run as a second top, so they are outside it. No
-  sign-off run was made for this record.
+  have other tops or run as a second top, so they are outside it. The only
+  sign-off run made for this record is the ``--seed 2`` draw above.
 - The benches ran only in the simulator that the tools README names, in
   four states, and not in Verilator.
 - The patches reproduce sign-off's change from its description in
@@ -319,9 +433,21 @@ Not done
   put on the increment alone. If sign-off's multiplexer output also carried
   the hold arm, the count would still fall from 0x3FFF to 0 on the next
   pulse, which the bench reads in that cycle (reasoned, not run).
-- The ``tpp_eco1`` draw at ``--seed 2`` was not repeated, so the occupancy
-  mutant comes from its record (Verification of the RTL, Results), and its
-  patch confines nothing to ``u_reader0``.
+- The five mutants of the ``--seed 2`` draw come from its ``mutants.csv``
+  of signoff 1.6d. The occupancy patch confines nothing to ``u_reader0``, the reset patch
+  changes all ten reset synchronizers, and the two entry patches change
+  their entry in every buffer, not in ``u_buf0`` or ``u_buf1`` alone.
+- ``reset_stage1_no_reset`` models the lost reset as a flop without a reset
+  pin that keeps clocking during reset. If sign-off's mutant instead holds
+  ``stage1`` during reset, every release after the first is still one edge
+  early, and the bench releases the reset 58 more times (reasoned, not
+  run).
+- ``entry_clock_inverted`` is seen only through the zero-delay model of the
+  clock gate cell and only between the falling and the rising lane edge.
+  Its effect on the hold and setup timing of entry 32 at ``tpp`` was not
+  analysed, and no gate-level run was made.
+- ``deskew_tb`` models the deskew at its ports. ``OFFSET0`` reaches it as
+  two bits, so the model checks the phase modulo 4 alone.
 - ``lane_buffer_tb`` and ``lane_reader_tb`` run at the depth of this design
   (``EB_DEPTH`` = 80, 40 entries) alone.
 - ``lane_rx_tb`` releases the receiver's reset in mid-cycle itself, not

@@ -113,10 +113,13 @@ outside ``tb/``: unit benches of ``sync_cell``, ``lane_buffer``,
 and a monitor of the calibration memories beside the workload run of
 ``tpp_lp``. ``make survivor-tests`` passes 16 of 16 runs on the design, and
 ``make survivor-mutants`` kills 18 of 18 mutant runs, each mutant written as
-a patch (``runs/survivors.rst``). Sign-off's mutant check runs only the
-testbench of ``tpp``, so its tables still count them as survivors. The
-remaining survivors of the ``--seed 2`` draw listed under Results have no
-own test.
+a patch (``runs/survivors.rst``). The ``--seed 2`` draw on ``tpp_eco1``,
+made again with signoff 1.6d, left survivors 1, 3, 27, 101 and 109, and each
+of them has an own test too: unit benches of ``reset_sync`` and ``deskew``
+and a new phase of the ``lane_buffer`` bench. With them ``make
+survivor-tests`` passes 22 of 22 runs and ``make survivor-mutants`` kills 30
+of 30. Sign-off's mutant check runs only the testbench of ``tpp``, so its
+tables still count all of them as survivors.
 
 Not tested
 ----------
@@ -291,10 +294,11 @@ the mask logic. The draw at ``--seed 2`` on ``tpp_eco1`` caught 27 of 30 and
 ``u_rst_rdr1.stage1``, an inverted clock into one entry clock gate of
 ``u_buf0``, the write enable of one entry stuck at 1 in ``u_buf1``, the
 event phase in another slot cycle, and bit 0 of ``u_buf0.wr_count`` stuck at
-1 in the occupancy of ``u_reader0``. The last one is not of a listed kind,
-and the unit bench of ``lane_reader`` in ``tests/survivors`` now kills it on
-a patched copy (``runs/survivors.rst``). It raises the occupancy that the reader computes by one
-at even write counts, and no run shows the difference.
+1 in the occupancy of ``u_reader0``. The last one is not of a listed kind.
+It raises the occupancy that the reader computes by one at even write
+counts, and no run of the testbench shows the difference. Each of the five
+now has an own unit test that kills it on a patched copy
+(``runs/survivors.rst``).
 
 The runs above were made before the RTL patch gave the mask logic its copy of
 the ring decode (``mask_select``). The sign-off runs of the release 1.1 build

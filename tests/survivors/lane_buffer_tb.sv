@@ -28,6 +28,7 @@ module lane_buffer_tb;
   logic [34:0] expected [ENTRIES];
   int          attempts = 0;
   int          accepted = 0;
+  int          edge_writes = 0;
   int          checks = 0;
   int          failures = 0;
 
@@ -121,6 +122,53 @@ module lane_buffer_tb;
     rd_select = '0;
   endtask
 
+  // Write each entry in turn with its word on the read mux
+  // The entry must keep its old word until the rising lane edge of its write.
+  task automatic write_edges(int count);
+    for (int index = 0; index < count; index++) begin
+      int entry;
+      logic [34:0] old_word;
+      logic [34:0] word;
+      entry = write_count % ENTRIES;
+      rd_select = ENTRIES'(1) << entry;
+      @(posedge wr_clk);
+      #0.3;
+      old_word = rd_entry;
+      word = {3'($urandom), 32'($urandom)};
+      if (word == old_word) begin
+        word = ~word;
+      end
+      wr_valid = 1'b1;
+      wr_entry = word;
+      attempts++;
+      @(negedge wr_clk);
+      #0.3;
+      checks++;
+      if (rd_entry !== old_word) begin
+        fail($sformatf("entry %0d holds %h half a cycle before its write, expected %h", entry, rd_entry, old_word));
+      end
+      #(LANE_PERIOD / 2.0 - 0.6);
+      checks++;
+      if (rd_entry !== old_word) begin
+        fail($sformatf("entry %0d holds %h just before its write, expected %h", entry, rd_entry, old_word));
+      end
+      @(posedge wr_clk);
+      #0.3;
+      checks++;
+      if (rd_entry !== word) begin
+        fail($sformatf("entry %0d holds %h after its write, expected %h", entry, rd_entry, word));
+      end
+      expected[entry] = word;
+      write_count = (write_count + 1) % EB_DEPTH;
+      accepted++;
+      edge_writes++;
+      wr_valid = 1'b0;
+      wr_entry = '0;
+    end
+    rd_select = '0;
+    repeat (2) @(posedge wr_clk);
+  endtask
+
   initial begin
     $display("lane_buffer_tb: depth %0d, %0d entries", EB_DEPTH, ENTRIES);
     repeat (3) @(posedge rd_clk);
@@ -153,10 +201,19 @@ module lane_buffer_tb;
       check_buffer($sformatf("round %0d at %0d", round, read_count));
     end
 
+    // Write every entry on both laps of the pointer and time each write
+    $display("lane_buffer_tb: the edge of each entry's write");
+    for (int lap = 0; lap < 2; lap++) begin
+      park(write_count);
+      write_edges(ENTRIES);
+      check_buffer($sformatf("timed writes, lap %0d", lap));
+    end
+
     park(write_count);
     check_buffer("emptied");
 
-    $display("lane_buffer_tb: %0d writes offered, %0d taken", attempts, accepted);
+    $display("lane_buffer_tb: %0d writes offered, %0d taken, %0d of them timed at the read mux", attempts, accepted,
+             edge_writes);
     if (failures == 0 && checks > 0) begin
       $display("lane_buffer_tb: %0d passed, 0 failed", checks);
       $display("PASS lane_buffer_tb");
