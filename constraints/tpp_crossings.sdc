@@ -34,6 +34,13 @@ set request_sync [get_cells u_bridge.u_sync_request.stage1*]
 set_max_delay 6.0 -ignore_clock_latency -from $bridge_request -to $request_sync
 set_false_path -hold -from $bridge_request -to $request_sync
 
+# Core reset into the host
+# Bound the core's synchronized reset to the first stage of the host side's copy.
+set core_reset [get_cells u_rst_core.stage2*]
+set host_reset_sync [get_cells u_sync_host_core.stage1*]
+set_max_delay 6.0 -ignore_clock_latency -from $core_reset -to $host_reset_sync
+set_false_path -hold -from $core_reset -to $host_reset_sync
+
 # Bridge acknowledge into the host
 # Bound the acknowledge to its first synchronizer stage.
 set bridge_ack [get_cells {u_bridge.ack$*}]

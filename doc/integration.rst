@@ -242,7 +242,9 @@ What each reset clears is given in the specification (Resets).
 
 A lane whose deserializer has not locked can be held in reset by its own
 ``rst_rxN_n``. The other lanes are not affected, and the towers that the
-lane feeds are flagged with a link error.
+lane feeds are flagged with a link error. The block runs as long as one lane
+reads: program it as below and leave out the arrival of the lane in reset,
+which stays invalid.
 
 Scan
 ----
@@ -269,15 +271,18 @@ are on the bus. Bring the block into operation as follows.
    (BX timing valid) is set. Then write ``OFFSET0`` once, which
    resynchronizes the readers, so that the arrival values are recorded
    against the valid BX count.
-3. Read ``ARRIVAL0`` to ``ARRIVAL3`` until bit 31 (valid) is set in all
-   four, which takes at most one orbit. Their values must lie within the
-   deskew window of each other (16 BX at the depth of 80 words that this
-   design uses).
+3. Read ``ARRIVAL0`` to ``ARRIVAL3`` until bit 31 (valid) is set in every lane
+   that is not held in reset, which takes at most one orbit. Their values must
+   lie within the deskew window of each other (16 BX at the depth of 80 words
+   that this design uses).
 4. Write every ``OFFSET`` register with the largest arrival value plus 1.
    Each write resynchronizes the block.
-5. Clear ``CTRL.HOLD``, which resynchronizes the block again. The readers
-   take the BX-zero frames of the next orbit and are released when the BX
-   count reaches the offset. ``STATUS`` bit 1 (running) is then set.
+5. Clear ``CTRL.HOLD``, which resynchronizes the block again. Each reader
+   drops what its buffer holds, takes the first BX-zero frame that becomes
+   readable after the write, and is released when the BX count reaches the
+   offset. ``STATUS`` bit 1 (running) is then set. After a write that
+   completes between the earliest arrival and the offset, it is set one
+   orbit later.
 6. Clear the error counters and ``BXZ_ERRORS`` by writing them, and watch
    them from then on.
 

@@ -299,7 +299,9 @@ Byte addresses, 32-bit access only. Reserved bits read 0 and ignore writes.
      - 29:0 calibrated energies of rings 0 to 2, 31:30 stored only
 
 Counters saturate at 0xFFFF. ``ARRIVALN`` is cleared, with its valid bit,
-when lane N enters seek.
+when lane N enters seek. Entering seek drops what lane N's buffer holds, so
+after a resynchronization ``ARRIVALN`` gives the first BX-zero frame that
+became readable after it, however full the buffer was.
 
 From release 1.1, a masked tower leaves with bits 14:0 of its word at 0
 (energy, code, fine-grain flag and saturation) and with bit 15, the link
@@ -327,13 +329,17 @@ Where requests meet
    * - arrival status recorded and read in the same cycle
      - the read returns the old value
    * - ``rst_core_n`` during a bridge access
-     - ERROR response; the access may or may not have taken effect
+     - ERROR response once the host side sees the core reset, from the second
+       ``hclk`` edge after ``rst_core_n`` falls, and the access may or may
+       not have taken effect; an access that completes before that edge
+       gets the core's result
    * - ``hresetn`` during a bridge access
      - the access is done exactly once or not at all, with the values that
        were held; the next access waits for it
    * - ``rst_rxN_n`` while running
      - lane N's reader returns to seek and its towers are flagged until it
-       is released again
+       is released again; the other lanes go on, also through a
+       resynchronization while lane N is held in reset
    * - a write to ``TOWER_MASK`` while events flow, from release 1.1
      - every event is masked whole with the old value or whole with the new
        one, and the flow goes on without a resynchronization (the rule

@@ -221,7 +221,19 @@ Each reader owns its read pointer and computes the occupancy from the
 synchronized write pointer. It has three states.
 
 Seek
-   The reader discards one entry per core cycle while the occupancy is at
+   A reader that enters seek, for any reason, drops every entry that the
+   synchronized write pointer shows: its read pointer moves to the write
+   pointer in that cycle. The copy of the read pointer that crosses to the
+   write side follows one entry per core cycle, so that its Gray code still
+   changes one bit at a time, and the write side sees the dropped entries
+   freed over the next cycles. The seek therefore looks at each entry as it
+   becomes readable, whatever the buffer held, and takes the first BX-zero
+   frame that becomes readable after it was entered. A frame that was
+   readable before is dropped with the rest. A full buffer frees its first
+   entry to the write side only about one BX after the drop, so the lane can
+   lose the frame of that BX.
+
+   The reader then discards one entry per core cycle while the occupancy is at
    least 1, until the entry at the read pointer is a pair 0 entry whose bit
    31 (the BX-zero marker) is set. It then holds. While the BX timing is
    invalid (after a core reset, before the first ``bx_zero``) the reader
@@ -247,14 +259,15 @@ Hold
    3563 never releases. If the occupancy reaches ``E - 1`` while holding,
    the reader counts an alignment error and returns to seek. The overflow is
    acted on one cycle after the occupancy reaches ``E - 1`` and is not
-   counted in a cycle that resynchronizes. A reader that leaves the hold for
-   any reason first drops its BX-zero entry, so that the next seek does not
-   find the same stale frame.
+   counted in a cycle that resynchronizes. A reader that leaves the hold
+   drops its BX-zero entry with the rest of the buffer, as it enters seek.
 
    While ``CTRL.HOLD`` is 1 the readers seek, hold and record their arrival
    status as usual, but are never released. A holding reader then neither
    counts the overflow nor returns to seek, so its arrival status stays
-   valid.
+   valid, and its buffer fills. The resynchronization that ends the hold
+   drops what the buffer holds, so the arrival and the release of the next
+   BX-zero frame come as for an empty buffer.
 
 Read
    In slot cycle 0 the reader reads the entry at its pointer into the high
@@ -290,8 +303,13 @@ Its stream is ``b mod 4``, and the transpose schedule below counts from
 ``b``, so that every chip sends the same crossing on the same stream,
 whatever its fiber delay.
 
-The running flag is set in the slot in which all four readers are in the
-read state, and is cleared by a core reset or a resynchronization. An event
+The running flag is set in the slot in which every reader is in the read
+state or held in its lane reset, and at least one reader is in the read
+state. It is cleared by a core reset or a resynchronization. The deskew unit
+sees each reader's reset through two more core stages, so a reader counts as
+held in its lane reset from the second core edge after ``rst_rxN_n`` falls
+to the fourth after it rises. A lane held in reset therefore does not stop the
+events of the others. An event
 is valid when it is read while the running flag is set (the releasing slot
 included). A lane that did not read a good frame for a valid event (seek,
 hold, or any error above) flags the towers that it feeds: bit 15 is set and
@@ -541,8 +559,9 @@ Resets
      - Clears
      - Minimum length
    * - ``rst_core_n``
-     - all core logic, the write side of all four lanes, and the host side's
-       view of the core (accesses that need the core get ERROR)
+     - all core logic but the bridge's held result, the write side of all
+       four lanes, and the host side's view of the core (accesses that need
+       the core get ERROR)
      - 100 ns
    * - ``rst_rxN_n``
      - lane ``N``'s receiver, write pointer and synchronizers, and lane
@@ -556,7 +575,7 @@ Resets
 
 A frame that starts in the first lane cycle after ``rst_rxN_n`` rises can
 be lost while the lane's reset synchronizer releases, so the lane is aligned
-on a later frame. An AHB access in the first ``hclk`` cycle after
+on a later frame. An AHB access in the first three ``hclk`` cycles after
 ``rst_core_n`` rises gets OKAY or ERROR, depending on when the host side
 sees the core leave its reset; a write answered OKAY has taken effect.
 
@@ -567,10 +586,23 @@ pair 1 register clears with the core reset only, because ring 2 of an event
 is still looked up from it in slot cycle 0 of the next event, after that
 event's flag has left the reader. ``hresetn`` is
 released synchronously by the fabric and is used directly. A synchronized
-copy of the core reset reaches the host domain: while it is asserted, every
-access that needs the core gets an ERROR response, and a bridge request in
-flight ends with ERROR and its request is lowered, so that the core never
-sees a stale request after its reset. A host reset during a bridge access
+reset is asserted at once, at any phase of the clock, so logic never reads
+one as data: it goes to reset pins, and to the enables of clock gates that it
+opens during the reset, whose registers it clears or which are loaded again
+before they are read. Where logic reads a reset as a level, it reads a copy
+taken through two more stages, which falls and rises on clock edges like any
+other register. The deskew unit reads the reader resets so (Event numbering
+and the running flag), and the bridge's host side reads the core reset so:
+two ``hclk`` stages, cleared by ``hresetn``, take the core domain's
+synchronized reset. The host side thus sees the core in reset from the
+second ``hclk`` edge after ``rst_core_n`` falls until the second after the
+core domain releases it. While it does, every access that needs the core
+gets an ERROR response, and a bridge request in flight ends with ERROR and
+its request is lowered by the third ``hclk`` edge after ``rst_core_n``
+falls, within the minimum length of the core reset, so that the core never
+sees a stale request after its reset. The core reset does not clear the
+bridge's held read data and error bit, so an access that the host side
+completes before it sees the core reset gets the core's result. A host reset during a bridge access
 lowers the request. The core finishes an access that it has already seen
 with the held values, which no host reset clears, and the host side holds
 every new access in wait states until the acknowledge has returned to 0. In
@@ -657,7 +689,8 @@ settings give the die (0, 0) to (2111.04, 1319.22) um and the core (10.08,
 11.34) to (2100.96, 1307.88) um as numbers, so that a resynthesis, a tool
 version or an ECO cannot move the outline, the pins or the hand-off LEF. The
 floorplan stage counts the netlist as above, prints the starting utilization
-that it gives inside that outline, and stops when it leaves 52.5% to 53.5%.
+that it gives inside that outline, and stops when it leaves 52% to 54%, one
+point either side of the target.
 The floorplan check holds the settings and the placed design to the same
 numbers. The die is 2,784,926 um2.
 

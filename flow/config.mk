@@ -25,10 +25,11 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Floorplan
 # The outline was fixed at RTL freeze, from 53% starting utilization at 1.6:1. The floorplan
-# stage stops when the netlist, counted with its scan flops and tie cells, leaves the range.
+# stage stops when the netlist, counted with its scan flops and tie cells, leaves the range of
+# one point either side, which the later units of release 1.2 use in the fixed outline.
 export DIE_AREA                    = 0 0 2111.04 1319.22
 export CORE_AREA                   = 10.08 11.34 2100.96 1307.88
-export FLOORPLAN_UTILIZATION_RANGE = 52.5 53.5
+export FLOORPLAN_UTILIZATION_RANGE = 52.0 54.0
 export PRE_FLOORPLAN_TCL           = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl

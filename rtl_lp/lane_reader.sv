@@ -65,6 +65,8 @@ module lane_reader #(
   endfunction
 
   logic [POINTER_BITS-1:0] read_count;
+  logic [POINTER_BITS-1:0] free_count;
+  logic                    free_step;
   logic [POINTER_BITS-1:0] occupancy;
   logic                    present_one;
   logic                    present_two;
@@ -136,17 +138,32 @@ module lane_reader #(
   assign read_take = (read_head | read_tail) & present_one;
 
   // Advance the read pointer
-  // A reader that leaves its hold drops the BX-zero entry, or the seek that
-  // follows would find the same stale frame again at once.
-  assign advance = seek_discard | read_take | ((in_hold | seek_found) & enter_seek);
+  // A reader that enters seek drops every entry that the buffer holds, so that the seek looks at
+  // each entry as it becomes readable, however full the buffer was.
+  assign advance = seek_discard | read_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_count <= '0;
-      rd_gray <= '0;
+    end else if (enter_seek) begin
+      read_count <= wr_count;
     end else if (advance) begin
       read_count <= count_step(read_count);
-      rd_gray <= pointer_code(count_step(read_count));
+    end
+  end
+
+  // Free the read entries to the write side
+  // The pointer that crosses to the lane follows the read pointer one step a cycle, so that its
+  // code changes one bit at a time after a drop as well.
+  assign free_step = advance | (free_count != read_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count <= '0;
+      rd_gray <= '0;
+    end else if (free_step) begin
+      free_count <= count_step(free_count);
+      rd_gray <= pointer_code(count_step(free_count));
     end
   end
 
@@ -157,7 +174,9 @@ module lane_reader #(
   // discarded. Bit 0 is held inverted, so that the select resets to entry 0
   // without a set flop.
   assign read_select = read_flip ^ FIRST_ENTRY;
-  assign select_next = advance ? select_step(read_select) : read_select;
+  assign select_next = enter_seek ? FIRST_ENTRY << count_index(wr_count)
+                     : advance ? select_step(read_select)
+                     : read_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,6 +363,7 @@ module lane_reader #(
 
   // Check the pointer and the occupancy
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_gray ^ $past(rd_gray)));
+  assert property (@(posedge clk) disable iff (!rst_n) count_distance(read_count, free_count) <= count_distance(wr_count, free_count));
   assert property (@(posedge clk) disable iff (!rst_n) occupancy <= POINTER_BITS'(ENTRIES));
   assert property (@(posedge clk) disable iff (!rst_n) !(in_hold && in_read));
   assert property (@(posedge clk) disable iff (!rst_n) read_select == FIRST_ENTRY << count_index(read_count));

@@ -184,7 +184,6 @@ module reg_bridge (
     if (!rst_core_n) begin
       core_state <= CORE_IDLE;
       ack <= 1'b0;
-      ack_error <= 1'b0;
     end else begin
       case (core_state)
         CORE_IDLE: begin
@@ -196,11 +195,9 @@ module reg_bridge (
           if (!table_access) begin
             core_state <= CORE_ACK;
             ack <= 1'b1;
-            ack_error <= reg_error;
           end else if (!hold || core_write) begin
             core_state <= CORE_ACK;
             ack <= 1'b1;
-            ack_error <= ~hold;
           end else begin
             core_state <= CORE_TABLE_READ;
           end
@@ -211,7 +208,6 @@ module reg_bridge (
         CORE_TABLE_DATA: begin
           core_state <= CORE_ACK;
           ack <= 1'b1;
-          ack_error <= 1'b0;
         end
         default: begin
           if (!request_seen) begin
@@ -223,9 +219,10 @@ module reg_bridge (
     end
   end
 
-  // Register the read data of the access
-  // The result register is clocked only in the two states that can load it, and during reset.
-  assign result = (core_state == CORE_ACCESS) | (core_state == CORE_TABLE_DATA) | ~rst_core_n;
+  // Register the result of the access
+  // The result register is clocked only in the two states that can load it. No reset clears it,
+  // because the host side may take it in the hclk cycles before it sees a core reset.
+  assign result = (core_state == CORE_ACCESS) | (core_state == CORE_TABLE_DATA);
 
   clock_gate u_result_gate (
     .clk         (clk_core),
@@ -234,17 +231,18 @@ module reg_bridge (
     .gclk        (result_clock)
   );
 
-  always_ff @(posedge result_clock or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      ack_rdata <= 32'd0;
-    end else if (core_state == CORE_ACCESS) begin
+  always_ff @(posedge result_clock) begin
+    if (core_state == CORE_ACCESS) begin
       if (!table_access) begin
         ack_rdata <= core_write ? 32'd0 : reg_rdata;
+        ack_error <= reg_error;
       end else if (!hold || core_write) begin
         ack_rdata <= 32'd0;
+        ack_error <= ~hold;
       end
     end else if (core_state == CORE_TABLE_DATA) begin
       ack_rdata <= table_word;
+      ack_error <= 1'b0;
     end
   end
 

@@ -106,6 +106,7 @@ module tpp #(
   logic [11:0] arrival3;
   logic [3:0]  frame_flag;
   logic [3:0]  in_read;
+  logic [3:0]  lane_up;
   logic [3:0]  in_hold;
   logic [3:0]  arrival_valid;
   logic [3:0]  parity_error;
@@ -194,12 +195,6 @@ module tpp #(
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_rst_host_core (
-    .clk       (hclk),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (host_core_ready)
-  );
 
   reset_sync u_rst_rx0 (
     .clk       (rx_clk0),
@@ -255,6 +250,25 @@ module tpp #(
     .rst_in_n  (rst_rx3_n & rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (reader_rst3_n)
+  );
+
+  // Bring the core and reader resets to the logic that reads them
+  // A synchronized reset falls at once, so logic reads it through two more stages, whose copy
+  // falls on a clock edge like any other register.
+  sync_cell u_sync_host_core (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_rst_n),
+    .q     (host_core_ready)
+  );
+
+  sync_cell #(
+    .WIDTH (4)
+  ) u_sync_lane_up (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     ({reader_rst3_n, reader_rst2_n, reader_rst1_n, reader_rst0_n}),
+    .q     (lane_up)
   );
 
   // Receive and buffer the lanes
@@ -486,6 +500,7 @@ module tpp #(
     .cfg_resync    (cfg_resync),
     .offset0       (offset0[1:0]),
     .in_read       (in_read),
+    .lane_up       (lane_up),
     .slot_cycle    (slot_cycle),
     .bx_count      (bx_count),
     .bx_valid      (bx_valid),

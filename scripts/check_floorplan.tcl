@@ -3,7 +3,7 @@
 # Targets of the floorplan and of scan
 set target_die {0 0 2111.04 1319.22}
 set target_core {10.08 11.34 2100.96 1307.88}
-set utilization_range {52.5 53.5}
+set utilization_range {52.0 54.0}
 set target_aspect 1.6
 set aspect_tolerance 0.02
 set pin_halo 40.0

@@ -52,13 +52,18 @@ reason = "held host access, taken by the core once the synchronized request is s
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.ack_rdata", "u_bridge.ack_error"]
-reason = "held core result, taken by the host once the synchronized acknowledge is seen"
+reason = "held core result, taken by the host once the synchronized acknowledge is seen; no reset clears it, so it stands still from before the acknowledge rises until the request falls, across a core reset too"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.stage2"]
+reason = "the core reset, as the core domain releases it, taken by the bridge's host side through two hclk stages cleared by hresetn, so that every host register sees it fall and rise on the same hclk edge; the core reset lasts at least 100 ns, longer than the three hclk edges in which the host side then ends a waiting access and lowers its request"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through a two-stage reset synchronizer in every domain that they clear"
+reason = "asynchronous resets, asserted at once and released through a two-stage reset synchronizer in every domain that they clear; a reset synchronizer's output reaches reset pins, and otherwise only the enables of clock gates that it opens during the reset, whose registers it clears or which are loaded again before they are read; logic reads a reset as a level only through two more stages: the host side's copy of the core reset above, and the deskew unit's copy of the reader resets in the core domain"
 
 [[crossing]]
 scheme = "other"

@@ -14,6 +14,7 @@ module deskew_tb;
   logic        cfg_resync = 1'b0;
   logic [1:0]  offset0 = '0;
   logic [3:0]  in_read = '0;
+  logic [3:0]  lane_up = '1;
   logic [1:0]  slot_cycle;
   logic [11:0] bx_count;
   logic        bx_valid;
@@ -40,6 +41,7 @@ module deskew_tb;
   int event_cycles = 0;
   int misplaced_count = 0;
   int missing_count = 0;
+  int down_runs = 0;
   int checks = 0;
   int failures = 0;
 
@@ -50,6 +52,7 @@ module deskew_tb;
     .cfg_resync    (cfg_resync),
     .offset0       (offset0),
     .in_read       (in_read),
+    .lane_up       (lane_up),
     .slot_cycle    (slot_cycle),
     .bx_count      (bx_count),
     .bx_valid      (bx_valid),
@@ -108,10 +111,11 @@ module deskew_tb;
       end
       event_cycles += int'(model_event_valid);
 
-      // Run once every reader is in step
+      // Run once every reader is in step, leaving out the lanes held in reset
       if (resync_now) begin
         model_running = 1'b0;
-      end else if (&in_read) begin
+      end else if (&(in_read | ~lane_up) && |in_read) begin
+        down_runs += int'(!model_running && !(&lane_up));
         model_running = 1'b1;
       end
 
@@ -226,6 +230,17 @@ module deskew_tb;
             ($urandom % 30 == 0) ? 2'($urandom) : offset0);
     end
 
+    // Random lanes held in reset, with resyncs, readers and bx_zero as above
+    $display("deskew_tb: lanes held in reset");
+    for (int index = 0; index < 3000; index++) begin
+      logic [3:0] up;
+      up = ($urandom % 3 == 0) ? 4'($urandom) : lane_up;
+      lane_up = up;
+      drive($urandom % 50 == 0, $urandom % 40 == 0, ($urandom % 4 == 0) ? 4'($urandom) : 4'hF & up,
+            ($urandom % 30 == 0) ? 2'($urandom) : offset0);
+    end
+    lane_up = '1;
+
     // Reset in the middle of a BX
     $display("deskew_tb: core reset while running");
     @(negedge clk);
@@ -238,8 +253,9 @@ module deskew_tb;
 
     $display("deskew_tb: %0d cycles, %0d with an event tagged, %0d phase loads (%0d changes), %0d misplaced and %0d missing",
              cycles, event_cycles, phase_loads, phase_changes, misplaced_count, missing_count);
+    $display("deskew_tb: the running flag rose %0d times with a lane held in reset", down_runs);
     if (failures == 0 && checks > 0 && event_cycles > 0 && phase_changes > 0 && misplaced_count > 0 &&
-        missing_count > 0) begin
+        missing_count > 0 && down_runs > 0) begin
       $display("deskew_tb: %0d passed, 0 failed", checks);
       $display("PASS deskew_tb");
     end else begin
