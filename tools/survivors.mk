@@ -8,7 +8,7 @@ SURVIVOR_TIMEOUT  ?= 600
 SURVIVOR_VERDICT  := python3 tests/survivors/verdict.py
 SURVIVOR_PERIOD   := $(call design_item,["clocks"][0]["period_ns"])
 SURVIVOR_UNITS    := sync_cell lane_buffer lane_rx tpp_regs lane_reader reset_sync deskew
-SURVIVOR_LEVELS   := tpp tpp_eco1 tpp_lp
+SURVIVOR_LEVELS   := tpp_lp
 
 # Sources of each level, relative to its root, and the folders that a mutant copy takes
 survivor_root.tpp         := .
@@ -31,37 +31,20 @@ survivor_bench.calib    := $(addprefix $(ECO1_SRC)/,$(BENCH_FILES)) tests/surviv
 survivor_plusargs.calib := +test=workload +period_ns=$(SURVIVOR_PERIOD)
 
 # Mutants as patch:level:bench
+# Releases 1.0 and 1.1 are withdrawn, so only the mutants of release 1.2 run.
 SURVIVOR_MUTANTS := \
-  sync_stage2_no_reset:tpp:sync_cell \
-  sync_stage2_no_reset:tpp_eco1:sync_cell \
   sync_stage2_no_reset:tpp_lp:sync_cell \
-  buffer_read_count_bit3:tpp:lane_buffer \
-  buffer_read_count_bit3:tpp_eco1:lane_buffer \
   buffer_read_count_bit3_lp:tpp_lp:lane_buffer \
-  regs_misplaced_bit14:tpp:tpp_regs \
-  regs_misplaced_bit14_eco1:tpp_eco1:tpp_regs \
   regs_misplaced_bit14_lp:tpp_lp:tpp_regs \
-  rx_comma_no_reset:tpp:lane_rx \
-  rx_comma_no_reset:tpp_eco1:lane_rx \
   rx_comma_no_reset_lp:tpp_lp:lane_rx \
   calib_repeat_match_off:tpp_lp:calib \
   calib_last_valid_hold:tpp_lp:calib \
   calib_hold_enable:tpp_lp:calib \
-  reader_occupancy_bit0:tpp:lane_reader \
-  reader_occupancy_bit0:tpp_eco1:lane_reader \
   reader_occupancy_bit0_lp:tpp_lp:lane_reader \
-  reset_stage1_no_reset:tpp:reset_sync \
-  reset_stage1_no_reset:tpp_eco1:reset_sync \
   reset_stage1_no_reset:tpp_lp:reset_sync \
-  entry_clock_inverted:tpp:lane_buffer \
-  entry_clock_inverted:tpp_eco1:lane_buffer \
   entry_clock_inverted_lp:tpp_lp:lane_buffer \
-  entry_write_stuck:tpp:lane_buffer \
-  entry_write_stuck:tpp_eco1:lane_buffer \
   entry_write_stuck_lp:tpp_lp:lane_buffer \
-  deskew_phase_slot_inverted:tpp:deskew \
-  deskew_phase_slot_inverted:tpp_eco1:deskew \
-  deskew_phase_slot_inverted:tpp_lp:deskew
+  deskew_phase_slot_inverted_lp:tpp_lp:deskew
 
 # One run and its verdict
 # $(1) is the work folder, $(2) the bench, $(3) the source files, $(4) design or mutant, $(5) the
