@@ -250,6 +250,10 @@ $(eval $(call content_stamp,lp_place,$(LP_SYNTH) $(SDC_FILES) $(PLACE_INPUTS),,$
 
 lp-place: $(LP_PLACED)
 
+.PHONY: lp-floorplan-check
+lp-floorplan-check: lp-place
+	$(LP_LAYOUT) check_floorplan
+
 $(LP_PLACED): $(STAMPS)/lp_place.sha256
 	@echo "placement: $(LP_SYNTH) through the layout flow"
 	$(LP_LAYOUT) place
@@ -324,10 +328,6 @@ FILL_TIMING      = $(PYTHON_EXE) scripts/fill_timing.py --threads $(THREADS)
 .PHONY: fill-timing
 fill-timing:
 	@mkdir -p $(FILL_TIMING_DIR)
-	$(FILL_TIMING) --level tpp --def $(PLACE_DIR)/6_final.def --gds $(FILLED_GDS) \
-	  --signoff $(BUILD)/signoff/tpp --out $(FILL_TIMING_DIR)/tpp 2>&1 | tee $(FILL_TIMING_DIR)/tpp.log
-	$(FILL_TIMING) --level tpp_eco1 --def $(ECO1_RESULTS)/6_final.def --gds $(ECO1_FILLED) \
-	  --signoff $(BUILD)/signoff/tpp_eco1 --out $(FILL_TIMING_DIR)/tpp_eco1 2>&1 | tee $(FILL_TIMING_DIR)/tpp_eco1.log
 	$(FILL_TIMING) --level tpp_lp --def $(LP_RESULTS)/6_final.def --gds $(LP_FILLED) \
 	  --signoff $(BUILD)/signoff/tpp_lp --out $(FILL_TIMING_DIR)/tpp_lp 2>&1 | tee $(FILL_TIMING_DIR)/tpp_lp.log
 
@@ -470,29 +470,21 @@ early-synth: $(SYNTH_DIR)/tpp.v
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/early/placed
 
-# Sign-off of every level
-# One run builds the 1.0 layout, ECO 1 on it and the layout of release 1.2, signs off the levels
-# side by side, runs the project's own scripts on each layout with the parasitics that its
-# sign-off run extracted, and builds and reads back the hand-off views of release 1.1 from the
-# ECO's database. Each part after the layouts runs also when another has failed, and the last
-# line names the parts that failed. SIGNOFF_RUNS can name fewer levels, and SIGNOFF_FLAGS can
-# add --record. At most SIGNOFF_AT_ONCE sign-off runs go side by side (scripts/signoff_levels.sh):
-# in their DRC each holds 10 to 12 GB, and four of them overran the build machine's 47 GB.
+# Sign-off of release 1.2
+# One run builds the layout of release 1.2, signs it off, runs the project's own scripts on it with
+# the parasitics that its sign-off run extracted, and builds and reads back the hand-off views from
+# its database. Each part after the layout runs also when another has failed, and the last line
+# names the parts that failed. SIGNOFF_FLAGS can add --record. Releases 1.0 and 1.1 are withdrawn
+# (README), so neither their layouts nor their sign-off runs are part of it.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_RUNS   ?= tpp tpp_eco1 tpp_lp
-LEVEL_THREADS  ?= 5
-SIGNOFF_AT_ONCE ?= 3
-ECO1_CHECKS     = CHECK_DIR=$(BUILD)/checks/eco1 CHECK_DEF=$(ECO1_RESULTS)/6_final.def \
-                  CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_eco1/parasitics/slow_1p08V_125C.spef \
-                  CHECK_SPEF_FAST=$(BUILD)/signoff/tpp_eco1/parasitics/fast_1p32V_m40C.spef \
-                  CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v CHECK_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
-                  CHECK_SYNTH="$(SYNTH_DIR)/tpp.v $(ECO1_SYNTH)" CHECK_GDS=$(ECO1_FILLED)
+SIGNOFF_RUNS   ?= tpp_lp
+LEVEL_THREADS  ?= $(THREADS)
+SIGNOFF_AT_ONCE ?= 2
 LP_CHECKS       = CHECK_DIR=$(BUILD)/checks/lp CHECK_DEF=$(LP_RESULTS)/6_final.def \
                   CHECK_SPEF_SLOW=$(BUILD)/signoff/tpp_lp/parasitics/slow_1p08V_125C.spef \
                   CHECK_SPEF_FAST=$(BUILD)/signoff/tpp_lp/parasitics/fast_1p32V_m40C.spef \
                   CHECK_NETLIST=$(LP_RESULTS)/6_final.v CHECK_CHAINS=$(LP_RESULTS)/scan_chains.txt \
                   CHECK_START_DEF=$(LP_RESULTS)/3_2_place_start.def CHECK_SYNTH=$(LP_SYNTH) CHECK_GDS=$(LP_FILLED)
-signoff_level   = $(filter $(1),$(SIGNOFF_RUNS))
 
 signoff:
 	@failed=""; \
@@ -502,37 +494,28 @@ signoff:
 	  if "$$@"; then echo "signoff: $$name passed in $$(( $$(date +%s) - start )) s"; \
 	  else echo "signoff: $$name FAILED in $$(( $$(date +%s) - start )) s"; failed="$$failed $$name"; fi; \
 	}; \
-	run_part layout $(MAKE) --no-print-directory gds THREADS=$(THREADS); \
-	$(if $(call signoff_level,tpp_eco1),run_part eco1-layout $(MAKE) --no-print-directory eco1-frozen-check THREADS=$(THREADS);) \
-	$(if $(call signoff_level,tpp_lp release),run_part lp-layout $(MAKE) --no-print-directory lp-source lp-layout THREADS=$(THREADS);) \
-	$(if $(call signoff_level,release),run_part release-layouts sha256sum --check $(RELEASE_LAYOUTS);) \
-	run_part fill $(MAKE) --no-print-directory -j 3 fill $(if $(call signoff_level,tpp_eco1),eco1-fill) \
-	  $(if $(call signoff_level,tpp_lp release),lp-fill); \
-	$(if $(call signoff_level,tpp_lp release),run_part fill-timing-lp $(MAKE) --no-print-directory fill-timing-lp THREADS=$(THREADS);) \
+	run_part lp-layout $(MAKE) --no-print-directory lp-source lp-layout THREADS=$(THREADS); \
+	run_part fill $(MAKE) --no-print-directory lp-fill; \
+	run_part fill-timing-lp $(MAKE) --no-print-directory fill-timing-lp THREADS=$(THREADS); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed, so nothing else ran"; exit 1; fi; \
 	if ! bash scripts/signoff_levels.sh $(BUILD) $(LEVEL_THREADS) $(SIGNOFF_AT_ONCE) "$(SIGNOFF_FLAGS)" $(SIGNOFF_RUNS); then \
 	  failed="$$failed sign-off-runs"; fi; \
-	$(if $(call signoff_level,tpp),run_part scripts $(MAKE) --no-print-directory -k checks THREADS=$(THREADS);) \
-	$(if $(call signoff_level,tpp_eco1),run_part scripts-eco1 $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(ECO1_CHECKS);) \
-	$(if $(call signoff_level,tpp_lp),run_part scripts-lp $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(LP_CHECKS);) \
-	$(if $(call signoff_level,tpp_lp),run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS);) \
-	$(if $(call signoff_level,tpp_lp),run_part abstract-topmetal2 $(MAKE) --no-print-directory check-topmetal2-abstract;) \
-	$(if $(call signoff_level,tpp_lp),run_part figures $(MAKE) --no-print-directory handoff-figures;) \
+	run_part scripts-lp $(MAKE) --no-print-directory -k checks THREADS=$(THREADS) $(LP_CHECKS); \
+	run_part hand-off $(MAKE) --no-print-directory handoff THREADS=$(THREADS); \
+	run_part abstract-topmetal2 $(MAKE) --no-print-directory check-topmetal2-abstract; \
+	run_part figures $(MAKE) --no-print-directory handoff-figures; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
 # Release bars of release 1.2
-# The release run of tpp_lp follows the sign-off of the three levels, on the same build, three
-# runs at a time, after the 1.0 and 1.1 layouts are found equal to their release builds. The release bars
-# compare the run's figures with the committed runs/signoff.csv, so a run that records new rows at
-# the same time fails them. Record first, commit the rows, then release.
-RELEASE_LAYOUTS := runs/release_layouts.sha256
-
+# The release run follows the sign-off of tpp_lp on the same build. The release bars compare the
+# run's figures with the committed runs/signoff.csv, so a run that records new rows at the same
+# time fails them. Record first, commit the rows, then release.
 release:
 	@if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
 	  echo "release: --record rewrites runs/signoff.csv while the release bars read it; run make signoff SIGNOFF_FLAGS=--record, commit runs/signoff.csv, then make release"; \
 	  exit 2; fi
-	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp tpp_eco1 tpp_lp release" LEVEL_THREADS=5 SIGNOFF_AT_ONCE=3 SIGNOFF_FLAGS=
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="tpp_lp release" SIGNOFF_FLAGS=
 
 # Views for chip integration
 # They come from the routed database of release 1.2 as it stands; make signoff builds them after
@@ -558,8 +541,7 @@ sim:
 
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
-CI_STEPS := bench synth equivalence-synth early-synth place floorplan-check equivalence early \
-            bench-eco1 equivalence-eco1 early-eco1 bench-lp gating-test gating-fault \
+CI_STEPS := bench-lp lp-synth equivalence-lp early-lp lp-place lp-floorplan-check gating-test gating-fault \
             survivor-tests survivor-mutants
 
 ci:

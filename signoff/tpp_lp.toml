@@ -7,9 +7,9 @@ def = "build/pnr/results/ihp-sg13g2/tpp/lp/6_final.def"
 gds = "build/pnr/results/ihp-sg13g2/tpp/lp/6_filled.gds"
 
 [frozen]
-start = "build/pnr/results/ihp-sg13g2/tpp/base/6_final.def"
+start = "signoff/tpp_frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout that takes the place of release 1.0 in the chip, so it keeps the ports, pin shapes and places, pin order and outline of the routed 1.0 block"
+reason = "release 1.2 is a new layout that takes the place of release 1.0 in the chip, so it keeps the ports, pin shapes and places, pin order and outline of the routed 1.0 block, whose die, rows and pins signoff/tpp_frame.def holds"
 
 # The kit's density rules, on the GDS with the metal and Activ fill of flow/metal_fill.py
 [decks]
