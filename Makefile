@@ -319,6 +319,16 @@ survivor-tests: $(SURVIVOR_TEST_RUNS)
 survivor-mutants: $(SURVIVOR_MUTANT_RUNS)
 	@$(SURVIVOR_VERDICT) table --kind mutant --target $@ --out $(SURVIVOR_DIR)/mutants/summary.txt $(SURVIVOR_MUTANT_RESULTS)
 
+# Core reset on the host side
+# host-reset-test runs the unit bench of the AHB slave, the register bridge and the host side's
+# copy of the core reset on the sources of release 1.2, and fails when the bench fails.
+include tools/host_reset.mk
+
+.PHONY: host-reset-test
+
+host-reset-test:
+	@$(call host_reset_simulate)
+
 # Slack cost of the fill on each level's worst paths
 # Sign-off extracts the database, which holds no fill. The target has no prerequisites, so that it
 # can read a finished build: make BUILD=... FILL_TIMING_DIR=... fill-timing
