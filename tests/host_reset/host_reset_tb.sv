@@ -138,11 +138,11 @@ module host_reset_tb;
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_rst_host_core (
-    .clk       (hclk),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (host_core_ready)
+  sync_cell u_sync_host_core (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_rst_n),
+    .q     (host_core_ready)
   );
 
   // Delay done and error into the response flops
