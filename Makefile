@@ -552,7 +552,7 @@ sim:
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
 CI_STEPS := bench-lp lp-synth equivalence-lp early-lp lp-place lp-floorplan-check gating-test gating-fault \
-            survivor-tests survivor-mutants
+            survivor-tests survivor-mutants host-reset-test
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -606,8 +606,8 @@ completes before it sees the core reset gets the core's result. A host reset dur
 lowers the request. The core finishes an access that it has already seen
 with the held values, which no host reset clears, and the host side holds
 every new access in wait states until the acknowledge has returned to 0. In
-``test_mode`` the synchronizers are bypassed so that the reset pins drive the
-flops directly.
+``test_mode`` the reset synchronizers are bypassed so that the reset pins
+drive the flops directly. The two copies that logic reads stay scan flops.
 
 Scan
 ----
