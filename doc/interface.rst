@@ -276,7 +276,8 @@ Byte addresses, 32-bit access only. Reserved bits read 0 and ignore writes.
      - RO
      - 0
      - 11:0 BX count at which lane N's BX-zero frame became readable, 31
-       valid
+       valid; recorded only while lane N holds, so it reads 0 when the lane
+       was released before pair 1 of its BX-zero frame was present
    * - 0x040 + 16N
      - ``PARITY_ERRORSN``
      - RW1
@@ -297,6 +298,8 @@ Byte addresses, 32-bit access only. Reserved bits read 0 and ignore writes.
      - RW while ``HOLD``
      - none
      - 29:0 calibrated energies of rings 0 to 2, 31:30 stored only
+
+RW1: any write clears the whole register, whatever its data.
 
 Counters saturate at 0xFFFF. ``ARRIVALN`` is cleared, with its valid bit,
 when lane N enters seek. Entering seek drops what lane N's buffer holds, so
@@ -344,6 +347,10 @@ Where requests meet
      - every event is masked whole with the old value or whole with the new
        one, and the flow goes on without a resynchronization (the rule
        below)
+   * - a write to ``FINE_GRAIN`` while events flow
+     - takes effect at edge W for every ring add after it, without a
+       resynchronization, so one event can carry the old value in its
+       earlier rings and the new value in its later ones
 
 The edge rule for ``TOWER_MASK`` follows from the specification (Pipeline
 and ring phase, Tower mask, Register bridge). A write takes effect at the

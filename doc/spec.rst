@@ -511,6 +511,11 @@ to the first output word of that event.
    * - Total
      - 18.8, against 21
 
+After alignment a lane may arrive up to one core cycle (8.3 ns) later than
+when its arrival was recorded, and earlier within the deskew window. A lane
+that drifts later than that counts alignment errors and stays flagged until
+you repeat the programming sequence.
+
 Registers
 ---------
 
@@ -577,11 +582,14 @@ A frame that starts in the first lane cycle after ``rst_rxN_n`` rises can
 be lost while the lane's reset synchronizer releases, so the lane is aligned
 on a later frame. An AHB access in the first three ``hclk`` cycles after
 ``rst_core_n`` rises gets OKAY or ERROR, depending on when the host side
-sees the core leave its reset; a write answered OKAY has taken effect.
+sees the core leave its reset; a write answered OKAY has taken effect, and
+one answered ERROR has not.
 
 The core and lane resets are asserted asynchronously and released through a
 two-stage synchronizer in every domain that they clear. A lane reset sends
-that lane's reader to seek without counting an alignment error. The reader's
+that lane's reader to seek without counting an alignment error. An event
+whose slot cycle 2 has not ended when ``rst_rxN_n`` falls is flagged, and the
+parity and BX-number counts of that slot may be lost. The reader's
 pair 1 register clears with the core reset only, because ring 2 of an event
 is still looked up from it in slot cycle 0 of the next event, after that
 event's flag has left the reader. ``hresetn`` is
