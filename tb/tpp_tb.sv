@@ -8,6 +8,7 @@ module tpp_tb;
 
   // Run selection
   string test_name;
+  string run_label;
   int code_limit;
   real core_period;
   real lane_period;
@@ -174,6 +175,10 @@ module tpp_tb;
   int wander_edges[4];
   bit clocks_configured = 0;
 
+  // Lanes whose clock is stopped, and lanes that stay in their own reset when the others are released
+  bit [3:0] lane_clock_stopped = '0;
+  logic [3:0] lanes_held = '0;
+
   // Give each lane clock its triangular phase wander
   function automatic real wander(int lane, longint edge_number);
     longint period;
@@ -225,7 +230,11 @@ module tpp_tb;
       forever begin
         edge_time = lane_phase[lane] + real'(edge_number) * lane_period + wander(lane, edge_number);
         #(edge_time - $realtime);
-        rx_clk[lane] = 1;
+        rx_clk[lane] = !lane_clock_stopped[lane];
+
+        // Count an edge that a stopped clock leaves out, so that the lane's edge count follows the time
+        if (lane_clock_stopped[lane])
+          lane_edges[lane]++;
         #(edge_time + lane_period / 2.0 - $realtime);
         rx_clk[lane] = 0;
         edge_number++;
@@ -431,15 +440,19 @@ module tpp_tb;
   end
 
   // Place every lane so that frame g leaves at the reference time plus (4 g + delay) lane words
+  // Filler words run from the lane's next edge up to the first frame, so that a test can also place the lanes
+  // while they run.
   function automatic void place_lanes(longint reference_cycle);
     real reference_time;
     reference_time = core_phase + real'(reference_cycle - 1) * core_period;
     for (int lane = 0; lane < 4; lane++) begin
       longint start_edge;
+      longint next_edge;
       longint first_edge;
       start_edge = longint'($rtoi((reference_time - lane_phase[lane]) / lane_period + 0.5)) + lane_delay_words[lane];
-      first_edge = start_edge % 4;
-      lane_filler[lane] = int'(first_edge);
+      next_edge = lane_edges[lane] + 1;
+      first_edge = next_edge + ((start_edge - next_edge) % 4 + 4) % 4;
+      lane_filler[lane] = int'(first_edge - next_edge);
       lane_frame[lane] = (first_edge - start_edge) / 4;
       lane_word[lane] = 0;
       lane_dropout[lane] = 0;
@@ -1039,7 +1052,7 @@ module tpp_tb;
     place_lanes(first_bx_zero + 1);
     lanes_configured = 1;
     #(150.0);
-    rst_rx_n = 4'b1111;
+    rst_rx_n = ~lanes_held;
     rst_core_n = 1;
     @(posedge hclk);
     hresetn <= #(HOST_DRIVE) 1;
@@ -2231,8 +2244,405 @@ task automatic run_overflow();
     report_figures(0);
   endtask
 
+  // Tests of the lane reset and seek rules of release 1.2
+  // Each counts its cycles from its own start, so that it can also follow another test in one run after every
+  // reset. Sign-off takes twelve runs at most, and the bench already has twelve.
+
+  localparam int LATENCY_LIMIT = 21;
+
+  int rewritten_words[$];
+
+  // Host accesses of these tests, all made by one process
+  // Sign-off's simulator copies a task into every place that calls it, so these tests queue their accesses for
+  // one caller of host_access, which keeps the bench's build time.
+  typedef struct {
+    bit write;
+    logic [14:0] address;
+    logic [31:0] data;
+  } access_t;
+
+  access_t access_request;
+  int accesses_asked = 0;
+  int accesses_done = 0;
+
+  initial begin : access_process
+    logic [31:0] data;
+    forever begin
+      wait (accesses_asked != accesses_done);
+      data = access_request.data;
+      host_access(access_request.write, access_request.address, data);
+      access_request.data = data;
+      accesses_done++;
+    end
+  end
+
+  task automatic register_access(bit write, logic [14:0] address, inout logic [31:0] data);
+    access_request.write = write;
+    access_request.address = address;
+    access_request.data = data;
+    accesses_asked++;
+    wait (accesses_done == accesses_asked);
+    data = access_request.data;
+  endtask
+
+  task automatic register_write(logic [14:0] address, logic [31:0] value);
+    logic [31:0] data;
+    data = value;
+    register_access(1, address, data);
+  endtask
+
+  task automatic register_read(input logic [14:0] address, output logic [31:0] value);
+    logic [31:0] data;
+    data = '0;
+    register_access(0, address, data);
+    value = data;
+  endtask
+
+  task automatic write_offsets(int offset);
+    for (int lane = 0; lane < 4; lane++)
+      register_write(ADDRESS_OFFSET + 15'(4 * lane), 32'(offset));
+  endtask
+
+  // Check that every error counter and BXZ_ERRORS read 0
+  task automatic check_counters_zero(string when);
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++)
+      for (int kind = 0; kind < 3; kind++) begin
+        register_read(ADDRESS_PARITY_ERRORS + 15'(16 * lane + 4 * kind), value);
+        if (value != 0)
+          fail($sformatf("%s: %s_ERRORS%0d is %0d, expected 0", when, kind == 0 ? "PARITY" : kind == 1 ? "BXNUM" : "ALIGN",
+                         lane, value));
+      end
+    register_read(ADDRESS_BXZ_ERRORS, value);
+    if (value != 0)
+      fail($sformatf("%s: BXZ_ERRORS is %08h, expected 0", when, value));
+  endtask
+
+  function automatic void clear_latency();
+    worst_latency = 0.0;
+    best_latency = 1.0e9;
+  endfunction
+
+  // Return the block and the bench to their state at power-up
+  task automatic restart_bench();
+    @(posedge clk_core);
+    #(2.0);
+    cut_epoch(core_cycle, core_cycle + 2);
+    rst_core_n = 0;
+    hresetn = 0;
+    rst_rx_n = 4'b0000;
+    model.reset_core();
+    note("every reset asserted for the next test, and the bench cleared");
+    #(150.0);
+    epochs.delete();
+    bx_zero_cycles.delete();
+    skipped_bx_zero.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      flag_spans[lane].delete();
+      lane_faults[lane].delete();
+      lane_fault_length[lane].delete();
+      spare_comma_edge[lane] = -1;
+      for (int slot = 0; slot < HISTORY; slot++)
+        sent_index[lane][slot] = -1;
+    end
+    for (int stream = 0; stream < 4; stream++) begin
+      stream_event_number[stream] = -1;
+      stream_starts[stream] = 0;
+    end
+    cancelled = 0;
+    events_checked = 0;
+    words_checked = 0;
+    words_lost = 0;
+    words_extra = 0;
+    words_wrong = 0;
+    first_start_cycle = -1;
+    last_start_cycle = 0;
+    starts_seen = 0;
+    lane_clock_stopped = '0;
+    lanes_held = '0;
+    clear_latency();
+  endtask
+
+  // Core cycle in which pair 1 of a lane's frame becomes readable, the one whose BX count ARRIVAL takes first
+  // The frame may still be due, since a lane without faults sends one frame every four edges.
+  function automatic longint readable_cycle(int lane, longint frame);
+    longint known;
+    longint edge_number;
+    known = lane_frame[lane];
+    for (int step = 0; step < 4 && sent_index[lane][history_slot(known)] != known; step++)
+      known--;
+    if (sent_index[lane][history_slot(known)] != known) begin
+      fail($sformatf("lane %0d has sent no frame near %0d", lane, lane_frame[lane]));
+      return 0;
+    end
+    edge_number = sent_edge[lane][history_slot(known)] + 4 * (frame - known) + 5;
+    return core_cycle_at(lane_edge_time(lane, edge_number)) + 2;
+  endfunction
+
+  // BX from a time to the start of the cycle in which a lane's frame becomes readable
+  function automatic real readable_distance(int lane, longint frame, real from_time);
+    return (core_edge_at(readable_cycle(lane, frame)) - from_time) / (SLOT * core_period);
+  endfunction
+
+  // Give each lane's distance from a completed write to its next BX-zero frame, within a range
+  task automatic check_distances(bit [3:0] lanes, longint marker, real completed, real least, real most, string what);
+    string text;
+    text = "";
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        real distance;
+        distance = readable_distance(lane, marker, completed);
+        text = {text, $sformatf(" %0.1f", distance)};
+        if (distance < least || distance > most)
+          fail($sformatf("%s completed %0.1f BX before frame %0d of lane %0d, outside %0.0f to %0.0f BX", what,
+                         distance, marker, lane, least, most));
+      end
+    note($sformatf("%s completed, BX-zero frame %0d readable%s BX later on lanes %b", what, marker, text, lanes));
+  endtask
+
+  // Read STATUS, report it and check it
+  task automatic report_status(logic [31:0] expected, logic [31:0] known, string when);
+    logic [31:0] value;
+    register_read(ADDRESS_STATUS, value);
+    note($sformatf("%s: STATUS %03h, expected %03h in bits %03h", when, value, expected, known));
+    if (((value ^ expected) & known) != 0)
+      fail($sformatf("%s: STATUS is %08h, expected %08h in bits %08h", when, value, expected, known));
+  endtask
+
+  // Poll ARRIVAL of some lanes until each is valid, as software does
+  task automatic poll_arrivals(bit [3:0] lanes, output int arrival[4], input longint limit_cycles);
+    bit [3:0] seen;
+    longint start;
+    logic [31:0] value;
+    seen = ~lanes;
+    start = core_cycle;
+    foreach (arrival[lane])
+      arrival[lane] = -1;
+    while (seen != 4'hF && core_cycle - start < limit_cycles)
+      for (int lane = 0; lane < 4; lane++)
+        if (!seen[lane]) begin
+          register_read(ADDRESS_ARRIVAL + 15'(4 * lane), value);
+          if (value[31]) begin
+            seen[lane] = 1;
+            arrival[lane] = int'(value[11:0]);
+          end
+        end
+    if (seen != 4'hF)
+      fail($sformatf("ARRIVAL not valid on lanes %b after %0d core cycles", ~seen, limit_cycles));
+    note($sformatf("ARRIVAL %0d %0d %0d %0d, -1 where not read", arrival[0], arrival[1], arrival[2], arrival[3]));
+  endtask
+
+  // ARRIVAL exact on the lanes that read, and invalid on the lanes held in reset
+  task automatic check_lane_arrivals(bit [3:0] lanes, longint marker, string when);
+    logic [31:0] value;
+    int earliest;
+    int latest;
+    for (int lane = 0; lane < 4; lane++) begin
+      register_read(ADDRESS_ARRIVAL + 15'(4 * lane), value);
+      if (!lanes[lane]) begin
+        if (value[31])
+          fail($sformatf("%s: ARRIVAL%0d is %08h with lane %0d in reset", when, lane, value, lane));
+        continue;
+      end
+      arrival_counts(lane, marker, earliest, latest);
+      if (!value[31] || (int'(value[11:0]) != earliest && int'(value[11:0]) != latest))
+        fail($sformatf("%s: ARRIVAL%0d is %08h, expected %0d or %0d", when, lane, value, earliest, latest));
+    end
+  endtask
+
+  function automatic int largest_arrival(int arrival[4]);
+    int largest;
+    largest = 0;
+    foreach (arrival[lane])
+      if (arrival[lane] > largest)
+        largest = arrival[lane];
+    return largest;
+  endfunction
+
+  // Clear every error counter by writing it
+  task automatic clear_counters();
+    for (int lane = 0; lane < 4; lane++) begin
+      register_write(ADDRESS_PARITY_ERRORS + 15'(16 * lane), 32'hFFFF_FFFF);
+      register_write(ADDRESS_BXNUM_ERRORS + 15'(16 * lane), 32'hFFFF_FFFF);
+      register_write(ADDRESS_ALIGN_ERRORS + 15'(16 * lane), 32'hFFFF_FFFF);
+    end
+    register_write(ADDRESS_BXZ_ERRORS, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic check_latency(string when);
+    if (worst_latency == 0.0) begin
+      fail($sformatf("%s: no event latency measured", when));
+      return;
+    end
+    note($sformatf("%s: latency %0.2f to %0.2f core cycles, limit %0d", when, best_latency, worst_latency,
+                   LATENCY_LIMIT));
+    if (worst_latency > real'(LATENCY_LIMIT))
+      fail($sformatf("%s: latency %0.2f core cycles, over %0d", when, worst_latency, LATENCY_LIMIT));
+  endtask
+
+  // Rewrite a few loaded words of some tables with new contents
+  task automatic rewrite_tables(bit [7:0] tables, int words);
+    rewritten_words.delete();
+    for (int table_index = 0; table_index < TABLES; table_index++)
+      if (tables[table_index])
+        for (int index = 2; index < 2 + words; index++) begin
+          int address;
+          logic [31:0] word;
+          address = loaded_addresses[table_index][index];
+          do
+            word = {2'($urandom), draw_energy(), draw_energy(), draw_energy()};
+          while (word[29:0] == model.tables[table_index][address][29:0]);
+          register_write(table_address(table_index, address), word);
+          rewritten_words.push_back(table_index * TABLE_WORDS + address);
+        end
+    note($sformatf("%0d table words rewritten", rewritten_words.size()));
+  endtask
+
+  // Count the lookups of each rewritten word by the frames of an event range
+  task automatic check_rewritten_used(longint from_frame, longint to_frame, string when);
+    string text;
+    text = "";
+    foreach (rewritten_words[index]) begin
+      int table_index;
+      int address;
+      int uses;
+      table_index = rewritten_words[index] / TABLE_WORDS;
+      address = rewritten_words[index] % TABLE_WORDS;
+      uses = 0;
+      for (longint frame = from_frame; frame < to_frame; frame++)
+        if (sent_index[table_index / 2][history_slot(frame)] == frame)
+          for (int ring = 0; ring < RINGS; ring++)
+            if (frame_primitive(sent_frame[table_index / 2][history_slot(frame)], 2 * ring + table_index % 2)
+                == 9'(address))
+              uses++;
+      text = {text, $sformatf(" %0d", uses)};
+      if (uses == 0)
+        fail($sformatf("%s: word %0d of table %0d was not looked up", when, address, table_index));
+    end
+    note($sformatf("%s: lookups of the rewritten words%s", when, text));
+  endtask
+
+  // Lane 2 held in its own reset with its clock stopped from power-up, and the block brought up on the other
+  // three by the programming sequence of the integration notes
+  task automatic run_lane_held();
+    int spread[4];
+    int arrival[4];
+    int offset;
+    int events;
+    longint first_bx_zero;
+    longint release_at;
+    logic [31:0] value;
+    real completed;
+    events = 400;
+    lane_clock_stopped[2] = 1;
+    lanes_held = 4'b0100;
+    spread = '{8, 20, 0, 0};
+    place_delays(60, spread);
+    first_bx_zero = core_cycle + PRESET_BX_ZERO;
+
+    // Shift the lanes until the latest one becomes readable in slot cycle 0, which waits longest for release
+    for (int shift = 0; shift < 4 && arrival_slot(3, lane_delay_words[3], first_bx_zero + 1) != 0; shift++)
+      foreach (lane_delay_words[lane])
+        lane_delay_words[lane]++;
+    bring_up(first_bx_zero, 3);
+    note("lane 2 in reset with its clock stopped since power-up; step 1, the tables");
+    load_tables(PRESET_WORDS);
+    register_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(code_limit), 6'b0, 10'($urandom % 64)});
+    if (core_cycle > first_bx_zero - 50)
+      fail($sformatf("the tables took until cycle %0d, past bx_zero in cycle %0d", core_cycle, first_bx_zero));
+
+    note("step 2, bx_zero, then OFFSET0 once STATUS shows valid BX timing");
+    do
+      register_read(ADDRESS_STATUS, value);
+    while (!value[0] && core_cycle < first_bx_zero + 200);
+    if (!value[0])
+      fail("STATUS shows no valid BX timing after bx_zero");
+    register_write(ADDRESS_OFFSET, 32'h0);
+    completed = $realtime;
+    check_distances(4'b1011, 0, completed, 3.0, real'(ORBIT), "OFFSET0 write");
+
+    note("step 3, ARRIVAL valid on lanes 0, 1 and 3, and not on lane 2");
+    poll_arrivals(4'b1011, arrival, SLOT * 200);
+    check_lane_arrivals(4'b1011, 0, "with lane 2 held");
+    report_status(32'hB01, 32'hFF3, "with lanes 0, 1 and 3 holding and HOLD set");
+
+    note("step 4, every OFFSET at the largest arrival plus 1");
+    offset = (largest_arrival(arrival) + 1) % ORBIT;
+    write_offsets(offset);
+
+    note("step 5, HOLD cleared");
+    register_write(ADDRESS_CTRL, 32'h0);
+    release_at = release_cycle(1, offset);
+    open_epoch(release_at, ORBIT, offset);
+    note($sformatf("offsets %0d, release expected in cycle %0d", offset, release_at));
+
+    note("step 6, error counters cleared");
+    clear_counters();
+    wait_cycle(release_at + SLOT * 40);
+    report_status(32'h0B3, 32'hFF3, "running with lane 2 held");
+    check_lane_arrivals(4'b1011, ORBIT, "running with lane 2 held");
+    wait_cycle(release_at + SLOT * events);
+    check_counters_zero("with lane 2 held");
+    check_latency("with lane 2 held");
+    if (events_checked < events - 10)
+      fail($sformatf("only %0d events were checked", events_checked));
+    note("lane 2's six towers checked for the link error and the other six against the model");
+    report_figures(0);
+  endtask
+
+  // All four lanes run, then lane 3 loses its clock and stays in reset across a table change under HOLD
+  task automatic run_lane_dropped();
+    int spread[4];
+    int offset;
+    longint event_number;
+    longint release_at;
+    offset = 18;
+    spread = '{12, 0, 20, 6};
+    place_delays(offset, spread);
+    preset_start(PRESET_WORDS, offset, core_cycle + PRESET_BX_ZERO, 3);
+    wait_cycle(release_cycle(0, offset) + SLOT * 200);
+    report_status(32'hF3, 32'hFF3, "with every lane running");
+
+    // Stop the clock just after an edge and assert the reset with it, so that no frame goes missing first
+    @(posedge rx_clk[3]);
+    #(lane_period / 4.0);
+    lane_clock_stopped[3] = 1;
+    rst_rx_n[3] = 0;
+    event_number = (core_cycle - epochs[$].release_cycle) / SLOT + epochs[$].base_frame;
+    flag_lane(3, event_number - 1, event_number + 2, 0);
+    flag_lane(3, event_number + 2, NEVER, 1);
+    note($sformatf("lane 3's clock stopped and rst_rx3_n held low while event %0d was read", event_number));
+    wait_cycle(core_cycle + SLOT * 200);
+    report_status(32'h073, 32'hFF3, "with lane 3 held");
+    check_counters_zero("with lane 3 held");
+
+    note("HOLD set, table words rewritten, HOLD cleared");
+    cut_epoch(core_cycle, NEVER);
+    register_write(ADDRESS_CTRL, 32'h1);
+    epochs[$].cut_to = core_cycle + 3;
+    wait_cycle(core_cycle + 30);
+    report_status(32'h001, 32'h0F3, "with HOLD set and lane 3 held");
+    rewrite_tables(8'b0011_0011, 2);
+    register_write(ADDRESS_CTRL, 32'h0);
+    if (core_cycle > bx_zero_cycles[1] - 300)
+      fail("HOLD cleared too close to the next BX-zero frames");
+    release_at = release_cycle(1, offset);
+    open_epoch(release_at, ORBIT, offset);
+    note($sformatf("release expected in cycle %0d", release_at));
+    wait_cycle(release_at + SLOT * 40);
+    report_status(32'h073, 32'hFF3, "running again with lane 3 held");
+    check_lane_arrivals(4'b0111, ORBIT, "running again with lane 3 held");
+    wait_cycle(release_at + SLOT * 300);
+    check_counters_zero("after the table change with lane 3 held");
+    check_rewritten_used(ORBIT, ORBIT + 290, "after the table change");
+    note("lane 3's six towers checked for the link error and the other six against the new tables");
+    report_figures(0);
+  endtask
+
   // Give each run with traffic its own fine-grain code limit, so that every limit is met
   task automatic run_test();
+    string rule_tests[$];
+    string following;
     case (test_name)
       "errors": code_limit = 1;
       "bx_zero": code_limit = 2;
@@ -2259,8 +2669,38 @@ task automatic run_overflow();
         run_reset_lane_sweep();
       end
       "reset_all": run_reset_all();
+      "lane_held", "lane_dropped": rule_tests.push_back(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Take a test of release 1.2's rules to follow, which starts from every reset
+    if ($value$plusargs("then=%s", following)) begin
+      if (following inside {"lane_held", "lane_dropped"})
+        rule_tests.push_back(following);
+      else
+        fail($sformatf("test %s cannot follow another", following));
+    end
+    foreach (rule_tests[index]) begin
+      if (index > 0 || rule_tests[0] != test_name) begin
+        note($sformatf("%s follows, after %0d errors in the run", rule_tests[index], failures));
+        run_label = {run_label, " then ", rule_tests[index]};
+        restart_bench();
+        test_name = rule_tests[index];
+      end
+      run_rule_test(rule_tests[index]);
+    end
+  endtask
+
+  // Run a test of release 1.2's rules, from this one place, so that the simulator builds it once
+  task automatic run_rule_test(string name);
+    int errors_before;
+    errors_before = failures;
+    case (name)
+      "lane_held": run_lane_held();
+      "lane_dropped": run_lane_dropped();
+      default: ;
+    endcase
+    note($sformatf("done with %0d errors", failures - errors_before));
   endtask
 
   // Watchdog
@@ -2286,6 +2726,7 @@ task automatic run_overflow();
       sent_index[lane][slot] = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    run_label = test_name;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.3167;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -2310,7 +2751,7 @@ task automatic run_overflow();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, failures);
+      $display("BENCH FAIL %s: %0d errors", run_label, failures);
     end
     $finish;
   end
