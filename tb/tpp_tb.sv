@@ -2249,6 +2249,9 @@ task automatic run_overflow();
   // reset. Sign-off takes twelve runs at most, and the bench already has twelve.
 
   localparam int LATENCY_LIMIT = 21;
+  localparam int BUFFER_ENTRIES = EB_DEPTH / 2;
+  // Lane words between the earliest and the latest lane of the full buffer test, 9 BX
+  localparam int SPREAD_WORDS = 36;
 
   int rewritten_words[$];
 
@@ -2384,6 +2387,25 @@ task automatic run_overflow();
     return (core_edge_at(readable_cycle(lane, frame)) - from_time) / (SLOT * core_period);
   endfunction
 
+  // Write a register so that the access completes on the bus near a target time
+  // The latency comes from a write of FINE_GRAIN with its own value just before, started after an hclk edge as
+  // the timed write is. That write does not resynchronize.
+  task automatic write_completing_near(logic [14:0] address, logic [31:0] value, real target, output real completed);
+    real started;
+    real latency;
+    @(posedge hclk);
+    started = $realtime;
+    register_write(ADDRESS_FINE_GRAIN, model.fine_grain);
+    latency = $realtime - started;
+    if ($realtime + host_period + latency > target)
+      fail($sformatf("write to %04h cannot complete by %0.1f ns", address, target));
+    do
+      @(posedge hclk);
+    while ($realtime + latency < target - host_period / 2.0);
+    register_write(address, value);
+    completed = $realtime;
+  endtask
+
   // Give each lane's distance from a completed write to its next BX-zero frame, within a range
   task automatic check_distances(bit [3:0] lanes, longint marker, real completed, real least, real most, string what);
     string text;
@@ -2398,6 +2420,14 @@ task automatic run_overflow();
                          distance, marker, lane, least, most));
       end
     note($sformatf("%s completed, BX-zero frame %0d readable%s BX later on lanes %b", what, marker, text, lanes));
+  endtask
+
+  // Check that every lane has held a BX-zero frame long enough to fill its buffer
+  task automatic check_buffers_full(longint marker, string when);
+    for (int lane = 0; lane < 4; lane++)
+      if (core_cycle < readable_cycle(lane, marker) + SLOT * (BUFFER_ENTRIES / 2 + 2))
+        fail($sformatf("%s: lane %0d's buffer cannot be full yet", when, lane));
+    report_status(32'hF01, 32'hFF3, when);
   endtask
 
   // Read STATUS, report it and check it
@@ -2639,6 +2669,104 @@ task automatic run_overflow();
     report_figures(0);
   endtask
 
+  // Full buffers at a resynchronization: the OFFSET0 write of the programming sequence with every lane holding
+  // under HOLD, then two rounds of HOLD set, a table change and HOLD cleared, each write shortly before the next
+  // BX-zero frames
+  task automatic run_full_buffers();
+    int spread[4];
+    int arrival[4];
+    int offset;
+    int earliest_lane;
+    int latest_lane;
+    longint first_bx_zero;
+    longint release_at;
+    real completed;
+    real target;
+    logic [31:0] value;
+    earliest_lane = 2;
+    latest_lane = 1;
+    spread = '{18, 0, SPREAD_WORDS, 9};
+    place_delays(30, spread);
+    first_bx_zero = core_cycle + 400;
+    for (int shift = 0; shift < 4 && arrival_slot(latest_lane, lane_delay_words[latest_lane], first_bx_zero + 1) != 0;
+         shift++)
+      foreach (lane_delay_words[lane])
+        lane_delay_words[lane]++;
+    bring_up(first_bx_zero, 8);
+
+    note("step 1, the tables, with HOLD set from reset and bx_zero during the load");
+    load_tables(PRESET_WORDS);
+    register_write(ADDRESS_FINE_GRAIN, {13'b0, 3'(code_limit), 6'b0, 10'($urandom % 64)});
+    if (core_cycle < first_bx_zero)
+      fail($sformatf("the tables were loaded by cycle %0d, before bx_zero in cycle %0d", core_cycle, first_bx_zero));
+    register_read(ADDRESS_STATUS, value);
+    if (!value[0])
+      fail("STATUS shows no valid BX timing after bx_zero");
+    check_buffers_full(0, "every lane holding its first BX-zero frame");
+    check_lane_arrivals(4'hF, 0, "every lane holding its first BX-zero frame");
+
+    note("step 2, OFFSET0 written 10 to 19 BX before the next BX-zero frames");
+    target = core_edge_at(readable_cycle(earliest_lane, ORBIT)) - 10.0 * SLOT * core_period;
+    write_completing_near(ADDRESS_OFFSET, 32'h0, target, completed);
+    check_distances(4'hF, ORBIT, completed, 9.0, 20.0, "OFFSET0 write");
+
+    note("step 3, ARRIVAL of the frames that followed the write");
+    poll_arrivals(4'hF, arrival, SLOT * 200);
+    check_lane_arrivals(4'hF, ORBIT, "after OFFSET0 was written with full buffers");
+
+    note("steps 4 and 5, every OFFSET at the largest arrival plus 1, HOLD cleared");
+    offset = (largest_arrival(arrival) + 1) % ORBIT;
+    write_offsets(offset);
+    register_write(ADDRESS_CTRL, 32'h0);
+    release_at = release_cycle(2, offset);
+    open_epoch(release_at, 2 * ORBIT, offset);
+    clear_latency();
+    note($sformatf("offsets %0d, release expected in cycle %0d", offset, release_at));
+    wait_cycle(release_at + SLOT * 40);
+    report_status(32'hF3, 32'hFF3, "after the release that followed the OFFSET0 write");
+    check_lane_arrivals(4'hF, 2 * ORBIT, "after the release that followed the OFFSET0 write");
+    wait_cycle(release_at + SLOT * 200);
+    check_latency("after the OFFSET0 write with full buffers");
+    check_counters_zero("after the OFFSET0 write with full buffers");
+
+    // Clear HOLD first with the earliest lane's frame 10 BX away, then with the latest lane's 27 BX away
+    // Every OFFSET is written again under HOLD from the ARRIVAL values of the running block, which came from
+    // buffers that were not full, so that the release of each round rests on no ARRIVAL before it.
+    for (int round = 0; round < 2; round++) begin
+      int orbit;
+      orbit = 2 + 2 * round;
+      note($sformatf("round %0d: ARRIVAL read while running, then HOLD set", round + 1));
+      poll_arrivals(4'hF, arrival, SLOT * 50);
+      offset = (largest_arrival(arrival) + 1) % ORBIT;
+      cut_epoch(core_cycle, NEVER);
+      register_write(ADDRESS_CTRL, 32'h1);
+      epochs[$].cut_to = core_cycle + 3;
+      rewrite_tables(8'hFF, 1);
+      write_offsets(offset);
+      note($sformatf("offsets %0d written with HOLD set", offset));
+      for (int lane = 0; lane < 4; lane++)
+        wait_cycle(readable_cycle(lane, longint'(orbit + 1) * ORBIT) + SLOT * (BUFFER_ENTRIES / 2 + 4));
+      check_buffers_full(longint'(orbit + 1) * ORBIT, "every lane holding with HOLD set");
+      check_lane_arrivals(4'hF, longint'(orbit + 1) * ORBIT, "every lane holding with HOLD set");
+      if (round == 0)
+        target = core_edge_at(readable_cycle(earliest_lane, longint'(orbit + 2) * ORBIT)) - 10.0 * SLOT * core_period;
+      else
+        target = core_edge_at(readable_cycle(latest_lane, longint'(orbit + 2) * ORBIT)) - 27.0 * SLOT * core_period;
+      write_completing_near(ADDRESS_CTRL, 32'h0, target, completed);
+      check_distances(4'hF, longint'(orbit + 2) * ORBIT, completed, 9.0, 28.0, "HOLD clear");
+      release_at = release_cycle(orbit + 2, offset);
+      open_epoch(release_at, longint'(orbit + 2) * ORBIT, offset);
+      clear_latency();
+      wait_cycle(release_at + SLOT * 40);
+      report_status(32'hF3, 32'hFF3, "after the release that followed the HOLD clear");
+      check_lane_arrivals(4'hF, longint'(orbit + 2) * ORBIT, "after the release that followed the HOLD clear");
+      wait_cycle(release_at + SLOT * 200);
+      check_latency($sformatf("after HOLD cleared with full buffers, round %0d", round + 1));
+      check_counters_zero($sformatf("after HOLD cleared with full buffers, round %0d", round + 1));
+    end
+    report_figures(0);
+  endtask
+
   // Give each run with traffic its own fine-grain code limit, so that every limit is met
   task automatic run_test();
     string rule_tests[$];
@@ -2669,13 +2797,13 @@ task automatic run_overflow();
         run_reset_lane_sweep();
       end
       "reset_all": run_reset_all();
-      "lane_held", "lane_dropped": rule_tests.push_back(test_name);
+      "lane_held", "lane_dropped", "full_buffers": rule_tests.push_back(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Take a test of release 1.2's rules to follow, which starts from every reset
     if ($value$plusargs("then=%s", following)) begin
-      if (following inside {"lane_held", "lane_dropped"})
+      if (following inside {"lane_held", "lane_dropped", "full_buffers"})
         rule_tests.push_back(following);
       else
         fail($sformatf("test %s cannot follow another", following));
@@ -2698,6 +2826,7 @@ task automatic run_overflow();
     case (name)
       "lane_held": run_lane_held();
       "lane_dropped": run_lane_dropped();
+      "full_buffers": run_full_buffers();
       default: ;
     endcase
     note($sformatf("done with %0d errors", failures - errors_before));
