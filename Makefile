@@ -207,15 +207,29 @@ SIGNOFF_LP      := signoff run -j $(THREADS) signoff/tpp_lp.toml
 .PHONY: lp-source lp-synth lp-place lp-route lp-layout lp-fill bench-lp early-lp equivalence-lp \
         equivalence-lp-release
 
-$(eval $(call content_stamp,lp_source,design.json $(LP_UNITS) scripts/level_design.py,,$(ECO1_DESIGN)))
+# Tests of release 1.2's rules for lane resets and full buffers
+# Sign-off takes twelve runs at most, and the bench has twelve, so each of these tests follows a short run in
+# its simulation, after every reset. Releases 1.0 and 1.1 keep the lane reset and the seek that these tests
+# fail, so only this level lists them.
+LP_FOLLOW := reset_host:lane_held streams:lane_dropped window:full_buffers
+
+$(eval $(call content_stamp,lp_source,design.json $(LP_UNITS) scripts/level_design.py,LP_FOLLOW=$(LP_FOLLOW),$(ECO1_DESIGN)))
 
 lp-source: $(LP_DESIGN)
 
 $(LP_DESIGN): $(STAMPS)/lp_source.sha256
 	@echo "release 1.2: $(words $(LP_UNITS)) units from rtl_lp, the bench from $(ECO1_SRC)"
 	@mkdir -p $(@D)
-	python3 scripts/level_design.py design.json --units rtl_lp --bench $(ECO1_SRC) > $@.partial
+	python3 scripts/level_design.py design.json --units rtl_lp --bench $(ECO1_SRC) \
+	  $(addprefix --follow ,$(LP_FOLLOW)) > $@.partial
 	mv $@.partial $@
+
+# One bench test on the sources of release 1.2, without sign-off
+.PHONY: sim-lp
+sim-lp: private RTL_FILES := $(LP_RTL_FILES)
+sim-lp: private BENCH_FILES := $(addprefix $(ECO1_SRC)/,$(BENCH_FILES))
+sim-lp: $(LP_DESIGN)
+	$(call simulate,$(BUILD)/sim-lp,$(TEST))
 
 $(eval $(call content_stamp,lp_synth,$(LP_RTL_FILES) $(SDC_FILES) $(TOOL_INPUTS),EB_DEPTH=$(EB_DEPTH) SYNTH_CELLS=platform))
 
