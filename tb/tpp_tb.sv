@@ -2476,7 +2476,8 @@ task automatic run_overflow();
       end
       arrival_counts(lane, marker, earliest, latest);
       if (!value[31] || (int'(value[11:0]) != earliest && int'(value[11:0]) != latest))
-        fail($sformatf("%s: ARRIVAL%0d is %08h, expected %0d or %0d", when, lane, value, earliest, latest));
+        fail($sformatf("%s: ARRIVAL%0d is %0d with valid %0b, expected %0d or %0d", when, lane, value[11:0], value[31],
+                       earliest, latest));
     end
   endtask
 
