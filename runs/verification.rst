@@ -55,6 +55,13 @@ are from the bench at c869067 and the RTL of 4ae39a7.
        exactly, its release on that frame, ``ARRIVAL`` and every error
        counter (``runs/lane_reset_sweep.rst``). The run takes 13.1 s of wall
        time under the sign-off bench
+   * - ``test=lane_held``, ``test=lane_dropped``, ``test=full_buffers``,
+       on ``tpp_lp`` alone
+     - a lane held in its own reset from power-up and across a table
+       change, and full buffers at an ``OFFSET0`` write and at ``CTRL.HOLD``
+       cleared shortly before the BX-zero frames. Each follows a short run
+       in its simulation, after every reset (Tests of the lane reset and
+       seek rules)
 
 Coverage reaches 100% of the RTL's 591 lines and 251 branches. The mutant
 check of the sign-off command caught 28 of 30 mutants over all modules and
