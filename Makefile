@@ -393,21 +393,21 @@ fill-timing-fault:
 	  --level tpp --def $(PLACE_DIR)/6_final.def --gds $(FILLED_GDS) --signoff $(BUILD)/signoff/tpp
 
 # Project sign-off scripts
-# The reports read the final layout with the parasitics that the sign-off run extracted for each
-# corner, and the simulations read its netlist. Each variable can be set on the command line,
+# The reports read the final layout of tpp_lp with the parasitics that its sign-off run extracted
+# for each corner, and the simulations read its netlist. Each variable can be set on the command line,
 # which the bad-input cases use.
 include tools/checks.mk
 
-CHECK_DIR       := $(BUILD)/checks
-CHECK_DEF       ?= $(PLACE_DIR)/6_final.def
-CHECK_SPEF_SLOW ?= $(BUILD)/signoff/tpp/parasitics/slow_1p08V_125C.spef
-CHECK_SPEF_FAST ?= $(BUILD)/signoff/tpp/parasitics/fast_1p32V_m40C.spef
-CHECK_NETLIST   ?= $(PLACE_DIR)/6_final.v
-CHECK_CHAINS    ?= $(PLACE_DIR)/scan_chains.txt
-CHECK_START_DEF ?= $(PLACE_DIR)/3_2_place_start.def
+CHECK_DIR       ?= $(BUILD)/checks/lp
+CHECK_DEF       ?= $(LP_RESULTS)/6_final.def
+CHECK_SPEF_SLOW ?= $(BUILD)/signoff/tpp_lp/parasitics/slow_1p08V_125C.spef
+CHECK_SPEF_FAST ?= $(BUILD)/signoff/tpp_lp/parasitics/fast_1p32V_m40C.spef
+CHECK_NETLIST   ?= $(LP_RESULTS)/6_final.v
+CHECK_CHAINS    ?= $(LP_RESULTS)/scan_chains.txt
+CHECK_START_DEF ?= $(LP_RESULTS)/3_2_place_start.def
 CHECK_SETTINGS  ?= flow/config.mk
-CHECK_SYNTH     ?= $(SYNTH_DIR)/tpp.v
-CHECK_GDS       ?= $(FILLED_GDS)
+CHECK_SYNTH     ?= $(LP_SYNTH)
+CHECK_GDS       ?= $(LP_FILLED)
 CHECK_LEF       ?= $(BUILD)/handoff/tpp.lef
 CELL_LEFS       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                    $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)

@@ -11,6 +11,9 @@ CLOCKS = ["clk_core", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "hclk"]
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 CROSSING_GROUP = "path delay"
+# Crossings that end at a clock gate's enable, such as a reset pin's path through a register's
+# reset arc in the shift mode, are shown apart, since the facts give no clock for a gate
+GATE_ENABLES = "clock gate enables"
 ASYNC_GROUP = "asynchronous"
 
 PIN_LINE = re.compile(r"\s[\^v] (\S+) \((\S+)\)$")
@@ -125,6 +128,7 @@ def read_facts(path):
         raise Failure(f"{path} is missing")
     clocks = set()
     sinks = {}
+    gates = set()
     max_delays = []
     rows = []
     for number, line in enumerate(path.open(), 1):
@@ -133,6 +137,8 @@ def read_facts(path):
             clocks.add(fields[1])
         elif fields[0] == "sink":
             sinks[fields[2].rsplit("/", 1)[0]] = fields[1]
+        elif fields[0] == "cell" and "lgcp" in fields[1]:
+            gates.update(fields[3:])
         elif fields[0] == "sdc" and fields[1] == "set_max_delay":
             max_delays.append(read_max_delay(path, number, fields))
         elif fields[0] == "slack":
@@ -146,7 +152,7 @@ def read_facts(path):
                          "end_pin": fields[5], "start_pin": fields[6]})
     if not rows:
         raise Failure(f"{path}: no slack lines")
-    return clocks, sinks, max_delays, rows
+    return clocks, sinks, gates, max_delays, rows
 
 
 def read_max_delay(path, number, fields):
@@ -194,7 +200,7 @@ def read_scenario(run, mode, corner):
 
     setup_paths = read_report(folder / "setup.rpt")
     hold_paths = read_report(folder / "hold.rpt")
-    clocks, sinks, max_delays, rows = read_facts(folder / "sta.tsv")
+    clocks, sinks, gates, max_delays, rows = read_facts(folder / "sta.tsv")
     missing = [clock for clock in CLOCKS if clock not in clocks]
     if missing:
         raise Failure(f"{folder}/sta.tsv: no clock {', '.join(missing)}")
@@ -220,6 +226,8 @@ def read_scenario(run, mode, corner):
     for row in rows:
         row["crossing"] = is_crossing(row, max_delays)
         row["end_clock"] = sinks.get(row["end_pin"].rsplit("/", 1)[0])
+        if row["end_clock"] is None and row["crossing"] and row["end_pin"].rsplit("/", 1)[0] in gates:
+            row["end_clock"] = GATE_ENABLES
         row["start_clock"] = sinks.get(row["start_pin"].rsplit("/", 1)[0], "port" if "/" not in row["start_pin"] else None)
         row["kind"] = row["check"]
     crossings = [row for row in rows if row["crossing"]]
@@ -244,7 +252,8 @@ def read_scenario(run, mode, corner):
             raise Failure(f"{folder}: {label}: worst {found['slack']:.4f} ns in the facts, {reported['slack']:.4f} ns in the report")
 
     extra = {
-        "crossing": {clock: worst([row for row in crossings if row["end_clock"] == clock]) for clock in CLOCKS},
+        "crossing": {clock: worst([row for row in crossings if row["end_clock"] == clock])
+                     for clock in CLOCKS + [GATE_ENABLES]},
         "recovery": {clock: worst([row for row in recovery if row["end_clock"] == clock]) for clock in CLOCKS},
         "removal": {clock: worst([row for row in removal if row["end_clock"] == clock]) for clock in CLOCKS},
         "crossing_setup": worst([row for row in crossings if row["check"] == "setup"]),
@@ -297,7 +306,7 @@ def print_text(results):
                 item = by_clock[(clock, check)]
                 print(f"  {clock:9s} {check:5s} {slack_text(item):>8s}  {path_text(item)}")
         for label in ("crossing", "recovery", "removal"):
-            for clock in CLOCKS:
+            for clock in CLOCKS + ([GATE_ENABLES] if label == "crossing" else []):
                 item = extra[label][clock]
                 if item:
                     print(f"  {clock:9s} {label:8s} {slack_text(item):>8s}  {path_text(item)}")
@@ -342,8 +351,9 @@ def print_rst(results):
         header = ["Capture clock"] + [f"``{mode}`` {corner} (ns)" for mode, corner in scenarios]
         header += [f"Worst in ``{mode}``" for mode in MODES]
         rows = []
-        for clock in CLOCKS:
-            row = [literal(clock)] + [slack_text(results[scenario][2][label][clock]) for scenario in scenarios]
+        for clock in CLOCKS + ([GATE_ENABLES] if label == "crossing" else []):
+            row = [literal(clock) if clock in CLOCKS else clock]
+            row += [slack_text(results[scenario][2][label][clock]) for scenario in scenarios]
             for mode in MODES:
                 item = worst([results[scenario][2][label][clock] for scenario in scenarios
                               if scenario[0] == mode and results[scenario][2][label][clock]])
