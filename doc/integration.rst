@@ -6,10 +6,11 @@ to TopMetal1 and leaves TopMetal2 to the chip. Place it with its west edge
 toward the lane deserializers, its east edge toward the output serializers
 and its southwest corner at the core clock pin and the timing decoder. The
 die is 2111.04 by 1319.22 um, fixed since RTL freeze. Every figure in these
-notes comes from the views and the sign-off report of the release 1.1 run,
-``make release`` on a clean clone of 02b771f (``runs/release_1_1.rst``), as
-``make handoff-figures`` printed them. Release 1.1 is release 1.0 with ECO 1;
-what it changes for you is under Changes in 1.1.
+notes comes from the views and the sign-off report of release 1.2, the
+layout of e6e3fa7 (``make signoff SIGNOFF_FLAGS=--record``,
+``runs/resets_and_seek.rst``), as ``make handoff-figures`` printed them.
+Use release 1.2 of that build alone: the earlier releases carry three faults
+and are withdrawn (Releases, below).
 
 Views
 -----
@@ -19,7 +20,7 @@ after the sign-off command and the project's scripts, and puts it in
 ``build/handoff/``. ``make handoff`` alone does the same from the last
 routed database, and stops when the DEF or GDS is missing or older than the
 database. Each view is read back, and the step stops on the first fault. In
-the release 1.1 run it took 70 s with 8 threads. Its logs are in
+the release 1.2 run it took 66 s with 8 threads. Its logs are in
 ``build/handoff/logs/``.
 
 .. list-table::
@@ -81,29 +82,29 @@ late, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 1.343 / 1.496
-     - 0.850 / 0.949
-     - 0.581 / 0.646
+     - 1.381 / 1.844
+     - 0.873 / 1.155
+     - 0.594 / 0.765
    * - ``rx_clk0``
-     - 0.729 / 0.860
-     - 0.461 / 0.549
-     - 0.317 / 0.372
+     - 0.780 / 1.063
+     - 0.488 / 0.665
+     - 0.318 / 0.436
    * - ``rx_clk1``
-     - 0.726 / 0.867
-     - 0.460 / 0.558
-     - 0.317 / 0.379
+     - 0.758 / 1.070
+     - 0.472 / 0.679
+     - 0.307 / 0.455
    * - ``rx_clk2``
-     - 0.806 / 0.939
-     - 0.518 / 0.605
-     - 0.356 / 0.413
+     - 0.802 / 1.078
+     - 0.498 / 0.691
+     - 0.326 / 0.464
    * - ``rx_clk3``
-     - 0.782 / 0.921
-     - 0.501 / 0.601
-     - 0.341 / 0.410
+     - 0.748 / 1.014
+     - 0.467 / 0.645
+     - 0.303 / 0.433
    * - ``hclk``
-     - 0.761 / 0.769
-     - 0.495 / 0.500
-     - 0.342 / 0.348
+     - 0.818 / 0.832
+     - 0.512 / 0.520
+     - 0.340 / 0.348
 
 The shift models carry the same insertion as the functional models of their
 corner.
@@ -169,13 +170,13 @@ at 40 ns.
      - southwest corner
      - 8.3167
      - 3.0
-     - 1.573
+     - 1.905
      - 0.6
    * - ``rx_clk0`` to ``rx_clk3``
      - west edge, middle of the lane
      - 6.23753
      - 1.2
-     - 0.951 to 1.030
+     - 1.094 to 1.162
      - 0.5
    * - ``hclk``
      - north edge, middle of the AHB pins
@@ -203,9 +204,9 @@ so the chip grid may cross it anywhere. The array supply of the SRAMs is
 joined to VDD inside the block.
 
 The block's static drop is limited to 3% of the supply, counted from its
-pins. Sign-off read 0.051% (0.61 mV) with the supplies ideal at the
-TopMetal1 pins, at a power of 73.5 mW (7.8 mW in the clocks, 31.5 mW in the
-SRAMs, 0.011 mW leakage). The drop of the chip grid down to these pins adds to it, so plan
+pins. Sign-off read 0.058% (0.70 mV) with the supplies ideal at the
+TopMetal1 pins, at the power in traffic of 72.4 mW (6.6 mW in the clocks,
+43.2 mW in the SRAMs, 0.011 mW leakage). The drop of the chip grid down to these pins adds to it, so plan
 the chip grid to keep the two together within the chip's own budget.
 
 Resets
@@ -290,41 +291,76 @@ A table access while ``CTRL.HOLD`` is 0 gets an ERROR response. To change a
 table later, set ``CTRL.HOLD``, which stops the event flow, and repeat steps
 1 and 5. The register map is in the interface document.
 
-Changes in 1.1
---------------
+Releases
+--------
 
-Release 1.1 is release 1.0 with ECO 1, made on the routed database of 1.0.
-The outline, the pins and their order, the supply straps, the placement of
-every 1.0 cell and the clock trees are those of 1.0, so a chip floorplan made
-for 1.0 takes 1.1 unchanged. What changes for you:
+Release 1.2 is the level ``tpp_lp``: the function, registers, ``ID``
+(0x54505002) and pins of release 1.1, at lower power, on a new layout in the
+outline of release 1.0, with the pins, pin order, supply straps and SRAM
+places of 1.0. A chip floorplan made for 1.0 or 1.1 takes it unchanged at the
+block's edge. The build to use is the layout of e6e3fa7, with the RTL of
+089e9dc.
+
+Releases 1.0 and 1.1, and the release 1.2 build of a39a4b1, carry three
+faults and must not be used:
+
+- A lane held in its own reset stops every event.
+- After a resynchronization with full buffers, the arrival is recorded late
+  and a reader can miss its release, so the latency grows or the block runs
+  an orbit late with alignment errors.
+- A core reset just before an ``hclk`` edge can leave ``ahb_hreadyout`` low
+  until ``hresetn``, or leave a request standing that the core performs after
+  its reset.
+
+The specification (Resets, Lane reader and deskew) and the interface give
+the mended behaviour. Against 1.1, release 1.2 changes for you:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.0
      - Release 1.1
-   * - ``ID``
-     - 0x54505001
-     - 0x54505002
-   * - ``TOWER_MASK`` at 0x014
-     - reserved, ERROR response
-     - twelve tower mask bits, reset 0 (interface document, Register map)
-   * - cells
-     - 31,626 placed cells without fill
-     - 678 added and 361 removed by ECO 1, one resized in place, none moved
-   * - GDS
-     - routed block with fill cells
-     - the same, with metal fill on Metal1 to TopMetal1 and Activ fill, none
-       on TopMetal2 (on the 1.0 GDS the metals reach 37% to 47% and Activ
-       36%, ``runs/density.rst``)
-   * - abstract
-     - obstructions over the SRAMs and the routed areas
-     - obstructions on Metal1 to TopMetal1 over the whole die, since the
-       fill covers the channels that 1.0 left open
-   * - timing models, netlist, parasitics
-     - of the 1.0 database
-     - of the ECO 1 database, from the same steps
+     - Release 1.2
+   * - a lane held in reset
+     - no event leaves
+     - events leave with that lane's towers flagged, as long as one lane
+       reads
+   * - a resynchronization
+     - each reader seeks through what its buffer holds
+     - each reader drops what its buffer holds and takes the first BX-zero
+       frame that becomes readable after it
+   * - a core reset during a bridge access
+     - ERROR at once, or a hang with unequal paths
+     - ERROR from the second ``hclk`` edge after the fall; an access that
+       completes before gets the core's result
+   * - power in traffic (workload run, 95,000 to 190,000 ns, typical)
+     - 89.0 mW for the 1.1 RTL on the layout of 1.2 (not measured on the
+       1.1 layout)
+     - 72.4 mW, 60.4 mA at 1.2 V
+   * - static IR drop inside the block
+     - 0.61 mV at 73.5 mW
+     - 0.70 mV (0.058%) at 72.4 mW
+   * - placed cells without fill
+     - 31,933
+     - 31,380
+   * - clock insertion in the timing models, early and late, slow corner
+     - ``clk_core`` 1.343 and 1.496 ns, lanes 0.726 to 0.939 ns, ``hclk``
+       0.761 and 0.769 ns
+     - ``clk_core`` 1.381 and 1.844 ns, lanes 0.748 to 1.078 ns, ``hclk``
+       0.818 and 0.832 ns
+   * - clock insertion in the timing models, fast corner
+     - ``clk_core`` 0.581 and 0.646 ns, lanes 0.317 to 0.413 ns
+     - ``clk_core`` 0.594 and 0.765 ns, lanes 0.303 to 0.464 ns
+
+The views keep their form: the GDS with metal and Activ fill and no
+TopMetal2, the abstract with the same 292 signal pins and two supply pins
+and the same straps, obstructing Metal1 to TopMetal1 over the whole die, five
+timing models (three functional, two shift) with the same pins, the routed
+netlist, three SPEF, two SDC and the pin list, all from the ``tpp_lp``
+database. The port budgets that count from the mean clock arrival follow the
+models' insertion, so your top-level timing must be run again with these
+models. ``make handoff`` builds them from
+``build/pnr/results/ihp-sg13g2/tpp/lp``.
 
 The block brings 0% of TopMetal2. Its GDS holds no shape on that layer, and
 its abstract neither pins nor obstructs TopMetal2 anywhere over the outline of
@@ -333,59 +369,7 @@ its abstract neither pins nor obstructs TopMetal2 anywhere over the outline of
 ``runs/checks.rst``). Your TopMetal2 grid and fill over the block's outline
 must meet the kit's global TopMetal2 density rules, TM2.c (25% at least) and
 TM2.d (70% at most), in the chip's density run. Every other density rule of
-the kit passes in the block's GDS. The views of 1.1 are built by ``make handoff`` from
-``build/pnr/results/ihp-sg13g2/tpp/eco1``. ``make handoff
-HANDOFF_ROUTED=build/pnr/results/ihp-sg13g2/tpp/base`` still gives those of
-1.0, with the filled GDS and the new abstract.
-
-Changes in 1.2
---------------
-
-Release 1.2 is the function of 1.1 at lower power: the same registers,
-``ID`` (0x54505002), throughput and latency, with clock gates and data
-gating inside the block. It is a new layout in the outline of 1.0, with the
-pins, pin order, supply straps and SRAM places of 1.0, so a chip floorplan
-made for 1.0 or 1.1 takes it unchanged at the block's edge. The cells and
-clock trees inside are new. What changes for you:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.1
-     - Release 1.2
-   * - power in traffic (workload run, 95,000 to 190,000 ns, typical)
-     - 89.0 mW for the same RTL on the layout of 1.2 (not measured on the
-       1.1 layout)
-     - 72.2 mW, 60.2 mA at 1.2 V
-   * - power over the whole workload run
-     - 73.5 mW
-     - 55.4 mW
-   * - static IR drop inside the block, at the power in traffic
-     - 0.61 mV at 73.5 mW
-     - 0.69 mV (0.057%)
-   * - placed cells without fill
-     - 31,933
-     - 30,362
-   * - clock insertion in the timing models, early and late, slow corner
-     - ``clk_core`` 1.343 and 1.496 ns, lanes 0.726 to 0.939 ns, ``hclk``
-       0.761 and 0.769 ns
-     - ``clk_core`` 1.465 and 1.867 ns, lanes 0.739 to 1.058 ns, ``hclk``
-       0.661 and 0.676 ns
-   * - clock insertion in the timing models, fast corner
-     - ``clk_core`` 0.581 and 0.646 ns, lanes 0.317 to 0.413 ns
-     - ``clk_core`` 0.621 and 0.773 ns, lanes 0.302 to 0.448 ns
-
-The views keep their form: the GDS with metal and Activ fill and no
-TopMetal2, the abstract with the same 292 signal pins and two supply pins
-and the same straps, five timing models (three functional, two shift) with
-the same pins, the routed netlist, three SPEF, two SDC and the pin list, all
-from the ``tpp_lp`` database. The port budgets that count from the mean
-clock arrival follow the models' larger insertion, so your top-level timing
-must be run again with the 1.2 models. ``make handoff`` builds the views of
-1.2 from ``build/pnr/results/ihp-sg13g2/tpp/lp``; ``make handoff
-HANDOFF_ROUTED=build/pnr/results/ihp-sg13g2/tpp/eco1`` still gives those of
-1.1.
+the kit passes in the block's GDS.
 
 Status
 ------

@@ -766,3 +766,351 @@ has +0.795 ns, 0.076 ns less than in 1.0, and is the setup slack that
 sign-off gives for ``shift`` at the slow corner. The new ``tower_mask``
 flops hang on reset nets of the core reset, which may explain it; the path
 was not traced.
+
+Release 1.2
+-----------
+
+The tables below come from the whole sign-off run of the ``tpp_lp`` layout of
+e6e3fa7, with the mended RTL of 089e9dc (``make signoff SIGNOFF_FLAGS=--record``,
+folder ``/var/cache/tpp-b28/signoff/tpp_lp``), printed by::
+
+    python3 scripts/clock_slacks.py --rst build/signoff/tpp_lp
+
+Its checks against the run's summary passed. Crossings that end at a clock
+gate's enable have a row of their own: in ``shift`` the reset pins reach the
+holding gate of each stream through a register's reset arc, under the 6.0 ns
+bound of the reset pins. The least setup of the core clock, +0.667 ns at the
+slow corner, is the bridge's result register, loaded from the register read
+mux of ``tpp_regs``; the least hold, +0.041 ns at the fast corner, is the
+table write data into a calibration SRAM.
+
+.. list-table:: Own path group of each clock, ``func``
+   :header-rows: 1
+
+   * - Capture clock
+     - Check
+     - slow_1p08V_125C (ns)
+     - Endpoint
+     - fast_1p32V_m40C (ns)
+     - Endpoint
+   * - ``clk_core``
+     - setup
+     - +0.667
+     - ``u_bridge.ack_rdata[10]$_DFFE_PP_/D``
+     - +3.475
+     - ``out3_data[2]`` (output setup)
+   * - ``clk_core``
+     - hold
+     - +0.229
+     - ``u_cal3.u_ram.u_sram/A_DIN[14]``
+     - +0.041
+     - ``u_cal3.u_ram.u_sram/A_DIN[14]``
+   * - ``rx_clk0``
+     - setup
+     - +1.622
+     - ``u_buf0.g_entry[4].u_gate.u_cell/GATE`` (clock gating setup)
+     - +2.937
+     - ``u_rx0.data_comma$_DFF_PP0_/D``
+   * - ``rx_clk0``
+     - hold
+     - +0.199
+     - ``u_rx0.data_word[10]$_DFF_PP0_/D``
+     - +0.099
+     - ``u_buf0.g_entry[25].word[4]$_DFF_P_/SCD``
+   * - ``rx_clk1``
+     - setup
+     - +2.388
+     - ``u_buf1.g_entry[38].word[33]$_DFF_P_/D``
+     - +2.938
+     - ``u_rx1.data_word[5]$_DFF_PP0_/D``
+   * - ``rx_clk1``
+     - hold
+     - +0.210
+     - ``u_rx1.data_word[1]$_DFF_PP0_/D``
+     - +0.102
+     - ``u_buf1.g_entry[34].word[18]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - setup
+     - +2.229
+     - ``u_buf2.group_flip[0]$_DFFE_PP0P_/D``
+     - +2.935
+     - ``u_rx2.data_word[2]$_DFF_PP0_/D``
+   * - ``rx_clk2``
+     - hold
+     - +0.205
+     - ``u_rx2.data_word[13]$_DFF_PP0_/D``
+     - +0.106
+     - ``u_buf2.g_entry[10].word[7]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - setup
+     - +1.549
+     - ``u_buf3.g_entry[1].u_gate.u_cell/GATE`` (clock gating setup)
+     - +3.009
+     - ``u_rx3.data_word[5]$_DFF_PP0_/D``
+   * - ``rx_clk3``
+     - hold
+     - +0.227
+     - ``u_rx3.data_word[6]$_DFF_PP0_/D``
+     - +0.104
+     - ``u_buf3.g_entry[27].word[11]$_DFF_P_/SCD``
+   * - ``hclk``
+     - setup
+     - +8.448
+     - ``u_ahb.bridge_write$_DFFE_PN0P_/D``
+     - +10.303
+     - ``u_ahb.bridge_write$_DFFE_PN0P_/D``
+   * - ``hclk``
+     - hold
+     - +0.354
+     - ``u_bridge.held_wdata[24]$_DFFE_PP_/D``
+     - +0.112
+     - ``u_bridge.held_wdata[24]$_DFFE_PP_/D``
+
+.. list-table:: Own path group of each clock, ``shift``
+   :header-rows: 1
+
+   * - Capture clock
+     - Check
+     - slow_1p08V_125C (ns)
+     - Endpoint
+     - fast_1p32V_m40C (ns)
+     - Endpoint
+   * - ``clk_core``
+     - setup
+     - +28.180
+     - ``scan_out[14]`` (output setup)
+     - +29.879
+     - ``scan_out[14]`` (output setup)
+   * - ``clk_core``
+     - hold
+     - +0.229
+     - ``u_cal3.u_ram.u_sram/A_DIN[14]``
+     - +0.041
+     - ``u_cal3.u_ram.u_sram/A_DIN[14]``
+   * - ``rx_clk0``
+     - setup
+     - +29.801
+     - ``u_buf0.g_entry[33].word[8]$_DFF_P_/SCD``
+     - +30.445
+     - ``u_buf0.g_entry[33].word[8]$_DFF_P_/SCD``
+   * - ``rx_clk0``
+     - hold
+     - +0.322
+     - ``u_buf0.g_entry[25].word[4]$_DFF_P_/SCD``
+     - +0.099
+     - ``u_buf0.g_entry[25].word[4]$_DFF_P_/SCD``
+   * - ``rx_clk1``
+     - setup
+     - +29.229
+     - ``u_buf1.g_entry[1].word[25]$_DFF_P_/SCD``
+     - +30.262
+     - ``u_buf1.g_entry[1].word[25]$_DFF_P_/SCD``
+   * - ``rx_clk1``
+     - hold
+     - +0.337
+     - ``u_buf1.g_entry[6].word[32]$_DFF_P_/SCD``
+     - +0.102
+     - ``u_buf1.g_entry[34].word[18]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - setup
+     - +28.819
+     - ``scan_out[8]`` (output setup)
+     - +30.100
+     - ``scan_out[8]`` (output setup)
+   * - ``rx_clk2``
+     - hold
+     - +0.368
+     - ``u_buf2.g_entry[10].word[7]$_DFF_P_/SCD``
+     - +0.106
+     - ``u_buf2.g_entry[10].word[7]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - setup
+     - +28.990
+     - ``scan_out[11]`` (output setup)
+     - +30.179
+     - ``scan_out[11]`` (output setup)
+   * - ``rx_clk3``
+     - hold
+     - +0.329
+     - ``u_buf3.g_entry[27].word[11]$_DFF_P_/SCD``
+     - +0.104
+     - ``u_buf3.g_entry[27].word[11]$_DFF_P_/SCD``
+   * - ``hclk``
+     - setup
+     - +27.848
+     - ``u_ahb.bridge_write$_DFFE_PN0P_/D``
+     - +29.703
+     - ``u_ahb.bridge_write$_DFFE_PN0P_/D``
+   * - ``hclk``
+     - hold
+     - +0.354
+     - ``u_bridge.held_wdata[24]$_DFFE_PP_/D``
+     - +0.112
+     - ``u_bridge.held_wdata[24]$_DFFE_PP_/D``
+
+.. list-table:: Crossings bounded by a maximum delay, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +1.836
+     - +2.695
+     - +0.840
+     - +2.695
+     - ``u_reader0.frame_lo[3]$_DFF_PP0_/D`` from ``u_buf0.g_entry[12].word[3]$_DFF_P_/Q`` (setup)
+     - ``u_stream3.out_data[11]$_DFF_PP0_/RESET_B`` from ``rst_core_n`` (recovery)
+   * - ``rx_clk0``
+     - +2.226
+     - +2.697
+     - +2.226
+     - +2.697
+     - ``u_buf0.u_read_sync.stage1[1]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[1]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf0.u_read_sync.stage1[1]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[1]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk1``
+     - +2.245
+     - +2.702
+     - +2.245
+     - +2.702
+     - ``u_buf1.u_read_sync.stage1[5]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[5]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf1.u_read_sync.stage1[5]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[5]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk2``
+     - +2.225
+     - +2.696
+     - +2.225
+     - +2.696
+     - ``u_buf2.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf2.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+   * - ``rx_clk3``
+     - +2.245
+     - +2.702
+     - +2.245
+     - +2.702
+     - ``u_buf3.u_read_sync.stage1[6]$_DFF_PP0_/D`` from ``u_reader3.rd_gray[6]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf3.u_read_sync.stage1[6]$_DFF_PP0_/D`` from ``u_reader3.rd_gray[6]$_DFFE_PP0P_/Q`` (setup)
+   * - ``hclk``
+     - +2.152
+     - +4.597
+     - +1.154
+     - +3.993
+     - ``u_ahb.ahb_hrdata[16]$_DFF_PN0_/D`` from ``u_bridge.ack_error$_DFFE_PP_/Q`` (setup)
+     - ``u_sync_host_core.stage1$_DFF_PN0_/D`` from ``rst_core_n`` (setup)
+   * - clock gate enables
+     - none
+     - none
+     - +1.065
+     - +3.956
+     - 
+     - ``u_stream3.u_holding_gate.u_cell/GATE`` from ``rst_core_n`` (setup)
+
+.. list-table:: Recovery outside the crossings, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +4.222
+     - +6.570
+     - none
+     - none
+     - ``u_reader1.nearly_full$_DFF_PP0_/RESET_B`` from ``u_rst_rdr1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk0``
+     - +3.885
+     - +5.182
+     - none
+     - none
+     - ``u_rx0.first_word[1]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk1``
+     - +3.855
+     - +5.174
+     - none
+     - none
+     - ``u_rx1.first_word[6]$_DFF_PP0_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk2``
+     - +3.515
+     - +5.047
+     - none
+     - none
+     - ``u_rx2.first_word[2]$_DFF_PP0_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk3``
+     - +3.381
+     - +4.976
+     - none
+     - none
+     - ``u_buf3.write_count[0]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``hclk``
+     - +7.236
+     - +9.809
+     - +26.636
+     - +29.209
+     - ``u_ahb.ahb_hrdata[19]$_DFF_PN0_/RESET_B`` from ``hresetn``
+     - ``u_ahb.ahb_hrdata[19]$_DFF_PN0_/RESET_B`` from ``hresetn``
+
+.. list-table:: Removal, by capture clock
+   :header-rows: 1
+
+   * - Capture clock
+     - ``func`` slow (ns)
+     - ``func`` fast (ns)
+     - ``shift`` slow (ns)
+     - ``shift`` fast (ns)
+     - Worst in ``func``
+     - Worst in ``shift``
+   * - ``clk_core``
+     - +1.034
+     - +0.376
+     - none
+     - none
+     - ``u_buf0.u_write_sync.stage1[5]$_DFF_PP0_/RESET_B`` from ``u_rst_rdr0.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk0``
+     - +1.031
+     - +0.374
+     - none
+     - none
+     - ``u_buf0.u_read_sync.stage2[2]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk1``
+     - +0.868
+     - +0.310
+     - none
+     - none
+     - ``u_buf1.read_count[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk2``
+     - +0.876
+     - +0.312
+     - none
+     - none
+     - ``u_rx2.reference[0]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``rx_clk3``
+     - +0.926
+     - +0.336
+     - none
+     - none
+     - ``u_buf3.u_read_sync.stage1[6]$_DFF_PP0_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
+     - 
+   * - ``hclk``
+     - +2.099
+     - +0.773
+     - +2.099
+     - +0.773
+     - ``u_ahb.bridge_addr[10]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
+     - ``u_ahb.bridge_addr[10]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
+

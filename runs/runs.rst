@@ -369,6 +369,36 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.24% / 54.29% (the layout of ``lp-final``)
      - 732,940 (sign-off)
      - a39a4b1
+   * - ``lp-mend-1``, the mended RTL of 089e9dc with the floorplan guard at 52.5% to 53.5%
+     - floorplan, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53.62% / -
+     - -
+     - 089e9dc
+   * - ``lp-mend-2``, the reset copies sampling the raw reset pins
+     - global placement, stopped on five unconstrained endpoints
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53.63% / -
+     - -
+     - 089e9dc (before its final form)
+   * - ``lp-mend``, ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF OPEN on TM2.c alone, 30 passed, own scripts, hand-off (``resets_and_seek.rst``)
+     - routed, GDS, filled, every check, hand-off
+     - +0.667 / +1.549
+     - 0
+     - +0.041 (func fast)
+     - not read
+     - 0 router violations; KLayout: TM2.c only
+     - 53.63% / 54.68%
+     - 743,661 (sign-off)
+     - e6e3fa7
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
@@ -376,5 +406,6 @@ rows, and ``first_pass.rst``, ``second_pass.rst`` and ``signoff_pass.rst``
 the whole sign-off runs, ``eco.rst`` the ECO stage, ``release.rst`` the
 release build of 1.0, ``eco1.rst`` the runs of ECO 1, ``release_1_1.rst``
 the release build of 1.1, ``power.rst`` the baseline, the power plan and the
-measured steps of release 1.2, and ``release_1_2.rst`` its release build. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
+measured steps of release 1.2, ``release_1_2.rst`` its release build, and
+``resets_and_seek.rst`` the mended RTL of release 1.2 and its layout. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.
