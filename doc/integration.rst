@@ -337,6 +337,9 @@ the mended behaviour. Against 1.1, release 1.2 changes for you:
      - 89.0 mW for the 1.1 RTL on the layout of 1.2 (not measured on the
        1.1 layout)
      - 72.4 mW, 60.4 mA at 1.2 V
+   * - power over the whole workload run
+     - 73.5 mW
+     - 55.6 mW
    * - static IR drop inside the block
      - 0.61 mV at 73.5 mW
      - 0.70 mV (0.058%) at 72.4 mW

@@ -161,6 +161,9 @@ passed, and failed on a copy with one pin moved by 4.78 um.
    * - power in the traffic window (goal 78.0 mW)
      - 72.244 mW
      - 72.430 mW
+   * - power over the whole workload run (``signoff/tpp_lp_whole_run.toml``, ``--only power``)
+     - 55.438 mW
+     - 55.593 mW
    * - least setup with the metal fill
      - +0.943 ns
      - +0.242 ns
