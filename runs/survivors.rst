@@ -14,6 +14,13 @@ the three level runs in the release build of f62c5d4
 (``runs/release_1_2.rst``), and the occupancy mutant and the four of the
 last section from the draw at ``--seed 2`` on ``tpp_eco1``.
 
+Since 089e9dc and the withdrawal of releases 1.0 and 1.1, both targets run
+on ``tpp_lp`` alone: 8 runs on the design and 12 mutants, the deskew mutant
+patched into ``rtl_lp/deskew.sv``. The deskew unit bench follows the running
+flag's new rule and has a phase with lanes held in reset. At 1050deb
+``make survivor-tests`` passed 8 of 8 and ``make survivor-mutants`` killed 12
+of 12 in CI. The runs on ``tpp`` and ``tpp_eco1`` below are those of 07c2698.
+
 Running the tests
 -----------------
 
