@@ -191,6 +191,28 @@ hold is the table write data into ``u_cal3`` at the fast corner. Sign-off's
 mutant check left survivors 8, 22, 90, 103, 104 and 108, each of a kind that
 the survivor tests kill on patched copies (``runs/survivors.rst``).
 
+Release build
+-------------
+
+``make release THREADS=7`` ran on a clean clone of fc1045c, with ``build/``
+linked to an empty folder (``/var/cache/tpp-rel28``), in about 6,150 s. It
+rebuilt the layout in 178 s, byte for byte that of e6e3fa7 (``6_final.def``
+``df2b216b...``, ``6_final.v`` ``31a50aa8...``, and the same filled GDS), kept
++0.2417 ns of setup with the fill, and ran the sign-off of ``tpp_lp`` and its
+release bars side by side, seven threads each::
+
+    signoff: sign-off run tpp_lp passed in 4954 s
+    signoff: sign-off run release FAILED in 4954 s
+    signoff: scripts-lp passed in 252 s
+    signoff: hand-off passed in 68 s
+
+The level run gave ``SIGNOFF OPEN`` with 31 checks passed, ``record`` among
+them (17 of 17 figures within 2% of the committed rows), and TM2.c open. The
+release bars failed on TM2.c alone, with 31 passed and ``record`` passed, as
+they must on a listed row; the bars skip the kit's extra rules for a design
+of over 10,000 cells. The command exits with status 2 for that reason. The
+own scripts, the hand-off views and their checks passed again.
+
 Not checked
 -----------
 

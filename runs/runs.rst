@@ -399,6 +399,16 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.63% / 54.68%
      - 743,661 (sign-off)
      - e6e3fa7
+   * - ``release-1.2-c``, clean clone, ``make release``: the layout equals ``lp-mend``; ``tpp_lp`` SIGNOFF OPEN on TM2.c with ``record`` passed, release bars fail on TM2.c alone
+     - routed, GDS, filled, every check, hand-off
+     - +0.667 / +1.549
+     - 0
+     - +0.041 (func fast)
+     - not read
+     - 0 router violations; KLayout: TM2.c only
+     - 53.63% / 54.68% (the layout of ``lp-mend``)
+     - 743,661 (sign-off)
+     - fc1045c
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
