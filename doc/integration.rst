@@ -215,7 +215,9 @@ Resets
 ``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n`` are asynchronous. They
 may be asserted at any time without a clock and are released through
 two-stage synchronizers in every domain that they clear, so you must not time
-them against a clock. The block bounds the path from each pin to every stage
+them against a clock. A lane reset clears the lane's reader in the core
+domain on the third or fourth core edge after the fall, so the core logic
+that reads the reader never sees it change between edges. The block bounds the path from each pin to every stage
 of its synchronizers to 6.0 ns, and meets that bound from the pin, so the
 chip adds no constraint to it. Keep the clocks of the domains that a reset
 clears running while it is released. ``hresetn`` must be released
@@ -243,7 +245,8 @@ What each reset clears is given in the specification (Resets).
 
 A lane whose deserializer has not locked can be held in reset by its own
 ``rst_rxN_n``. The other lanes are not affected, and the towers that the
-lane feeds are flagged with a link error. The block runs as long as one lane
+lane feeds are flagged with a link error, from the first or second event
+after the one in whose slot the reset falls (specification, Resets). The block runs as long as one lane
 reads: program it as below and leave out the arrival of the lane in reset,
 which stays invalid.
 

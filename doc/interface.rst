@@ -340,8 +340,10 @@ Where requests meet
      - the access is done exactly once or not at all, with the values that
        were held; the next access waits for it
    * - ``rst_rxN_n`` while running
-     - lane N's reader returns to seek and its towers are flagged until it
-       is released again; the other lanes go on, also through a
+     - lane N's reader is cleared on the third or fourth core edge after the
+       fall and returns to seek, and its towers are flagged from the event
+       whose slot cycle 1 ends at or after that edge until it is released
+       and aligned again; the other lanes go on, also through a
        resynchronization while lane N is held in reset
    * - a write to ``TOWER_MASK`` while events flow, from release 1.1
      - every event is masked whole with the old value or whole with the new

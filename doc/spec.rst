@@ -306,12 +306,13 @@ whatever its fiber delay.
 The running flag is set in the slot in which every reader is in the read
 state or held in its lane reset, and at least one reader is in the read
 state. It is cleared by a core reset or a resynchronization. The deskew unit
-sees each reader's reset through two more core stages, so a reader counts as
-held in its lane reset from the second core edge after ``rst_rxN_n`` falls
-to the fourth after it rises. A lane held in reset therefore does not stop the
-events of the others. An event
-is valid when it is read while the running flag is set (the releasing slot
-included). A lane that did not read a good frame for a valid event (seek,
+sees each reader's reset through the same two core stages as the reader, so
+a reader counts as held in its lane reset from the second core edge after
+``rst_rxN_n`` falls (the third, where its clear comes at the fourth) to the
+fourth after it rises. The reader itself is cleared one edge later (Resets).
+A lane held in reset therefore does not stop the events of the others. An
+event is valid when the flag is set at the latest by the edge that ends slot
+cycle 0 of the slot that reads it, so the releasing slot is included. A lane that did not read a good frame for a valid event (seek,
 hold, or any error above) flags the towers that it feeds: bit 15 is set and
 the energy, code, fine-grain and saturation bits of those towers are not
 specified.
@@ -569,9 +570,9 @@ Resets
        the core get ERROR)
      - 100 ns
    * - ``rst_rxN_n``
-     - lane ``N``'s receiver, write pointer and synchronizers, and lane
-       ``N``'s reader in the core domain, except the reader's pair 1
-       register
+     - lane ``N``'s receiver, write pointer and lane-side synchronizers at
+       once, and lane ``N``'s reader, except its pair 1 register, on a core
+       edge (below)
      - 40 ns
    * - ``hresetn``
      - the AHB slave and the host side of the bridge, except the held
@@ -585,22 +586,48 @@ on a later frame. An AHB access in the first three ``hclk`` cycles after
 sees the core leave its reset; a write answered OKAY has taken effect, and
 one answered ERROR has not.
 
-The core and lane resets are asserted asynchronously and released through a
-two-stage synchronizer in every domain that they clear. A lane reset sends
-that lane's reader to seek without counting an alignment error. An event
-whose slot cycle 2 has not ended when ``rst_rxN_n`` falls is flagged, and the
-parity and BX-number counts of that slot may be lost. The reader's
-pair 1 register clears with the core reset only, because ring 2 of an event
-is still looked up from it in slot cycle 0 of the next event, after that
-event's flag has left the reader. ``hresetn`` is
+The core reset and the lane resets are asserted asynchronously and released
+through a two-stage synchronizer in every domain that they clear. Lane
+``N``'s reader is the exception. Core logic that the lane reset does not
+clear reads the reader's outputs (the calibration addresses, the towers'
+link flag, the running flag, ``STATUS``, the error counters and
+``ARRIVALN``), so the reader takes its lane reset through two more core
+stages and is cleared on a core edge. That is the third core edge after
+``rst_rxN_n`` falls, or the fourth where the fall reaches the reader's reset
+synchronizer after the first edge (that path is bounded at 6.0 ns, not to
+the clock) or the first stage of the copy takes it late. The read side of the elastic buffer (the write pointer's
+synchronizer and its decode register) is cleared by the core reset alone and
+follows the write pointer through a lane reset while the reader is held
+clear. The write pointer jumps to 0 when the lane reset falls. Through the
+synchronizer and the decode register, the reader could act on that jump one
+edge after its own clear at the earliest, when both falls are taken at the
+same core edge. The minimum length of 40 ns lets the reader clear before the
+lane's write side is released.
+
+A lane reset sends that lane's reader to seek without counting an alignment
+error. An event is flagged when the reader is cleared at or before the edge
+that ends its slot cycle 1, and it is otherwise judged on what the reader
+read. The event in whose slot ``rst_rxN_n`` falls is therefore judged as
+usual. The next event is flagged, except that it can be judged on its frame
+when the fall is in slot cycle 2 and the clear comes at the fourth edge.
+Every later event is flagged until the lane is aligned again. The parity,
+BX-number and alignment counts of a slot are lost when the reader is cleared
+at or before the edge that ends its slot cycle 2, because the pulses are
+registered at that edge and counted one edge later. The reader's pair 1 register clears
+with the core reset only, because ring 2 of an event is still looked up from
+it in slot cycle 0 of the next event, after that event's flag has left the
+reader.
+
+``hresetn`` is
 released synchronously by the fabric and is used directly. A synchronized
 reset is asserted at once, at any phase of the clock, so logic never reads
 one as data: it goes to reset pins, and to the enables of clock gates that it
 opens during the reset, whose registers it clears or which are loaded again
 before they are read. Where logic reads a reset as a level, it reads a copy
 taken through two more stages, which falls and rises on clock edges like any
-other register. The deskew unit reads the reader resets so (Event numbering
-and the running flag), and the bridge's host side reads the core reset so:
+other register. The lane readers and the deskew unit read the reader resets
+so (Event numbering and the running flag), and the bridge's host side reads
+the core reset so:
 two ``hclk`` stages, cleared by ``hresetn``, take the core domain's
 synchronized reset. The host side thus sees the core in reset from the
 second ``hclk`` edge after ``rst_core_n`` falls until the second after the

@@ -73,8 +73,8 @@ module deskew (
   assign resync = bxz_misplaced | cfg_resync;
 
   // Run once every reader is in step
-  // A reader held in its lane reset is never in read, so it is left out, but one reader at least
-  // must be in read. lane_up is a synchronized copy of the lane resets, which changes on clk edges.
+  // A reader held in its lane reset is left out, but one reader at least must be in read. lane_up
+  // is the copy of the lane resets that also clears the readers, one edge after it falls.
   assign in_step = &(in_read | ~lane_up) & |in_read;
 
   always_ff @(posedge clk or negedge rst_n) begin

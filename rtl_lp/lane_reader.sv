@@ -8,8 +8,8 @@ module lane_reader #(
   localparam int ENTRIES = EB_DEPTH / 2
 ) (
   input  logic                    clk,
-  input  logic                    rst_n,
   input  logic                    core_rst_n,
+  input  logic                    lane_up,
   input  logic                    scan_en,
   input  logic [POINTER_BITS-1:0] wr_count,
   output logic [POINTER_BITS-1:0] rd_gray,
@@ -64,6 +64,7 @@ module lane_reader #(
     return (count >= POINTER_BITS'(ENTRIES)) ? INDEX_BITS'(count - POINTER_BITS'(ENTRIES)) : INDEX_BITS'(count);
   endfunction
 
+  logic                    clear;
   logic [POINTER_BITS-1:0] read_count;
   logic [POINTER_BITS-1:0] free_count;
   logic                    free_step;
@@ -108,6 +109,12 @@ module lane_reader #(
   logic                    arrival_load;
   logic                    arrival_clock;
 
+  // Clear the reader in its lane reset
+  // The lane reset reaches the reader through the two core stages of lane_up, so the reader
+  // clears on a core edge like any register that core logic reads. The core reset alone is
+  // asynchronous here.
+  assign clear = ~lane_up;
+
   // Measure the occupancy
   assign occupancy = count_distance(wr_count, read_count);
   assign present_one = wr_count != read_count;
@@ -116,8 +123,10 @@ module lane_reader #(
   // Flag a hold that has filled the buffer
   // The flag is registered to keep the subtraction off the pointer and select
   // paths, so a full hold is acted on one cycle after it is seen.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      nearly_full <= 1'b0;
+    end else if (clear) begin
       nearly_full <= 1'b0;
     end else begin
       nearly_full <= occupancy >= POINTER_BITS'(ENTRIES - 1);
@@ -142,8 +151,10 @@ module lane_reader #(
   // each entry as it becomes readable, however full the buffer was.
   assign advance = seek_discard | read_take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_count <= '0;
+    end else if (clear) begin
       read_count <= '0;
     end else if (enter_seek) begin
       read_count <= wr_count;
@@ -157,8 +168,11 @@ module lane_reader #(
   // code changes one bit at a time after a drop as well.
   assign free_step = advance | (free_count != read_count);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      free_count <= '0;
+      rd_gray <= '0;
+    end else if (clear) begin
       free_count <= '0;
       rd_gray <= '0;
     end else if (free_step) begin
@@ -178,8 +192,10 @@ module lane_reader #(
                      : advance ? select_step(read_select)
                      : read_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_flip <= '0;
+    end else if (clear) begin
       read_flip <= '0;
     end else begin
       read_flip <= select_next ^ FIRST_ENTRY;
@@ -191,7 +207,7 @@ module lane_reader #(
   // Load the frame register
   // Each pair of the frame register is clocked only in the cycles that load it, and during
   // reset.
-  assign pair0_load = seek_fetch | (read_head & present_one) | ~rst_n;
+  assign pair0_load = seek_fetch | (read_head & present_one) | clear;
   assign pair1_load = read_tail & present_one;
 
   clock_gate u_pair0_gate (
@@ -210,8 +226,11 @@ module lane_reader #(
     .gclk        (pair1_clock)
   );
 
-  always_ff @(posedge pair0_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge pair0_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_hi <= '0;
+      entry_start <= 1'b0;
+    end else if (clear) begin
       frame_hi <= '0;
       entry_start <= 1'b0;
     end else begin
@@ -231,8 +250,10 @@ module lane_reader #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tail_status <= '0;
+    end else if (clear) begin
       tail_status <= '0;
     end else if (pair1_load) begin
       tail_status <= rd_entry[34:32];
@@ -243,8 +264,10 @@ module lane_reader #(
   // Only the difference of count and offset is registered. The event number
   // is that difference modulo 3564, and the checks below take what they need
   // of it without a second adder.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      difference <= '0;
+    end else if (clear) begin
       difference <= '0;
     end else begin
       difference <= {1'b0, bx_count} - {1'b0, offset};
@@ -269,8 +292,13 @@ module lane_reader #(
   // Check pair 1 as it is read
   assign tail_good = present_one & (rd_entry[34:32] == 3'b000);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_present <= 1'b0;
+      head_good_held <= 1'b0;
+      tail_present <= 1'b0;
+      frame_good <= 1'b0;
+    end else if (clear) begin
       head_present <= 1'b0;
       head_good_held <= 1'b0;
       tail_present <= 1'b0;
@@ -302,12 +330,12 @@ module lane_reader #(
   assign leave_read = in_read & (slot_cycle == 2'd2) & slot_fail;
   assign enter_seek = resync | leave_hold | leave_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       in_hold <= 1'b0;
       in_read <= 1'b0;
       peek_valid <= 1'b0;
-    end else if (enter_seek) begin
+    end else if (clear | enter_seek) begin
       in_hold <= 1'b0;
       in_read <= 1'b0;
       peek_valid <= 1'b0;
@@ -326,7 +354,7 @@ module lane_reader #(
   // the arrival does not depend on the phase of the seek. The register is
   // clocked only in the cycles that clear or load it, and during reset.
   assign arrival_clear = enter_seek | (in_seek & ~seek_found);
-  assign arrival_load = arrival_clear | ((seek_found | in_hold) & present_two & ~arrival_valid) | ~rst_n;
+  assign arrival_load = arrival_clear | ((seek_found | in_hold) & present_two & ~arrival_valid) | clear;
 
   clock_gate u_arrival_gate (
     .clk         (clk),
@@ -335,11 +363,11 @@ module lane_reader #(
     .gclk        (arrival_clock)
   );
 
-  always_ff @(posedge arrival_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge arrival_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       arrival <= '0;
       arrival_valid <= 1'b0;
-    end else if (arrival_clear) begin
+    end else if (clear | arrival_clear) begin
       arrival <= '0;
       arrival_valid <= 1'b0;
     end else begin
@@ -349,8 +377,12 @@ module lane_reader #(
   end
 
   // Pulse the error counters
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      align_error <= 1'b0;
+      parity_error <= 1'b0;
+      bxnum_error <= 1'b0;
+    end else if (clear) begin
       align_error <= 1'b0;
       parity_error <= 1'b0;
       bxnum_error <= 1'b0;
@@ -362,11 +394,11 @@ module lane_reader #(
   end
 
   // Check the pointer and the occupancy
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_gray ^ $past(rd_gray)));
-  assert property (@(posedge clk) disable iff (!rst_n) count_distance(read_count, free_count) <= count_distance(wr_count, free_count));
-  assert property (@(posedge clk) disable iff (!rst_n) occupancy <= POINTER_BITS'(ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_hold && in_read));
-  assert property (@(posedge clk) disable iff (!rst_n) read_select == FIRST_ENTRY << count_index(read_count));
-  assert property (@(posedge clk) disable iff (!rst_n) rd_select == (in_seek && peek_valid ? select_step(read_select) : read_select));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !lane_up) $onehot0(rd_gray ^ $past(rd_gray)));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !lane_up) count_distance(read_count, free_count) <= count_distance(wr_count, free_count));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !lane_up) occupancy <= POINTER_BITS'(ENTRIES));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !lane_up) !(in_hold && in_read));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !lane_up) read_select == FIRST_ENTRY << count_index(read_count));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !lane_up) rd_select == (in_seek && peek_valid ? select_step(read_select) : read_select));
 
 endmodule

@@ -262,6 +262,9 @@ module tpp #(
     .q     (host_core_ready)
   );
 
+  // Clear the lane readers from the copy of their resets
+  // A reader is then cleared on a core edge, so that no core register sees the lane reset change
+  // a reader's output between edges.
   sync_cell #(
     .WIDTH (4)
   ) u_sync_lane_up (
@@ -272,6 +275,8 @@ module tpp #(
   );
 
   // Receive and buffer the lanes
+  // The read side of each buffer is cleared by the core reset alone. It follows the write pointer
+  // through a lane reset, while the reader is held clear.
   lane_rx u_rx0 (
     .clk        (rx_clk0),
     .rst_n      (lane_rst0_n),
@@ -291,7 +296,7 @@ module tpp #(
     .wr_valid  (write_valid0),
     .wr_entry  (write_entry0),
     .rd_clk    (clk_core),
-    .rd_rst_n  (reader_rst0_n),
+    .rd_rst_n  (core_rst_n),
     .rd_gray   (read_gray0),
     .rd_select (read_select0),
     .wr_count  (write_count0),
@@ -302,8 +307,8 @@ module tpp #(
     .EB_DEPTH (EB_DEPTH)
   ) u_reader0 (
     .clk           (clk_core),
-    .rst_n         (reader_rst0_n),
     .core_rst_n    (core_rst_n),
+    .lane_up       (lane_up[0]),
     .scan_en       (scan_en),
     .wr_count      (write_count0),
     .rd_gray       (read_gray0),
@@ -346,7 +351,7 @@ module tpp #(
     .wr_valid  (write_valid1),
     .wr_entry  (write_entry1),
     .rd_clk    (clk_core),
-    .rd_rst_n  (reader_rst1_n),
+    .rd_rst_n  (core_rst_n),
     .rd_gray   (read_gray1),
     .rd_select (read_select1),
     .wr_count  (write_count1),
@@ -357,8 +362,8 @@ module tpp #(
     .EB_DEPTH (EB_DEPTH)
   ) u_reader1 (
     .clk           (clk_core),
-    .rst_n         (reader_rst1_n),
     .core_rst_n    (core_rst_n),
+    .lane_up       (lane_up[1]),
     .scan_en       (scan_en),
     .wr_count      (write_count1),
     .rd_gray       (read_gray1),
@@ -401,7 +406,7 @@ module tpp #(
     .wr_valid  (write_valid2),
     .wr_entry  (write_entry2),
     .rd_clk    (clk_core),
-    .rd_rst_n  (reader_rst2_n),
+    .rd_rst_n  (core_rst_n),
     .rd_gray   (read_gray2),
     .rd_select (read_select2),
     .wr_count  (write_count2),
@@ -412,8 +417,8 @@ module tpp #(
     .EB_DEPTH (EB_DEPTH)
   ) u_reader2 (
     .clk           (clk_core),
-    .rst_n         (reader_rst2_n),
     .core_rst_n    (core_rst_n),
+    .lane_up       (lane_up[2]),
     .scan_en       (scan_en),
     .wr_count      (write_count2),
     .rd_gray       (read_gray2),
@@ -456,7 +461,7 @@ module tpp #(
     .wr_valid  (write_valid3),
     .wr_entry  (write_entry3),
     .rd_clk    (clk_core),
-    .rd_rst_n  (reader_rst3_n),
+    .rd_rst_n  (core_rst_n),
     .rd_gray   (read_gray3),
     .rd_select (read_select3),
     .wr_count  (write_count3),
@@ -467,8 +472,8 @@ module tpp #(
     .EB_DEPTH (EB_DEPTH)
   ) u_reader3 (
     .clk           (clk_core),
-    .rst_n         (reader_rst3_n),
     .core_rst_n    (core_rst_n),
+    .lane_up       (lane_up[3]),
     .scan_en       (scan_en),
     .wr_count      (write_count3),
     .rd_gray       (read_gray3),

@@ -32,7 +32,7 @@ sdc = ["constraints/tpp_shift.sdc"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_buf*.write_gray", "u_reader*.rd_gray"]
-reason = "elastic-buffer pointers in a cyclic Gray code, one bit changing per step, through two stages"
+reason = "elastic-buffer pointers in a cyclic Gray code, one bit changing per step, through two stages; a lane reset clears the write pointer at once, and the read side, cleared by the core reset alone, takes that jump while the reader is held clear"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -63,7 +63,7 @@ reason = "the core reset, as the core domain releases it, taken by the bridge's 
 scheme = "reset"
 from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through a two-stage reset synchronizer in every domain that they clear; a reset synchronizer's output reaches reset pins, and otherwise only the enables of clock gates that it opens during the reset, whose registers it clears or which are loaded again before they are read; logic reads a reset as a level only through two more stages: the host side's copy of the core reset above, and the deskew unit's copy of the reader resets in the core domain"
+reason = "asynchronous resets, asserted at once and released through a two-stage reset synchronizer in every domain that they clear; a reset synchronizer's output reaches reset pins, and otherwise only the enables of clock gates that it opens during the reset, whose registers it clears or which are loaded again before they are read; logic reads a reset as a level only through two more stages: the host side's copy of the core reset above, and the copy of the reader resets in the core domain, which the deskew unit reads and which clears the lane readers on a core edge"
 
 [[crossing]]
 scheme = "other"
