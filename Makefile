@@ -343,6 +343,21 @@ include tools/host_reset.mk
 host-reset-test:
 	@$(call host_reset_simulate)
 
+# Lane reset of lane 0
+# lane-reset-test runs the unit bench of lane 0's reset synchronizers, receiver, buffer, reader,
+# calibration lookups and adders on the sources of release 1.2, and fails when the bench fails.
+# lane-reset-fault runs it on a copy of rtl_lp with a planted fault, and fails unless the bench
+# fails there.
+include tools/lane_reset.mk
+
+.PHONY: lane-reset-test lane-reset-fault
+
+lane-reset-test:
+	@$(call lane_reset_run)
+
+lane-reset-fault:
+	@$(call lane_reset_fault_run)
+
 # Slack cost of the fill on each level's worst paths
 # Sign-off extracts the database, which holds no fill. The target has no prerequisites, so that it
 # can read a finished build: make BUILD=... FILL_TIMING_DIR=... fill-timing
@@ -566,7 +581,7 @@ sim:
 # Continuous integration
 # Every step runs, also after a failure, and the closing line counts them.
 CI_STEPS := bench-lp lp-synth equivalence-lp early-lp lp-place lp-floorplan-check gating-test gating-fault \
-            survivor-tests survivor-mutants host-reset-test
+            survivor-tests survivor-mutants host-reset-test lane-reset-test lane-reset-fault
 
 ci:
 	@passed=0; failed=0; failures=""; \
