@@ -1922,6 +1922,25 @@ task automatic run_overflow();
     report_figures(0);
   endtask
 
+  // Event of the current epoch whose slot holds a core cycle, and the slot cycle
+  function automatic longint slot_event(longint cycle, output int phase);
+    longint since;
+    since = cycle - epochs[$].release_cycle;
+    phase = int'(since % SLOT);
+    return since / SLOT + epochs[$].base_frame;
+  endfunction
+
+  // Flag the events that a lane reset takes from a lane, up to the frame on which the lane reads again
+  // The reader is cleared on the third core edge after the reset falls, or on the fourth where the fall reaches
+  // the reader's reset synchronizer after the first edge or the first stage of its copy takes it late. An event
+  // is flagged when that edge comes at or before the end of its slot cycle 1. So the event in whose slot the
+  // reset falls keeps its frame, and the next is flagged unless the reset falls in slot cycle 2, where a clear
+  // on the fourth edge leaves it its frame.
+  function automatic void flag_lane_reset(int lane, longint event_number, int phase, longint until_frame);
+    flag_lane(lane, event_number + 1, event_number + 2, phase != 2);
+    flag_lane(lane, event_number + 2, until_frame, 1);
+  endfunction
+
   // Each lane reset alone in mid-traffic, at its minimum length
   task automatic run_reset_lane();
     int offset;
@@ -1955,14 +1974,14 @@ task automatic run_overflow();
   task automatic lane_reset(int lane, longint frame);
     real launch;
     longint event_number;
+    int phase;
     while (sent_index[lane][history_slot(frame - 2)] != frame - 2)
       @(posedge rx_clk[lane]);
     launch = sent_time[lane][history_slot(frame - 2)] + 8.0 * lane_period;
     #(launch + 1.0 - 40.0 - $realtime);
     rst_rx_n[lane] = 0;
-    event_number = (core_cycle - epochs[0].release_cycle) / SLOT + epochs[0].base_frame;
-    flag_lane(lane, event_number - 1, event_number + 2, 0);
-    flag_lane(lane, event_number + 2, next_marker(event_number), 1);
+    event_number = slot_event(core_cycle, phase);
+    flag_lane_reset(lane, event_number, phase, next_marker(event_number));
     #(40.0);
     rst_rx_n[lane] = 1;
     note($sformatf("lane %0d reset for 40 ns while event %0d was read, frame %0d follows", lane, event_number, frame));
@@ -1972,14 +1991,14 @@ task automatic run_overflow();
   task automatic lane_reset_across_marker(int lane, longint marker);
     real launch;
     longint event_number;
+    int phase;
     while (sent_index[lane][history_slot(marker - 2)] != marker - 2)
       @(posedge rx_clk[lane]);
     launch = sent_time[lane][history_slot(marker - 2)] + 8.0 * lane_period;
     #(launch - 2.0 * lane_period - $realtime);
     rst_rx_n[lane] = 0;
-    event_number = (core_cycle - epochs[0].release_cycle) / SLOT + epochs[0].base_frame;
-    flag_lane(lane, event_number - 1, event_number + 2, 0);
-    flag_lane(lane, event_number + 2, marker + ORBIT, 1);
+    event_number = slot_event(core_cycle, phase);
+    flag_lane_reset(lane, event_number, phase, marker + ORBIT);
     #(10.0 * lane_period);
     rst_rx_n[lane] = 1;
     note($sformatf("lane %0d held in reset while its frame %0d arrived", lane, marker));
@@ -2097,8 +2116,7 @@ task automatic run_overflow();
   task automatic lane_reset_sweep_case(int lane, int position, longint marker);
     sweep_plan_t plan;
     longint known_frame;
-    longint cycle;
-    longint first_flagged;
+    longint reset_event;
     int slot_phase;
     int failures_before;
     int earliest;
@@ -2124,16 +2142,9 @@ task automatic run_overflow();
     if (plan.gap != 0)
       spare_comma_edge[lane] = plan.first_edge;
 
-    // Flag the lane from the first event that it cannot finish reading, and the event in whose slot cycle 2 the
-    // reset starts either way, until the BX-zero frame
-    cycle = core_cycle_at(plan.assert_time) - epochs[0].release_cycle;
-    first_flagged = cycle / SLOT + epochs[0].base_frame;
-    slot_phase = int'(cycle % SLOT);
-    if (slot_phase == 2) begin
-      flag_lane(lane, first_flagged, first_flagged + 1, 0);
-      first_flagged++;
-    end
-    flag_lane(lane, first_flagged, marker, 1);
+    // Flag the lane from the event after the one in whose slot the reset starts, until the BX-zero frame
+    reset_event = slot_event(core_cycle_at(plan.assert_time), slot_phase);
+    flag_lane_reset(lane, reset_event, slot_phase, marker);
     if (!plan.clear)
       note($sformatf("%s: the window leaves no start clear of the clock edges, so the reset starts in its middle", name));
 
@@ -2143,7 +2154,7 @@ task automatic run_overflow();
     rst_rx_n[lane] = 1;
     note($sformatf("%s: frame %0d, reset %0.2f ns into a %0.2f ns window, in slot cycle %0d of event %0d, comma %0d lane cycles before BX-zero frame %0d",
                    name, plan.frame, plan.assert_time - plan.window_start, plan.window_end - plan.window_start,
-                   slot_phase, cycle / SLOT + epochs[0].base_frame, plan.gap == 0 ? 4 : plan.gap, marker));
+                   slot_phase, reset_event, plan.gap == 0 ? 4 : plan.gap, marker));
 
     // Check the lane back in read on the BX-zero frame, with no error counted
     wait_cycle(release_cycle(int'(marker / ORBIT), epochs[0].offset) + SLOT * 30);
@@ -2625,6 +2636,7 @@ task automatic run_overflow();
   task automatic run_lane_dropped();
     int spread[4];
     int offset;
+    int phase;
     longint event_number;
     longint release_at;
     offset = 18;
@@ -2639,9 +2651,8 @@ task automatic run_overflow();
     #(lane_period / 4.0);
     lane_clock_stopped[3] = 1;
     rst_rx_n[3] = 0;
-    event_number = (core_cycle - epochs[$].release_cycle) / SLOT + epochs[$].base_frame;
-    flag_lane(3, event_number - 1, event_number + 2, 0);
-    flag_lane(3, event_number + 2, NEVER, 1);
+    event_number = slot_event(core_cycle, phase);
+    flag_lane_reset(3, event_number, phase, NEVER);
     note($sformatf("lane 3's clock stopped and rst_rx3_n held low while event %0d was read", event_number));
     wait_cycle(core_cycle + SLOT * 200);
     report_status(32'h073, 32'hFF3, "with lane 3 held");

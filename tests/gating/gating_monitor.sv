@@ -162,20 +162,22 @@ module gating_monitor;
   end
 
   // Lane readers: frame pairs and arrival
-  gate_count #("reader_pair0", "u_reader0.pair0_clock") u_reader0_pair0 (window, `DUT.u_reader0.u_pair0_gate.clk, `DUT.u_reader0.pair0_clock, `DUT.u_reader0.rst_n);
-  gate_count #("reader_pair0", "u_reader1.pair0_clock") u_reader1_pair0 (window, `DUT.u_reader1.u_pair0_gate.clk, `DUT.u_reader1.pair0_clock, `DUT.u_reader1.rst_n);
-  gate_count #("reader_pair0", "u_reader2.pair0_clock") u_reader2_pair0 (window, `DUT.u_reader2.u_pair0_gate.clk, `DUT.u_reader2.pair0_clock, `DUT.u_reader2.rst_n);
-  gate_count #("reader_pair0", "u_reader3.pair0_clock") u_reader3_pair0 (window, `DUT.u_reader3.u_pair0_gate.clk, `DUT.u_reader3.pair0_clock, `DUT.u_reader3.rst_n);
+  // Pair 0 and arrival open while lane_up is low, in a lane reset and in the core reset. Pair 1 opens in
+  // the core reset alone.
+  gate_count #("reader_pair0", "u_reader0.pair0_clock") u_reader0_pair0 (window, `DUT.u_reader0.u_pair0_gate.clk, `DUT.u_reader0.pair0_clock, `DUT.u_reader0.lane_up);
+  gate_count #("reader_pair0", "u_reader1.pair0_clock") u_reader1_pair0 (window, `DUT.u_reader1.u_pair0_gate.clk, `DUT.u_reader1.pair0_clock, `DUT.u_reader1.lane_up);
+  gate_count #("reader_pair0", "u_reader2.pair0_clock") u_reader2_pair0 (window, `DUT.u_reader2.u_pair0_gate.clk, `DUT.u_reader2.pair0_clock, `DUT.u_reader2.lane_up);
+  gate_count #("reader_pair0", "u_reader3.pair0_clock") u_reader3_pair0 (window, `DUT.u_reader3.u_pair0_gate.clk, `DUT.u_reader3.pair0_clock, `DUT.u_reader3.lane_up);
 
-  gate_count #("reader_pair1", "u_reader0.pair1_clock") u_reader0_pair1 (window, `DUT.u_reader0.u_pair1_gate.clk, `DUT.u_reader0.pair1_clock, `DUT.u_reader0.rst_n & `DUT.u_reader0.core_rst_n);
-  gate_count #("reader_pair1", "u_reader1.pair1_clock") u_reader1_pair1 (window, `DUT.u_reader1.u_pair1_gate.clk, `DUT.u_reader1.pair1_clock, `DUT.u_reader1.rst_n & `DUT.u_reader1.core_rst_n);
-  gate_count #("reader_pair1", "u_reader2.pair1_clock") u_reader2_pair1 (window, `DUT.u_reader2.u_pair1_gate.clk, `DUT.u_reader2.pair1_clock, `DUT.u_reader2.rst_n & `DUT.u_reader2.core_rst_n);
-  gate_count #("reader_pair1", "u_reader3.pair1_clock") u_reader3_pair1 (window, `DUT.u_reader3.u_pair1_gate.clk, `DUT.u_reader3.pair1_clock, `DUT.u_reader3.rst_n & `DUT.u_reader3.core_rst_n);
+  gate_count #("reader_pair1", "u_reader0.pair1_clock") u_reader0_pair1 (window, `DUT.u_reader0.u_pair1_gate.clk, `DUT.u_reader0.pair1_clock, `DUT.u_reader0.core_rst_n);
+  gate_count #("reader_pair1", "u_reader1.pair1_clock") u_reader1_pair1 (window, `DUT.u_reader1.u_pair1_gate.clk, `DUT.u_reader1.pair1_clock, `DUT.u_reader1.core_rst_n);
+  gate_count #("reader_pair1", "u_reader2.pair1_clock") u_reader2_pair1 (window, `DUT.u_reader2.u_pair1_gate.clk, `DUT.u_reader2.pair1_clock, `DUT.u_reader2.core_rst_n);
+  gate_count #("reader_pair1", "u_reader3.pair1_clock") u_reader3_pair1 (window, `DUT.u_reader3.u_pair1_gate.clk, `DUT.u_reader3.pair1_clock, `DUT.u_reader3.core_rst_n);
 
-  gate_count #("reader_arrival", "u_reader0.arrival_clock") u_reader0_arrival (window, `DUT.u_reader0.u_arrival_gate.clk, `DUT.u_reader0.arrival_clock, `DUT.u_reader0.rst_n);
-  gate_count #("reader_arrival", "u_reader1.arrival_clock") u_reader1_arrival (window, `DUT.u_reader1.u_arrival_gate.clk, `DUT.u_reader1.arrival_clock, `DUT.u_reader1.rst_n);
-  gate_count #("reader_arrival", "u_reader2.arrival_clock") u_reader2_arrival (window, `DUT.u_reader2.u_arrival_gate.clk, `DUT.u_reader2.arrival_clock, `DUT.u_reader2.rst_n);
-  gate_count #("reader_arrival", "u_reader3.arrival_clock") u_reader3_arrival (window, `DUT.u_reader3.u_arrival_gate.clk, `DUT.u_reader3.arrival_clock, `DUT.u_reader3.rst_n);
+  gate_count #("reader_arrival", "u_reader0.arrival_clock") u_reader0_arrival (window, `DUT.u_reader0.u_arrival_gate.clk, `DUT.u_reader0.arrival_clock, `DUT.u_reader0.lane_up);
+  gate_count #("reader_arrival", "u_reader1.arrival_clock") u_reader1_arrival (window, `DUT.u_reader1.u_arrival_gate.clk, `DUT.u_reader1.arrival_clock, `DUT.u_reader1.lane_up);
+  gate_count #("reader_arrival", "u_reader2.arrival_clock") u_reader2_arrival (window, `DUT.u_reader2.u_arrival_gate.clk, `DUT.u_reader2.arrival_clock, `DUT.u_reader2.lane_up);
+  gate_count #("reader_arrival", "u_reader3.arrival_clock") u_reader3_arrival (window, `DUT.u_reader3.u_arrival_gate.clk, `DUT.u_reader3.arrival_clock, `DUT.u_reader3.lane_up);
 
   // Output streams: holding words
   gate_count #("stream_holding", "u_stream0.holding_clock") u_stream0_holding (window, `DUT.u_stream0.u_holding_gate.clk, `DUT.u_stream0.holding_clock, `DUT.u_stream0.rst_n);
