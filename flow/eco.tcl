@@ -3,6 +3,34 @@
 source [file join [file dirname [info script]] route_modes.tcl]
 set_propagated_clock [all_clocks]
 
+# Restore the cut resistances of the technology LEF
+# The platform's set_layer_rc leaves a tenth of them in the database. Sign-off extracts with the
+# LEF's values, so the stage does the same. With the weak vias the clock trunk came out fast, and
+# the stage read the hold slack at the transpose SRAMs up to 0.035 ns above sign-off's figure.
+set lef [open $::env(TECH_LEF)]
+set layer_name ""
+set cut 0
+set restored 0
+foreach line [split [read $lef] \n] {
+  if {[regexp {^LAYER\s+(\S+)} $line -> layer_name]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 916 "cut layer $layer_name of $::env(TECH_LEF) is not in the database"
+    }
+    puts [format "ECO: %s at %.2f ohm a cut, %.2f in the database" $layer_name $ohms [$layer getResistance]]
+    $layer setResistance $ohms
+    incr restored
+  }
+}
+close $lef
+if {$restored == 0} {
+  utl::error FLW 917 "no cut resistance found in $::env(TECH_LEF)"
+}
+
 # Extract the routed wires for every scene
 # Sign-off extracts once at nominal and scales the capacitance for each corner, maximum at slow
 # and minimum at fast, so the stage does the same and its margins are on that basis.

@@ -66,10 +66,12 @@ export ECO_RECOVER_POWER     = 0
 # Release 1.2 also downsizes on the routed database
 # Its recovery leaves every path with at least 1.4 ns of setup slack on the sign-off basis, above
 # the tower adder floor of 1.3424 ns and the 0.46 ns that the metal fill costs at most. Its hold
-# margin is raised to 0.065 ns, since sign-off read the transpose A_DIN pins up to 0.005 ns below
-# the stage's own figure, under their floor of 0.052 ns, with a margin of 0.05 ns.
+# margin is 0.08 ns, since sign-off read the transpose A_DIN pins up to 0.014 ns below the stage's
+# own figure, under their floor of 0.052 ns, with a margin of 0.065 ns. Sign-off builds its
+# database from the DEF, and extracts the wide wires of the clock trunk with more resistance and
+# less capacitance than the stage does on the routed database.
 ifeq ($(FLOW_VARIANT),lp)
 export ECO_RECOVER_POWER        = 100
 export ECO_RECOVER_SETUP_MARGIN = 1.4
-export ECO_HOLD_MARGIN          = 0.065
+export ECO_HOLD_MARGIN          = 0.08
 endif
