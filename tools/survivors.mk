@@ -44,6 +44,7 @@ SURVIVOR_MUTANTS := \
   reset_stage1_no_reset:tpp_lp:reset_sync \
   entry_clock_inverted_lp:tpp_lp:lane_buffer \
   entry_write_stuck_lp:tpp_lp:lane_buffer \
+  buffer_write_full_ignored_lp:tpp_lp:lane_buffer \
   deskew_phase_slot_inverted_lp:tpp_lp:deskew
 
 # One run and its verdict
