@@ -15,11 +15,11 @@ the three level runs in the release build of f62c5d4
 last section from the draw at ``--seed 2`` on ``tpp_eco1``.
 
 Since 089e9dc and the withdrawal of releases 1.0 and 1.1, both targets run
-on ``tpp_lp`` alone: 8 runs on the design and 12 mutants, the deskew mutant
+on ``tpp_lp`` alone: 8 runs on the design and 13 mutants, the deskew mutant
 patched into ``rtl_lp/deskew.sv``. The deskew unit bench follows the running
 flag's new rule and has a phase with lanes held in reset. At 1050deb
 ``make survivor-tests`` passed 8 of 8 and ``make survivor-mutants`` killed 12
-of 12 in CI. The runs on ``tpp`` and ``tpp_eco1`` below are those of 07c2698.
+of 12 in CI, before the mutant of the full flag (below) made 13. The runs on ``tpp`` and ``tpp_eco1`` below are those of 07c2698.
 
 Running the tests
 -----------------
@@ -216,6 +216,42 @@ The write-enable mutant is killed by the checks that ``lane_buffer_tb``
 already had. The bench of ffac768, run by hand on the patched copy of
 ``tpp``, failed with the same first finding (``5310 passed, 4 failed``).
 Its row was added so that ``make survivor-mutants`` keeps it.
+
+The full flag of release 1.2
+----------------------------
+
+Sign-off's mutant check on the layout of commit 5c8a0cd of release 1.2 left
+survivor 33, ``rtl_lp/lane_buffer.sv:105``, where ``u_buf1.full`` is stuck at
+0 in ``~full`` of ``u_buf1.write``. The writer then takes every pair that it
+is offered. A pair offered to a full buffer is written over the oldest
+unread entry and the write pointer passes the read pointer, where the
+specification drops the pair (Elastic buffer). The patch
+``buffer_write_full_ignored_lp`` makes that change in every instance.
+
+``lane_buffer_tb`` kills it with the checks that it already had, so the
+bench was not changed. Its first phase parks the read pointer at 0 and
+offers 44 pairs to the empty buffer at the lane rate. The write count must
+stop at 40, and entries 0 to 3 must keep the first four words. On the
+mutant the count reaches 44 and entries 0 to 3 hold the last four pairs.
+The parks at each of the 80 counts and the random refills fail in the same
+way:
+
+.. code-block:: text
+
+    buffer_write_full_ignored_lp   tpp_lp    killed         0.2  FAIL lane_buffer_tb
+    719.634 ns: filled from empty: write count 44, expected 40 with the read pointer at 0
+    lane_buffer_tb: 1811 writes offered, 1106 taken, 80 of them timed at the read mux
+    lane_buffer_tb: 3055 passed, 2870 failed
+
+Of the 2,870 failed checks, 76 are write counts and 2,794 are unread
+entries. The timed writes of the last phase never fill the buffer and pass.
+With the row added, ``make -j2 survivor-mutants`` killed 13 of 13 in 10 s
+(13.0 s of simulation), and ``make -j2 survivor-tests`` passed 8 of 8 in 7 s
+(5.8 s of simulation), ``lane_buffer_tb`` with ``5636 passed, 0 failed``.
+With ``SEED=2`` and ``SEED=3`` the bench passed on the design and killed the
+mutant with the same first finding. Sign-off's mutant check runs the
+testbench of ``tpp``, which never fills a buffer while its reader is parked,
+so it still counts survivor 33.
 
 Runs on the design
 ------------------
