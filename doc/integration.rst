@@ -7,10 +7,10 @@ toward the lane deserializers, its east edge toward the output serializers
 and its southwest corner at the core clock pin and the timing decoder. The
 die is 2111.04 by 1319.22 um, fixed since RTL freeze. Every figure in these
 notes comes from the views and the sign-off report of release 1.2, the
-layout of e6e3fa7 (``make signoff SIGNOFF_FLAGS=--record``,
-``runs/resets_and_seek.rst``), as ``make handoff-figures`` printed them.
-Use release 1.2 of that build alone: the earlier releases carry three faults
-and are withdrawn (Releases, below).
+layout of 5c8a0cd (``make signoff SIGNOFF_FLAGS=--record``,
+``runs/lane_reader_clear.rst``), as ``make handoff-figures`` printed them.
+Use release 1.2 of that build alone: the earlier releases and builds carry
+faults and are withdrawn (Releases, below).
 
 Views
 -----
@@ -20,7 +20,7 @@ after the sign-off command and the project's scripts, and puts it in
 ``build/handoff/``. ``make handoff`` alone does the same from the last
 routed database, and stops when the DEF or GDS is missing or older than the
 database. Each view is read back, and the step stops on the first fault. In
-the release 1.2 run it took 66 s with 8 threads. Its logs are in
+the release 1.2 run it took 67 s with 8 threads. Its logs are in
 ``build/handoff/logs/``.
 
 .. list-table::
@@ -82,29 +82,29 @@ late, is:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 1.381 / 1.844
-     - 0.873 / 1.155
-     - 0.594 / 0.765
+     - 1.287 / 1.847
+     - 0.811 / 1.154
+     - 0.547 / 0.765
    * - ``rx_clk0``
-     - 0.780 / 1.063
-     - 0.488 / 0.665
-     - 0.318 / 0.436
+     - 0.765 / 1.031
+     - 0.479 / 0.652
+     - 0.312 / 0.433
    * - ``rx_clk1``
-     - 0.758 / 1.070
-     - 0.472 / 0.679
-     - 0.307 / 0.455
+     - 0.865 / 1.038
+     - 0.535 / 0.656
+     - 0.356 / 0.440
    * - ``rx_clk2``
-     - 0.802 / 1.078
-     - 0.498 / 0.691
-     - 0.326 / 0.464
+     - 0.785 / 1.039
+     - 0.490 / 0.658
+     - 0.324 / 0.439
    * - ``rx_clk3``
-     - 0.748 / 1.014
-     - 0.467 / 0.645
-     - 0.303 / 0.433
+     - 0.809 / 1.015
+     - 0.506 / 0.638
+     - 0.337 / 0.424
    * - ``hclk``
-     - 0.818 / 0.832
-     - 0.512 / 0.520
-     - 0.340 / 0.348
+     - 0.840 / 0.861
+     - 0.525 / 0.536
+     - 0.351 / 0.356
 
 The shift models carry the same insertion as the functional models of their
 corner.
@@ -204,8 +204,8 @@ so the chip grid may cross it anywhere. The array supply of the SRAMs is
 joined to VDD inside the block.
 
 The block's static drop is limited to 3% of the supply, counted from its
-pins. Sign-off read 0.058% (0.70 mV) with the supplies ideal at the
-TopMetal1 pins, at the power in traffic of 72.4 mW (6.6 mW in the clocks,
+pins. Sign-off read 0.057% (0.68 mV) with the supplies ideal at the
+TopMetal1 pins, at the power in traffic of 71.8 mW (6.0 mW in the clocks,
 43.2 mW in the SRAMs, 0.011 mW leakage). The drop of the chip grid down to these pins adds to it, so plan
 the chip grid to keep the two together within the chip's own budget.
 
@@ -301,11 +301,12 @@ Release 1.2 is the level ``tpp_lp``: the function, registers, ``ID``
 (0x54505002) and pins of release 1.1, at lower power, on a new layout in the
 outline of release 1.0, with the pins, pin order, supply straps and SRAM
 places of 1.0. A chip floorplan made for 1.0 or 1.1 takes it unchanged at the
-block's edge. The build to use is the layout of e6e3fa7, with the RTL of
-089e9dc.
+block's edge. The build to use is the layout of 5c8a0cd, with the RTL of
+733f0e2.
 
-Releases 1.0 and 1.1, and the release 1.2 build of a39a4b1, carry three
-faults and must not be used:
+Releases 1.0 and 1.1, and the release 1.2 builds of a39a4b1 and e6e3fa7,
+carry the faults below and must not be used. The build of e6e3fa7 carries
+the last one alone.
 
 - A lane held in its own reset stops every event.
 - After a resynchronization with full buffers, the arrival is recorded late
@@ -314,6 +315,8 @@ faults and must not be used:
 - A core reset just before an ``hclk`` edge can leave ``ahb_hreadyout`` low
   until ``hresetn``, or leave a request standing that the core performs after
   its reset.
+- A lane reset clears the lane's reader at any phase of the core clock, so
+  a tower can leave unflagged with a word looked up at a cleared address.
 
 The specification (Resets, Lane reader and deskew) and the interface give
 the mended behaviour. Against 1.1, release 1.2 changes for you:
@@ -328,6 +331,11 @@ the mended behaviour. Against 1.1, release 1.2 changes for you:
      - no event leaves
      - events leave with that lane's towers flagged, as long as one lane
        reads
+   * - a lane reset while events flow
+     - the reader is cleared when the pin falls; a tower can be computed
+       from a cleared address without its flag
+     - the reader is cleared on the third or fourth core edge after the
+       fall; every tower is flagged or computed from its frame
    * - a resynchronization
      - each reader seeks through what its buffer holds
      - each reader drops what its buffer holds and takes the first BX-zero
@@ -339,24 +347,24 @@ the mended behaviour. Against 1.1, release 1.2 changes for you:
    * - power in traffic (workload run, 95,000 to 190,000 ns, typical)
      - 89.0 mW for the 1.1 RTL on the layout of 1.2 (not measured on the
        1.1 layout)
-     - 72.4 mW, 60.4 mA at 1.2 V
+     - 71.8 mW, 59.8 mA at 1.2 V
    * - power over the whole workload run
      - 73.5 mW
      - 55.6 mW
    * - static IR drop inside the block
      - 0.61 mV at 73.5 mW
-     - 0.70 mV (0.058%) at 72.4 mW
+     - 0.68 mV (0.057%) at 71.8 mW
    * - placed cells without fill
      - 31,933
-     - 31,380
+     - 31,427
    * - clock insertion in the timing models, early and late, slow corner
      - ``clk_core`` 1.343 and 1.496 ns, lanes 0.726 to 0.939 ns, ``hclk``
        0.761 and 0.769 ns
-     - ``clk_core`` 1.381 and 1.844 ns, lanes 0.748 to 1.078 ns, ``hclk``
-       0.818 and 0.832 ns
+     - ``clk_core`` 1.287 and 1.847 ns, lanes 0.765 to 1.039 ns, ``hclk``
+       0.840 and 0.861 ns
    * - clock insertion in the timing models, fast corner
      - ``clk_core`` 0.581 and 0.646 ns, lanes 0.317 to 0.413 ns
-     - ``clk_core`` 0.594 and 0.765 ns, lanes 0.303 to 0.464 ns
+     - ``clk_core`` 0.547 and 0.765 ns, lanes 0.312 to 0.440 ns
 
 The views keep their form: the GDS with metal and Activ fill and no
 TopMetal2, the abstract with the same 292 signal pins and two supply pins

@@ -771,7 +771,7 @@ Release 1.2
 -----------
 
 The tables below come from the whole sign-off run of the ``tpp_lp`` layout of
-e6e3fa7, with the mended RTL of 089e9dc (``make signoff SIGNOFF_FLAGS=--record``,
+5c8a0cd, with the RTL of 733f0e2 (``make signoff SIGNOFF_FLAGS=--record``,
 folder ``/var/cache/tpp-b28/signoff/tpp_lp``), printed by::
 
     python3 scripts/clock_slacks.py --rst build/signoff/tpp_lp
@@ -779,10 +779,10 @@ folder ``/var/cache/tpp-b28/signoff/tpp_lp``), printed by::
 Its checks against the run's summary passed. Crossings that end at a clock
 gate's enable have a row of their own: in ``shift`` the reset pins reach the
 holding gate of each stream through a register's reset arc, under the 6.0 ns
-bound of the reset pins. The least setup of the core clock, +0.667 ns at the
-slow corner, is the bridge's result register, loaded from the register read
-mux of ``tpp_regs``; the least hold, +0.041 ns at the fast corner, is the
-table write data into a calibration SRAM.
+bound of the reset pins. The least setup of the core clock, +1.009 ns at the
+slow corner, is a calibration data register of ``u_cal2``. The least hold,
++0.069 ns at the fast corner, is the tower data into a transpose SRAM, which
+the ECO stage holds to its margin of 0.08 ns (``lane_reader_clear.rst``).
 
 .. list-table:: Own path group of each clock, ``func``
    :header-rows: 1
@@ -795,75 +795,75 @@ table write data into a calibration SRAM.
      - Endpoint
    * - ``clk_core``
      - setup
-     - +0.667
-     - ``u_bridge.ack_rdata[10]$_DFFE_PP_/D``
-     - +3.475
-     - ``out3_data[2]`` (output setup)
+     - +1.009
+     - ``u_cal2.data[5]$_DFF_P_/D``
+     - +3.464
+     - ``out0_data[1]`` (output setup)
    * - ``clk_core``
      - hold
-     - +0.229
-     - ``u_cal3.u_ram.u_sram/A_DIN[14]``
-     - +0.041
-     - ``u_cal3.u_ram.u_sram/A_DIN[14]``
+     - +0.242
+     - ``u_cal2.u_ram.u_sram/A_DIN[4]``
+     - +0.069
+     - ``u_transpose.u_bank0.u_sram/A_DIN[60]``
    * - ``rx_clk0``
      - setup
-     - +1.622
-     - ``u_buf0.g_entry[4].u_gate.u_cell/GATE`` (clock gating setup)
-     - +2.937
+     - +2.268
+     - ``u_buf0.g_entry[3].word[33]$_DFF_P_/D``
+     - +2.872
      - ``u_rx0.data_comma$_DFF_PP0_/D``
    * - ``rx_clk0``
      - hold
-     - +0.199
-     - ``u_rx0.data_word[10]$_DFF_PP0_/D``
-     - +0.099
-     - ``u_buf0.g_entry[25].word[4]$_DFF_P_/SCD``
+     - +0.248
+     - ``u_rx0.data_word[3]$_DFF_PP0_/D``
+     - +0.085
+     - ``u_buf0.g_entry[36].word[18]$_DFF_P_/SCD``
    * - ``rx_clk1``
      - setup
-     - +2.388
-     - ``u_buf1.g_entry[38].word[33]$_DFF_P_/D``
-     - +2.938
-     - ``u_rx1.data_word[5]$_DFF_PP0_/D``
+     - +1.852
+     - ``u_buf1.g_entry[8].u_gate.u_cell/GATE`` (clock gating setup)
+     - +2.933
+     - ``u_rx1.data_word[15]$_DFF_PP0_/D``
    * - ``rx_clk1``
      - hold
-     - +0.210
-     - ``u_rx1.data_word[1]$_DFF_PP0_/D``
-     - +0.102
-     - ``u_buf1.g_entry[34].word[18]$_DFF_P_/SCD``
+     - +0.336
+     - ``u_buf1.g_entry[17].word[13]$_DFF_P_/SCD``
+     - +0.109
+     - ``u_buf1.g_entry[19].word[34]$_DFF_P_/SCD``
    * - ``rx_clk2``
      - setup
-     - +2.229
-     - ``u_buf2.group_flip[0]$_DFFE_PP0P_/D``
-     - +2.935
-     - ``u_rx2.data_word[2]$_DFF_PP0_/D``
+     - +1.962
+     - ``u_buf2.g_entry[31].u_gate.u_cell/GATE`` (clock gating setup)
+     - +2.876
+     - ``u_rx2.data_word[4]$_DFF_PP0_/D``
    * - ``rx_clk2``
      - hold
-     - +0.205
-     - ``u_rx2.data_word[13]$_DFF_PP0_/D``
-     - +0.106
-     - ``u_buf2.g_entry[10].word[7]$_DFF_P_/SCD``
+     - +0.243
+     - ``u_rx2.data_word[9]$_DFF_PP0_/D``
+     - +0.108
+     - ``u_buf2.g_entry[15].word[8]$_DFF_P_/SCD``
    * - ``rx_clk3``
      - setup
-     - +1.549
-     - ``u_buf3.g_entry[1].u_gate.u_cell/GATE`` (clock gating setup)
-     - +3.009
+     - +1.776
+     - ``u_buf3.g_entry[26].u_gate.u_cell/GATE`` (clock gating setup)
+     - +2.882
      - ``u_rx3.data_word[5]$_DFF_PP0_/D``
    * - ``rx_clk3``
      - hold
-     - +0.227
-     - ``u_rx3.data_word[6]$_DFF_PP0_/D``
-     - +0.104
-     - ``u_buf3.g_entry[27].word[11]$_DFF_P_/SCD``
+     - +0.179
+     - ``u_rx3.data_word[8]$_DFF_PP0_/D``
+     - +0.115
+     - ``u_buf3.g_entry[35].word[33]$_DFF_P_/SCD``
    * - ``hclk``
      - setup
-     - +8.448
-     - ``u_ahb.bridge_write$_DFFE_PN0P_/D``
-     - +10.303
-     - ``u_ahb.bridge_write$_DFFE_PN0P_/D``
+     - +8.829
+     - ``u_ahb.ahb_hresp$_DFFE_PN0P_/D``
+     - +10.456
+     - ``u_ahb.ahb_hresp$_DFFE_PN0P_/D``
    * - ``hclk``
      - hold
-     - +0.354
+     - +0.337
      - ``u_bridge.held_wdata[24]$_DFFE_PP_/D``
-     - +0.112
+     - +0.106
      - ``u_bridge.held_wdata[24]$_DFFE_PP_/D``
 
 .. list-table:: Own path group of each clock, ``shift``
@@ -877,75 +877,75 @@ table write data into a calibration SRAM.
      - Endpoint
    * - ``clk_core``
      - setup
-     - +28.180
-     - ``scan_out[14]`` (output setup)
-     - +29.879
-     - ``scan_out[14]`` (output setup)
+     - +27.569
+     - ``scan_out[15]`` (output setup)
+     - +29.692
+     - ``scan_out[15]`` (output setup)
    * - ``clk_core``
      - hold
-     - +0.229
-     - ``u_cal3.u_ram.u_sram/A_DIN[14]``
-     - +0.041
-     - ``u_cal3.u_ram.u_sram/A_DIN[14]``
+     - +0.242
+     - ``u_cal2.u_ram.u_sram/A_DIN[4]``
+     - +0.069
+     - ``u_transpose.u_bank0.u_sram/A_DIN[60]``
    * - ``rx_clk0``
      - setup
      - +29.801
-     - ``u_buf0.g_entry[33].word[8]$_DFF_P_/SCD``
-     - +30.445
-     - ``u_buf0.g_entry[33].word[8]$_DFF_P_/SCD``
+     - ``scan_out[2]`` (output setup)
+     - +30.439
+     - ``scan_out[1]`` (output setup)
    * - ``rx_clk0``
      - hold
-     - +0.322
-     - ``u_buf0.g_entry[25].word[4]$_DFF_P_/SCD``
-     - +0.099
-     - ``u_buf0.g_entry[25].word[4]$_DFF_P_/SCD``
+     - +0.292
+     - ``u_buf0.g_entry[36].word[18]$_DFF_P_/SCD``
+     - +0.085
+     - ``u_buf0.g_entry[36].word[18]$_DFF_P_/SCD``
    * - ``rx_clk1``
      - setup
-     - +29.229
-     - ``u_buf1.g_entry[1].word[25]$_DFF_P_/SCD``
-     - +30.262
-     - ``u_buf1.g_entry[1].word[25]$_DFF_P_/SCD``
+     - +29.260
+     - ``u_buf1.g_entry[0].word[26]$_DFF_P_/SCD``
+     - +30.270
+     - ``u_buf1.g_entry[0].word[26]$_DFF_P_/SCD``
    * - ``rx_clk1``
+     - hold
+     - +0.336
+     - ``u_buf1.g_entry[17].word[13]$_DFF_P_/SCD``
+     - +0.109
+     - ``u_buf1.g_entry[19].word[34]$_DFF_P_/SCD``
+   * - ``rx_clk2``
+     - setup
+     - +29.077
+     - ``scan_out[8]`` (output setup)
+     - +30.182
+     - ``scan_out[8]`` (output setup)
+   * - ``rx_clk2``
+     - hold
+     - +0.357
+     - ``u_buf2.g_entry[6].word[3]$_DFF_P_/SCD``
+     - +0.108
+     - ``u_buf2.g_entry[15].word[8]$_DFF_P_/SCD``
+   * - ``rx_clk3``
+     - setup
+     - +28.957
+     - ``scan_out[11]`` (output setup)
+     - +30.155
+     - ``scan_out[11]`` (output setup)
+   * - ``rx_clk3``
+     - hold
+     - +0.383
+     - ``u_buf3.g_entry[20].word[31]$_DFF_P_/SCD``
+     - +0.115
+     - ``u_buf3.g_entry[35].word[33]$_DFF_P_/SCD``
+   * - ``hclk``
+     - setup
+     - +28.229
+     - ``u_ahb.ahb_hresp$_DFFE_PN0P_/D``
+     - +29.856
+     - ``u_ahb.ahb_hresp$_DFFE_PN0P_/D``
+   * - ``hclk``
      - hold
      - +0.337
-     - ``u_buf1.g_entry[6].word[32]$_DFF_P_/SCD``
-     - +0.102
-     - ``u_buf1.g_entry[34].word[18]$_DFF_P_/SCD``
-   * - ``rx_clk2``
-     - setup
-     - +28.819
-     - ``scan_out[8]`` (output setup)
-     - +30.100
-     - ``scan_out[8]`` (output setup)
-   * - ``rx_clk2``
-     - hold
-     - +0.368
-     - ``u_buf2.g_entry[10].word[7]$_DFF_P_/SCD``
-     - +0.106
-     - ``u_buf2.g_entry[10].word[7]$_DFF_P_/SCD``
-   * - ``rx_clk3``
-     - setup
-     - +28.990
-     - ``scan_out[11]`` (output setup)
-     - +30.179
-     - ``scan_out[11]`` (output setup)
-   * - ``rx_clk3``
-     - hold
-     - +0.329
-     - ``u_buf3.g_entry[27].word[11]$_DFF_P_/SCD``
-     - +0.104
-     - ``u_buf3.g_entry[27].word[11]$_DFF_P_/SCD``
-   * - ``hclk``
-     - setup
-     - +27.848
-     - ``u_ahb.bridge_write$_DFFE_PN0P_/D``
-     - +29.703
-     - ``u_ahb.bridge_write$_DFFE_PN0P_/D``
-   * - ``hclk``
-     - hold
-     - +0.354
      - ``u_bridge.held_wdata[24]$_DFFE_PP_/D``
-     - +0.112
+     - +0.106
      - ``u_bridge.held_wdata[24]$_DFFE_PP_/D``
 
 .. list-table:: Crossings bounded by a maximum delay, by capture clock
@@ -959,54 +959,54 @@ table write data into a calibration SRAM.
      - Worst in ``func``
      - Worst in ``shift``
    * - ``clk_core``
-     - +1.836
-     - +2.695
-     - +0.840
-     - +2.695
-     - ``u_reader0.frame_lo[3]$_DFF_PP0_/D`` from ``u_buf0.g_entry[12].word[3]$_DFF_P_/Q`` (setup)
-     - ``u_stream3.out_data[11]$_DFF_PP0_/RESET_B`` from ``rst_core_n`` (recovery)
+     - +1.730
+     - +2.668
+     - +1.465
+     - +2.668
+     - ``u_reader2.frame_good$_DFFE_PP0P_/D`` from ``u_buf2.g_entry[18].word[33]$_DFF_P_/Q`` (setup)
+     - ``u_reader2.read_flip[5]$_DFF_PP0_/RESET_B`` from ``rst_core_n`` (recovery)
    * - ``rx_clk0``
-     - +2.226
-     - +2.697
-     - +2.226
-     - +2.697
-     - ``u_buf0.u_read_sync.stage1[1]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[1]$_DFFE_PP0P_/Q`` (setup)
-     - ``u_buf0.u_read_sync.stage1[1]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[1]$_DFFE_PP0P_/Q`` (setup)
+     - +2.051
+     - +2.637
+     - +2.051
+     - +2.637
+     - ``u_buf0.u_read_sync.stage1[4]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[4]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf0.u_read_sync.stage1[4]$_DFF_PP0_/D`` from ``u_reader0.rd_gray[4]$_DFFE_PP0P_/Q`` (setup)
    * - ``rx_clk1``
-     - +2.245
-     - +2.702
-     - +2.245
-     - +2.702
-     - ``u_buf1.u_read_sync.stage1[5]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[5]$_DFFE_PP0P_/Q`` (setup)
-     - ``u_buf1.u_read_sync.stage1[5]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[5]$_DFFE_PP0P_/Q`` (setup)
+     - +2.147
+     - +2.670
+     - +2.147
+     - +2.670
+     - ``u_buf1.u_read_sync.stage1[6]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[6]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf1.u_read_sync.stage1[6]$_DFF_PP0_/D`` from ``u_reader1.rd_gray[6]$_DFFE_PP0P_/Q`` (setup)
    * - ``rx_clk2``
-     - +2.225
-     - +2.696
-     - +2.225
-     - +2.696
-     - ``u_buf2.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
-     - ``u_buf2.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+     - +2.232
+     - +2.698
+     - +2.232
+     - +2.698
+     - ``u_buf2.u_read_sync.stage1[1]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[1]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf2.u_read_sync.stage1[1]$_DFF_PP0_/D`` from ``u_reader2.rd_gray[1]$_DFFE_PP0P_/Q`` (setup)
    * - ``rx_clk3``
-     - +2.245
-     - +2.702
-     - +2.245
-     - +2.702
-     - ``u_buf3.u_read_sync.stage1[6]$_DFF_PP0_/D`` from ``u_reader3.rd_gray[6]$_DFFE_PP0P_/Q`` (setup)
-     - ``u_buf3.u_read_sync.stage1[6]$_DFF_PP0_/D`` from ``u_reader3.rd_gray[6]$_DFFE_PP0P_/Q`` (setup)
+     - +2.198
+     - +2.687
+     - +2.197
+     - +2.687
+     - ``u_buf3.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader3.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
+     - ``u_buf3.u_read_sync.stage1[3]$_DFF_PP0_/D`` from ``u_reader3.rd_gray[3]$_DFFE_PP0P_/Q`` (setup)
    * - ``hclk``
-     - +2.152
-     - +4.597
-     - +1.154
-     - +3.993
-     - ``u_ahb.ahb_hrdata[16]$_DFF_PN0_/D`` from ``u_bridge.ack_error$_DFFE_PP_/Q`` (setup)
-     - ``u_sync_host_core.stage1$_DFF_PN0_/D`` from ``rst_core_n`` (setup)
+     - +2.265
+     - +4.653
+     - +2.264
+     - +4.653
+     - ``u_ahb.ahb_hrdata[3]$_DFF_PN0_/D`` from ``u_bridge.ack_error$_DFFE_PP_/Q`` (setup)
+     - ``u_ahb.ahb_hrdata[3]$_DFF_PN0_/D`` from ``u_bridge.ack_error$_DFFE_PP_/Q`` (setup)
    * - clock gate enables
      - none
      - none
-     - +1.065
-     - +3.956
+     - +1.712
+     - +4.286
      - 
-     - ``u_stream3.u_holding_gate.u_cell/GATE`` from ``rst_core_n`` (setup)
+     - ``u_regs.g_lane[0].u_align_gate.u_cell/GATE`` from ``rst_core_n`` (setup)
 
 .. list-table:: Recovery outside the crossings, by capture clock
    :header-rows: 1
@@ -1019,47 +1019,47 @@ table write data into a calibration SRAM.
      - Worst in ``func``
      - Worst in ``shift``
    * - ``clk_core``
-     - +4.222
-     - +6.570
+     - +3.881
+     - +6.411
      - none
      - none
-     - ``u_reader1.nearly_full$_DFF_PP0_/RESET_B`` from ``u_rst_rdr1.stage2$_DFF_PN0_/Q``
+     - ``u_reader2.read_flip[24]$_DFF_PP0_/RESET_B`` from ``u_rst_core.stage2$_DFF_PN0_/Q``
      - 
    * - ``rx_clk0``
-     - +3.885
-     - +5.182
+     - +3.508
+     - +5.057
      - none
      - none
-     - ``u_rx0.first_word[1]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
+     - ``u_buf0.write_gray[1]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
      - 
    * - ``rx_clk1``
-     - +3.855
-     - +5.174
+     - +3.952
+     - +5.219
      - none
      - none
-     - ``u_rx1.first_word[6]$_DFF_PP0_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
+     - ``u_rx1.first_word[4]$_DFF_PP0_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
      - 
    * - ``rx_clk2``
-     - +3.515
-     - +5.047
+     - +3.310
+     - +5.003
      - none
      - none
-     - ``u_rx2.first_word[2]$_DFF_PP0_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
+     - ``u_rx2.first_word[4]$_DFF_PP0_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
      - 
    * - ``rx_clk3``
-     - +3.381
-     - +4.976
+     - +3.382
+     - +5.025
      - none
      - none
-     - ``u_buf3.write_count[0]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
+     - ``u_buf3.write_gray[4]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
      - 
    * - ``hclk``
-     - +7.236
-     - +9.809
-     - +26.636
-     - +29.209
-     - ``u_ahb.ahb_hrdata[19]$_DFF_PN0_/RESET_B`` from ``hresetn``
-     - ``u_ahb.ahb_hrdata[19]$_DFF_PN0_/RESET_B`` from ``hresetn``
+     - +7.030
+     - +9.716
+     - +26.430
+     - +29.116
+     - ``u_ahb.ahb_hrdata[18]$_DFF_PN0_/RESET_B`` from ``hresetn``
+     - ``u_ahb.ahb_hrdata[18]$_DFF_PN0_/RESET_B`` from ``hresetn``
 
 .. list-table:: Removal, by capture clock
    :header-rows: 1
@@ -1072,45 +1072,45 @@ table write data into a calibration SRAM.
      - Worst in ``func``
      - Worst in ``shift``
    * - ``clk_core``
-     - +1.034
-     - +0.376
+     - +0.870
+     - +0.318
      - none
      - none
-     - ``u_buf0.u_write_sync.stage1[5]$_DFF_PP0_/RESET_B`` from ``u_rst_rdr0.stage2$_DFF_PN0_/Q``
+     - ``u_reader1.read_count[3]$_DFFE_PP0P_/RESET_B`` from ``u_rst_core.stage2$_DFF_PN0_/Q``
      - 
    * - ``rx_clk0``
-     - +1.031
-     - +0.374
+     - +1.336
+     - +0.484
      - none
      - none
-     - ``u_buf0.u_read_sync.stage2[2]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
+     - ``u_buf0.u_read_sync.stage2[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx0.stage2$_DFF_PN0_/Q``
      - 
    * - ``rx_clk1``
-     - +0.868
-     - +0.310
+     - +0.954
+     - +0.344
      - none
      - none
-     - ``u_buf1.read_count[0]$_DFF_PP0_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
+     - ``u_buf1.write_count[2]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx1.stage2$_DFF_PN0_/Q``
      - 
    * - ``rx_clk2``
-     - +0.876
-     - +0.312
+     - +0.854
+     - +0.304
      - none
      - none
-     - ``u_rx2.reference[0]$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
+     - ``u_rx2.parity_high$_DFFE_PP0P_/RESET_B`` from ``u_rst_rx2.stage2$_DFF_PN0_/Q``
      - 
    * - ``rx_clk3``
-     - +0.926
-     - +0.336
+     - +1.233
+     - +0.438
      - none
      - none
-     - ``u_buf3.u_read_sync.stage1[6]$_DFF_PP0_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
+     - ``u_rx3.data_word[4]$_DFF_PP0_/RESET_B`` from ``u_rst_rx3.stage2$_DFF_PN0_/Q``
      - 
    * - ``hclk``
-     - +2.099
-     - +0.773
-     - +2.099
-     - +0.773
-     - ``u_ahb.bridge_addr[10]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
-     - ``u_ahb.bridge_addr[10]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
+     - +1.044
+     - +0.344
+     - +1.044
+     - +0.344
+     - ``u_ahb.bridge_addr[5]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
+     - ``u_ahb.bridge_addr[5]$_DFFE_PN0P_/RESET_B`` from ``hresetn``
 

@@ -409,6 +409,36 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.63% / 54.68% (the layout of ``lp-mend``)
      - 743,661 (sign-off)
      - fc1045c
+   * - ``lp-clear-1``, the reader's clear on a core edge, ECO stage of e6e3fa7; sign-off's timing check alone: transpose ``A_DIN`` hold 0.0329 ns, under its floor (``lane_reader_clear.rst``)
+     - routed, GDS
+     - +1.009 / not read
+     - 0
+     - +0.033 (func fast)
+     - not read
+     - not read
+     - 53.60% / not read
+     - not read
+     - 733f0e2
+   * - ``lp-clear-2``, the ECO stage extracts with the LEF's cut resistances, hold margin 0.065 ns; timing check alone: ``A_DIN`` hold 0.0515 ns
+     - routed, GDS
+     - +1.009 / not read
+     - 0
+     - +0.051 (func fast)
+     - not read
+     - not read
+     - 53.60% / not read
+     - not read
+     - 5c8a0cd with a margin of 0.065 ns
+   * - ``lp-clear``, ECO hold margin 0.08 ns, ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF OPEN on TM2.c alone, 30 passed, own scripts, hand-off (``lane_reader_clear.rst``)
+     - routed, GDS, filled, every check, hand-off
+     - +1.009 / +1.776
+     - 0
+     - +0.069 (func fast)
+     - not read
+     - 0 router violations; KLayout: TM2.c only
+     - 53.60% / 54.67%
+     - 743,429 (sign-off)
+     - 5c8a0cd
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
@@ -417,5 +447,6 @@ the whole sign-off runs, ``eco.rst`` the ECO stage, ``release.rst`` the
 release build of 1.0, ``eco1.rst`` the runs of ECO 1, ``release_1_1.rst``
 the release build of 1.1, ``power.rst`` the baseline, the power plan and the
 measured steps of release 1.2, ``release_1_2.rst`` its release build, and
-``resets_and_seek.rst`` the mended RTL of release 1.2 and its layout. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
+``resets_and_seek.rst`` the mended RTL of release 1.2 and its layout, and
+``lane_reader_clear.rst`` the readers' clear on a core edge and its layout. The picture ``tpp_place.png`` shows ``place-80-pins`` and is
 made by ``make -f tools/pnr.mk layout_picture``.

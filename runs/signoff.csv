@@ -31,16 +31,16 @@ tpp_eco1,timed_endpoints,36390
 tpp_eco1,wire_length_um,2.59524e+06
 tpp_lp,bench_cycles_per_event,3
 tpp_lp,bench_latency_cycles,17.68
-tpp_lp,cell_area_um2,743661
+tpp_lp,cell_area_um2,743429
 tpp_lp,core_area_um2,2.71091e+06
 tpp_lp,die_area_um2,2.78493e+06
-tpp_lp,excepted_endpoints,5012
+tpp_lp,excepted_endpoints,4996
 tpp_lp,exceptions,24
-tpp_lp,hold_slack_ns,0.041169
+tpp_lp,hold_slack_ns,0.069104
 tpp_lp,max_delays_ns,9
 tpp_lp,period_ns,8.3167
-tpp_lp,power_mw,72.4301
-tpp_lp,setup_slack_ns,0.667107
-tpp_lp,synth_cells,23156
+tpp_lp,power_mw,71.7666
+tpp_lp,setup_slack_ns,1.00897
+tpp_lp,synth_cells,23349
 tpp_lp,timed_endpoints,37224
-tpp_lp,wire_length_um,2.49994e+06
+tpp_lp,wire_length_um,2.48311e+06
