@@ -350,7 +350,7 @@ the mended behaviour. Against 1.1, release 1.2 changes for you:
      - 71.8 mW, 59.8 mA at 1.2 V
    * - power over the whole workload run
      - 73.5 mW
-     - 55.6 mW
+     - 54.9 mW
    * - static IR drop inside the block
      - 0.61 mV at 73.5 mW
      - 0.68 mV (0.057%) at 71.8 mW

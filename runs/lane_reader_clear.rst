@@ -161,6 +161,9 @@ views with their TopMetal2 check and figures passed in the same run
    * - power in the traffic window (goal 78.0 mW)
      - 72.430 mW
      - 71.767 mW
+   * - power over the whole workload run (``signoff/tpp_lp_whole_run.toml``, ``--only power``)
+     - 55.593 mW
+     - 54.883 mW
    * - least setup with the metal fill; its largest cost
      - +0.242 ns; 0.425 ns
      - +0.889 ns; 0.325 ns
