@@ -192,6 +192,21 @@ was the bridge's result register at e6e3fa7. Sign-off's mutant check left surviv
 elastic-buffer unit bench kills it, and its patch joined the survivor mutants
 (``runs/survivors.rst``). The others are killed there already.
 
+Release build
+-------------
+
+``make release THREADS=7`` ran on a clean clone of 9b29083, with ``build/``
+linked to an empty folder (``/var/cache/tpp-rel32``), in about 5,740 s. It
+rebuilt the layout in 138 s: ``6_final.def`` (``6bbb4b0f...``), ``6_final.v``
+(``6d388f76...``) and the filled GDS (``26de7054...``) are byte for byte those
+of 5c8a0cd, and ``6_final.gds`` differs only in the time stamps of its
+library and structure records. The sign-off run of ``tpp_lp`` gave
+``SIGNOFF OPEN`` with 31 passed, ``record`` 17 of 17 against the committed
+``runs/signoff.csv``, and TM2.c as the only open item. The release bars,
+which take no pending row, failed on TM2.c alone (``SIGNOFF FAIL``, 31
+passed), so the command exits with status 2. The own scripts, the hand-off
+views and their figures passed in the same run.
+
 Not checked
 -----------
 

@@ -439,6 +439,16 @@ rounded to 1,000 um2, since the area itself was not read.
      - 53.60% / 54.67%
      - 743,429 (sign-off)
      - 5c8a0cd
+   * - ``release-1.2-d``, clean clone, ``make release``: the layout equals ``lp-clear``; ``tpp_lp`` SIGNOFF OPEN on TM2.c with ``record`` passed, release bars fail on TM2.c alone
+     - routed, GDS, filled, every check, hand-off
+     - +1.009 / +1.776
+     - 0
+     - +0.069 (func fast)
+     - not read
+     - 0 router violations; KLayout: TM2.c only
+     - 53.60% / 54.67% (the layout of ``lp-clear``)
+     - 743,429 (sign-off)
+     - 9b29083
 
 The records ``floorplan.rst`` and ``lane_band.rst`` give the causes and the
 fixes behind the placement rows, ``clock_tree.rst`` those behind the routed
